@@ -1,0 +1,81 @@
+.. ============================================================================
+.. design_review.rst
+.. Findings against the plan and their coverage
+.. ============================================================================
+
+=====================================================
+Zippeite-TOE congestion-control design review
+=====================================================
+
+1 Findings
+==========
+
+The plan was read against the requirements by reviewers who had no part in
+it, and worked through concrete cases. A second reading of the plan found
+further cases. Every finding is listed in the table below with its failing
+case, severity, the fix now in the specification and the test or run that
+covers it. Findings R1 to R9 come from the design review of the plan, and C1 to
+C6 from the second reading. Nothing in the table was found by running the
+design.
+
+==== ======== ======================================== ======================================== ========================================
+ID   Severity Failing case                             Fix                                      Covered by
+==== ======== ======================================== ======================================== ========================================
+R1   serious  16 top chains of four slice chains each  Top chain 15 holds only fabric_clk       Scan shift simulation through every
+              leave no chain for the fabric_clk flops  flops; chains 0 to 10 take four slice    chain, chain 15 included, and the
+              without mixing clock domains.            chains and 11 to 14 take five.           scan script's one-clock check.
+R2   serious  Four egress credits over a 9-cycle loop  Egress queues of half the row's loop     cc_top_tb run ``row3_rate``
+              give a row 3 slice 417 M/s, below its    plus one entry: 6 for rows 2 and 3, 4    (``FIGURE row3_rate_mps``, at least
+              468.75 M/s.                              for rows 0 and 1, bypassed when empty.   468).
+R3   serious  Counting every named register gave 27    One spine stage each way for rows 2 and  cc_top_tb run ``latency`` on an
+              cycles pin to pin for rows 2 and 3.      3 only, steering after the pin           instance of every row, and
+                                                       register, queue bypass, slice at most    ``slice_latency_cycles``.
+                                                       16. Worst row 22.
+R4   serious  A fabric reset after an odd number of    Ready flip-flops on both sides, toggle   cc_top_tb runs ``fabric_reset``,
+              writes, or a core reset during a         level copied at reset exit, transfer     ``core_reset`` and ``both_resets``.
+              counter read, looked like a transfer.    register never reset, ERROR while the
+                                                       core is in reset, whole configuration
+                                                       resent after a core reset.
+R5   serious  Handshakes stayed live for two or three  Raw resets force ack*_ready and          cc_top_tb run ``handshake_reset``,
+              edges after a reset pin fell.            upd*_valid low and ahb_hreadyout high    each reset in every cycle of a
+                                                       at once, bounded by set_max_delay.       transfer.
+R6   serious  Every duplicate ACK named the first      rxt_next (HighRxt + 1) kept per          cc_slice_tb run ``sack`` and cc_top_tb
+              hole again (holes 0, 5 and 10).          connection, realigned on each            run ``sack_recovery``: offsets 0, 5,
+                                                       cumulative ACK, search starts there.     10 in order.
+R7   minor    A grid fed over all its top straps       Top fed at an assumed bump grid, one     The top's ir check with those
+              shows almost no drop.                    VDD and one VSS bump in every 50 um      sources (not run yet).
+                                                       cell on M9.
+R8   minor    Spare compute stages were miscounted.    Four spare stages (write-back at 16 or   ``reread_cycles`` in cc_slice_tb.
+                                                       18 still re-reads within 16 cycles).
+R9   serious  A later ACK on one port overtook an      Ingress keeps arrival order per          cc_top_tb run ``order`` and
+              earlier one of the same connection       connection across ports; an ACK below    cc_slice_tb run ``old_ack``.
+              waiting on the other port.               snd_una is old.
+C1   serious  The RTT sample subtracted tsecr, which   Top input ts_now from the TSval clock;   cc_top_tb run ``timestamp`` (TSval
+              the transmitter stamps from its own      the ingress takes ts_now - tsecr; the    5,000,000 echoed at ts_now
+              clock, from the slice's own counter.     slice keeps no counter.                  5,000,010 gives 10 ticks).
+C2   serious  Without HighData, ssthresh and the       SENT descriptors report HighData, kept   Model tests and cc_slice_tb run
+              recovery point came from cwnd (cwnd      as high_off per connection; FlightSize,  ``recovery``.
+              100 segments, 10 sent).                  recovery point and pipe derive from it.
+C3   serious  After reneged SACKs a TIMEOUT found no   TIMEOUT clears the scoreboard and        Model tests and cc_slice_tb run
+              hole and returned no retransmission.     always returns offset 0 as valid.        ``recovery``.
+C4   serious  After a fabric reset alone the core      Ready flip-flop set one cycle after the  cc_top_tb run ``fabric_reset``.
+              could take a toggle before the fabric    toggle copy; HRESETn is released
+              side had copied the core's level.        synchronously, and the transfer
+                                                       register keeps its data.
+C5   serious  An AHB access in the first cycle after   fabric_rst_n is a synchronous reset of   cc_top_tb run ``fabric_reset`` (access
+              HRESETn rose was lost in the             the fabric domain (AHB-Lite releases it  in the first cycle after release).
+              synchroniser's reset.                    synchronously), so the first access is
+                                                       served.
+C6   serious  An old ACK's SACK ranges, relative to    An old ACK changes no state: its SACK    Model tests and cc_slice_tb run
+              its own ACK number, marked lost segment  ranges, duplicate count and RTT sample   ``old_ack``.
+              6 as received.                           are ignored.
+==== ======== ======================================== ======================================== ========================================
+
+2 Checked and found to hold
+===========================
+
+The design review also recomputed the slice outline and macro columns, the
+slice's port count against its edge, the top outline and spine tracks, the
+south-edge pin count, the SRAM read path, the time left to the first ingress
+flop, the ingress credit loop, the split of the IR-drop limit and the cell
+estimates, and found that they hold.

@@ -1,0 +1,523 @@
+.. ============================================================================
+.. spec.rst
+.. Congestion-control subsystem specification
+.. ============================================================================
+
+=====================================================
+Zippeite-TOE congestion-control subsystem
+=====================================================
+
+1 Design
+========
+
+The congestion-control subsystem turns parsed TCP acknowledgements into send
+allowances for 4,096 emulated client connections. It contains one top level,
+``cc_top``, with a spine and eight instances of one hardened partition,
+``cc_slice``. Each slice owns 512 connections and keeps their state in six
+single-port SRAMs. The core clock ``core_clk`` runs at 937.5 MHz (period
+1066.67 ps). The AHB-Lite register slave runs on ``fabric_clk`` at 250 MHz,
+asynchronous to ``core_clk``.
+
+A descriptor for connection ``conn_id`` is processed by slice
+``conn_id[2:0]``. Inside the slice the connection index is
+``idx = conn_id[11:3]``. Index bit 0 selects the SRAM bank and
+``idx[8:1]`` is the SRAM address.
+
+Every descriptor accepted at an ingress port produces exactly one update at
+an egress port. Updates of one connection leave in the order in which its
+descriptors were accepted. Updates of different connections may leave in any
+order.
+
+The following table lists the fixed sizes.
+
+============================== ============ =======================================
+Item                           Value        Note
+============================== ============ =======================================
+Connections                    4,096        512 a slice
+``SCOREBOARD_SEGMENTS`` (S)    128          accepted range 64 to 128
+Slice rate                     468.75 M/s   one descriptor every two cycles
+Slice port to port             16 cycles    without contention, see section 4.6
+Same-connection re-read        12 cycles    limit 16
+Ingress pin to egress pin      22 cycles    worst row, limit 27
+============================== ============ =======================================
+
+2 Formats
+=========
+
+2.1 Ingress descriptor
+----------------------
+
+The ingress descriptor (``ack0_desc``, ``ack1_desc``) is 160 bits wide. Its
+fields are given in the following table. Bits marked reserved must be zero and
+are ignored.
+
+=========== ============= ==========================================================
+Bits        Field         Meaning
+=========== ============= ==========================================================
+[11:0]      conn_id       connection
+[13:12]     type          0 ACK, 1 OPEN, 2 TIMEOUT, 3 SENT
+[15:14]     reserved
+[47:16]     ack_num       ACK: cumulative ACK number. OPEN: initial snd_una.
+                          SENT: HighData. TIMEOUT: ignored.
+[79:48]     rwnd          receive window in bytes, already scaled
+[111:80]    tsecr         timestamp echo; 0 means no echo
+[119:112]   sack0_start   SACK range 0, first segment offset
+[127:120]   sack0_end     SACK range 0, offset one past the last segment
+[135:128]   sack1_start
+[143:136]   sack1_end
+[151:144]   sack2_start
+[159:152]   sack2_end
+=========== ============= ==========================================================
+
+SACK offsets count whole segments above ``ack_num``. A range covers offsets
+``start <= k < end`` and is empty when ``end <= start``. Offsets at or above S
+are ignored. SACK ranges are read only in ACK descriptors.
+
+SENT descriptors come from the transmit scheduler through the same ingress
+streams (they are merged upstream of ``cc_top``). They report HighData, the
+sequence number one past the highest byte sent. TIMEOUT descriptors report an
+expired retransmission timer, which the transmit scheduler keeps. For SENT and
+TIMEOUT descriptors the scheduler fills ``rwnd`` with the last receive window
+that it knows.
+
+2.2 Slice descriptor
+--------------------
+
+The slice port ``ack_desc`` carries the same format with two changes made by
+``cc_ingress``: bit 14 is ``sample_valid`` (set when ``tsecr`` is not zero) and
+bits [111:80] hold the RTT sample ``ts_now - tsecr`` (modulo 2^32), taken in
+the cycle after the descriptor's pin register. The slice has no timestamp
+counter of its own.
+
+2.3 Update
+----------
+
+The update (``upd0_data``, ``upd1_data`` and the slice port ``upd_data``) is 96
+bits wide.
+
+=========== ============= ==========================================================
+Bits        Field         Meaning
+=========== ============= ==========================================================
+[11:0]      conn_id       connection
+[43:12]     send_limit    sequence number up to which data may be sent
+[67:44]     cwnd          congestion window in bytes
+[75:68]     rxt_offset    segment offset above snd_una to retransmit
+[76]        rxt_valid     rxt_offset is valid
+[92:77]     rto           retransmission timeout in timestamp ticks
+[93]        recovery      connection is in loss recovery after this descriptor
+[94]        closed        connection is not open; the descriptor changed nothing
+[95]        stale         ACK below snd_una; the descriptor changed nothing
+=========== ============= ==========================================================
+
+When ``rxt_valid`` is 0, ``rxt_offset`` is 0.
+
+2.4 Connection state
+--------------------
+
+Each connection has three SRAM words. All words are zero after the context
+clear that follows a core reset. A connection is open when its cwnd is not
+zero.
+
+The context word (``fakeram_256x128``) is laid out as follows.
+
+=========== ============= ==========================================================
+Bits        Field         Meaning
+=========== ============= ==========================================================
+[31:0]      snd_una       oldest unacknowledged sequence number
+[55:32]     cwnd          congestion window, bytes, 0 when closed
+[79:56]     ssthresh      slow-start threshold, bytes
+[103:80]    high_off      HighData - snd_una, bytes
+[127:104]   recover_off   recovery point - snd_una, bytes; 0 outside recovery
+=========== ============= ==========================================================
+
+The RTT word (``fakeram_256x64``) is laid out as follows.
+
+=========== ============= ==========================================================
+Bits        Field         Meaning
+=========== ============= ==========================================================
+[17:0]      srtt_x8       SRTT times 8, ticks
+[34:18]     rttvar_x4     RTTVAR times 4, ticks
+[37:35]     backoff       RTO back-off exponent, 0 to 7
+[38]        rtt_valid     a sample has been taken
+[46:39]     rxt_next      HighRxt + 1 as a segment offset; 0 when nothing resent
+[48:47]     dup_count     duplicate ACK count, saturating at 3
+[63:49]     reserved      written as 0
+=========== ============= ==========================================================
+
+The scoreboard word (``fakeram_256x128``) holds the SACK bitmap in bits
+[S-1:0]. Bit k is set when segment k above snd_una (bytes
+``snd_una + k*MSS`` to ``snd_una + (k+1)*MSS - 1``) has been SACKed. Bits at
+and above S are written as 0.
+
+2.5 Configuration
+-----------------
+
+Configuration is written over AHB (section 7) and copied to the core domain as
+one transfer. The slices receive the values in the following table on their
+``cfg_*`` ports. Derived values are computed by ``cc_ahb_regs`` in the fabric
+domain when MSS is written.
+
+=================== ====== ================ =========================================
+Port                Bits   Reset value      Definition
+=================== ====== ================ =========================================
+cfg_mss             14     1460             MSS, bytes, 536 to 9216
+cfg_mss_recip       23     2941759          ceil(2^32 / MSS)
+cfg_mss_sq          27     2131600          MSS * MSS
+cfg_init_cwnd       16     4380             min(4*MSS, max(2*MSS, 4380))
+cfg_init_ssthresh   24     16777215         initial ssthresh, bytes
+cfg_rto_init        16     1000             RTO before the first sample, ticks
+cfg_rto_min         16     1000             lower RTO bound, ticks
+cfg_rto_max         16     60000            upper RTO bound, ticks
+=================== ====== ================ =========================================
+
+A value written to MSS outside 536 to 9216 is clamped to that range.
+
+3 Function
+==========
+
+Each descriptor is processed against its connection's state in the order of
+arrival. The rules below are exact. All arithmetic is on unsigned integers, and
+"sat" means saturation at the field's largest value. ``d`` is the descriptor
+and ``c``, ``r`` and ``b`` are the context, RTT and scoreboard words read for
+it. Primed names are the values written back.
+
+3.1 Common terms
+----------------
+
+The following terms are used by every rule.
+
+* ``delta = (d.ack_num - c.snd_una) mod 2^32``. The ACK is old when
+  ``delta >= 2^31``.
+* ``dbytes = min(delta, 2^24 - 1)``.
+* ``seg_adv = min((dbytes * cfg_mss_recip) >> 32, 255)``. The segment advance is
+  exact for every ``dbytes`` that is a multiple of MSS, and otherwise may be one
+  more than ``floor(dbytes / MSS)`` only where that quotient has a fraction above
+  255/256.
+* ``shift = min(seg_adv, S)``.
+* ``lost_bound(b)``: the index of the third-highest set bit of ``b`` when at
+  least three bits are set, else 0. Every clear bit below it has at least three
+  SACKed segments above it and is lost in the sense of RFC 6675 IsLost with a
+  DupThresh of 3.
+* ``ssthresh_loss = max(c'.high_off >> 1, 2 * MSS)`` (RFC 5681 equation 4, with
+  FlightSize = HighData - snd_una).
+
+3.2 OPEN
+--------
+
+OPEN initialises the connection whatever its state: ``snd_una = ack_num``,
+``cwnd = cfg_init_cwnd``, ``ssthresh = cfg_init_ssthresh``, ``high_off = 0``,
+``recover_off = 0``, the RTT word all zero and the scoreboard all zero. The
+update has ``rxt_valid = 0``.
+
+3.3 Descriptors for a closed connection
+---------------------------------------
+
+ACK, TIMEOUT and SENT for a connection whose cwnd is 0 change nothing. The
+update is built from the unchanged state with ``closed = 1``.
+
+3.4 SENT
+--------
+
+When ``delta < 2^31``: ``high_off' = max(high_off, dbytes)``. Nothing else
+changes. The update has ``rxt_valid = 0``.
+
+3.5 TIMEOUT
+-----------
+
+TIMEOUT follows RFC 6298 section 5.5 and RFC 5681 section 3.1:
+``ssthresh' = max(high_off >> 1, 2*MSS)``, ``cwnd' = MSS``,
+``recover_off' = 0``, ``backoff' = min(backoff + 1, 7)``, ``dup_count' = 0``,
+scoreboard cleared, ``rxt_next' = 1``. The update always has
+``rxt_valid = 1`` and ``rxt_offset = 0``, so the segment at snd_una is resent;
+the scheduler then sends onward from there within the send limit. Clearing the
+scoreboard discards SACK information that the receiver may have reneged on
+(RFC 2018).
+
+3.6 ACK
+-------
+
+An old ACK (``delta >= 2^31``) changes no state at all: its SACK ranges,
+duplicate count and RTT sample are ignored. The update is built from the
+unchanged state with ``stale = 1``.
+
+Otherwise the steps below are applied in order.
+
+1. RTT (RFC 6298). A sample is taken when ``delta > 0``, ``sample_valid`` is 1
+   and the sample is below 2^31. ``R = min(sample, 32767)``. For the first
+   sample (``rtt_valid = 0``): ``srtt_x8 = R << 3``, ``rttvar_x4 = R << 1``,
+   ``rtt_valid = 1``. Otherwise, with ``s = srtt_x8 >> 3`` and
+   ``err = |R - s|``: ``srtt_x8' = srtt_x8 - (srtt_x8 >> 3) + R`` and
+   ``rttvar_x4' = rttvar_x4 - (rttvar_x4 >> 2) + err``. A sample also sets
+   ``backoff' = 0``.
+2. Advance. ``snd_una' = ack_num``,
+   ``high_off' = max(high_off, dbytes) - dbytes``,
+   ``rxt_next' = max(rxt_next - seg_adv, 0)``.
+3. Scoreboard. ``b' = (b >> shift)`` on S bits, then each SACK range is set.
+4. Duplicate count. ``dup_count' = 0`` when ``delta > 0``; when ``delta = 0``
+   and ``high_off != 0``, ``dup_count' = min(dup_count + 1, 3)``; otherwise
+   unchanged.
+5. Recovery exit. When ``recover_off != 0`` and ``delta >= recover_off``:
+   ``recover_off' = 0``, ``rxt_next' = 0``, ``cwnd' = ssthresh``. When
+   ``recover_off != 0`` and ``delta < recover_off``:
+   ``recover_off' = recover_off - delta``.
+6. Recovery entry (RFC 6675 section 5). When ``recover_off = 0`` before this
+   ACK, ``high_off' != 0``, and ``dup_count' = 3`` or
+   (``lost_bound(b') > 0`` and ``b'[0] = 0``): ``recover_off' = high_off'``
+   (RecoveryPoint = HighData), ``ssthresh' = ssthresh_loss``,
+   ``cwnd' = ssthresh'``, ``rxt_next' = 0``.
+7. Window growth (RFC 5681 section 3.1). When ``recover_off = 0`` before this
+   ACK, no entry happened and ``delta > 0``: in slow start
+   (``cwnd < ssthresh``) ``cwnd' = sat(cwnd + min(dbytes, MSS))``; in
+   congestion avoidance ``cwnd' = sat(cwnd + max(1, q))`` with
+   ``q = floor(cfg_mss_sq / cwnd)`` from ``cc_divider``.
+8. Retransmission (RFC 6675 NextSeg rule 1). When ``recover_off' != 0``: the
+   lowest offset ``k`` with ``rxt_next' <= k < bound`` and ``b'[k] = 0`` is
+   sent (``rxt_valid = 1``, ``rxt_offset = k``, ``rxt_next' = k + 1``).
+   ``bound`` is ``lost_bound(b')``, and ``max(lost_bound(b'), 1)`` on the ACK
+   that enters recovery, so the entry always resends the segment at snd_una
+   unless it is SACKed (RFC 6675 section 5, step 4.3). Without such a k,
+   ``rxt_valid = 0``.
+
+3.7 Send limit and RTO
+----------------------
+
+Every update reports the state after the descriptor. Offsets are added to
+``snd_una'`` modulo 2^32.
+
+* Outside recovery: ``send_limit = snd_una' + min(cwnd', rwnd)``.
+* In recovery (RFC 6675 SetPipe on whole segments):
+  ``pending = `` number of clear bits k of ``b'`` with
+  ``rxt_next' <= k < lost_bound(b')``,
+  ``pipe = max(high_off' - MSS * (popcount(b') + pending), 0)``,
+  ``room = max(cwnd' - pipe, 0)`` and
+  ``send_limit = snd_una' + min(rwnd, high_off' + room)``.
+* ``base = rtt_valid' ? (srtt_x8' >> 3) + max(1, rttvar_x4') : cfg_rto_init``,
+  ``rto0 = min(max(base, cfg_rto_min), cfg_rto_max)`` and
+  ``rto = min(rto0 << backoff', cfg_rto_max)``.
+
+3.8 Events and counters
+-----------------------
+
+Each slice pulses ``evt_ack`` for every ACK descriptor, ``evt_rxt`` for every
+update with ``rxt_valid = 1`` and ``evt_timeout`` for every TIMEOUT
+descriptor, in the cycle in which the update enters the slice's output queue.
+``cc_counters`` keeps three 32-bit saturating counters a slice.
+
+4 Slice
+=======
+
+4.1 Ports
+---------
+
+The slice ports are listed in doc/interface.rst. Every input is registered
+inside the slice next to its pin, and every output comes from a flip-flop.
+
+4.2 Slot schedule
+-----------------
+
+All six SRAMs follow one schedule. A one-bit slot phase toggles every cycle
+after reset. SRAM address registers are loaded with a read in read cycles and
+with a write in write cycles, so every SRAM alternates between a read slot and
+a write slot. Each read cycle issues at most one descriptor, which gives one
+descriptor every two cycles.
+
+4.3 Pipeline
+------------
+
+Cycle n below means the cycle in which a register loaded at clock edge n holds
+its value. Cycle 0 is the slice's input port register.
+
+======= ====================================================================
+Cycle   Stage
+======= ====================================================================
+0       input port register
+1       ingress queue entry (written in the cycle after the port register)
+2       hazard check and selection, read address registers loaded at edge 3
+3       read address and enables at all six macros
+4       macro read; data captured into registers beside the macros at edge 5
+5-13    compute (segment advance, realign, merge, hole search, RTT, divider,
+        window, recovery, send limit)
+14      write-back registers (write slot) and update assembly
+15      output queue (flow-through when empty)
+16      output port register
+======= ====================================================================
+
+A descriptor that waits for a read slot adds one cycle. The compute pipeline
+has ``COMPUTE_STAGES = 9`` register stages from the capture registers to the
+write-back registers.
+
+4.4 Hazards and parking
+-----------------------
+
+A connection is in flight from its read to its write-back. The same index may
+be read again no earlier than 12 cycles after its previous read (the read slot
+after the write-back), and it then reads the written data from the SRAM, so no
+bypass exists. The ingress queue has 8 entries. Each read slot issues the
+oldest entry whose index is neither in flight nor held by an older entry of the
+queue. Entries of other connections pass parked ones. The queue returns one
+``ack_credit`` pulse when an entry issues.
+
+An entry issues only while the output queue can take its update: the number
+of updates in flight plus those in the output queue must stay below the
+output queue's 8 entries.
+
+4.5 Credits
+-----------
+
+``ack_credit`` returns one credit of the slice's 8-entry ingress queue. After
+reset the slice clears its 512 contexts (one write slot writes the same
+address in both banks, 256 write slots) and then returns 8 credits, one per
+cycle. ``upd_credit`` gives the slice one credit of the top's egress queue for
+that slice. The slice sends an update only against a credit; its credit count
+is 0 after reset.
+
+4.6 Latency
+-----------
+
+``slice_latency_cycles`` counts the clock edges from the edge that loads a
+descriptor into the slice's input port register to the edge that loads its
+update into the output port register, without contention: 16 including one
+cycle of waiting for a read slot. ``reread_cycles`` is the number of cycles
+between the reads of two back-to-back descriptors of one connection: 12.
+
+5 Top
+=====
+
+5.1 Units
+---------
+
+=================== ===========================================================
+Unit                Function
+=================== ===========================================================
+cc_ingress          pin registers, 2-entry skid per port, RTT sample, steering
+cc_timestamp        ``ts_now`` pin register
+cc_spine_stage      registers on every bus between the foot and rows 2 and 3
+cc_row_station      2:1 selection into each slice, first southbound register
+cc_egress           per-slice update queues, two-grant merge, output registers
+cc_counters         per-slice counters
+cc_ahb_regs         AHB-Lite slave, configuration, counter read handshake
+=================== ===========================================================
+
+5.2 Ingress and ordering
+------------------------
+
+``ack*_ready`` is a flip-flop output and is high when the port's skid has room.
+The ingress sends each port's head to its slice on that port's broadcast
+stream when it holds a credit of that slice. At most one descriptor enters a
+slice in a cycle. Descriptors of one connection reach their slice in arrival
+order across both ports, with port 0 first within a cycle: a port's head is
+held while an older descriptor of the same connection waits on the other port,
+and when both heads want one slice the older head goes first.
+
+5.3 Egress
+----------
+
+Each slice has an update queue at the foot, bypassed when empty: 6 entries for
+rows 2 and 3 and 4 for rows 0 and 1. Each cycle the round-robin merge grants up
+to two slices, one to ``upd0`` and one to ``upd1``. A slice whose previous
+update still waits in one stream's output register is granted only on that
+stream. After a core reset each queue returns its depth in ``upd_credit``
+pulses, starting 16 cycles after the foot's reset ends.
+
+5.4 Registers per row
+---------------------
+
+Instance ``u_slice(2*row)`` is the west slice and ``u_slice(2*row + 1)`` the
+east one of row ``row`` (row 0 south).
+
+====== =============== =============== ============== ============== ===========
+Rows   In (top)        Out (top)       Ingress credit Egress credit  Total
+                                       loop           loop
+====== =============== =============== ============== ============== ===========
+0, 1   2               2               6 cycles       6 cycles       20
+2, 3   3               3               8 cycles       9 cycles       22
+====== =============== =============== ============== ============== ===========
+
+6 Reset and clock crossings
+===========================
+
+6.1 Resets
+----------
+
+``core_rst_n`` is asserted and released asynchronously. It is synchronised at
+the foot (two stages) and pipelined to each slice's ``rst_n``. While it is low,
+``ack0_ready``, ``ack1_ready``, ``upd0_valid`` and ``upd1_valid`` are forced
+low at once.
+
+``fabric_rst_n`` is HRESETn. It is asserted asynchronously and released
+synchronously to ``fabric_clk``, as AHB-Lite requires, so the fabric domain
+uses it as a synchronous reset without a synchroniser. While it is low,
+``ahb_hreadyout`` is forced high and ``ahb_hresp`` low at once.
+
+Each reset must stay low for at least 64 ns with both clocks running.
+
+6.2 Configuration transfer
+--------------------------
+
+The fabric side holds a transfer register (not reset) and a request toggle.
+The core side keeps a last-seen level, returns it as the acknowledge toggle
+and keeps the configuration copies. Each side has a ready flip-flop that is
+low in reset and is set one cycle after the side has copied the other side's
+synchronised toggle level into its own toggle and last-seen level. A side
+takes a toggle only while the other side's synchronised ready is high.
+
+* A configuration write loads the register and marks the configuration
+  pending. When pending, not busy and the core ready, the fabric side loads
+  the transfer register with the whole configuration and inverts the request
+  toggle.
+* The core copies the transfer register when the synchronised request differs
+  from its last-seen level, and sets ``cfg_valid``.
+* When the core side is ready and does not hold a configuration, it requests
+  one through a synchronised ``cfg_valid`` of 0, and the fabric side sends the
+  whole configuration once. So after a core reset the core again matches what
+  software reads back.
+* A fabric reset alone clears the fabric registers and copies the core's
+  acknowledge level into the request toggle. The core copies stay as they are,
+  whatever the number of earlier writes.
+* ``ack0_ready`` and ``ack1_ready`` stay low after a core reset until the
+  configuration transfer has arrived and every slice has returned its first
+  credit.
+
+6.3 Counter reads
+-----------------
+
+A counter read loads a held selection and inverts a request toggle. The core
+side captures the selected counter into a held data register with a valid flag,
+and returns the acknowledge toggle. The AHB data phase waits
+(``ahb_hreadyout`` low) until the acknowledge arrives. It ends with ERROR when
+the core is in reset or not ready, or when the valid flag is 0. A core reset
+clears the valid flag in the same cycle in which it copies the request level.
+
+7 AHB-Lite registers
+====================
+
+Only word accesses (``ahb_hsize = 2``) to mapped addresses are accepted. Any
+other access, a write to a read-only register, or an access to a core-domain
+register while the core is in reset or has no configuration ends with the
+two-cycle ERROR response. ``ahb_haddr[31:12]`` is ignored.
+
+=========== ======================= ====== ====================================
+Offset      Register                Access Content
+=========== ======================= ====== ====================================
+0x000       ID                      RO     0x43430001
+0x004       STATUS                  RO     bit 0 core ready, bit 1 core in
+                                           reset, bit 2 transfer pending
+0x010       MSS                     RW     [13:0]
+0x014       INIT_SSTHRESH           RW     [23:0]
+0x018       RTO_INIT                RW     [15:0]
+0x01C       RTO_MIN                 RW     [15:0]
+0x020       RTO_MAX                 RW     [15:0]
+0x024       MSS_RECIP               RO     [22:0]
+0x028       INIT_CWND               RO     [15:0]
+0x100+16s   ACK_COUNT slice s       RO     core domain
+0x104+16s   RXT_COUNT slice s       RO     core domain
+0x108+16s   TIMEOUT_COUNT slice s   RO     core domain
+=========== ======================= ====== ====================================
+
+8 Timestamp input
+=================
+
+``ts_now[31:0]`` is the transmit scheduler's current TSval count, in the
+``core_clk`` domain. It advances by 0 or 1 a cycle. The RTT sample of an ACK is
+``ts_now - tsecr`` in the cycle after its pin register, so TSval and the sample
+come from one clock whatever the reset history of either side.
