@@ -172,6 +172,10 @@ cfg_rto_max         16     60000            upper RTO bound, ticks
 
 A value written to MSS outside 536 to 9216 is clamped to that range.
 
+The configuration is quasi-static. Software changes it only while no
+descriptor is in flight; a descriptor in flight during a change may see old
+and new values in different stages.
+
 3 Function
 ==========
 
@@ -301,7 +305,8 @@ Every update reports the state after the descriptor. Offsets are added to
 Each slice pulses ``evt_ack`` for every ACK descriptor, ``evt_rxt`` for every
 update with ``rxt_valid = 1`` and ``evt_timeout`` for every TIMEOUT
 descriptor, in the cycle in which the update enters the slice's output queue.
-``cc_counters`` keeps three 32-bit saturating counters a slice.
+``cc_counters`` keeps three 32-bit saturating counters a slice. A core reset
+clears them.
 
 4 Slice
 =======
@@ -332,7 +337,8 @@ Cycle   Stage
 ======= ====================================================================
 0       input port register
 1       ingress queue entry (written in the cycle after the port register)
-2       hazard check and selection, read address registers loaded at edge 3
+2       hazard check and selection in the write cycle, read address
+        registers loaded at the next edge (edge 2 or 3, by slot phase)
 3       read address and enables at all six macros
 4       macro read; data captured into registers beside the macros at edge 5
 5-13    compute (segment advance, realign, merge, hole search, RTT, divider,
@@ -342,7 +348,10 @@ Cycle   Stage
 16      output port register
 ======= ====================================================================
 
-A descriptor that waits for a read slot adds one cycle. The compute pipeline
+Selection runs in write cycles, so an uncontended descriptor is read in cycle
+2 or 3 and reaches the output port register in cycle 15 or 16. The table
+shows the later case, which includes one cycle of waiting for a read slot.
+The compute pipeline
 has ``COMPUTE_STAGES = 9`` register stages from the capture registers to the
 write-back registers.
 
@@ -521,3 +530,448 @@ Offset      Register                Access Content
 ``core_clk`` domain. It advances by 0 or 1 a cycle. The RTT sample of an ACK is
 ``ts_now - tsecr`` in the cycle after its pin register, so TSval and the sample
 come from one clock whatever the reset history of either side.
+
+9 Floorplan
+===========
+
+9.1 Slice outline
+-----------------
+
+The slice is a rectangle with every port on the edge that faces the spine. The
+west slice of a row is laid out with its ports on the east edge, and its east
+partner is the same layout placed with an MY mirror, so one pin order serves
+both orientations. The slice routes signals on M1 to M6 and takes its supply
+from M6 pins.
+
+The height is set by the two ``fakeram_256x128`` macros stacked in each outer
+column (2 x 84.0 um = 168.0 um). The planned height of 175 um leaves 7 um for
+the macro halos and the rounding to whole cell rows. The width follows from a
+starting utilisation of 53%, counted as standard cells, tap cells and macros
+over the core area. The following table gives the planned area.
+
+=================== ======= ============ ======================================
+Item                Count   Area (um2)   Basis
+=================== ======= ============ ======================================
+fakeram_256x128     4       5,617.9      16.72 x 84.0 um each, derived
+fakeram_256x64      2       1,404.5      16.72 x 42.0 um each, derived
+Standard cells      26,000  3,900        0.15 um2 average, planned
+Tap cells                   100          planned
+Placed area                 11,022.4     derived
+Core area at 53%            20,797       derived
+=================== ======= ============ ======================================
+
+At a height of 175 um the core is 118.8 um wide (derived), which is planned as
+120 um. The outline is fixed at RTL freeze by the same calculation on the
+synthesised cell area and does not change after that.
+
+9.2 Macro columns
+-----------------
+
+The six macros stand in three columns along the far edge. From the far edge
+inwards these are the context, scoreboard and RTT columns. Every macro is
+placed MY so that its M4 pin edge faces the ports. Each column is followed by
+a pin channel of at least 10 um that carries a soft placement blockage. The two
+RTT macros take 84 um of their column and leave 91 um of it to standard cells
+(derived).
+
+The capture registers sit between the RTT column and the port-side logic,
+together with the compute stages. The issue and output units sit along the
+port edge. The following table adds up the planned width from the far edge.
+
+=================== ========== ================================================
+Region              Width (um) Content
+=================== ========== ================================================
+Context column      16.72      two fakeram_256x128
+Pin channel         10.00      soft placement blockage
+Scoreboard column   16.72      two fakeram_256x128
+Pin channel         10.00      soft placement blockage
+RTT column          16.72      two fakeram_256x64, standard cells above and
+                               below
+Pin channel         10.00      soft placement blockage
+Logic region        39.84      capture registers, compute, issue and output
+Total               120.00
+=================== ========== ================================================
+
+9.3 Slice ports
+---------------
+
+The slice has 435 port bits (derived from doc/interface.rst section 2). The
+descriptor (160), update (96), configuration (152) and scan (16) buses make
+424 of them, and eleven single-bit ports make the rest. They are placed on M4
+and M6 along the 175 um spine-facing edge. The following table gives the
+tracks of that edge.
+
+======== =========== ========== ===================
+Layer    Pitch (um)  Direction  Tracks on 175 um
+======== =========== ========== ===================
+M4       0.048       horizontal 3,645
+M6       0.064       horizontal 2,734
+Total                           6,379
+======== =========== ========== ===================
+
+The ports use 6.8% of the edge tracks (derived), so every bus can be kept in
+one contiguous group of pins.
+
+9.4 Top outline
+---------------
+
+The top is a vertical spine at the centre with four rows of mirrored slice
+pairs, and a foot along the south edge. The foot holds the ingress, the egress,
+the counters, the timestamp register and the AHB unit. The row stations stand
+in the spine beside their rows. The top routes signals on M1 to M7 and carries
+its power grid on M8 and M9. The following table derives the planned outline.
+
+========================== ========== =====================================
+Dimension                  Size (um)  Basis
+========================== ========== =====================================
+Slice pair                 240        2 x 120
+Spine                      30         planned
+East and west margins      10         planned
+Width                      280        derived
+Foot                       40         planned
+Channel above the foot     10         planned
+Rows                       700        4 x 175
+Channels between rows      30         3 x 10
+North and south margins    10         planned
+Height                     790        derived
+Row pitch                  185        175 + 10, derived
+========================== ========== =====================================
+
+The channels between rows are at most 10 um wide and are planned at 10 um.
+They hold no cells. Because every slice port faces the spine, no bus crosses a
+channel. The spine runs about 130 um from the foot to the station of the south
+row and about 700 um to that of the north row (planned). The runs to rows 2
+and 3 are two and three row pitches (370 and 555 um) longer than that of the
+south row, which is why those rows have a spine stage each way (section 5.4).
+
+All top pins sit on the south edge next to the spine, on M5 and M7. There are
+704 of them: two descriptor ports of 162, two update streams of 98,
+``ts_now`` (32), the AHB slave (114), 32 scan data pins and six clock, reset
+and test pins. With one pin on every second track of each layer the edge takes
+18.2 pins per micrometre, so the pins need a window of at least 39 um centred
+on the spine (derived).
+
+9.5 Spine tracks
+----------------
+
+The busiest part of the spine is the segment beside the south row, which
+carries every bus between the foot and the upper rows. The following table
+gives the signals that cross it (derived).
+
+============================== ====== ==========================================
+Bus                            Bits   Content
+============================== ====== ==========================================
+Broadcast streams, north       328    2 x (valid, slice number, descriptor)
+Configuration, north           152    one copy for all rows
+Reset and egress credits       9      ``rst_n`` and one ``upd_credit`` a slice
+Row outputs, south             808    8 slices x (credit, valid, update, events)
+Scan links and test controls   130    64 slice scan inputs and 64 outputs, counted
+                                      in full, ``scan_en``, ``test_mode``
+Total                          1,427
+============================== ====== ==========================================
+
+The following table gives the vertical tracks available to them (derived).
+
+=============================== =========== ========
+Layer and place                 Pitch (um)  Tracks
+=============================== =========== ========
+M5 in the 30 um spine           0.048       625
+M7 in the 30 um spine           0.064       468
+M7 over slices, inner 30 um     0.064       936
+Total                                       2,029
+=============================== =========== ========
+
+The spine's own M5 and M7 tracks (1,093) cannot hold the segment alone. The
+slices route only up to M6, so the top's M7 is free above them, and the inner
+30 um of each slice is counted as well. The 1,427 signals then use 70% of the
+tracks (derived). M3 in the spine is left to the stations' own wiring.
+
+10 Clocking and test
+====================
+
+10.1 Clock trees
+----------------
+
+The following table lists the clocks and their sinks.
+
+=========== ============ ========= ===============================================
+Clock       Functional   Shift     Sinks
+=========== ============ ========= ===============================================
+core_clk    937.5 MHz    100 MHz   foot, spine stages, row stations, slices
+fabric_clk  250 MHz      100 MHz   fabric side of ``cc_ahb_regs`` in the foot
+=========== ============ ========= ===============================================
+
+``core_clk`` enters at its pin on the south edge and runs up the spine. The
+top's tree ends at the foot's registers, the spine stages, the row-station
+registers and the clock pin of each slice. Each slice clock pin is balanced
+against the station flops of its own row, with the slice's insertion delay
+counted as part of the pin's latency, so the slice registers and the station
+registers see one arrival. Inside the slice one tree drives every register
+and the clock pins of the six SRAMs, which are balanced with the registers and
+have no tree of their own.
+
+``fabric_clk`` drives only the fabric-side registers of the AHB unit, and its
+tree stays inside the foot.
+
+10.2 Clock gating
+-----------------
+
+Clock gating is used at both levels with the library's integrated clock gate
+(ICG). The test enable (SE) of every gate is tied to ``scan_en``, so every gate
+is open during shift.
+
+10.3 Scan chains
+----------------
+
+Every flip-flop is a scan flop of the SDFH family, and no chain mixes the two
+clock domains. Each slice has eight chains. The top has sixteen, and the
+following table gives their contents.
+
+=========== ================================================== ============
+Top chain   Content                                            Clock
+=========== ================================================== ============
+0 to 10     four slice chains and a share of the top's core    core_clk
+            flops
+11 to 14    five slice chains and a share of the top's core    core_clk
+            flops
+15          fabric-side flops of the AHB unit only             fabric_clk
+=========== ================================================== ============
+
+Chain k of slice s has the global number 8s + k. Top chain c takes global
+chains 4c to 4c + 3 for c from 0 to 10, and 44 + 5(c - 11) to 48 + 5(c - 11)
+for c from 11 to 14, which uses all 64 slice chains once (11 x 4 + 4 x 5).
+The longest chain holds five slice chains and its share of the top's core
+flops, about 5,300 flops (planned). At 100 MHz one load or unload of it takes
+53 us (derived).
+
+10.4 Modes and case analysis
+----------------------------
+
+Timing is signed off in two modes. The following table gives the case
+analysis and the clock periods of each.
+
+====== ========= =========== ============ ============
+Mode   scan_en   test_mode   core_clk     fabric_clk
+====== ========= =========== ============ ============
+func   0         0           1066.67 ps   4000 ps
+shift  1         1           10000 ps     10000 ps
+====== ========= =========== ============ ============
+
+Capture cycles are not timed as a mode of their own. The two clocks stay
+asynchronous in both modes.
+
+11 Timing budgets
+=================
+
+11.1 Corners
+------------
+
+Setup is checked at SS 0.63 V 100 C, and hold at SS and at FF, with 5%
+on-chip variation. The clock uncertainty is 32 ps for setup and 8 ps for hold
+in both modes. The SRAMs have a typical timing view only, which stands in at
+every corner, so timing through them is an estimate.
+
+11.2 Top ports
+--------------
+
+The external delays are counted from the mean arrival of the clock at the
+block's registers, and every minimum delay is 0 ps. The following table gives
+the maximum delays and the time left inside the top (derived).
+
+====================================== ====== ========== =========== ===========
+Ports                                  Dir    Clock      Delay (ps)  Left (ps)
+====================================== ====== ========== =========== ===========
+``ack*_valid``, ``ack*_desc``          in     core_clk   693         373.7
+``ack*_ready``                         out    core_clk   693         373.7
+``upd*_valid``, ``upd*_data``          out    core_clk   480         586.7
+``upd*_ready``                         in     core_clk   480         586.7
+``ts_now``                             in     core_clk   480         586.7
+``ahb_*`` inputs, ``fabric_rst_n``     in     fabric_clk 1600        2400
+``ahb_*`` outputs                      out    fabric_clk 1600        2400
+``scan_in``, ``scan_out``              both   per chain  half period half period
+====================================== ====== ========== =========== ===========
+
+The ACK ingress gives 65% of the period to the outside because the receive
+parsers sit at the far die edge. That leaves 373.7 ps, about 370 ps, from the
+pin to the D input of the first ingress flop, and the setup uncertainty takes
+32 ps of it. The ingress pin registers therefore sit in the foot directly
+behind the pins with no logic ahead of them.
+
+``core_rst_n`` has no input delay. Its paths to the synchronisers and to the
+forced ``ack*_ready`` and ``upd*_valid`` are bounded to one ``core_clk``
+period.
+
+11.3 Slice ports
+----------------
+
+The slice port budgets are the project's own and are listed in
+doc/budgets.rst. They give the top 60 to 64% of the period, counted from the
+mean ``core_clk`` arrival at the slice's registers. They are set before the
+first slice run and rebudgeted once, from the first flat extracted timing of
+the top. They do not change after that.
+
+11.4 Credit loops and queue sizes
+---------------------------------
+
+The credit loops of each row are given in section 5.4. A slice sends at most
+one update every two cycles, so over an egress loop of L cycles at most
+ceil(L/2) of its updates are outstanding before the first credit comes back.
+Each egress queue holds that number plus one entry, which covers a cycle in
+which the merge grants another slice. The following table derives the depths
+and the rate that the credits allow.
+
+====== ============ =============== ============ ==========================
+Rows   Egress loop  ceil(L/2) + 1   Queue depth  Credit-limited rate (M/s)
+====== ============ =============== ============ ==========================
+0, 1   6 cycles     4               4            625.0
+2, 3   9 cycles     6               6            625.0
+====== ============ =============== ============ ==========================
+
+Both rates are above the slice rate of 468.75 M/s. Four entries on the
+9-cycle loop would allow only 416.7 M/s (derived).
+
+The ingress holds 8 credits of each slice's 8-entry ingress queue and sends at
+most one descriptor to a slice in a cycle. The 8 credits therefore cover the
+8-cycle ingress loop of rows 2 and 3 even at one descriptor a cycle, and leave
+two spare on the 6-cycle loop of rows 0 and 1. At the slice rate the loops
+need only 3 or 4 credits, and the rest of the queue takes parked entries and
+bursts.
+
+11.5 Throughput
+---------------
+
+The following table derives the rates of each stage.
+
+=============================== ============ ========================================
+Stage                           Rate (M/s)   Derivation
+=============================== ============ ========================================
+One slice                       468.75       one descriptor every two cycles
+Eight slices, load spread       3,750        8 x 468.75
+Ingress pins                    1,875        two ports, one descriptor a cycle each
+Egress merge                    1,875        two streams, one update a cycle each
+Subsystem, load spread          1,875        lowest of the three above
+Subsystem, one slice loaded     468.75       one slice
+=============================== ============ ========================================
+
+The requirement of 1,190 M/s (both ports, minimum frames) is met when the load
+covers at least three slices (1,190 / 468.75 = 2.54). Consecutive connection
+numbers go to different slices because the slice is ``conn_id[2:0]``.
+
+12 Latency budget
+=================
+
+Latency is counted in ``core_clk`` edges without contention. The following
+table adds up the register stages of the top (section 5.4) and the slice
+latency (section 4.6) for each row.
+
+====== ======== ======= ========= ======= ======= =======
+Rows   Top in   Slice   Top out   Total   Limit   Spare
+====== ======== ======= ========= ======= ======= =======
+0, 1   2        16      2         20      27      7
+2, 3   3        16      3         22      27      5
+====== ======== ======= ========= ======= ======= =======
+
+The slice uses 16 of its allowed 20 cycles port to port. The four spare cycles
+are kept for up to four more compute stages (``COMPUTE_STAGES`` up to 13),
+should timing closure need them. A spare stage moves the write-back later, and
+writes use only write slots. One or two spare stages therefore put the
+write-back registers at cycle 16, and three or four put them at cycle 18. The
+next read slot then gives a re-read of 14 or 16 cycles, within the limit of 16
+and up from the present 12. The slice latency grows by the same two or four
+cycles to at most 20, and the worst row to at most 26 cycles pin to pin
+(derived).
+
+13 Reset lengths
+================
+
+13.1 Minimum length
+-------------------
+
+The minimum reset length of section 6.1 comes from the synchronisers and
+pipelines that must settle while a reset is low. A two-stage synchroniser
+passes a level after two or three edges of its clock, and three are counted
+for each. The steps are added in series, which overstates the chains where
+they overlap. The reset pipeline of rows 2 and 3 is the spine stage, the row
+station and the slice pin register. The following table gives the chain of a
+core reset (derived).
+
+==================================================== =========== ====== =========
+Step                                                 Clock       Edges  Time (ns)
+==================================================== =========== ====== =========
+Foot synchroniser takes the low level                core_clk    3      3.2
+Reset pipeline to the slices of rows 2 and 3         core_clk    3      3.2
+Core ready flip-flop cleared                         core_clk    1      1.1
+Fabric side sees the core in reset and not ready     fabric_clk  3      12.0
+Toggle launched in the last cycle before that        fabric_clk  1      4.0
+Core side copies it                                  core_clk    3      3.2
+Total                                                                   26.7
+==================================================== =========== ====== =========
+
+The following table gives the chain of a fabric reset (derived).
+
+==================================================== =========== ====== =========
+Step                                                 Clock       Edges  Time (ns)
+==================================================== =========== ====== =========
+Fabric registers cleared                             fabric_clk  1      4.0
+Core side sees the fabric not ready                  core_clk    3      3.2
+Acknowledge toggled in the last cycle before that    core_clk    1      1.1
+Fabric side copies it                                fabric_clk  3      12.0
+Total                                                                   20.3
+==================================================== =========== ====== =========
+
+The minimum of 64 ns is 60 ``core_clk`` cycles and 16 ``fabric_clk`` cycles,
+2.4 times the longer chain (derived).
+
+13.2 After release
+------------------
+
+After a core reset each slice clears its 512 contexts in 256 write slots, which
+takes 512 cycles, before it returns its first ingress credit (section 4.5).
+``ack0_ready`` and ``ack1_ready`` therefore stay low for at least 512
+``core_clk`` cycles (546 ns) after the release (derived).
+
+14 Power and IR drop
+====================
+
+14.1 IR-drop budget
+-------------------
+
+The static IR drop is limited to 3% of the supply on each rail, split between
+the levels as in the following table.
+
+=============== ======== ================================================
+Level           Share    Path
+=============== ======== ================================================
+Top             2%       bumps to the power pins of each slice
+Slice           1%       slice M6 power pins to its cells
+Total per rail  3%       VDD and VSS each
+=============== ======== ================================================
+
+14.2 Supply and power assumptions
+---------------------------------
+
+The top is fed from an assumed flip-chip bump grid with one VDD and one VSS
+bump in every 50 x 50 um cell on M9. Over the planned 280 x 790 um outline
+that gives about 88 bumps on each rail (derived). The top's grid uses M8 and
+M9 and reaches each slice through the slice's M6 power pins.
+
+The SRAM power used in the IR analysis is assumed, as given in the following
+table. The figures per macro are estimates and the totals are derived.
+
+================= ============ ======== ===================
+Macro             Power (mW)   Count    Per slice (mW)
+================= ============ ======== ===================
+fakeram_256x128   3.0          4        12.0
+fakeram_256x64    1.8          2        3.6
+Slice total                             15.6
+Eight slices                            124.8
+================= ============ ======== ===================
+
+Standard-cell power is taken from the power analysis of each block's own
+netlist.
+
+14.3 Threshold-voltage mix
+--------------------------
+
+SLVT cells may make up at most 32% of the cells of each level, counted
+separately for the slice and the top. LVT cells are not restricted.
