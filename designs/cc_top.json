@@ -9,6 +9,7 @@
     "rtl/slice/cc_divider.sv",
     "rtl/slice/cc_rtt.sv",
     "rtl/slice/cc_window.sv",
+    "rtl/slice/cc_csa_tree.sv",
     "rtl/slice/cc_scoreboard.sv",
     "rtl/slice/cc_recovery.sv",
     "rtl/slice/cc_output.sv",
@@ -24,24 +25,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "fabric_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "cc_top_tb",
-    "files": ["tb/cc_top_tb.sv"],
+    "files": [
+      "tb/cc_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/top"],
+    "data": [
+      "tests/cases/top"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cc_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "cc_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "cc_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["sdc/cc_top.sdc"]},
-  "goal": {"figure": "bench_ack_rate_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "sdc/cc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ack_rate_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
