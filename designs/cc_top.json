@@ -59,7 +59,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=row3_rate",
+      "+test=order",
+      "+test=sack_recovery",
+      "+test=fabric_reset",
+      "+test=core_reset",
+      "+test=handshake_reset",
+      "+test=both_resets",
+      "+test=ahb",
+      "+test=timestamp"
     ]
   },
   "spec": "doc/spec.rst",
