@@ -57,18 +57,36 @@ module cc_counters (
     .q   (request_sync)
   );
 
-  // read_select is held by the fabric side from the request toggle until
-  // the acknowledge returns, so it is sampled here without a synchroniser.
+  // read_select is held by the fabric side from the request toggle until the
+  // acknowledge returns. It is registered in the core domain one cycle before
+  // the counter is captured, so the crossing ends at a flop and the counter
+  // multiplexer is a core-domain path.
+  logic [4:0] select_core;
+  logic       capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+    end else begin
+      capture <= fabric_ready_sync && request_sync != read_ack && !capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fabric_ready_sync && request_sync != read_ack && !capture) begin
+      select_core <= read_select;
+    end
+  end
+
   logic [7:0][31:0] slice_selected;
 
   for (genvar s = 0; s < 8; s++) begin : g_select
-    assign slice_selected[s] = read_select[1] ? count[s][2]
-                             : (read_select[0] ? count[s][1] : count[s][0]);
+    assign slice_selected[s] = select_core[1] ? count[s][2]
+                             : (select_core[0] ? count[s][1] : count[s][0]);
   end
 
-  assign selected = slice_selected[read_select[4:2]];
-
-  assign take = fabric_ready_sync && request_sync != read_ack;
+  assign selected = slice_selected[select_core[4:2]];
+  assign take     = capture;
 
   // A core reset clears the valid flag even under a settled acknowledge, so
   // a reset just after the capture still ends the read with ERROR. The fabric
