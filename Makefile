@@ -1,0 +1,189 @@
+# ==============================================================================
+# Makefile
+# Verification and implementation flow of both levels
+# ==============================================================================
+
+SHELL       := /bin/bash
+ROOT        := $(abspath .)
+BUILD       := $(ROOT)/build/cc_slice
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+PYTHON      ?= python3
+PYTHON_EXE  ?= python3
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+THREADS     := 8
+RUN         ?= slice_place
+
+SLICE_RTL   ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/slice/*.sv))
+
+export BUILD_DIR := $(BUILD)
+export FLOW_DIR  := $(ROOT)/flow
+export SLICE_SDC := $(ROOT)/sdc/cc_slice.sdc
+export SLICE_RTL
+export TMPDIR    := /tmp
+
+STAMP       := $(PYTHON) scripts/stamp.py
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+COMMON      := flow/common/platform.tcl flow/slice/settings.tcl
+SESSION     := $(COMMON) flow/common/open.tcl sdc/cc_slice.sdc sdc/cc_slice_budgets.tcl /opt/signoff/sdc.tcl
+
+inputs_1_synth        = flow/slice/1_synth.tcl flow/slice/scan_map.v $(COMMON) $(SLICE_RTL)
+inputs_2_floorplan    = flow/slice/2_floorplan.tcl $(SESSION) $(BUILD)/1_synth.v
+inputs_3_pdn          = flow/slice/3_pdn.tcl $(SESSION) $(BUILD)/2_floorplan.odb
+inputs_4_global_place = flow/slice/4_global_place.tcl $(SESSION) $(BUILD)/3_pdn.odb
+inputs_5_detail_place = flow/slice/5_detail_place.tcl $(SESSION) $(BUILD)/4_global_place.odb
+inputs_6_report       = flow/slice/6_report.tcl flow/slice/6_layout.py $(SESSION) $(BUILD)/5_detail_place.odb
+
+.PHONY: all synth floorplan pdn global_place detail_place report budgets libs ci-slice clean-slice FORCE
+.DELETE_ON_ERROR:
+
+all: report
+
+# Each stamp is rewritten only when the content of its inputs changes, so a
+# stage reruns on an edit and not on a fresh date.
+$(BUILD)/stamps/%.stamp: FORCE | libs
+	@$(STAMP) $@ $(inputs_$*)
+
+$(BUILD)/stamps/2_floorplan.stamp:    $(BUILD)/1_synth.v
+$(BUILD)/stamps/3_pdn.stamp:          $(BUILD)/2_floorplan.odb
+$(BUILD)/stamps/4_global_place.stamp: $(BUILD)/3_pdn.odb
+$(BUILD)/stamps/5_detail_place.stamp: $(BUILD)/4_global_place.odb
+$(BUILD)/stamps/6_report.stamp:       $(BUILD)/5_detail_place.odb
+
+# Runs a stage with its log and wall time under build/cc_slice/logs.
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "[$(1)] running"
+	@start=$$(date +%s); \
+	if ! $(2) > $(BUILD)/logs/$(1).log 2>&1; then \
+	    tail -20 $(BUILD)/logs/$(1).log; echo "[$(1)] failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start ))" > $(BUILD)/logs/$(1).time; \
+	echo "[$(1)] done in $$(( $$(date +%s) - start )) s"
+endef
+
+# ------------------------------------------------------------------------------
+# Run-time library copies
+# ------------------------------------------------------------------------------
+
+LIB_GROUPS  := AO_LVT AO_SLVT INVBUF_LVT INVBUF_SLVT OA_LVT OA_SLVT SIMPLE_LVT SIMPLE_SLVT
+LIB_COPIES  := $(foreach corner,SS FF,$(foreach group,$(LIB_GROUPS), \
+                 $(patsubst $(PLATFORM)/lib/NLDM/%.lib.gz,$(BUILD)/lib/%.lib, \
+                   $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(corner)_nldm_*.lib.gz)))) \
+               $(BUILD)/lib/fakeram_256x128_ff.lib $(BUILD)/lib/fakeram_256x64_ff.lib
+
+libs: $(LIB_COPIES)
+
+$(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# The fast corner reads the SRAM view under a second library name.
+$(BUILD)/lib/%_ff.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '1s/^library($*)/library($*_ff)/' $< > $@
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+budgets:
+	$(PYTHON) scripts/slice_budgets.py
+
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_floorplan.odb
+pdn:          $(BUILD)/3_pdn.odb
+global_place: $(BUILD)/4_global_place.odb
+detail_place: $(BUILD)/5_detail_place.odb
+report:       $(BUILD)/stamps/6_report.done
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/1_synth.stamp
+	@test -n "$(strip $(SLICE_RTL))" || { echo "no RTL in rtl/common or rtl/slice (set SLICE_RTL)"; exit 1; }
+	$(call run_stage,1_synth,$(YOSYS) -c flow/slice/1_synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan.stamp
+	$(call run_stage,2_floorplan,$(OPENROAD_RUN) flow/slice/2_floorplan.tcl)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/3_pdn.stamp
+	$(call run_stage,3_pdn,$(OPENROAD_RUN) flow/slice/3_pdn.tcl)
+
+$(BUILD)/4_global_place.odb: $(BUILD)/stamps/4_global_place.stamp
+	$(call run_stage,4_global_place,$(OPENROAD_RUN) flow/slice/4_global_place.tcl)
+
+$(BUILD)/5_detail_place.odb: $(BUILD)/stamps/5_detail_place.stamp
+	$(call run_stage,5_detail_place,$(OPENROAD_RUN) flow/slice/5_detail_place.tcl)
+
+$(BUILD)/stamps/6_report.done: $(BUILD)/stamps/6_report.stamp
+	$(call run_stage,6_report,RUN=$(RUN) $(OPENROAD_RUN) flow/slice/6_report.tcl)
+	$(call run_stage,6_layout,$(PYTHON_EXE) flow/slice/6_layout.py $(BUILD)/5_detail_place.def $(ROOT)/runs/$(RUN).png)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+CHECK_DB ?= $(BUILD)/4_global_place.odb
+
+# Fails on an unconstrained endpoint, an SDC name that matches nothing, an
+# illegal macro, an open supply, or a floorplan that leaves its settings.
+ci-slice: $(BUILD)/4_global_place.odb
+	$(PYTHON) scripts/slice_budgets.py --check
+	$(call run_stage,ci_checks,CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) flow/slice/ci_checks.tcl)
+	$(PYTHON) flow/slice/check_log.py $(BUILD)/logs/2_floorplan.log $(BUILD)/logs/3_pdn.log \
+	    $(BUILD)/logs/4_global_place.log $(BUILD)/logs/ci_checks.log
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -python -exit scripts/check_floorplan.py
+
+clean-slice:
+	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/1_synth.v
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+
+include flow/top/top.mk
+
+# ------------------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------------------
+
+SIGNOFF      ?= signoff
+SIGNOFF_OUT  := $(ROOT)/build/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test print-test-steps test-model test-xcheck test-bench test-bench-slice test-bench-top test-early
+
+# The CI entry point: every step below must pass.
+TEST_STEPS := test-model test-xcheck test-bench-slice test-bench-top ci-slice test-early
+
+test: $(TEST_STEPS)
+
+print-test-steps:
+	@echo $(TEST_STEPS)
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+test-xcheck:
+	scripts/xcheck.sh
+
+test-bench: test-bench-slice test-bench-top
+
+test-bench-slice:
+	$(SIGNOFF) run signoff/cc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_slice
+
+test-bench-top:
+	$(SIGNOFF) run signoff/cc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top
+
+# The slice is judged on its placed database, the top on its synthesised
+# netlist, which CI does not place.
+test-early: $(BUILD)/4_global_place.odb
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/cc_slice.toml --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/early_slice
+	$(SIGNOFF) run signoff/cc_top.toml --early $(TOP_BUILD)/1_synth.v --out $(SIGNOFF_OUT)/early_top

@@ -1,0 +1,64 @@
+# ==============================================================================
+# settings.tcl
+# cc_slice implementation settings by stage
+# ==============================================================================
+# Plain 'set NAME VALUE' lines only: scripts/check_floorplan.py reads this file too.
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set design_name          cc_slice
+set scoreboard_segments  128
+set clock_port           core_clk
+set scan_enable_port     scan_en
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set abc_delay_target     900
+set keep_hierarchy_cost  400
+set scan_flop_prefix     SDFH
+set clock_gate_cell      ICGx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set target_utilisation   0.53
+set core_height          175.0
+set core_margin          1.08
+set tap_area_share       0.02
+set channel_width        10.0
+set macro_halo           1.0
+set pin_layers           "M4 M6"
+set pin_edge             east
+set min_routing_layer    M2
+set min_clock_layer      M4
+set max_routing_layer    M6
+set macro_orientation    MY
+
+# Macro columns from the far (west) edge inwards: name, master, instance pattern.
+set macro_columns        "context fakeram_256x128 *u_context* scoreboard fakeram_256x128 *u_scoreboard* rtt fakeram_256x64 *u_rtt*"
+
+# ------------------------------------------------------------------------------
+# Power grid and taps
+# ------------------------------------------------------------------------------
+
+set tap_distance         25
+set strap_pitch_m5       5.4
+set strap_pitch_m6       5.4
+set supply_pin_layer     M6
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+set thread_count         8
+set place_density        0.62
+set setup_margin         0
+set repair_tns_percent   0
+set repair_iterations    400
+set slvt_share_limit     0.32
+set utilisation_window   0.04

@@ -1,0 +1,97 @@
+# ==============================================================================
+# 3_pdn.tcl
+# cc_top taps and power grid, M1 to M9
+# ==============================================================================
+
+source $::env(FLOW_DIR)/top/load.tcl
+read_physical_views
+load_stage $build/2_floorplan.odb
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+global_connect
+
+# ------------------------------------------------------------------------------
+# Standard cell grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch $strap_pitch_m7 -offset 3.24
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch $strap_pitch_m8 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch $strap_pitch_m9 -offset 6.0
+
+# The default via arrays break the deck's cut spacing above M6, so the M6-M7
+# and M8-M9 arrays are given explicit cut pitches.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Slice supply pins
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -macro -name slices -cells $slice_name -voltage_domains CORE \
+    -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+global_connect
+
+# ------------------------------------------------------------------------------
+# Bump feed points
+# ------------------------------------------------------------------------------
+
+# One VDD and one VSS bump in every 50 um cell, each on the M9 strap of its net
+# nearest the cell's centre. The list feeds the later IR analysis.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_x [ord::dbu_to_microns [$die xMax]]
+set die_y [ord::dbu_to_microns [$die yMax]]
+set sources [open $build/power_sources.toml w]
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
+            lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+    set straps [lsort -unique -real $straps]
+    if {![llength $straps]} { error "$net_name has no M9 strap" }
+    set points {}
+    for {set y0 0} {$y0 < $die_y} {set y0 [expr {$y0 + $bump_pitch}]} {
+        for {set x0 0} {$x0 < $die_x} {set x0 [expr {$x0 + $bump_pitch}]} {
+            set centre_x [expr {min($x0 + $bump_pitch / 2, $die_x)}]
+            set centre_y [expr {min($y0 + $bump_pitch / 2, ($y0 + $die_y) / 2)}]
+            set best [lindex $straps 0]
+            foreach x $straps {
+                if {abs($x - $centre_x) < abs($best - $centre_x)} { set best $x }
+            }
+            lappend points [format {["M9", %.3f, %.3f]} $best $centre_y]
+        }
+    }
+    puts $sources "sources.$net_name = \[[join $points ", "]\]"
+    puts "$net_name: [llength $straps] M9 straps, [llength $points] bumps"
+}
+close $sources
+
+write_db $build/3_pdn.odb
