@@ -48,7 +48,8 @@
       "+test=old_ack",
       "+test=backpressure",
       "+test=reset",
-      "+test=config"
+      "+test=config",
+      "+test=scoreboard"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,7 +34,7 @@ The following table lists the fixed sizes.
 Item                           Value        Note
 ============================== ============ =======================================
 Connections                    4,096        512 a slice
-``SCOREBOARD_SEGMENTS`` (S)    128          accepted range 64 to 128
+``SCOREBOARD_SEGMENTS`` (S)    64           accepted range 64 to 128
 Slice rate                     468.75 M/s   one descriptor every two cycles
 Slice port to port             16 cycles    without contention, see section 4.6
 Same-connection re-read        12 cycles    limit 16

@@ -138,7 +138,7 @@ def lost_bound(bits):
 
 class Config:
     def __init__(self, mss=1460, init_ssthresh=0xFFFFFF, rto_init=1000,
-                 rto_min=1000, rto_max=60000, segments=128):
+                 rto_min=1000, rto_max=60000, segments=64):
         for name, value, width in (("init_ssthresh", init_ssthresh, 24),
                                    ("rto_init",      rto_init,      16),
                                    ("rto_min",       rto_min,       16),

@@ -46,3 +46,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "synthesis"
 reason = "scan flops are mapped in synthesis and stitched into chains in placement order"
+
+# ------------------------------------------------------------------------------
+# Port budgets (from scripts/slice_budgets.py, as shares of the period)
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name      = ["ack_valid", "ack_desc", "upd_credit"]
+input_pct = [0.0, 64.0]
+
+[[timing.port]]
+name      = ["rst_n", "cfg_*", "scan_en", "test_mode", "scan_in"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = ["ack_credit", "upd_valid", "upd_data"]
+output_pct = [0.0, 64.0]
+
+[[timing.port]]
+name       = ["evt_*", "scan_out"]
+output_pct = [0.0, 60.0]

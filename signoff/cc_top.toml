@@ -28,7 +28,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "cc_slice"
 lef  = "build/cc_slice/views/cc_slice.lef"
 gds  = "build/cc_slice/final.gds"
-lib  = { slow = "build/cc_slice/views/cc_slice_SS.lib", typical = "build/cc_slice/views/cc_slice_TT.lib", fast = "build/cc_slice/views/cc_slice_FF.lib" }
+lib  = { slow = "build/cc_slice/views/cc_slice_ss.lib", typical = "build/cc_slice/views/cc_slice_tt.lib", fast = "build/cc_slice/views/cc_slice_ff.lib" }
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -53,3 +53,53 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "synthesis"
 reason = "scan flops are mapped in synthesis and stitched into chains in placement order"
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's limits
+# ------------------------------------------------------------------------------
+
+# The transmit scheduler's count sits with the egress logic, so it takes the
+# egress budget.
+[[timing.port]]
+name     = ["ts_now"]
+input_ns = [0.0, 0.48]
+
+# HRESETn is released synchronously to fabric_clk, as AHB-Lite requires.
+[[timing.port]]
+name     = ["fabric_rst_n"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name      = ["scan_in"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["scan_out"]
+output_pct = [0.0, 50.0]
+
+# Shift mode keeps the functional budgets on the functional ports.
+[[timing.port]]
+name     = ["ack0_valid", "ack0_desc", "ack1_valid", "ack1_desc"]
+modes    = ["shift"]
+input_ns = [0.0, 0.693]
+
+[[timing.port]]
+name      = ["ack0_ready", "ack1_ready"]
+modes     = ["shift"]
+output_ns = [0.0, 0.693]
+
+[[timing.port]]
+name      = ["upd0_valid", "upd0_data", "upd1_valid", "upd1_data"]
+modes     = ["shift"]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name     = ["upd0_ready", "upd1_ready"]
+modes    = ["shift"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]

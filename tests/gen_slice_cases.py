@@ -4,7 +4,9 @@
 # Stimulus and expected results for cc_slice_tb
 # =============================================================================
 
+import pathlib
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -37,10 +39,16 @@ STIM_DIGITS = 52
 EXP_DIGITS  = 25
 CFG_DIGITS  = 64
 
-MASK32 = (1 << 32) - 1
+MASK32      = (1 << 32) - 1
+BYTES_LIMIT = (1 << 24) - 1
+
+# The scoreboard size is the RTL's parameter default
+SLICE_RTL = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "slice" / "cc_slice.sv"
+SEGMENTS = int(re.search(r"parameter\s+int\s+SCOREBOARD_SEGMENTS\s*=\s*(\d+)",
+                         SLICE_RTL.read_text()).group(1))
 
 DEFAULT_CONFIG = dict(mss=1460, init_ssthresh=0xFFFFFF, rto_init=1000,
-                      rto_min=1000, rto_max=60000, segments=128)
+                      rto_min=1000, rto_max=60000, segments=SEGMENTS)
 
 
 # -----------------------------------------------------------------------------
@@ -205,6 +213,52 @@ def round_robin(case, flows, rounds, **kwargs):
     for _ in range(rounds):
         for flow in flows:
             flow.random_step(**kwargs)
+
+
+def interleave(sequences):
+    """Steps several per-connection generators in turn until all are done."""
+    active = list(sequences)
+    while active:
+        for sequence in list(active):
+            if next(sequence, None) is None:
+                active.remove(sequence)
+
+
+def retransmit_all(flow, limit=130):
+    """Duplicate ACKs until recovery has no hole left to resend."""
+    offsets = []
+    for _ in range(limit):
+        update = flow.ack(0)
+        if update["recovery"] and not update["rxt_valid"]:
+            return offsets
+        if update["rxt_valid"]:
+            offsets.append(update["rxt_offset"])
+        yield True
+    raise AssertionError(f"conn index {flow.index}: holes left after {limit} ACKs")
+
+
+def near_carry_advances(mss, count):
+    """ACK advances whose reciprocal product lies within 2^17 below a whole segment.
+
+    Only dbytes one short of a multiple of MSS get that close, and only for
+    some jumbo MSS values. The advances are also picked with bit 17 of the
+    partial-product sum of rows 6 to 8 clear, so that a stuck carry-save bit
+    moves the segment advance.
+    """
+    recip = -(-(1 << 32) // mss)
+    found = []
+    for segments in range(2, SEGMENTS - 6):
+        dbytes = segments * mss - 1
+        product = dbytes * recip
+        if product % (1 << 32) < (1 << 32) - (1 << 17):
+            continue
+        rows = [(recip >> row) & (dbytes >> (17 - row)) & 1 for row in (6, 7, 8)]
+        if rows[0] ^ rows[1] ^ rows[2]:
+            continue
+        found.append(dbytes)
+    assert len(found) >= count, (mss, found)
+    step = len(found) // count
+    return found[::step][:count]
 
 
 # -----------------------------------------------------------------------------
@@ -595,8 +649,125 @@ def case_config():
     return case
 
 
+def case_scoreboard():
+    case = Case("scoreboard", 1111, 2)
+    rng = case.rng
+
+    # holes at every offset up to S - 8 or S - 3, resent one per ACK
+    def long_recovery(index, sacks, holes):
+        flow = Flow(case, index)
+        flow.open()
+        flow.rwnd = 1 << 20
+        flow.sent(200)
+        update = flow.ack(0, sacks=sacks)
+        assert update["rxt_valid"] and update["rxt_offset"] == 0, update
+        yield True
+        offsets = yield from retransmit_all(flow)
+        assert offsets == list(range(1, holes)), offsets
+        flow.ack(flow.outstanding)
+        yield True
+
+    interleave([long_recovery(60, [(SEGMENTS - 8, 200)], SEGMENTS - 8),
+                long_recovery(61, [(0, 0), (9, 3), (SEGMENTS - 3, SEGMENTS)], SEGMENTS - 3)])
+    case.drain()
+
+    # three SACK ranges at random offsets, then every hole resent
+    def random_range(start=None):
+        if start is None:
+            start = rng.randrange(1, SEGMENTS)
+        roll = rng.random()
+        if roll < 0.1:
+            return (start, rng.randint(0, start))
+        if roll < 0.2:
+            return (start, rng.randint(129, 255))
+        if roll < 0.25:
+            return (rng.randint(128, 254), 255)
+        return (start, min(start + rng.randint(1, 6), 255))
+
+    # The third range starts at every offset with bit 1 set, once each.
+    third_starts = [start for start in range(2, SEGMENTS) if start & 2]
+    rng.shuffle(third_starts)
+
+    def sack_ranges():
+        third = third_starts.pop() if third_starts else None
+        return [random_range(), random_range(), random_range(third)]
+
+    def sack_episodes(index, episodes):
+        flow = Flow(case, index)
+        for _ in range(episodes):
+            flow.open()
+            flow.rwnd = 3 << 20
+            flow.sent(rng.randint(130, 160))
+            yield True
+            for _ in range(rng.randint(2, 4)):
+                flow.ack(0, sacks=sack_ranges())
+                yield True
+            yield from retransmit_all(flow)
+            flow.ack(flow.outstanding)
+            yield True
+
+    interleave([sack_episodes(index, 3) for index in spread_indices(rng, 8)])
+    assert not third_starts, third_starts
+    case.drain()
+
+    # partial ACKs in recovery whose segment advance is one carry from the next
+    for mss in (9203, 9189, 9165):
+        case.config(mss=mss)
+
+        def partial_ack(index, dbytes):
+            advance = (dbytes * case.model.config.mss_recip) >> 32
+            flow = Flow(case, index)
+            flow.open()
+            flow.rwnd = 3 << 20
+            flow.sent(200)
+            yield True
+            flow.ack(0, sacks=[(advance, advance + 1), (advance + 2, advance + 5)])
+            yield True
+            update = flow.ack(0, extra_bytes=dbytes)
+            assert update["rxt_valid"] and update["rxt_offset"] == 1, update
+            yield True
+            for _ in range(4):
+                flow.ack(0, extra_bytes=rng.randint(1, 3 * mss))
+                yield True
+            flow.ack(flow.outstanding)
+            yield True
+
+        interleave([partial_ack(index, dbytes) for index, dbytes
+                    in zip(spread_indices(rng, 4), near_carry_advances(mss, 4))])
+        case.drain()
+
+    # ACK advances of every size, up to and beyond 2^24 - 1 bytes
+    for mss in (536, 1460, 4000, 9216):
+        case.config(mss=mss)
+
+        def advances(index):
+            flow = Flow(case, index)
+            flow.open()
+            flow.rwnd = 3 << 20
+            flow.sent(rng.randint(60, 250))
+            yield True
+            flow.ack(0, sacks=[(3, 5), (6, 9), (rng.randint(10, 60), 127)])
+            yield True
+            for _ in range(8):
+                bytes_left = (flow.high - flow.una) & MASK32
+                if bytes_left < 2:
+                    break
+                flow.ack(0, extra_bytes=rng.randint(1, bytes_left - 1),
+                         sacks=[random_range() for _ in range(3)])
+                yield True
+            flow.sent(rng.randint(20, 100))
+            flow.ack(0, extra_bytes=rng.choice((BYTES_LIMIT, BYTES_LIMIT + 1,
+                                                rng.randint(BYTES_LIMIT, 1 << 30))))
+            yield True
+
+        interleave([advances(index) for index in spread_indices(rng, 6)])
+        case.drain()
+    return case
+
+
 CASES = (case_workload, case_latency, case_reread, case_burst, case_sack,
-         case_recovery, case_old_ack, case_backpressure, case_reset, case_config)
+         case_recovery, case_old_ack, case_backpressure, case_reset, case_config,
+         case_scoreboard)
 
 
 def main():

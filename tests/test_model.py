@@ -66,7 +66,7 @@ def test_config_defaults():
     assert config.init_cwnd == 4380
     assert config.init_ssthresh == 0xFFFFFF
     assert (config.rto_init, config.rto_min, config.rto_max) == (1000, 1000, 60000)
-    assert config.segments == 128
+    assert config.segments == 64
 
 
 def test_config_mss_clamp():
@@ -324,7 +324,7 @@ def test_scoreboard_shift_and_size():
     step(target, ACK, 4920)
     assert target.connection(CONN).scoreboard == 0xF << 58
 
-    target = opened()
+    target = opened(Config(segments=128))
     target.connection(CONN).scoreboard = 1 << 110
     step(target, ACK, 1000 + 100 * MSS)
     assert target.connection(CONN).scoreboard == 1 << 10

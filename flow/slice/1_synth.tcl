@@ -34,7 +34,7 @@ set blackboxes {}
 foreach name {fakeram_256x128 fakeram_256x64 ICGx2_ASAP7_75t_L} {
     lappend blackboxes --blackboxed-module $name
 }
-read_slang --top $design_name -G SCOREBOARD_SEGMENTS=$scoreboard_segments \
+read_slang --top $design_name \
     --keep-hierarchy --ignore-assertions -D SYNTHESIS {*}$blackboxes {*}$::env(SLICE_RTL)
 setattr -unset init
 hierarchy -check -top $design_name
@@ -43,18 +43,16 @@ hierarchy -check -top $design_name
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
-# Units above the cost threshold keep their module, so cells can be counted per unit.
 synth -top $design_name -run :fine
 
-# Cost of a library cell in NAND2 equivalents, from its Liberty area. Macros
-# count nothing, so their wrappers dissolve into the unit that holds them.
-set nand2_area 0.08748
-foreach box [tee -q -s result.string select -list-mod =A:area =A:liberty_cell %i] {
-    set area [rtlil::get_attr -mod -string $box area]
-    set cost [expr {$area > 100.0 ? 0 : int($area / $nand2_area)}]
-    rtlil::set_attr -mod -uint $box gate_cost_equivalent $cost
+# The plan's units keep their modules, so cells can be counted per unit.
+# Helper modules such as the carry-save trees dissolve into their unit: ABC
+# sets its delay target per module, and a tree mapped alone hides its share
+# of a register-to-register path from the adder that follows it.
+setattr -mod -unset keep_hierarchy *
+foreach unit $kept_units {
+    setattr -mod -set keep_hierarchy 1 "$unit*"
 }
-keep_hierarchy -min_cost $keep_hierarchy_cost
 synth -top $design_name -flatten -run coarse:fine
 synth -top $design_name -run fine: -noabc
 chformal -remove

@@ -9,7 +9,6 @@
 # ------------------------------------------------------------------------------
 
 set design_name          cc_slice
-set scoreboard_segments  128
 set clock_port           core_clk
 set scan_enable_port     scan_en
 
@@ -17,8 +16,8 @@ set scan_enable_port     scan_en
 # Synthesis
 # ------------------------------------------------------------------------------
 
-set abc_delay_target     900
-set keep_hierarchy_cost  400
+set abc_delay_target     750
+set kept_units           "cc_issue cc_rtt cc_window cc_divider cc_recovery cc_scoreboard cc_output"
 set scan_flop_prefix     SDFH
 set clock_gate_cell      ICGx2_ASAP7_75t_L
 
@@ -58,7 +57,7 @@ set supply_pin_layer     M6
 set thread_count         8
 set place_density        0.62
 set setup_margin         0
-set repair_tns_percent   0
+set repair_tns_percent   100
 set repair_iterations    400
 set slvt_share_limit     0.32
 set utilisation_window   0.04

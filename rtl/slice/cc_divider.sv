@@ -1,6 +1,6 @@
 // ============================================================================
 // cc_divider.sv
-// Pipelined radix-4 divider for congestion avoidance
+// Pipelined radix-16 divider for congestion avoidance
 // ============================================================================
 
 module cc_divider (
@@ -12,134 +12,136 @@ module cc_divider (
 
   localparam int STAGES = 6;
 
-  // One radix-4 restoring step on remainder bits [26:2j]. The remainder is
-  // below 4*d*4^j on entry, so the digit is the largest k in 0..3 with
-  // k*d*4^j <= remainder.
-  function automatic logic [28:0] digit_step(
-    input logic [26:0] remainder,
-    input logic [23:0] d1,
-    input logic [25:0] d3,
-    input int          j
-  );
-    logic [27:0] part;
-    logic [27:0] diff1;
-    logic [27:0] diff2;
-    logic [27:0] diff3;
-    logic [26:0] chosen;
-    logic [1:0]  digit;
-    logic [26:0] low_mask;
-    logic [26:0] next;
-
-    part  = 28'(remainder >> (2 * j));
-    diff1 = part - 28'(d1);
-    diff2 = part - 28'({d1, 1'b0});
-    diff3 = part - 28'(d3);
-
-    if (!diff3[27]) begin
-      digit  = 2'd3;
-      chosen = diff3[26:0];
-    end else if (!diff2[27]) begin
-      digit  = 2'd2;
-      chosen = diff2[26:0];
-    end else if (!diff1[27]) begin
-      digit  = 2'd1;
-      chosen = diff1[26:0];
-    end else begin
-      digit  = 2'd0;
-      chosen = part[26:0];
-    end
-
-    low_mask = (27'd1 << (2 * j)) - 27'd1;
-    next     = (remainder & low_mask) | (chosen << (2 * j));
-    return {digit, next};
-  endfunction
-
   // --------------------------------------------------------------------------
-  // Stage 1: saturation, 3*d and digits 11 and 10
+  // One radix-16 digit per stage
   // --------------------------------------------------------------------------
 
-  // The two top digits only see remainder bits [26:20], so a divisor of
-  // 128 or more gives zeros there. A local 3*d on eight bits keeps the full
-  // 3*d adder off this path.
-  logic        small_divisor;
-  logic [23:0] narrow_d1;
-  logic [25:0] narrow_d3;
-  logic [9:0]  small_d3;
-  logic [28:0] step11;
-  logic [28:0] step10;
-  logic        saturate;
+  // Stage s finds quotient digit j = 5 - s from remainder bits [26:4j]. The
+  // window is below 16*d and below 2^WIDTH, so every subtraction is trimmed to
+  // WIDTH + 1 bits and the fifteen candidates k*d are tried side by side.
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam int SHIFT = 4 * (STAGES - 1 - s);
+    localparam int WIDTH = 27 - SHIFT;
+    localparam int BITS  = WIDTH + 1;
 
-  assign small_divisor = divisor[23:8] == '0;
-  assign small_d3      = {2'b00, divisor[7:0]} + {1'b0, divisor[7:0], 1'b0};
-  assign narrow_d1     = small_divisor ? {16'd0, divisor[7:0]} : '1;
-  assign narrow_d3     = small_divisor ? {16'd0, small_d3} : '1;
+    logic [26:0]    remainder_in;
+    logic [23:0]    d1_in;
+    logic [25:0]    d3_in;
+    logic           saturate_in;
+    logic [3:0]     digit;
+    logic [4*s+3:0] digits;
 
-  assign step11 = digit_step(dividend, narrow_d1, narrow_d3, 11);
-  assign step10 = digit_step(step11[26:0], narrow_d1, narrow_d3, 10);
+    // Stage inputs
+    if (s == 0) begin : g_first
+      assign remainder_in = dividend;
+      assign d1_in        = divisor;
+      assign d3_in        = {2'b00, divisor} + {1'b0, divisor, 1'b0};
+      assign digits       = digit;
 
-  // Quotients of 2^24 and above are clamped. They only occur for divisors
-  // below 8.
-  assign saturate = divisor[23:3] == '0 && divisor[2:0] <= dividend[26:24];
-
-  logic [26:0] remainder_s1;
-  logic [3:0]  digits_s1;
-  logic [23:0] d1_s1;
-  logic [25:0] d3_s1;
-  logic        saturate_s1;
-
-  always_ff @(posedge stage_clk[0]) begin
-    remainder_s1 <= step10[26:0];
-    digits_s1    <= {step11[28:27], step10[28:27]};
-    d1_s1        <= divisor;
-    d3_s1        <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-    saturate_s1  <= saturate;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stages 2 to 6: two digits each
-  // --------------------------------------------------------------------------
-
-  for (genvar s = 1; s < STAGES; s++) begin : g_stage
-    localparam int HIGH   = 11 - 2 * s;
-    localparam int LOW    = 10 - 2 * s;
-    localparam int DIGITS = 4 * s;
-
-    logic [26:0]       remainder_in;
-    logic [DIGITS-1:0] digits_in;
-    logic [23:0]       d1_in;
-    logic [25:0]       d3_in;
-    logic              saturate_in;
-    logic [28:0]       step_high;
-    logic [28:0]       step_low;
-
-    if (s == 1) begin : g_from_first
-      assign remainder_in = remainder_s1;
-      assign digits_in    = digits_s1;
-      assign d1_in        = d1_s1;
-      assign d3_in        = d3_s1;
-      assign saturate_in  = saturate_s1;
-    end else begin : g_from_previous
+      // Quotients of 2^24 and above are clamped. They only occur for
+      // divisors below 8, and a zero divisor clamps as well.
+      assign saturate_in = divisor[23:3] == '0 && divisor[2:0] <= dividend[26:24];
+    end else begin : g_next
       assign remainder_in = g_stage[s-1].g_middle.remainder_q;
-      assign digits_in    = g_stage[s-1].digits_q;
       assign d1_in        = g_stage[s-1].g_middle.d1_q;
       assign d3_in        = g_stage[s-1].g_middle.d3_q;
       assign saturate_in  = g_stage[s-1].g_middle.saturate_q;
+      assign digits       = {g_stage[s-1].digits_q, digit};
     end
 
-    assign step_high = digit_step(remainder_in, d1_in, d3_in, HIGH);
-    assign step_low  = digit_step(step_high[26:0], d1_in, d3_in, LOW);
+    // Window and base multiples
+    logic [WIDTH-1:0] window;
+    logic [BITS-1:0]  extended;
+    logic [BITS-1:0]  multiple [4];
 
-    logic [DIGITS+3:0] digits_q;
+    assign window      = remainder_in[26:SHIFT];
+    assign extended    = {1'b0, window};
+    assign multiple[0] = '0;
+    assign multiple[1] = BITS'(d1_in);
+    assign multiple[2] = BITS'({d1_in, 1'b0});
+    assign multiple[3] = BITS'(d3_in);
+
+    // Candidate differences
+    logic [BITS-1:0] difference [16];
+    logic [16:0]     fits;
+
+    assign difference[0] = extended;
+    assign fits[0]       = 1'b1;
+    assign fits[16]      = 1'b0;
+
+    for (genvar k = 1; k < 16; k++) begin : g_candidate
+      localparam int     UPPER = k / 4;
+      localparam int     LOWER = k % 4;
+      localparam longint LIMIT = ((64'd1 << WIDTH) + k - 1) / k;
+
+      logic in_range;
+
+      // k*d is taken modulo 2^BITS, so the sign is only valid when k*d is
+      // below 2^WIDTH. That test depends on d alone and runs beside the
+      // subtraction as a compare against a constant.
+      assign in_range = 64'(d1_in) < LIMIT;
+
+      if (LOWER == 0) begin : g_upper
+        assign difference[k] = extended - (multiple[UPPER] << 2);
+      end else if (UPPER == 0) begin : g_lower
+        assign difference[k] = extended - multiple[LOWER];
+      end else begin : g_sum
+        logic [BITS-1:0] upper_term;
+        logic [BITS-1:0] lower_term;
+        logic [BITS-1:0] partial_sum;
+        logic [BITS-2:0] carry_window;
+        logic [BITS-2:0] carry_upper;
+        logic [BITS-2:0] carry_lower;
+        logic [BITS-2:0] partial_carry;
+
+        // Window minus two multiples as one carry-save row ahead of a single
+        // subtraction. The two's complement +2 is folded into the shifted
+        // carry, so no second carry input is needed.
+        assign upper_term    = ~(multiple[UPPER] << 2);
+        assign lower_term    = ~multiple[LOWER];
+        assign partial_sum   = extended ^ upper_term ^ lower_term;
+        assign carry_window  = extended[BITS-2:0];
+        assign carry_upper   = upper_term[BITS-2:0];
+        assign carry_lower   = lower_term[BITS-2:0];
+        assign partial_carry = (carry_window & carry_upper) | (carry_window & carry_lower) | (carry_upper & carry_lower);
+        assign difference[k] = partial_sum - {~partial_carry, 1'b0};
+      end
+
+      assign fits[k] = in_range && !difference[k][WIDTH];
+    end
+
+    // Digit and remainder select
+    logic [15:0]      chosen;
+    logic [WIDTH-1:0] selected;
+
+    // The fits vector is a thermometer code, so the top set bit marks the
+    // digit and a one-hot AND-OR replaces the priority chain.
+    assign chosen = fits[15:0] & ~fits[16:1];
+
+    always_comb begin
+      digit    = '0;
+      selected = '0;
+      for (int k = 0; k < 16; k++) begin
+        digit    = digit | ({4{chosen[k]}} & 4'(k));
+        selected = selected | ({WIDTH{chosen[k]}} & difference[k][WIDTH-1:0]);
+      end
+    end
+
+    // Stage registers
+    logic [4*s+3:0] digits_q;
 
     if (s < STAGES - 1) begin : g_middle
+      logic [26:0] remainder_next;
       logic [26:0] remainder_q;
       logic [23:0] d1_q;
       logic [25:0] d3_q;
       logic        saturate_q;
 
+      assign remainder_next = {selected, remainder_in[SHIFT-1:0]};
+
       always_ff @(posedge stage_clk[s]) begin
-        remainder_q <= step_low[26:0];
-        digits_q    <= {digits_in, step_high[28:27], step_low[28:27]};
+        remainder_q <= remainder_next;
+        digits_q    <= digits;
         d1_q        <= d1_in;
         d3_q        <= d3_in;
         saturate_q  <= saturate_in;
@@ -147,10 +149,10 @@ module cc_divider (
     end else begin : g_last
       logic unused_remainder;
 
-      assign unused_remainder = ^step_low[26:0];
+      assign unused_remainder = ^selected;
 
       always_ff @(posedge stage_clk[s]) begin
-        digits_q <= saturate_in ? '1 : {digits_in, step_high[28:27], step_low[28:27]};
+        digits_q <= saturate_in ? '1 : digits;
       end
     end
   end

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module cc_scoreboard #(
-  parameter int SCOREBOARD_SEGMENTS = 128
+  parameter int SCOREBOARD_SEGMENTS = 64
 ) (
   input  logic [13:6]                    stage_clk,
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module cc_slice #(
-  parameter int SCOREBOARD_SEGMENTS = 128
+  parameter int SCOREBOARD_SEGMENTS = 64
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
