@@ -120,7 +120,7 @@ $(BUILD)/5_detail_place.odb: $(BUILD)/stamps/5_detail_place.stamp
 
 $(BUILD)/stamps/6_report.done: $(BUILD)/stamps/6_report.stamp
 	$(call run_stage,6_report,RUN=$(RUN) $(OPENROAD_RUN) flow/slice/6_report.tcl)
-	$(call run_stage,6_layout,$(PYTHON_EXE) flow/slice/6_layout.py $(BUILD)/5_detail_place.def $(ROOT)/runs/$(RUN).png)
+	$(call run_stage,6_layout,$(OPENROAD) -no_init -no_splash -python -exit scripts/layout_png.py $(BUILD)/5_detail_place.odb $(ROOT)/runs/$(RUN).png 500)
 	@touch $@
 
 # ------------------------------------------------------------------------------

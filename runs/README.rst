@@ -1,23 +1,46 @@
 .. ============================================================================
 .. README.rst
-.. Placement runs of cc_slice
+.. Placement runs of both levels
 .. ============================================================================
 
 =========================
-cc_slice placement runs
+Runs
 =========================
 
-Each row is one run of ``make report`` through detailed placement. Timing is
-read at the SS corner with placement parasitics and ideal clocks. The
-utilisation counts standard cells, taps and macros over the core.
+Each row is one run that decided something. Timing is read at the SS corner
+with placement parasitics and ideal clocks (5% derate, 10% on the SRAMs, 32 ps
+of setup uncertainty). Hold is read at SS and FF before any hold repair.
+Overflow and DRC count are given once a run reaches global routing. Area is
+the standard-cell area. The utilisation counts standard cells, taps and macros
+over the core.
 
-The following table lists the runs.
+cc_slice runs
+=============
 
-================ ============ ========== ========== ======= ====== ====== ===== ======================
-Run              Setup (ps)   TNS (ps)   Hold (ps)  Cells   Util.  SLVT   Core  Record
-================ ============ ========== ========== ======= ====== ====== ===== ======================
-slice_place_rtl1 -183.3       -11619.4   -9.9 (FF)  39,459  0.520  3.1%   145.4 ``slice_place_rtl1.rst``
-================ ============ ========== ========== ======= ====== ====== ===== ======================
+The following table lists the slice runs.
 
-The core height is 175.23 um in every run. The core column gives the width in
-micrometres.
+================ ================= ========= ========== ============= ======== ===== ========== ======= =========
+Run              Stage reached     WNS (ps)  TNS (ps)   Hold (ps)     Overflow DRC   Area (um2) Util.   Commit
+================ ================= ========= ========== ============= ======== ===== ========== ======= =========
+slice_place_rtl1 detailed place    -183.3    -11,619    -8.0 / -9.9   n/a      n/a   6,105      0.520   cf6ad8e
+exp_a            detailed place    -179.7    -11,703    -8.0 / -10.5  n/a      n/a   5,304      0.521   cf6ad8e
+exp_d            detailed place    -729.0    -17,398    -8.3 / -10.7  n/a      n/a   5,901      0.518   cf6ad8e
+slice_place_2    detailed place    -41.8     -277       -8.0 / -10.2  n/a      n/a   5,621      0.518   c525d9f
+================ ================= ========= ========== ============= ======== ===== ========== ======= =========
+
+Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
+divider and repair over every endpoint but still mapped the carry-save trees
+alone. Records: ``slice_place_rtl1.rst``, ``slice_scoreboard_size.rst``,
+``slice_place_2.rst``.
+
+cc_top runs
+===========
+
+The following table lists the top-level runs. Timing is read at the SS corner
+with placement parasitics and ideal clocks.
+
+============== ============ ================= ========= =========== ========= ========== ====== ========== ========
+Run            Level        Stage reached     WNS (ps)  TNS (ps)    Hold (ps) Overflow   DRC    Area (um2) Commit
+============== ============ ================= ========= =========== ========= ========== ====== ========== ========
+place_free     cc_top       legal, no repair  -8,851    -11,419,617 0.3 (SS)  0.10       n/a    6,043      cf6ad8e
+============== ============ ================= ========= =========== ========= ========== ====== ========== ========
