@@ -69,7 +69,8 @@
       "+test=handshake_reset",
       "+test=both_resets",
       "+test=ahb",
-      "+test=timestamp"
+      "+test=timestamp",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

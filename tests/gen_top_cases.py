@@ -5,6 +5,7 @@
 # =============================================================================
 
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -48,8 +49,19 @@ DEFAULTS = dict(mss=1460, init_ssthresh=0xFFFFFF, rto_init=1000,
                 rto_min=1000, rto_max=60000)
 
 
+def scoreboard_segments():
+    text = (ROOT / "rtl" / "slice" / "cc_slice.sv").read_text()
+    found = re.search(r"parameter\s+int\s+SCOREBOARD_SEGMENTS\s*=\s*(\d+)", text)
+    if not found:
+        raise SystemExit("gen_top_cases: no SCOREBOARD_SEGMENTS default in cc_slice.sv")
+    return int(found.group(1))
+
+
+SEGMENTS = scoreboard_segments()
+
+
 def make_config(**values):
-    return model.Config(**{**DEFAULTS, **values}, segments=128)
+    return model.Config(**{**DEFAULTS, **values}, segments=SEGMENTS)
 
 
 def set_config(top, config):
@@ -85,7 +97,10 @@ class Flow:
         return self.desc(model.OPEN, self.una)
 
     def sent(self, segments):
-        self.high = (self.high + segments * self.mss) % (1 << 32)
+        return self.sent_bytes(segments * self.mss)
+
+    def sent_bytes(self, count):
+        self.high = (self.high + count) % (1 << 32)
         return self.desc(model.SENT, self.high)
 
     def ack(self, advance, tsecr=0, sacks=()):
@@ -607,9 +622,201 @@ def case_timestamp():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Corner scripts, run on every slice
+# -----------------------------------------------------------------------------
+
+CORNER_RWND = 1 << 30
+
+
+def interleave(case, phase, scripts):
+    rng = case.rng
+    scripts = list(scripts)
+    while scripts:
+        script = rng.choice(scripts)
+        try:
+            phase.add(rng.randrange(2), next(script))
+        except StopIteration:
+            scripts.remove(script)
+
+
+def init_threshold(flow, ts_now):
+    yield flow.open()
+    yield flow.sent(40)
+    for _ in range(2):
+        yield flow.ack(flow.mss, ts_now - 20)
+
+
+def threshold_walk(flow, threshold, target, ts_now):
+    # The TIMEOUT sets ssthresh to high_off / 2 and cwnd to one MSS, and the
+    # ACKs then grow cwnd to exactly the target in slow start.
+    mss = flow.mss
+    yield flow.open()
+    yield flow.sent_bytes(2 * threshold)
+    yield flow.desc(model.TIMEOUT, flow.rng.randrange(1 << 32))
+    cwnd = mss
+    while cwnd + mss <= target:
+        yield flow.ack(mss, ts_now - 15)
+        cwnd += mss
+    if target > cwnd:
+        yield flow.ack(target - cwnd, ts_now - 16)
+    for _ in range(2):
+        yield flow.ack(mss, ts_now - 17)
+
+
+def backoff_run(flow, count, ts_now):
+    yield flow.open()
+    yield flow.sent(10)
+    for _ in range(count):
+        yield flow.desc(model.TIMEOUT, flow.rng.randrange(1 << 32))
+    yield flow.ack(flow.mss)
+    yield flow.sent(2)
+    yield flow.desc(model.TIMEOUT)
+    yield flow.ack(flow.mss, ts_now - 7)
+
+
+def high_sacks(flow, offsets, ts_now):
+    yield flow.open()
+    yield flow.sent(SEGMENTS + 24)
+    sacks = tuple((offset, offset + 1) for offset in offsets)
+    for _ in range(2):
+        yield flow.ack(0, ts_now - 9, sacks)
+    yield flow.ack(3 * flow.mss, ts_now - 9,
+                   tuple((offset - 3, offset - 1) for offset in offsets))
+    yield flow.ack(0, ts_now - 9, sacks)
+    yield flow.ack(flow.outstanding(), ts_now - 9)
+
+
+def hole_at(flow, hole, ts_now):
+    # Offsets 0 to hole - 1 are SACKed, so the duplicate count enters
+    # recovery and the first retransmission is the hole itself.
+    yield flow.open()
+    yield flow.sent(hole + 20)
+    sacks = ((0, hole), (hole + 1, hole + 3), (hole + 4, hole + 6))
+    for _ in range(4):
+        yield flow.ack(0, ts_now - 3, sacks)
+    yield flow.ack(hole * flow.mss, ts_now - 4, ((1, 3), (4, 6)))
+    yield flow.ack(flow.outstanding(), ts_now - 5)
+
+
+def large_advances(flow, steps, ts_now):
+    mss = flow.mss
+    high = SEGMENTS - 4
+    yield flow.open()
+    yield flow.sent(280)
+    yield flow.ack(0, ts_now - 6, ((20, 22), (30, 31), (high - 8, high)))
+    for segments, extra in steps:
+        yield flow.ack(segments * mss + extra, ts_now - 6,
+                       ((high - 20, high - 17), (high - 12, high - 11), (high - 5, high)))
+    yield flow.ack(flow.outstanding(), ts_now - 6)
+    yield flow.sent(40)
+    yield flow.ack((1 << 24) + 5, ts_now - 6)
+
+
+def advance_steps(rng, mss, count):
+    extras = (mss - 1, 0, 1, mss // 2, mss - 2)
+    return [(rng.randrange(1, 24), rng.choice(extras)) for _ in range(count)]
+
+
+def set_window(flow, window):
+    # Three duplicate ACKs enter recovery with ssthresh = high_off / 2, and
+    # the ACK of everything leaves it with cwnd = ssthresh.
+    yield flow.open()
+    yield flow.sent_bytes(2 * window)
+    for _ in range(3):
+        yield flow.ack(0)
+    yield flow.ack(2 * window)
+    yield flow.sent(20)
+    yield flow.ack(flow.mss)
+
+
+def avoidance(flow, ts_now):
+    yield flow.sent(30)
+    for extra in (1, flow.mss // 3):
+        yield flow.ack(flow.mss + extra, ts_now - 11)
+
+
+def rto_probe(flow):
+    yield flow.open()
+    yield flow.sent(5)
+    yield flow.desc(model.TIMEOUT)
+
+
+CORNER_THRESHOLDS = (0x2000 + 0x1AB, 0x3FFF, 0x2AAA, 0x5555, 0x4000, 0x6D3B, 12345, 0x2001)
+CORNER_WINDOWS    = (1072, 1500, 2047, 4097, 10000, 65535, 300001, (1 << 23) - 1)
+CORNER_RTO        = ((0xFFFF, 0xFFFE, 0xFFFF), (0x8000, 0x8001, 0xFFFF), (0xFFFF, 1, 0xFFFE))
+
+
+def case_corners():
+    case = Case("corners", 112)
+    rng = case.rng
+    indices = [iter(rng.sample(range(512), 64)) for _ in range(SLICES)]
+
+    def new_flow(slice_number, mss):
+        flow = Flow((next(indices[slice_number]) << 3) | slice_number, rng, mss)
+        flow.rwnd = CORNER_RWND
+        return flow
+
+    # Thresholds, back-off, SACK scans and retransmission search. An MSS of
+    # 4000 keeps the slow-start walks to the thresholds short.
+    config = make_config(mss=4000, init_ssthresh=10000, rto_init=3, rto_min=1, rto_max=60000)
+    mss = config.mss
+    phase = case.phase(config, ts_now=0x4000_0000)
+    ts_now = phase.ts_now
+    scripts = []
+    highest = SEGMENTS - 1
+    for s in range(SLICES):
+        threshold = CORNER_THRESHOLDS[s]
+        partner = CORNER_THRESHOLDS[(s + 3) % SLICES]
+        scripts.append(init_threshold(new_flow(s, mss), ts_now))
+        scripts.append(threshold_walk(new_flow(s, mss), threshold, threshold - 1, ts_now))
+        scripts.append(threshold_walk(new_flow(s, mss), partner, partner, ts_now))
+        scripts.append(backoff_run(new_flow(s, mss), 9, ts_now))
+        spread = sorted(rng.sample(range(highest - 18, highest + 1), 3))
+        scripts.append(high_sacks(new_flow(s, mss), spread, ts_now))
+        scripts.append(high_sacks(new_flow(s, mss), (SEGMENTS // 2 + s, highest - 9 + s % 4, highest),
+                                  ts_now))
+        scripts.append(hole_at(new_flow(s, mss), 42 + s % 2, ts_now))
+        scripts.append(hole_at(new_flow(s, mss), 40 + (5 * s) % 18, ts_now))
+        scripts.append(large_advances(new_flow(s, mss), advance_steps(rng, mss, 8), ts_now))
+    interleave(case, phase, scripts)
+
+    # RTO bounds around the initial value
+    for rto_init, rto_min, rto_max in CORNER_RTO:
+        phase = case.phase(make_config(rto_init=rto_init, rto_min=rto_min, rto_max=rto_max))
+        interleave(case, phase, [rto_probe(new_flow(s, 1460)) for s in range(SLICES)])
+
+    # Congestion avoidance from small windows, then larger MSS values
+    phase = case.phase(make_config(mss=536, init_ssthresh=0))
+    windows = [new_flow(s, 536) for s in range(SLICES)]
+    scripts = [set_window(flow, CORNER_WINDOWS[s]) for s, flow in enumerate(windows)]
+    for s in range(0, SLICES, 2):
+        scripts.append(large_advances(new_flow(s, 536), advance_steps(rng, 536, 6), phase.ts_now))
+    interleave(case, phase, scripts)
+
+    for number, mss in enumerate((9216, 3001)):
+        phase = case.phase(make_config(mss=mss, init_ssthresh=0))
+        for flow in windows:
+            flow.mss = mss
+        scripts = [avoidance(flow, phase.ts_now) for flow in windows]
+        for s in range(1 - number, SLICES, 2):
+            scripts.append(large_advances(new_flow(s, mss), advance_steps(rng, mss, 6),
+                                          phase.ts_now))
+        interleave(case, phase, scripts)
+
+    case.write()
+    rxt = {}
+    for desc, update in case.updates[0]:
+        if update["rxt_valid"]:
+            rxt.setdefault(desc & 7, set()).add(update["rxt_offset"])
+    for s in range(SLICES):
+        expect(42 + s % 2 in rxt.get(s, ()), f"slice {s} retransmissions {sorted(rxt.get(s, ()))}")
+    return case
+
+
 CASES = (case_workload, case_latency, case_row3_rate, case_order, case_sack_recovery,
          case_fabric_reset, case_core_reset, case_handshake_reset, case_both_resets,
-         case_ahb, case_timestamp)
+         case_ahb, case_timestamp, case_corners)
 
 
 def main():
