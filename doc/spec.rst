@@ -564,6 +564,11 @@ At a height of 175 um the core is 118.8 um wide (derived), which is planned as
 120 um. The outline is fixed at RTL freeze by the same calculation on the
 synthesised cell area and does not change after that.
 
+The RTL is larger than planned. Run ``slice_place_2`` synthesised 35,780 cells
+at 64 scoreboard segments, and the flow derived a core of 140.6 x 175.2 um
+from it, with 36,414 cells placed and a utilisation of 51.8% after placement.
+The logic region is about 20 um wider than the table below plans.
+
 9.2 Macro columns
 -----------------
 

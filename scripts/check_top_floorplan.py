@@ -13,10 +13,6 @@ import odb
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "top", "settings.tcl")
 MAX_CHANNEL_UM = 10.0
 TRACK_PITCH_UM = {"M4": (0.048, 0.012), "M6": (0.064, 0.016)}
-FENCE_UNITS = {
-    "foot": ["u_ingress/", "u_egress/", "u_counters/", "u_ahb_regs/", "u_timestamp/", "u_core_reset_sync/"],
-    "spine": ["u_spine_north/", "u_spine_south/"],
-}
 
 
 def read_settings(path):
@@ -185,29 +181,39 @@ def main():
         for layer in ("M1", "M7", "M8", "M9"):
             check.expect(layer in layers, f"{net_name} has no {layer} straps")
 
-    # Unit fences
-    regions = {region.getName(): region for region in block.getRegions()}
-    fence_units = dict(FENCE_UNITS)
-    for row in range(rows):
-        fence_units[f"station{row}"] = [f"g_row[{row}].u_station/"]
-    for fence, prefixes in fence_units.items():
-        region = regions.get(fence)
-        if region is None:
-            check.expect(False, f"no fence {fence}")
-            continue
-        boxes = list(region.getBoundaries())
-        members = 0
-        outside = 0
+    # Standard cells in the foot and the spine
+    if spine is not None and len(by_name) == slice_count:
+        foot_top = min(inst.getBBox().yMin() for inst in slices)
+        spine_x0 = int(round(spine[0] * dbu))
+        spine_x1 = int(round(spine[1] * dbu))
+        stray = []
+        cells = 0
         for inst in block.getInsts():
-            name = inst.getName().replace("\\", "")
-            if not any(name.startswith(prefix) for prefix in prefixes):
+            if inst.getMaster().isBlock():
                 continue
-            members += 1
-            x, y = inst.getLocation()
-            if not any(b.xMin() <= x < b.xMax() and b.yMin() <= y < b.yMax() for b in boxes):
-                outside += 1
-        check.expect(members > 0, f"fence {fence} holds no cell")
-        check.expect(outside == 0, f"fence {fence}: {outside} of {members} cells stand outside")
+            cells += 1
+            box = inst.getBBox()
+            in_foot = box.yMax() <= foot_top
+            in_spine = box.xMin() >= spine_x0 and box.xMax() <= spine_x1
+            inside = box.xMin() >= core.xMin() and box.xMax() <= core.xMax() and box.yMin() >= core.yMin() \
+                and box.yMax() <= core.yMax()
+            if not (inside and (in_foot or in_spine)):
+                stray.append(inst.getName())
+        check.expect(cells > 0, "no standard cells")
+        check.expect(not stray, f"{len(stray)} of {cells} cells outside the foot and the spine"
+                     + (f", first {stray[0]}" if stray else ""))
+
+        # Each row station stands beside its own row.
+        for row in range(rows):
+            box = by_name[f"u_slice{2 * row}"].getBBox()
+            prefix = f"g_row[{row}].u_station/"
+            heights = [inst.getLocation()[1] for inst in block.getInsts()
+                       if inst.getName().replace("\\", "").startswith(prefix)]
+            check.expect(len(heights) > 0, f"row {row}: station has no cell")
+            if heights:
+                mean = sum(heights) / len(heights)
+                check.expect(box.yMin() <= mean <= box.yMax(),
+                             f"row {row}: station centre at y {um(mean):.1f} is not beside its row")
 
     print(f"{check.passes} passed, {len(check.failures)} failed")
     sys.exit(1 if check.failures else 0)

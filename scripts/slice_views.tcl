@@ -15,8 +15,21 @@ file mkdir $views
 # Read one corner
 # ------------------------------------------------------------------------------
 
+# The typical corner is not in the platform's corner list, so its libraries
+# are read straight from the kit, the compressed ones included.
+if {$corner eq "tt"} {
+    set libs {}
+    foreach vt {L SL} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend libs {*}[glob $lib_source/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]
+        }
+    }
+    lappend libs $lib_source/fakeram_256x128.lib $lib_source/fakeram_256x64.lib
+} else {
+    set libs [corner_libs $corner]
+}
 define_corners $corner
-foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+foreach lib $libs { read_liberty -corner $corner $lib }
 read_db $slice_odb
 puts "slice database: $slice_odb"
 

@@ -91,13 +91,19 @@ set_input_delay  {*}$core_io -max 480 [get_ports {upd0_ready upd1_ready}]
 set_input_delay  {*}$core_io -min 0   [get_ports {upd0_ready upd1_ready}]
 
 # ------------------------------------------------------------------------------
-# Scan ports, core_clk
+# Scan ports, core_clk chains 0 to 14
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$core_io -max [expr {0.5 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_io -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_io -min 0 [get_ports {scan_out[*]}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_io -max [expr {0.5 * $core_period}] [get_ports $core_scan_in]
+set_input_delay  {*}$core_io -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core_io -min 0 [get_ports $core_scan_out]
 
 # ------------------------------------------------------------------------------
 # AHB-Lite ports, fabric_clk
@@ -111,6 +117,15 @@ set_input_delay  {*}$fabric_io -max 1600 $ahb_inputs
 set_input_delay  {*}$fabric_io -min 0    $ahb_inputs
 set_output_delay {*}$fabric_io -max 1600 $ahb_outputs
 set_output_delay {*}$fabric_io -min 0    $ahb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports, fabric_clk chain 15
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$fabric_io -max [expr {0.5 * $fabric_period}] [get_ports {scan_in[15]}]
+set_input_delay  {*}$fabric_io -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_io -max [expr {0.5 * $fabric_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_io -min 0 [get_ports {scan_out[15]}]
 
 # ------------------------------------------------------------------------------
 # Core reset
@@ -141,7 +156,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -
 # load no earlier than two core edges after the toggle reaches the first stage
 # of its synchroniser, so the data is bounded to two core periods.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_clocks fabric_clk] \
-    -to [get_pins {u_ahb_regs/cfg\[*\]*/D u_counters/select_core*/D}]
+    -to [get_pins {u_ahb_regs/cfg[*]*/D u_counters/select_core*/D}]
 # The counter value and its valid flag are held by the core side from the
 # acknowledge toggle until the next request. The fabric side loads them two
 # fabric edges after that toggle, so two core periods are a safe bound.

@@ -8,8 +8,44 @@ read_physical_views
 load_stage $build/2_floorplan.odb
 
 # ------------------------------------------------------------------------------
-# Taps
+# Rows and taps
 # ------------------------------------------------------------------------------
+
+# Rows are cut at the hard blockages before the taps go in. Otherwise tapcell
+# fills the blocked channels and margins, and the taps left beside them are
+# too far apart for the tap rule.
+set block [ord::get_db_block]
+set blocked [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set site_dbu [ord::microns_to_dbu $site_width]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach area $blocked {
+        if {[$area yMin] >= [$box yMax] || [$area yMax] <= [$box yMin]} { continue }
+        set cut {}
+        foreach piece $pieces {
+            lassign $piece x0 x1
+            if {[$area xMax] <= $x0 || [$area xMin] >= $x1} { lappend cut $piece; continue }
+            if {[$area xMin] > $x0} { lappend cut [list $x0 [expr {$x0 + ([$area xMin] - $x0) / $site_dbu * $site_dbu}]] }
+            if {[$area xMax] < $x1} { lappend cut [list [expr {$x1 - ($x1 - [$area xMax]) / $site_dbu * $site_dbu}] $x1] }
+        }
+        set pieces $cut
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} { continue }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece x0 x1
+        set sites [expr {($x1 - $x0) / $site_dbu}]
+        if {$sites < 10} { continue }
+        odb::dbRow_create $block ${name}_$index $site $x0 $y $orient HORIZONTAL $sites $site_dbu
+        incr index
+    }
+}
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $slice_halo -halo_width_y $slice_halo

@@ -1,6 +1,6 @@
 # ==============================================================================
 # 4_place.tcl
-# cc_top port buffers and global placement
+# cc_top port buffers, global placement and scan chains
 # ==============================================================================
 
 source $::env(FLOW_DIR)/top/load.tcl
@@ -8,18 +8,32 @@ read_physical_views
 load_stage $build/3_pdn.odb
 set_dont_use $top_dont_use
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
+release_scan_case
 
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
 
+# Synthesis buffers are removed, and repair_design buffers the nets again on
+# placed wires.
+remove_buffers
 buffer_ports -inputs -outputs
 
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven
+# The timing-driven mode is left off. Its resizer pass stops with RSZ-2008
+# (wire step options empty) on the net from the scan_in[0] buffer, whose only
+# load is a slice scan_in pin without capacitance, and holding those nets with
+# set_dont_touch does not avoid it. Timing is repaired in the next stage.
+global_placement -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top/scan_chains.tcl
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -8,29 +8,41 @@ read_physical_views
 load_stage $build/4_place.odb
 set_dont_use $top_dont_use
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
+release_scan_case
 estimate_parasitics -placement
+report_worst_slack -max
+
+proc report_stage {stage} {
+    global reports
+    estimate_parasitics -placement
+    puts "after $stage"
+    report_worst_slack -max
+    report_tns -max
+    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+        -format end -digits 1 > $reports/5_${stage}_end.rpt
+    report_checks -path_delay max -scenes ss -group_path_count 3 -endpoint_path_count 1 \
+        -fields {fanout input_pin} -digits 1 > $reports/5_${stage}_paths.rpt
+}
+
+# Repair buffers can land over the slices or in the blocked channels, and
+# reach the nearest free row only with a wide displacement.
+set displacement {150 150}
 
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 
 repair_design
-detailed_placement
-estimate_parasitics -placement
-puts "after repair_design"
-report_worst_slack -max
-report_tns -max
+detailed_placement -max_displacement $displacement
+report_stage repair_design
 
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
-puts "after setup repair"
-report_worst_slack -max
-report_tns -max
+detailed_placement -max_displacement $displacement
+report_stage setup
 
 # ------------------------------------------------------------------------------
 # Hold repair
@@ -38,14 +50,10 @@ report_tns -max
 
 # Hold is repaired at both corners, and the FF corner binds.
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
-
-estimate_parasitics -placement
-puts "after hold repair"
-report_worst_slack -max
-report_tns -max
+report_stage hold
 report_worst_slack -min
 
 write_db $build/5_detail.odb

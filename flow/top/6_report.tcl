@@ -8,8 +8,6 @@ read_physical_views
 load_stage $build/5_detail.odb
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer}
 estimate_parasitics -placement
-set runs $::env(RUNS_DIR)
-file mkdir $runs
 
 # ------------------------------------------------------------------------------
 # Timing
@@ -52,7 +50,7 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + $area}]
     set name [$master getName]
     if {[string match BUF* $name] || [string match INV* $name]} { incr buffer_cells }
-    if {[string match DFF* $name]} { incr flops }
+    if {[string match SDF* $name] || [string match DFF* $name]} { incr flops }
     if {[string match *_SL $name]} {
         incr slvt_cells
         set slvt_area [expr {$slvt_area + $area}]
@@ -94,9 +92,3 @@ dict for {key value} $figures {
 puts $handle [join $lines ",\n"]
 puts $handle "\}"
 close $handle
-
-# ------------------------------------------------------------------------------
-# Layout picture
-# ------------------------------------------------------------------------------
-
-save_image -resolution 0.5 $runs/layout.png

@@ -39,3 +39,16 @@ proc load_stage {odb} {
     read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
     source $platform_dir/setRC.tcl
 }
+
+# ------------------------------------------------------------------------------
+# Scan case analysis
+# ------------------------------------------------------------------------------
+
+# Placement and repair run without the case analysis on scan_en and test_mode.
+# With it held, every buffer the resizer inserts restarts constant propagation
+# and the delay calculation of the whole design, and repair_design stalls. A
+# full timing update must come between the release and the first repair, or
+# repair_design stalls all the same. The report stage reads the SDC as written.
+proc release_scan_case {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}

@@ -58,7 +58,7 @@ top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-place:     $(TOP_BUILD)/4_place.odb
 top-detail:    $(TOP_BUILD)/5_detail.odb
 top-report:    $(TOP_BUILD)/6_report.stamp
-top-views:     $(SLICE_LEF) $(SLICE_LIBS)
+top-views:     $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_VIEWS)/cc_slice_tt.lib
 
 # ------------------------------------------------------------------------------
 # Run-time Liberty copies
@@ -107,7 +107,7 @@ $(TOP_BUILD)/3_pdn.odb: $(call top_stamp,$(TOP_FLOW)/top/3_pdn.tcl $(TOP_SDC) $(
     $(TOP_BUILD)/2_floorplan.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/3_pdn.tcl > $(TOP_BUILD)/logs/3_pdn.log 2>&1
 
-$(TOP_BUILD)/4_place.odb: $(call top_stamp,$(TOP_FLOW)/top/4_place.tcl $(TOP_SDC) $(TOP_COMMON)) \
+$(TOP_BUILD)/4_place.odb: $(call top_stamp,$(TOP_FLOW)/top/4_place.tcl $(TOP_FLOW)/top/scan_chains.tcl $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/3_pdn.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/4_place.tcl > $(TOP_BUILD)/logs/4_place.log 2>&1
 
@@ -115,10 +115,12 @@ $(TOP_BUILD)/5_detail.odb: $(call top_stamp,$(TOP_FLOW)/top/5_detail.tcl $(TOP_S
     $(TOP_BUILD)/4_place.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/5_detail.tcl > $(TOP_BUILD)/logs/5_detail.log 2>&1
 
-$(TOP_BUILD)/6_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/6_report.tcl $(TOP_SDC) $(TOP_COMMON)) \
+$(TOP_BUILD)/6_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/6_report.tcl $(TOP_FLOW)/top/layout_png.py $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/5_detail.odb
 	@mkdir -p $(TOP_RUNS)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_report.tcl > $(TOP_BUILD)/logs/6_report.log 2>&1
+	$(TOP_ENV) openroad -no_init -no_splash -exit -python $(TOP_FLOW)/top/layout_png.py \
+	    $(TOP_BUILD)/5_detail.odb $(TOP_RUNS)/layout.png > $(TOP_BUILD)/reports/6_units.rpt 2>&1
 	touch $@
 
 # ------------------------------------------------------------------------------

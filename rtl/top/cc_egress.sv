@@ -222,18 +222,34 @@ module cc_egress (
   // Output registers
   // --------------------------------------------------------------------------
 
+  // Stream 1's pick depends on upd0_ready through accept[0]. Both candidates
+  // are selected in full and accept[0] only chooses between them ahead of the
+  // register, so the ready input does not drive the 96-bit multiplexer.
+  logic [1:0][1:0][2:0] candidate_index;
+
+  assign candidate_index[0][0] = encode(pick0);
+  assign candidate_index[0][1] = encode(pick0);
+  assign candidate_index[1][0] = encode(pick1_after);
+  assign candidate_index[1][1] = encode(pick1_alone);
+
   for (genvar k = 0; k < 2; k++) begin : g_out
-    logic [3:0][95:0] level1;
-    logic [1:0][95:0] level2;
+    logic [1:0][95:0] candidate;
     logic [95:0]      selected;
 
-    for (genvar i = 0; i < 4; i++) begin : g_level1
-      assign level1[i] = grant_index[k][0] ? head_data[2*i + 1] : head_data[2*i];
+    for (genvar c = 0; c < 2; c++) begin : g_candidate
+      logic [3:0][95:0] level1;
+      logic [1:0][95:0] level2;
+
+      for (genvar i = 0; i < 4; i++) begin : g_level1
+        assign level1[i] = candidate_index[k][c][0] ? head_data[2*i + 1] : head_data[2*i];
+      end
+
+      assign level2[0]    = candidate_index[k][c][1] ? level1[1] : level1[0];
+      assign level2[1]    = candidate_index[k][c][1] ? level1[3] : level1[2];
+      assign candidate[c] = candidate_index[k][c][2] ? level2[1] : level2[0];
     end
 
-    assign level2[0] = grant_index[k][1] ? level1[1] : level1[0];
-    assign level2[1] = grant_index[k][1] ? level1[3] : level1[2];
-    assign selected  = grant_index[k][2] ? level2[1] : level2[0];
+    assign selected = accept[0] ? candidate[0] : candidate[1];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -1,0 +1,168 @@
+# ==============================================================================
+# scan_chains.tcl
+# cc_top scan chain stitching by placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Flops by clock domain
+# ------------------------------------------------------------------------------
+
+# A flop's domain is the clock port reached backwards through clock gates,
+# buffers and inverters.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set flops {core_clk {} fabric_clk {}}
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match ${scan_flop_prefix}* [[$inst getMaster] getName]]} { continue }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set name [$clock_net getName]
+    if {![dict exists $domains $name]} { dict set domains $name [clock_port $clock_net] }
+    set port [dict get $domains $name]
+    if {![dict exists $flops $port]} { error "scan flop [$inst getName] is clocked from '$port'" }
+    set box [$inst getBBox]
+    dict lappend flops $port [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                   [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+}
+puts "scan flops: [llength [dict get $flops core_clk]] core_clk, [llength [dict get $flops fabric_clk]] fabric_clk"
+
+# ------------------------------------------------------------------------------
+# Tie net off the SI pins
+# ------------------------------------------------------------------------------
+
+# Synthesis ties every SI low through one shared cell, whose net also drives
+# scan_out[15]. Only the SI pins and the port leave it.
+set first_flop [lindex [dict get $flops core_clk] 0 2]
+set tie_net [[$first_flop findITerm SI] getNet]
+foreach iterm [$tie_net getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"
+        && [string match ${scan_flop_prefix}* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm disconnect
+    }
+}
+foreach bterm [$tie_net getBTerms] { $bterm disconnect }
+set tie_loads 0
+foreach iterm [$tie_net getITerms] {
+    if {[$iterm isInputSignal]} { incr tie_loads }
+}
+puts "tie net [$tie_net getName]: $tie_loads loads left"
+if {$tie_loads == 0} {
+    foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $tie_net
+} else {
+    $tie_net rename tie_low
+}
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+# Greedy nearest neighbour from the point given, in Manhattan distance.
+proc nearest_order {points x y} {
+    set order {}
+    while {[llength $points]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set point [lindex $points $best]
+        set points [lreplace $points $best $best]
+        lappend order [lindex $point 2]
+        lassign $point x y
+    }
+    return $order
+}
+
+proc net_location {net} {
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { return [list $x $y] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [list [$box xMin] [$box yMin]]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# Links the flops in order, SI from the previous QN, and returns the net of
+# the last QN.
+proc link_flops {chain order net} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [odb::dbNet_create $block scan_link_${chain}_$index]
+        [$inst findITerm QN] connect $net
+        incr index
+    }
+    return $net
+}
+
+# ------------------------------------------------------------------------------
+# Core chains 0 to 14
+# ------------------------------------------------------------------------------
+
+# Each chain takes an equal share of the core flops, cut from the bottom up,
+# and puts them ahead of its first slice chain.
+set core [lsort -integer -index 1 [dict get $flops core_clk]]
+set share [expr {([llength $core] + 14) / 15}]
+for {set chain 0} {$chain < 15} {incr chain} {
+    set first_global [expr {$chain < 11 ? 4 * $chain : 44 + 5 * ($chain - 11)}]
+    set slice [$block findInst u_slice[expr {$first_global / 8}]]
+    set slice_pin [$slice findITerm "scan_in\[[expr {$first_global % 8}]\]"]
+    set in_net [$slice_pin getNet]
+    $slice_pin disconnect
+
+    set group [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+    lassign [net_location $in_net] x y
+    set order [nearest_order $group $x $y]
+    $slice_pin connect [link_flops $chain $order $in_net]
+    puts "scan chain $chain: [llength $order] top flops ahead of slice chain $first_global"
+}
+
+# ------------------------------------------------------------------------------
+# Fabric chain 15
+# ------------------------------------------------------------------------------
+
+set in_port [$block findBTerm "scan_in\[15\]"]
+set in_net [$in_port getNet]
+if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[15\]"]
+    $in_port connect $in_net
+}
+lassign [net_location $in_net] x y
+set order [nearest_order [dict get $flops fabric_clk] $x $y]
+set out_port [$block findBTerm "scan_out\[15\]"]
+$out_port connect [link_flops 15 $order $in_net]
+puts "scan chain 15: [llength $order] fabric flops"
