@@ -184,6 +184,6 @@ test-bench-top:
 # The slice is judged on its placed database, the top on its synthesised
 # netlist, which CI does not place.
 test-early: $(BUILD)/4_global_place.odb
-	$(MAKE) top-synth
+	$(MAKE) top-synth top-views
 	$(SIGNOFF) run signoff/cc_slice.toml --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/early_slice
 	$(SIGNOFF) run signoff/cc_top.toml --early $(TOP_BUILD)/1_synth.v --out $(SIGNOFF_OUT)/early_top
