@@ -33,7 +33,7 @@ mapped in its own unit against the same target::
 
 * The divider finds one radix-16 digit a stage, trying the fifteen divisor
   multiples in parallel, so one adder level lies on each path.
-* Synthesis keeps only the plan's units (``kept_units``), so helper modules
+* Synthesis keeps only the plan's units (``kept_units``), so small modules
   are mapped with the logic around them, and the ABC target is 750 ps to
   leave room for wires and derates.
 * Setup repair works on every violating endpoint (``repair_tns_percent``

@@ -46,7 +46,7 @@ hierarchy -check -top $design_name
 synth -top $design_name -run :fine
 
 # The plan's units keep their modules, so cells can be counted per unit.
-# Helper modules such as the carry-save trees dissolve into their unit: ABC
+# Small modules such as the carry-save trees dissolve into their unit: ABC
 # sets its delay target per module, and a tree mapped alone hides its share
 # of a register-to-register path from the adder that follows it.
 setattr -mod -unset keep_hierarchy *
