@@ -30,6 +30,38 @@ buffer_ports -inputs -outputs
 global_placement -density $place_density
 
 # ------------------------------------------------------------------------------
+# Row stations beside their rows
+# ------------------------------------------------------------------------------
+
+# The placer pulls row 3's station towards the foot, since most of its nets
+# run down the spine. Each station is moved as a block so that its centre
+# lies level with the middle of its row; legalisation follows in stage 5.
+set block [ord::get_db_block]
+for {set row 0} {$row < 4} {incr row} {
+    set box [[$block findInst u_slice[expr {2 * $row}]] getBBox]
+    set target [expr {([$box yMin] + [$box yMax]) / 2}]
+    set prefix "g_row\[$row\].u_station/"
+    set members {}
+    set total 0
+    foreach inst [$block getInsts] {
+        # Database names keep the netlist's escapes
+        if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
+            lappend members $inst
+            set total [expr {$total + [lindex [$inst getLocation] 1]}]
+        }
+    }
+    if {[llength $members] == 0} {
+        error "row $row: no station cell found"
+    }
+    set shift [expr {$target - $total / [llength $members]}]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + $shift}]
+    }
+    puts "row $row station: [llength $members] cells moved by [expr {$shift / 1000.0}] um"
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 

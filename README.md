@@ -36,10 +36,11 @@ clocks (records in `runs/`).
 | Slice setup at placement, SS | no worse than -53 ps | -41.8 ps | slice_place_2 | c525d9f |
 | Slice SLVT share | at most 32% | 2.9% | slice_place_2 | c525d9f |
 | Slice utilisation | 53% at the start | 51.8% (core 140.6 x 175.2 um) | slice_place_2 | c525d9f |
-| Top cells, own logic | planned 17,000 | 36,478 synthesised | top_egress | d385cae |
-| Top setup at placement, SS | no worse than -53 ps | +2.1 ps | top_egress | d385cae |
-| Top hold at placement, SS / FF | not negative | +31.0 / +10.1 ps | top_egress | d385cae |
-| Top SLVT share | at most 32% | 0.7% | top_egress | d385cae |
+| Top cells, own logic | planned 17,000 | 36,478 synthesised | top_station | this record's commit |
+| Top setup at placement, SS | no worse than -53 ps | -1.0 ps | top_station | this record's commit |
+| Top hold at placement, SS / FF | not negative | +31.0 / +10.1 ps | top_station | this record's commit |
+| Top SLVT share | at most 32% | 0.5% | top_station | this record's commit |
+| Row stations beside their rows | floorplan check | 6,396 passed, 0 failed | top_station | this record's commit |
 
 ## Test command
 
@@ -77,12 +78,11 @@ Closed so far:
 - RTL of every unit of both levels, with the slice and top testbenches passing
   `signoff run --only lock,design,bench,mutants`.
 - Placement of the slice (`runs/slice_place_2.rst`) and of the top
-  (`runs/cc_top/top_egress.rst`) within 5% of the period.
+  (`runs/cc_top/top_station.rst`) within 5% of the period, with every row
+  station beside its row.
 
-Open, and listed in `signoff/pending` where a script measures it:
+Open:
 
-- Row station 3 is placed beside row 2, so `scripts/check_top_floorplan.py`
-  fails on it (`top_station3_row`).
 - The slice synthesises to 35,780 cells and the top to 36,478, against the
   planned 26,000 and 17,000 (within the sign-off size limits). The slice core
   is 140.6 um wide against the planned 120 um.
