@@ -45,5 +45,5 @@ Run            Level        Stage reached     WNS (ps)  TNS (ps)    Hold (ps) Ov
 place_free     cc_top       legal, no repair  -8,851    -11,419,617 0.3 (SS)  0.10       n/a    6,043      cf6ad8e
 scan_repair    cc_top       repaired, legal   -266.8    -35,598     10.0 (FF) 0.10       n/a    6,738      d385cae
 top_egress     cc_top       repaired, legal   +2.1      0           10.1 (FF) n/a        n/a    6,905      d385cae
-top_station    cc_top       repaired, legal   -1.0      -1.0        10.1 (FF) n/a        n/a    7,160      see record
+top_station    cc_top       repaired, legal   -1.0      -1.0        10.1 (FF) n/a        n/a    7,160      54d2497
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========

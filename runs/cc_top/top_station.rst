@@ -30,7 +30,7 @@ stage 5. Row 3's station moved 200.1 um; the others moved 6.5 to 23.1 um.
 3 Result
 ========
 
-The run is ``make top`` on the commit that adds this record, with the slice
+The run is ``make top`` on commit 54d2497, with the slice
 views of ``slice_place_2``.
 
 ======================== ============== ==============

@@ -36,11 +36,11 @@ clocks (records in `runs/`).
 | Slice setup at placement, SS | no worse than -53 ps | -41.8 ps | slice_place_2 | c525d9f |
 | Slice SLVT share | at most 32% | 2.9% | slice_place_2 | c525d9f |
 | Slice utilisation | 53% at the start | 51.8% (core 140.6 x 175.2 um) | slice_place_2 | c525d9f |
-| Top cells, own logic | planned 17,000 | 36,478 synthesised | top_station | this record's commit |
-| Top setup at placement, SS | no worse than -53 ps | -1.0 ps | top_station | this record's commit |
-| Top hold at placement, SS / FF | not negative | +31.0 / +10.1 ps | top_station | this record's commit |
-| Top SLVT share | at most 32% | 0.5% | top_station | this record's commit |
-| Row stations beside their rows | floorplan check | 6,396 passed, 0 failed | top_station | this record's commit |
+| Top cells, own logic | planned 17,000 | 36,478 synthesised | top_station | 54d2497 |
+| Top setup at placement, SS | no worse than -53 ps | -1.0 ps | top_station | 54d2497 |
+| Top hold at placement, SS / FF | not negative | +31.0 / +10.1 ps | top_station | 54d2497 |
+| Top SLVT share | at most 32% | 0.5% | top_station | 54d2497 |
+| Row stations beside their rows | floorplan check | 6,396 passed, 0 failed | top_station | 54d2497 |
 
 ## Test command
 
