@@ -35,11 +35,16 @@ SESSION     := $(COMMON) flow/common/open.tcl sdc/cc_slice.sdc sdc/cc_slice_budg
 inputs_1_synth        = flow/slice/1_synth.tcl flow/slice/scan_map.v $(COMMON) $(SLICE_RTL)
 inputs_2_floorplan    = flow/slice/2_floorplan.tcl $(SESSION) $(BUILD)/1_synth.v
 inputs_3_pdn          = flow/slice/3_pdn.tcl $(SESSION) $(BUILD)/2_floorplan.odb
-inputs_4_global_place = flow/slice/4_global_place.tcl $(SESSION) $(BUILD)/3_pdn.odb
+inputs_4_global_place = flow/slice/4_global_place.tcl flow/slice/scan_chains.tcl flow/common/scan.tcl $(SESSION) $(BUILD)/3_pdn.odb
 inputs_5_detail_place = flow/slice/5_detail_place.tcl $(SESSION) $(BUILD)/4_global_place.odb
-inputs_6_report       = flow/slice/6_report.tcl flow/slice/6_layout.py $(SESSION) $(BUILD)/5_detail_place.odb
+inputs_6_report       = flow/slice/6_report.tcl flow/slice/report.tcl scripts/layout_png.py $(SESSION) $(BUILD)/5_detail_place.odb
+inputs_7_cts          = flow/slice/7_cts.tcl $(SESSION) $(BUILD)/5_detail_place.odb
+inputs_8_route        = flow/slice/8_route.tcl $(SESSION) $(BUILD)/7_cts.odb
+inputs_9_finish       = flow/slice/9_finish.tcl $(SESSION) $(BUILD)/8_route.odb
+inputs_10_report      = flow/slice/10_report.tcl flow/slice/report.tcl $(SESSION) $(BUILD)/final.odb
 
-.PHONY: all synth floorplan pdn global_place detail_place report budgets libs ci-slice clean-slice FORCE
+.PHONY: all synth floorplan pdn global_place detail_place report cts route finish gds final-report \
+        slice budgets libs ci-slice clean-slice FORCE
 .DELETE_ON_ERROR:
 
 all: report
@@ -54,6 +59,10 @@ $(BUILD)/stamps/3_pdn.stamp:          $(BUILD)/2_floorplan.odb
 $(BUILD)/stamps/4_global_place.stamp: $(BUILD)/3_pdn.odb
 $(BUILD)/stamps/5_detail_place.stamp: $(BUILD)/4_global_place.odb
 $(BUILD)/stamps/6_report.stamp:       $(BUILD)/5_detail_place.odb
+$(BUILD)/stamps/7_cts.stamp:          $(BUILD)/5_detail_place.odb
+$(BUILD)/stamps/8_route.stamp:        $(BUILD)/7_cts.odb
+$(BUILD)/stamps/9_finish.stamp:       $(BUILD)/8_route.odb
+$(BUILD)/stamps/10_report.stamp:      $(BUILD)/final.odb
 
 # Runs a stage with its log and wall time under build/cc_slice/logs.
 define run_stage
@@ -124,6 +133,45 @@ $(BUILD)/stamps/6_report.done: $(BUILD)/stamps/6_report.stamp
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+
+cts:          $(BUILD)/7_cts.odb
+route:        $(BUILD)/8_route.odb
+finish:       $(BUILD)/final.odb
+gds:          $(BUILD)/final.gds
+final-report: $(BUILD)/stamps/10_report.done
+slice:        final-report gds
+
+$(BUILD)/7_cts.odb: $(BUILD)/stamps/7_cts.stamp
+	$(call run_stage,7_cts,$(OPENROAD_RUN) flow/slice/7_cts.tcl)
+
+$(BUILD)/8_route.odb: $(BUILD)/stamps/8_route.stamp
+	$(call run_stage,8_route,$(OPENROAD_RUN) flow/slice/8_route.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/9_finish.stamp
+	$(call run_stage,9_finish,$(OPENROAD_RUN) flow/slice/9_finish.tcl)
+
+# The DEF's folder is the reference for the LEF paths in the generated layer
+# technology, so the GDS keeps its vias.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+	    --reference-dir $(BUILD) \
+	    --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef \
+	        $(PLATFORM)/lef/fakeram_256x64.lef
+	$(call run_stage,9_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cc_slice \
+	    -rd in_def=$(BUILD)/final.def -rd out_file=$(BUILD)/final.gds -rd seal_file= \
+	    -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+$(BUILD)/stamps/10_report.done: $(BUILD)/stamps/10_report.stamp
+	$(call run_stage,10_report,RUN=$(RUN) $(OPENROAD_RUN) flow/slice/10_report.tcl)
+	$(call run_stage,10_layout,$(OPENROAD) -no_init -no_splash -python -exit scripts/layout_png.py $(BUILD)/final.odb $(ROOT)/runs/$(RUN).png 500)
+	@touch $@
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 
@@ -148,6 +196,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 include flow/top/top.mk
+include flow/targets.mk
 
 # ------------------------------------------------------------------------------
 # Verification
@@ -176,10 +225,10 @@ test-xcheck:
 test-bench: test-bench-slice test-bench-top
 
 test-bench-slice:
-	$(SIGNOFF) run signoff/cc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_slice
+	$(SIGNOFF) run signoff/cc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_slice
 
 test-bench-top:
-	$(SIGNOFF) run signoff/cc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) run signoff/cc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top
 
 # The slice is judged on its placed database, the top on its synthesised
 # netlist, which CI does not place.

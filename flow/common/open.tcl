@@ -50,3 +50,9 @@ proc save_stage {name} {
     global build
     write_db $build/$name.odb
 }
+
+# Scan case analysis stalls repair_design, and shift paths need hold repair in
+# the functional clock, so the flow times scan_en and test_mode free.
+proc release_scan_case {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}

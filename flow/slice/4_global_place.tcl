@@ -1,28 +1,40 @@
 # ==============================================================================
 # 4_global_place.tcl
-# cc_slice timing- and routability-driven global placement
+# cc_slice port buffers, global placement and scan chains
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage 3_pdn
 read_constraints
+release_scan_case
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # ------------------------------------------------------------------------------
-# Placement
+# Port buffers
 # ------------------------------------------------------------------------------
 
 # Synthesis buffers are taken out so that the placer and the resizer decide
-# where buffering is needed.
+# where buffering is needed. Every switching port keeps a buffer of its own.
 remove_buffers
+buffer_ports -inputs -outputs
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven \
     -density $place_density \
     -pad_left 1 -pad_right 1
 
-# Buffers added by the resizer need their supply pins joined.
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/slice/scan_chains.tcl
+
+# Buffers added by the resizer and the chains need their supply pins joined.
 global_connect
 
 estimate_parasitics -placement

@@ -6,9 +6,14 @@
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage 4_global_place
 read_constraints
+release_scan_case
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
+
+# A full timing update between the case release and the first repair keeps
+# repair_design from stalling.
+report_worst_slack -max
 
 # ------------------------------------------------------------------------------
 # Electrical repair

@@ -11,6 +11,7 @@
 set design_name          cc_slice
 set clock_port           core_clk
 set scan_enable_port     scan_en
+set scan_buffer_cell     BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -61,3 +62,25 @@ set repair_tns_percent   100
 set repair_iterations    400
 set slvt_share_limit     0.32
 set utilisation_window   0.04
+
+# ------------------------------------------------------------------------------
+# Clock tree and hold
+# ------------------------------------------------------------------------------
+
+set sram_clock_pin       clk
+set sram_clock_buffer    BUFx4_ASAP7_75t_L
+set sram_clock_lead      40
+set sram_clock_steps     8
+set cts_buffer           BUFx12_ASAP7_75t_L
+set cts_cluster_size     20
+set cts_cluster_diameter 40
+set hold_margin          10
+set hold_cells           "*/HB*xp67_ASAP7_75t_L"
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+set route_adjustment     0.25
+set route_end_iteration  64
+set filler_cells         "FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L"

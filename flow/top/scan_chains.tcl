@@ -3,6 +3,8 @@
 # cc_top scan chain stitching by placement
 # ==============================================================================
 
+source $::env(FLOW_DIR)/common/scan.tcl
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -78,57 +80,6 @@ if {$tie_loads == 0} {
 # Chain order
 # ------------------------------------------------------------------------------
 
-# Greedy nearest neighbour from the point given, in Manhattan distance.
-proc nearest_order {points x y} {
-    set order {}
-    while {[llength $points]} {
-        set best 0
-        set best_distance Inf
-        set index 0
-        foreach point $points {
-            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        set point [lindex $points $best]
-        set points [lreplace $points $best $best]
-        lappend order [lindex $point 2]
-        lassign $point x y
-    }
-    return $order
-}
-
-proc net_location {net} {
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
-        if {$found} { return [list $x $y] }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [$box xMin] [$box yMin]]
-        }
-    }
-    error "net [$net getName] has no driver"
-}
-
-# Links the flops in order, SI from the previous QN, and returns the net of
-# the last QN.
-proc link_flops {chain order net} {
-    set block [ord::get_db_block]
-    set index 0
-    foreach inst $order {
-        [$inst findITerm SI] connect $net
-        set net [odb::dbNet_create $block scan_link_${chain}_$index]
-        [$inst findITerm QN] connect $net
-        incr index
-    }
-    return $net
-}
-
 # ------------------------------------------------------------------------------
 # Core chains 0 to 14
 # ------------------------------------------------------------------------------
@@ -156,13 +107,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 # ------------------------------------------------------------------------------
 
 set in_port [$block findBTerm "scan_in\[15\]"]
-set in_net [$in_port getNet]
-if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[15\]"]
-    $in_port connect $in_net
-}
-lassign [net_location $in_net] x y
+lassign [port_location $in_port] x y
 set order [nearest_order [dict get $flops fabric_clk] $x $y]
 set out_port [$block findBTerm "scan_out\[15\]"]
-$out_port connect [link_flops 15 $order $in_net]
+drive_scan_out $out_port [link_flops 15 $order [scan_in_net $in_port]]
 puts "scan chain 15: [llength $order] fabric flops"
