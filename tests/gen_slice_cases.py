@@ -671,6 +671,13 @@ def case_scoreboard():
                 long_recovery(61, [(0, 0), (9, 3), (SEGMENTS - 3, SEGMENTS)], SEGMENTS - 3)])
     case.drain()
 
+    # Exactly three SACKed segments above the holes, one of them alone in the
+    # pair at offsets 44 and 45. Every odd hole is then lost only through that
+    # pair's count of one.
+    interleave([long_recovery(62, [(44, 45), (50, 51), (60, 61)], 44),
+                long_recovery(63, [(45, 46), (52, 53), (SEGMENTS - 1, SEGMENTS)], 45)])
+    case.drain()
+
     # three SACK ranges at random offsets, then every hole resent
     def random_range(start=None):
         if start is None:

@@ -357,6 +357,29 @@ def case_order():
     for index in range(400):
         flow = flows[rng.randrange(6) if index % 3 else rng.randrange(24)]
         phase.add(index % 2, flow.step(phase.ts_now))
+
+    # Slice 5 alone: one connection on port 1 keeps its ingress queue full of
+    # parked entries while the other connections on port 0 pass them, so the
+    # queue slots are refilled behind entries that are still waiting.
+    phase = case.phase()
+    ts_now = phase.ts_now
+    busy = Flow(30 << 3 | 5, rng, config.mss)
+    flows = make_flows(case, conns_of_slices(rng, [5], 8), config.mss)
+    phase.add(1, busy.open())
+    phase.add(1, busy.sent(80))
+    open_all(phase, flows, port_of=lambda index: 0)
+    for index in range(180):
+        if index % 5 < 2:
+            phase.add(1, busy.step(ts_now, timeouts=False))
+        else:
+            phase.add(0, rng.choice(flows).step(ts_now))
+
+    # Slice 1 alone on both ports, run under strong egress backpressure, so
+    # its egress queue at the top stays full and only credits pace it.
+    phase = case.phase()
+    flows = make_flows(case, conns_of_slices(rng, [1], 6), config.mss)
+    open_all(phase, flows)
+    random_traffic(case, phase, flows, 120)
     return case
 
 
@@ -492,11 +515,25 @@ def case_core_reset():
     case = Case("core_reset", 107)
     rng = case.rng
     config = make_config(**CORE_CONFIG)
+    flows = []
     for number in range(2):
         phase = case.phase(config, ts_now=900000 + number, reset=True)
+
+        # The connections of the phase that the reset cut short are closed
+        # again after the context clear, in every slice. Their TIMEOUTs take
+        # every slice's TIMEOUT counter past 32.
+        for index, flow in enumerate(flows):
+            port = index % 2
+            if index % 4 < 2:
+                phase.add(port, flow.desc(model.ACK, flow.una + config.mss, phase.ts_now - 9))
+            else:
+                phase.add(port, flow.desc(model.SENT, flow.high + config.mss))
+            for _ in range(3):
+                phase.add(1 - port, flow.desc(model.TIMEOUT))
+
         flows = make_flows(case, conns_of_slices(rng, range(SLICES), 96), config.mss)
         open_all(phase, flows)
-        random_traffic(case, phase, flows, 400 - 100 * number)
+        random_traffic(case, phase, flows, (250, 100)[number])
 
     phase = case.phase(make_config(**{**CORE_CONFIG, "rto_min": 200}), reset=True)
     flows = make_flows(case, conns_of_slices(rng, range(SLICES), 48), config.mss)
@@ -512,6 +549,10 @@ def case_core_reset():
         phase.add(1, flow.sent(4))
         for port in (0, 1, 0):
             phase.add(port, flow.ack(config.mss, phase.ts_now - 3))
+
+    case.write()
+    closed = [update["closed"] for desc, update in case.updates[1][:4 * 96]]
+    expect(all(closed), "descriptors after the reset in traffic find open connections")
     return case
 
 
@@ -522,9 +563,10 @@ def case_handshake_reset():
     case = Case("handshake_reset", 108)
     rng = case.rng
     config = make_config()
+    # A core reset cuts each trial after at most 51 accepted descriptors.
     for trial in range(8):
         phase = case.phase(config, ts_now=12345, reset=True)
-        flows = make_flows(case, conns_of_slices(rng, range(SLICES), 50), config.mss)
+        flows = make_flows(case, conns_of_slices(rng, range(SLICES), 35), config.mss)
         for index, flow in enumerate(flows):
             phase.add(index % 2, flow.open())
             phase.add(1 - index % 2, flow.sent(3))
@@ -551,7 +593,7 @@ def case_both_resets():
     phase = case.phase(start, ts_now=rng.randrange(1 << 32))
     flows = make_flows(case, conns_of_slices(rng, range(SLICES), 64), start.mss)
     open_all(phase, flows)
-    random_traffic(case, phase, flows, 300)
+    random_traffic(case, phase, flows, 250)
 
     for number in range(2):
         phase = case.phase(make_config(), reset=True)
