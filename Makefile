@@ -39,11 +39,12 @@ inputs_4_global_place = flow/slice/4_global_place.tcl flow/slice/scan_chains.tcl
 inputs_5_detail_place = flow/slice/5_detail_place.tcl $(SESSION) $(BUILD)/4_global_place.odb
 inputs_6_report       = flow/slice/6_report.tcl flow/slice/report.tcl scripts/layout_png.py $(SESSION) $(BUILD)/5_detail_place.odb
 inputs_7_cts          = flow/slice/7_cts.tcl $(SESSION) $(BUILD)/5_detail_place.odb
-inputs_8_route        = flow/slice/8_route.tcl $(SESSION) $(BUILD)/7_cts.odb
-inputs_9_finish       = flow/slice/9_finish.tcl $(SESSION) $(BUILD)/8_route.odb
-inputs_10_report      = flow/slice/10_report.tcl flow/slice/report.tcl $(SESSION) $(BUILD)/final.odb
+inputs_8_grt          = flow/slice/8_grt.tcl $(SESSION) $(BUILD)/7_cts.odb
+inputs_9_route        = flow/slice/9_route.tcl $(SESSION) $(BUILD)/8_grt.odb
+inputs_10_finish      = flow/slice/10_finish.tcl $(SESSION) $(BUILD)/9_route.odb
+inputs_11_report      = flow/slice/11_report.tcl flow/slice/report.tcl $(SESSION) $(BUILD)/final.odb
 
-.PHONY: all synth floorplan pdn global_place detail_place report cts route finish gds final-report \
+.PHONY: all synth floorplan pdn global_place detail_place report cts grt route finish gds final-report \
         slice budgets libs ci-slice clean-slice FORCE
 .DELETE_ON_ERROR:
 
@@ -60,9 +61,10 @@ $(BUILD)/stamps/4_global_place.stamp: $(BUILD)/3_pdn.odb
 $(BUILD)/stamps/5_detail_place.stamp: $(BUILD)/4_global_place.odb
 $(BUILD)/stamps/6_report.stamp:       $(BUILD)/5_detail_place.odb
 $(BUILD)/stamps/7_cts.stamp:          $(BUILD)/5_detail_place.odb
-$(BUILD)/stamps/8_route.stamp:        $(BUILD)/7_cts.odb
-$(BUILD)/stamps/9_finish.stamp:       $(BUILD)/8_route.odb
-$(BUILD)/stamps/10_report.stamp:      $(BUILD)/final.odb
+$(BUILD)/stamps/8_grt.stamp:          $(BUILD)/7_cts.odb
+$(BUILD)/stamps/9_route.stamp:        $(BUILD)/8_grt.odb
+$(BUILD)/stamps/10_finish.stamp:      $(BUILD)/9_route.odb
+$(BUILD)/stamps/11_report.stamp:      $(BUILD)/final.odb
 
 # Runs a stage with its log and wall time under build/cc_slice/logs.
 define run_stage
@@ -137,20 +139,24 @@ $(BUILD)/stamps/6_report.done: $(BUILD)/stamps/6_report.stamp
 # ------------------------------------------------------------------------------
 
 cts:          $(BUILD)/7_cts.odb
-route:        $(BUILD)/8_route.odb
+grt:          $(BUILD)/8_grt.odb
+route:        $(BUILD)/9_route.odb
 finish:       $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
-final-report: $(BUILD)/stamps/10_report.done
+final-report: $(BUILD)/stamps/11_report.done
 slice:        final-report gds
 
 $(BUILD)/7_cts.odb: $(BUILD)/stamps/7_cts.stamp
 	$(call run_stage,7_cts,$(OPENROAD_RUN) flow/slice/7_cts.tcl)
 
-$(BUILD)/8_route.odb: $(BUILD)/stamps/8_route.stamp
-	$(call run_stage,8_route,$(OPENROAD_RUN) flow/slice/8_route.tcl)
+$(BUILD)/8_grt.odb: $(BUILD)/stamps/8_grt.stamp
+	$(call run_stage,8_grt,$(OPENROAD_RUN) flow/slice/8_grt.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/stamps/9_finish.stamp
-	$(call run_stage,9_finish,$(OPENROAD_RUN) flow/slice/9_finish.tcl)
+$(BUILD)/9_route.odb: $(BUILD)/stamps/9_route.stamp
+	$(call run_stage,9_route,$(OPENROAD_RUN) flow/slice/9_route.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/10_finish.stamp
+	$(call run_stage,10_finish,$(OPENROAD_RUN) flow/slice/10_finish.tcl)
 
 # The DEF's folder is the reference for the LEF paths in the generated layer
 # technology, so the GDS keeps its vias.
@@ -166,9 +172,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	    -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
-$(BUILD)/stamps/10_report.done: $(BUILD)/stamps/10_report.stamp
-	$(call run_stage,10_report,RUN=$(RUN) $(OPENROAD_RUN) flow/slice/10_report.tcl)
-	$(call run_stage,10_layout,$(OPENROAD) -no_init -no_splash -python -exit scripts/layout_png.py $(BUILD)/final.odb $(ROOT)/runs/$(RUN).png 500)
+$(BUILD)/stamps/11_report.done: $(BUILD)/stamps/11_report.stamp
+	$(call run_stage,11_report,RUN=$(RUN) $(OPENROAD_RUN) flow/slice/11_report.tcl)
+	$(call run_stage,11_layout,$(OPENROAD) -no_init -no_splash -python -exit scripts/layout_png.py $(BUILD)/final.odb $(ROOT)/runs/$(RUN).png 500)
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -197,6 +203,7 @@ FORCE:
 
 include flow/top/top.mk
 include flow/targets.mk
+include flow/flat.mk
 
 # ------------------------------------------------------------------------------
 # Verification
@@ -209,7 +216,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: test print-test-steps test-model test-xcheck test-bench test-bench-slice test-bench-top test-early
 
 # The CI entry point: every step below must pass.
-TEST_STEPS := test-model test-xcheck test-bench-slice test-bench-top ci-slice test-early
+TEST_STEPS := test-model test-xcheck test-bench-slice test-bench-top flat-test ci-slice test-early
 
 test: $(TEST_STEPS)
 

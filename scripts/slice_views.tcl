@@ -64,6 +64,8 @@ if {[file exists $slice_sdc]} {
 # Parasitics and clock
 # ------------------------------------------------------------------------------
 
+# A routed slice is read with its extracted parasitics, a placed one with
+# placement estimates.
 source $platform_dir/setRC.tcl
 set has_tree 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -72,7 +74,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         break
     }
 }
-estimate_parasitics -placement
+set spef [file rootname $slice_odb].spef
+if {[file exists $spef] && [file mtime $spef] >= [file mtime $slice_odb]} {
+    puts "slice parasitics: $spef"
+    read_spef $spef
+} else {
+    puts "slice parasitics: placement estimate"
+    estimate_parasitics -placement
+}
 if {$has_tree} { set_propagated_clock [all_clocks] }
 set_clock_latency -source 0 [all_clocks]
 
