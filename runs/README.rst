@@ -46,4 +46,10 @@ place_free     cc_top       legal, no repair  -8,851    -11,419,617 0.3 (SS)  0.
 scan_repair    cc_top       repaired, legal   -266.8    -35,598     10.0 (FF) 0.10       n/a    6,738      d385cae
 top_egress     cc_top       repaired, legal   +2.1      0           10.1 (FF) n/a        n/a    6,905      d385cae
 top_station    cc_top       repaired, legal   -1.0      -1.0        10.1 (FF) n/a        n/a    7,160      54d2497
+scan_fix       cc_top       repaired, legal   -137.7    -14,754     9.8       n/a        n/a    n/a        6eb9d55
+spine_move     cc_top       repaired, legal   -489.9    -19,405     10.1      n/a        n/a    n/a        6eb9d55
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
+
+Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
+scan chains that had cut 10,183 functional nets, so their timing is withdrawn
+(record ``cc_top/scan_fix.rst``). Run ``spine_move`` was rejected.
