@@ -15,6 +15,7 @@
     "rtl/slice/cc_output.sv",
     "rtl/slice/cc_slice.sv",
     "rtl/top/cc_timestamp.sv",
+    "rtl/top/cc_prefix_subtract.sv",
     "rtl/top/cc_ingress.sv",
     "rtl/top/cc_spine_stage.sv",
     "rtl/top/cc_row_station.sv",

@@ -144,7 +144,7 @@ module cc_egress (
 
   logic [1:0]       out_valid;
   logic [1:0][95:0] out_data;
-  logic [1:0][2:0]  out_source;
+  logic [1:0][7:0]  out_source;
   logic [1:0]       out_ready;
   logic [1:0]       accept;
   logic [2:0]       pointer;
@@ -152,13 +152,25 @@ module cc_egress (
   assign out_ready = {upd1_ready, upd0_ready};
   assign accept    = ~out_valid | out_ready;
 
-  // Lowest set bit at or above start, wrapping around
-  function automatic logic [7:0] first_from(input logic [7:0] request, input logic [2:0] start);
-    logic [7:0] upper;
+  // Round-robin order from the pointer. ahead[s][j] is set when slice j comes
+  // before slice s, so it depends on the pointer register only.
+  logic [7:0][7:0] ahead;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        ahead[s][j] = 3'(j - 32'(pointer)) < 3'(s - 32'(pointer));
+      end
+    end
+  end
+
+  // First requesting slice in round-robin order, one-hot
+  function automatic logic [7:0] first_from(input logic [7:0] request, input logic [7:0][7:0] order);
     logic [7:0] pick;
-    upper = request & ~((8'd1 << start) - 8'd1);
-    pick  = (upper != 8'd0) ? upper : request;
-    return pick & (~pick + 8'd1);
+    for (int s = 0; s < 8; s++) begin
+      pick[s] = request[s] && (request & order[s]) == 8'd0;
+    end
+    return pick;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] onehot);
@@ -183,19 +195,17 @@ module cc_egress (
   logic [1:0][7:0] grant;
 
   for (genvar k = 0; k < 2; k++) begin : g_lock
-    for (genvar s = 0; s < 8; s++) begin : g_slice
-      assign locked[k][s] = out_valid[k] && out_source[k] == 3'(s);
-    end
+    assign locked[k] = out_valid[k] ? out_source[k] : 8'd0;
   end
 
   assign eligible0   = head_valid & ~locked[1];
   assign eligible1   = head_valid & ~locked[0];
-  assign pick0       = first_from(eligible0, pointer);
-  assign pick1_alone = first_from(eligible1, pointer);
-  assign pick1_after = first_from(eligible1 & ~pick0, pointer);
+  assign pick0       = first_from(eligible0, ahead);
+  assign pick1_alone = first_from(eligible1, ahead);
+  assign pick1_after = first_from(eligible1 & ~pick0, ahead);
 
   // The picks are made without the ready inputs, which only select among
-  // them at the end, for the grants and for the data mux indices.
+  // them at the end, for the grants and for the data.
   logic [1:0]      grant_any;
   logic [1:0][2:0] grant_index;
 
@@ -222,35 +232,33 @@ module cc_egress (
   // Output registers
   // --------------------------------------------------------------------------
 
+  // Head data is selected by AND-OR with the one-hot picks, so each pick bit
+  // drives only its own slice's 96 gates and no encoded index is needed. An
+  // output register loaded without a grant takes all zeros.
+  function automatic logic [95:0] select_head(input logic [7:0] onehot, input logic [7:0][95:0] data);
+    logic [7:0][95:0] masked;
+    for (int s = 0; s < 8; s++) begin
+      masked[s] = data[s] & {96{onehot[s]}};
+    end
+    return ((masked[0] | masked[1]) | (masked[2] | masked[3]))
+         | ((masked[4] | masked[5]) | (masked[6] | masked[7]));
+  endfunction
+
   // Stream 1's pick depends on upd0_ready through accept[0]. Both candidates
   // are selected in full and accept[0] only chooses between them ahead of the
-  // register, so the ready input does not drive the 96-bit multiplexer.
-  logic [1:0][1:0][2:0] candidate_index;
+  // register, so the ready input does not drive the 96-bit selection.
+  logic [95:0]      data0;
+  logic [95:0]      data1_after;
+  logic [95:0]      data1_alone;
+  logic [1:0][95:0] selected;
 
-  assign candidate_index[0][0] = encode(pick0);
-  assign candidate_index[0][1] = encode(pick0);
-  assign candidate_index[1][0] = encode(pick1_after);
-  assign candidate_index[1][1] = encode(pick1_alone);
+  assign data0       = select_head(pick0, head_data);
+  assign data1_after = select_head(pick1_after, head_data);
+  assign data1_alone = select_head(pick1_alone, head_data);
+  assign selected[0] = data0;
+  assign selected[1] = accept[0] ? data1_after : data1_alone;
 
   for (genvar k = 0; k < 2; k++) begin : g_out
-    logic [1:0][95:0] candidate;
-    logic [95:0]      selected;
-
-    for (genvar c = 0; c < 2; c++) begin : g_candidate
-      logic [3:0][95:0] level1;
-      logic [1:0][95:0] level2;
-
-      for (genvar i = 0; i < 4; i++) begin : g_level1
-        assign level1[i] = candidate_index[k][c][0] ? head_data[2*i + 1] : head_data[2*i];
-      end
-
-      assign level2[0]    = candidate_index[k][c][1] ? level1[1] : level1[0];
-      assign level2[1]    = candidate_index[k][c][1] ? level1[3] : level1[2];
-      assign candidate[c] = candidate_index[k][c][2] ? level2[1] : level2[0];
-    end
-
-    assign selected = accept[0] ? candidate[0] : candidate[1];
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid[k] <= 1'b0;
@@ -261,8 +269,8 @@ module cc_egress (
 
     always_ff @(posedge clk) begin
       if (accept[k]) begin
-        out_data[k]   <= selected;
-        out_source[k] <= grant_index[k];
+        out_data[k]   <= selected[k];
+        out_source[k] <= grant[k];
       end
     end
 

@@ -60,8 +60,17 @@ module cc_ingress (
     logic [31:0] tsecr;
     logic [31:0] rtt_sample;
 
-    assign tsecr      = pin_desc[p][111:80];
-    assign rtt_sample = ts_reg - tsecr;
+    assign tsecr = pin_desc[p][111:80];
+
+    // The sample reaches the spine and the row stations in this cycle, so a
+    // ripple carry leaves too little time for the wires.
+    cc_prefix_subtract #(
+      .WIDTH (32)
+    ) u_rtt_subtract (
+      .minuend    (ts_reg),
+      .subtrahend (tsecr),
+      .difference (rtt_sample)
+    );
 
     assign pin_sampled[p] = {pin_desc[p][159:112],
                              rtt_sample,
