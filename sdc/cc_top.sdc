@@ -105,6 +105,13 @@ set_input_delay  {*}$core_io -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_io -min 0 [get_ports $core_scan_out]
 
+# In functional mode a scan_out pin carries the last flop of a slice chain,
+# which nothing outside reads, across 500 um of spine. Its path is timed in
+# shift mode only.
+if {$mode eq "func"} {
+    set_false_path -to [get_ports $core_scan_out]
+}
+
 # ------------------------------------------------------------------------------
 # AHB-Lite ports, fabric_clk
 # ------------------------------------------------------------------------------

@@ -44,8 +44,17 @@ vars = { MODE = "shift" }
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
+stage  = "layout"
 reason = "scan flops are mapped in synthesis and stitched into chains in placement order"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ack_desc[15]", "test_mode"]
+reason = "descriptor bit 15 is reserved, and the slice has no test-mode logic of its own (its clock gates take scan_en)"
 
 # ------------------------------------------------------------------------------
 # Port budgets (from scripts/slice_budgets.py, as shares of the period)

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include  = "signoff/cc_top.limits.toml"
+include  = ["signoff/cc_top.limits.toml", "signoff/cc_top_power.toml"]
 design   = "designs/cc_top.json"
 patience = 4
 
@@ -51,7 +51,7 @@ vars = { MODE = "shift" }
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
+stage  = "layout"
 reason = "scan flops are mapped in synthesis and stitched into chains in placement order"
 
 # ------------------------------------------------------------------------------

@@ -52,7 +52,10 @@ proc save_stage {name} {
 }
 
 # Scan case analysis stalls repair_design, and shift paths need hold repair in
-# the functional clock, so the flow times scan_en and test_mode free.
+# the functional clock, so the flow times scan_en and test_mode free. Their own
+# paths into the SE pins are left out, since sign-off holds them constant in
+# functional mode and shifts at 10 ns.
 proc release_scan_case {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {scan_en test_mode}]
 }

@@ -52,6 +52,9 @@ foreach module $keep_modules {
 tee -o $reports/1_synth_modules.rpt ls
 
 synth -top $design_name -flatten -run coarse:fine
+# Adders and comparators get parallel-prefix carries. The default ripple
+# carry left 24 levels on the 32-bit send limit and timestamp paths.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $design_name -run fine: -noabc
 chformal -remove
 renames -wire

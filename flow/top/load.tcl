@@ -51,4 +51,5 @@ proc load_stage {odb} {
 # repair_design stalls all the same. The report stage reads the SDC as written.
 proc release_scan_case {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {scan_en test_mode}]
 }

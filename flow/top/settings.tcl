@@ -21,6 +21,7 @@ set thread_count         4
 set abc_delay_target     850
 set scan_flop_prefix     SDFH
 set scan_enable_port     scan_en
+set scan_buffer_cell     BUFx4_ASAP7_75t_L
 set keep_modules         "cc_ingress cc_egress cc_counters cc_ahb_regs cc_timestamp cc_row_station cc_spine_stage cc_sync"
 
 # ------------------------------------------------------------------------------
@@ -62,3 +63,27 @@ set place_density        0.72
 set setup_margin         0
 set hold_margin          10
 set slack_goal           -53
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set cts_buffers          "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set clock_wire_layer     M5
+set min_clock_layer      M4
+set cts_displacement     150
+set slice_tree_cap_limit 50
+set slice_clock_buffer   BUFx24_ASAP7_75t_L
+set gate_delay_buffer    BUFx4_ASAP7_75t_L
+set gate_delay_rounds    4
+set gate_delay_tolerance 15
+set hold_buffer_percent  50
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+set grt_adjustment       0.20
+set drt_end_iteration    64
+set fill_cells           "DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL"

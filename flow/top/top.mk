@@ -1,9 +1,10 @@
 # ==============================================================================
 # top.mk
-# cc_top implementation flow, synthesis to detailed placement
+# cc_top implementation flow, synthesis to GDS
 # ==============================================================================
 
-TOP_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+# Expanded here, while this file is the last one read.
+TOP_ROOT      := $(or $(TOP_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
 TOP_FLOW      := $(TOP_ROOT)/flow
 TOP_BUILD     := $(TOP_ROOT)/build/cc_top
 SLICE_BUILD   := $(TOP_ROOT)/build/cc_slice
@@ -47,17 +48,20 @@ TOP_LIB_GZ    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(for
 TOP_LIBS      := $(patsubst $(PLATFORM_LIB)/%.lib.gz,$(TOP_BUILD)/lib/%.lib,$(TOP_LIB_GZ)) \
                  $(TOP_BUILD)/lib/fakeram_256x128_ff.lib $(TOP_BUILD)/lib/fakeram_256x64_ff.lib
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-detail top-report \
-        top-views top-check top-clean
+.PHONY: top top-synth top-floorplan top-pdn top-place top-detail top-cts top-route \
+        top-gds top-gds-scratch top-report top-views top-check top-gds-check-bad top-clean
 
-top: top-report
+top: top-report top-gds
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-place:     $(TOP_BUILD)/4_place.odb
 top-detail:    $(TOP_BUILD)/5_detail.odb
-top-report:    $(TOP_BUILD)/6_report.stamp
+top-cts:       $(TOP_BUILD)/6_cts.odb
+top-route:     $(TOP_BUILD)/final.odb
+top-gds:       $(TOP_BUILD)/final.gds
+top-report:    $(TOP_BUILD)/8_report.stamp
 top-views:     $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_VIEWS)/cc_slice_tt.lib
 
 # ------------------------------------------------------------------------------
@@ -115,13 +119,72 @@ $(TOP_BUILD)/5_detail.odb: $(call top_stamp,$(TOP_FLOW)/top/5_detail.tcl $(TOP_S
     $(TOP_BUILD)/4_place.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/5_detail.tcl > $(TOP_BUILD)/logs/5_detail.log 2>&1
 
-$(TOP_BUILD)/6_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/6_report.tcl $(TOP_FLOW)/top/layout_png.py $(TOP_SDC) $(TOP_COMMON)) \
+$(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/5_detail.odb
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_cts.tcl > $(TOP_BUILD)/logs/6_cts.log 2>&1
+
+# The route stage writes the final database, DEF and netlist together.
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC) $(TOP_COMMON)) \
+    $(TOP_BUILD)/6_cts.odb
+	$(TOP_ENV) /usr/bin/time -f "%e" -o $(TOP_BUILD)/logs/7_route.time \
+	    openroad -no_init -no_splash -exit -threads 4 $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+	test -s $@
+
+$(TOP_BUILD)/8_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/8_report.tcl $(TOP_FLOW)/top/layout_png.py $(TOP_SDC) $(TOP_COMMON)) \
+    $(TOP_BUILD)/final.odb
 	@mkdir -p $(TOP_RUNS)
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_report.tcl > $(TOP_BUILD)/logs/6_report.log 2>&1
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/8_report.tcl > $(TOP_BUILD)/logs/8_report.log 2>&1
 	$(TOP_ENV) openroad -no_init -no_splash -exit -python $(TOP_FLOW)/top/layout_png.py \
-	    $(TOP_BUILD)/5_detail.odb $(TOP_RUNS)/layout.png > $(TOP_BUILD)/reports/6_units.rpt 2>&1
+	    $(TOP_BUILD)/final.odb $(TOP_RUNS)/layout.png > $(TOP_BUILD)/reports/8_units.rpt 2>&1
 	touch $@
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# KLayout resolves the LEF paths of a .lyt from the DEF's folder, and without
+# them the vias stream empty with only a warning. The run-time copy therefore
+# names its LEFs relative to the build folder that holds the DEF.
+TOP_LYT       := $(TOP_BUILD)/gds/cc_top.lyt
+TOP_LYT_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(SLICE_LEF)
+TOP_CELL_GDS  := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+SLICE_GDS     := $(SLICE_BUILD)/final.gds
+TOP_GDS_CHECK := $(PYTHON_EXE) $(TOP_FLOW)/top/check_gds.py
+top_stream     = klayout -zz -rd design_name=cc_top -rd in_def=$(1) -rd in_files="$(2)" \
+                 -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_LYT) -rd out_file=$(3) \
+                 -r $(FLOW_HOME)/util/def2stream.py
+
+$(TOP_LYT): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_LYT_LEFS)
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TOP_LYT_LEFS) --reference-dir $(TOP_BUILD)
+
+# The slice GDS is taken as it stands. It is no prerequisite, because the
+# root Makefile would then rebuild the slice from here. The kit has no layout
+# for the slice's fakeram SRAMs, so they may stream empty.
+$(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/top/check_gds.py $(TOP_FLOW)/top/settings.tcl) \
+    $(TOP_BUILD)/final.def $(TOP_LYT)
+	@test -s $(SLICE_GDS) || { echo "no $(SLICE_GDS): use top-gds-scratch until the slice has its GDS"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	GDS_ALLOW_EMPTY='fakeram_.*' $(call top_stream,$(TOP_BUILD)/final.def,$(TOP_CELL_GDS) $(SLICE_GDS),$@) \
+	    > $(TOP_BUILD)/logs/8_gds.log 2>&1
+	$(TOP_GDS_CHECK) $@ > $(TOP_BUILD)/reports/8_gds_check.rpt 2>&1 || { cat $(TOP_BUILD)/reports/8_gds_check.rpt; exit 1; }
+
+# Until the slice has its own GDS, the top streams without it under a scratch
+# name, and its slice cells stay empty.
+top-gds-scratch: $(TOP_BUILD)/final.def $(TOP_LYT)
+	@mkdir -p $(TOP_BUILD)/scratch $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	GDS_ALLOW_EMPTY=$(notdir $(basename $(SLICE_LEF))) \
+	    $(call top_stream,$<,$(TOP_CELL_GDS),$(TOP_BUILD)/scratch/cc_top_noslice.gds) \
+	    > $(TOP_BUILD)/logs/8_gds_scratch.log 2>&1
+	$(TOP_GDS_CHECK) $(TOP_BUILD)/scratch/cc_top_noslice.gds --slice-empty-ok \
+	    > $(TOP_BUILD)/reports/8_gds_scratch_check.rpt 2>&1 || { cat $(TOP_BUILD)/reports/8_gds_scratch_check.rpt; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -129,6 +192,17 @@ $(TOP_BUILD)/6_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/6_report.tcl $(TOP
 
 top-check: $(TOP_BUILD)/5_detail.odb
 	$(TOP_ENV) openroad -no_init -no_splash -exit -python $(TOP_ROOT)/scripts/check_top_floorplan.py $<
+
+# A DEF with routing but no via and no slice must fail the GDS check.
+top-gds-check-bad: $(TOP_LYT)
+	@mkdir -p $(TOP_BUILD)/scratch
+	$(call top_stream,$(TOP_ROOT)/tests/cases/top_gds/gds_no_vias.def,,$(TOP_BUILD)/scratch/gds_no_vias.gds) \
+	    > $(TOP_BUILD)/scratch/gds_no_vias.log 2>&1
+	if $(TOP_GDS_CHECK) $(TOP_BUILD)/scratch/gds_no_vias.gds > $(TOP_BUILD)/scratch/gds_no_vias.rpt 2>&1; then \
+	    echo "check_gds.py passed a GDS without vias"; exit 1; fi
+	grep -q "^FAIL V1 " $(TOP_BUILD)/scratch/gds_no_vias.rpt
+	grep -q "^FAIL cc_slice placed 0 times" $(TOP_BUILD)/scratch/gds_no_vias.rpt
+	@echo "check_gds.py failed the bad case as expected"
 
 top-clean:
 	rm -rf $(TOP_BUILD)

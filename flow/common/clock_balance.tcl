@@ -1,0 +1,69 @@
+# ==============================================================================
+# clock_balance.tcl
+# Clock latency queries and gated-branch balancing
+# ==============================================================================
+
+# Latency of a clock pin's rising edge at one corner, in ps.
+proc clock_latency {pin clock corner} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# Mean register latency of each clock gate's branch and of the registers
+# behind no gate ("free"), for one clock.
+proc branch_means {clock corner} {
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals $clock $corner]} { continue }
+        set latency [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+        set gate free
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { break }
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                set gate [$driver getName]
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} { break }
+            set net [$input getNet]
+        }
+        dict lappend sums $gate $latency
+    }
+    return [dict map {gate values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# Adds a buffer ahead of the clock pin of each gate whose branch is more than
+# the tolerance ahead of the free registers, for at most the rounds given.
+proc balance_gated_branches {clock corner buffer rounds tolerance} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set means [branch_means $clock $corner]
+        if {![dict exists $means free]} {
+            puts "$clock reaches no register outside a clock gate, nothing to balance"
+            return
+        }
+        set free [dict get $means free]
+        set added 0
+        dict for {gate mean} $means {
+            if {$gate eq "free" || $mean >= $free - $tolerance} { continue }
+            set pin [get_pins "$gate/CLK"]
+            set box [[[$block findInst $gate] findITerm CLK] getBBox]
+            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name ${clock}_gate_delay_${round}_[incr added]
+        }
+        puts [format "%s gate balance round %d: free registers at %.1f ps, %d gates delayed" $clock $round $free $added]
+        if {$added == 0} { break }
+        estimate_parasitics -placement
+    }
+    dict for {gate mean} [branch_means $clock $corner] { puts [format "%s branch %-50s %.1f ps" $clock $gate $mean] }
+}

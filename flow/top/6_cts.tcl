@@ -1,0 +1,137 @@
+# ==============================================================================
+# 6_cts.tcl
+# cc_top clock trees and post-tree timing repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/top/load.tcl
+read_physical_views
+load_stage $build/5_detail.odb
+set_dont_use $top_dont_use
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
+    -clock ${min_clock_layer}-${max_routing_layer}
+release_scan_case
+
+set block [ord::get_db_block]
+set displacement [list $cts_displacement $cts_displacement]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Every SRAM sits inside a slice, so the slices must be the only blocks here.
+set slices 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master]} {
+        error "[$inst getName]: SRAM $master at the top"
+    }
+    if {[[$inst getMaster] isBlock]} {
+        if {$master ne $slice_name} { error "[$inst getName]: unexpected block $master" }
+        incr slices
+    }
+}
+if {$slices != $slice_count} {
+    error "$slices slices found, $slice_count expected"
+}
+puts "blocks: $slices $slice_name, no SRAM at the top"
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and above, so it is estimated on M5 (19 ohm/um).
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# A slice view written from a slice with its own tree carries the tree's
+# insertion delay, and the slice pin is balanced with it counted. A view from
+# a placed slice has no tree: its clock pin carries the whole clock net
+# (hundreds of fF) and a meaningless insertion delay. Such a slice is then
+# balanced as a plain sink behind a buffer of its own beside the pin, which
+# keeps that load off the tree's shared buffers.
+set pin_cap 0.0
+foreach pin [get_lib_pins */$slice_name/core_clk] {
+    set pin_cap [expr {max($pin_cap, [get_property $pin capacitance])}]
+}
+set insertion {}
+if {$pin_cap > $slice_tree_cap_limit} {
+    set insertion -no_insertion_delay
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $slice_name} { continue }
+        set pin [$inst findITerm core_clk]
+        lassign [$pin getAvgXY] found x y
+        set name [$inst getName]
+        insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $name/core_clk] -buffer_name ${name}_clock_driver \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+}
+puts [format "slice clock pin: %.1f fF, insertion delay %s" $pin_cap \
+    [expr {$insertion eq "" ? "counted" : "not counted, own drivers (no slice tree)"}]]
+
+# Non-default rules are left off: with them, repair_timing after the tree
+# stops with ODB-0445.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$insertion
+report_cts -out_file $reports/6_cts.rpt
+detailed_placement -max_displacement $displacement
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# The port budgets follow the mean arrival of the built tree, so the SDC is
+# read again once the tree stands.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
+release_scan_case
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_step {step} {
+    global reports
+    puts "after $step"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+        -format end -digits 1 > $reports/6_${step}_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -format end -digits 1 > $reports/6_${step}_hold.rpt
+}
+
+# The tree builder balances each clock gate's input against the free
+# registers, which leaves the gated branches up to 100 ps late. Buffers ahead
+# of the gates' clock pins bring the branches level.
+source $::env(FLOW_DIR)/common/clock_balance.tcl
+foreach clock {core_clk fabric_clk} {
+    balance_gated_branches $clock ss $gate_delay_buffer $gate_delay_rounds $gate_delay_tolerance
+}
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $reports/6_clock_latency.rpt
+report_step tree
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+report_step setup
+
+# Hold buffers land in front of the slice inputs, beside the spine. The
+# buffer budget is raised above the default 20% of the instances, because
+# every scan hop into a gated register and every input of a late slice pin
+# needs a buffer.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+estimate_parasitics -placement
+report_step hold
+
+global_connect
+write_db $build/6_cts.odb
