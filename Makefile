@@ -38,7 +38,7 @@ inputs_3_pdn          = flow/slice/3_pdn.tcl $(SESSION) $(BUILD)/2_floorplan.odb
 inputs_4_global_place = flow/slice/4_global_place.tcl flow/slice/scan_chains.tcl flow/common/scan.tcl $(SESSION) $(BUILD)/3_pdn.odb
 inputs_5_detail_place = flow/slice/5_detail_place.tcl $(SESSION) $(BUILD)/4_global_place.odb
 inputs_6_report       = flow/slice/6_report.tcl flow/slice/report.tcl scripts/layout_png.py $(SESSION) $(BUILD)/5_detail_place.odb
-inputs_7_cts          = flow/slice/7_cts.tcl $(SESSION) $(BUILD)/5_detail_place.odb
+inputs_7_cts          = flow/slice/7_cts.tcl flow/common/clock_balance.tcl $(SESSION) $(BUILD)/5_detail_place.odb
 inputs_8_grt          = flow/slice/8_grt.tcl $(SESSION) $(BUILD)/7_cts.odb
 inputs_9_route        = flow/slice/9_route.tcl $(SESSION) $(BUILD)/8_grt.odb
 inputs_10_finish      = flow/slice/10_finish.tcl $(SESSION) $(BUILD)/9_route.odb
@@ -204,6 +204,7 @@ FORCE:
 include flow/top/top.mk
 include flow/targets.mk
 include flow/flat.mk
+include flow/scan.mk
 
 # ------------------------------------------------------------------------------
 # Verification
