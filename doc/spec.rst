@@ -715,6 +715,12 @@ registers see one arrival. Inside the slice one tree drives every register
 and the clock pins of the six SRAMs, which are balanced with the registers and
 have no tree of their own.
 
+At every corner the clock arrives at the eight slices' registers within 30 ps
+of each other, counted as the arrival at each slice clock pin plus the
+slice's own insertion delay (its Liberty view's clock-tree path). This is the
+30 ps that sign-off allows between the registers on port paths and their
+mean arrival, because every slice port is a port path at the top.
+
 ``fabric_clk`` drives only the fabric-side registers of the AHB unit, and its
 tree stays inside the foot.
 

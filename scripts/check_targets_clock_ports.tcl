@@ -121,8 +121,12 @@ foreach corner {ss ff} {
     set worst_insertion [expr {max($worst_insertion, $high)}]
 }
 
-# The specification gives no limit on either figure, so they are reported only.
-puts "no limit on slice clock spread or insertion in the specification"
+# The spread across the eight slices is held to the specification's 30 ps.
+# Insertion has no limit and is reported only.
+set spread_limit 30.0
+if {$worst_spread > $spread_limit} {
+    target_fail [format "slice clock spread %.1f ps is above %.1f ps" $worst_spread $spread_limit]
+}
 target_finish check_targets_clock_ports.tcl [list \
     cc_top_slice_clock_spread_ps    [format %.1f $worst_spread] \
     cc_top_slice_clock_insertion_ps [format %.1f $worst_insertion]]

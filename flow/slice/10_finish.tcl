@@ -11,7 +11,10 @@ open_stage 9_route
 # ------------------------------------------------------------------------------
 
 # Plain fillers only: decaps added after routing can break spacing to wires.
-filler_placement $filler_cells
+# Rows next to SLVT cells need the SLVT fillers, whose implant matches.
+set fillers {}
+foreach cell $filler_cells { lappend fillers $cell [regsub {_L$} $cell _SL] }
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

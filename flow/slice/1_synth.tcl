@@ -54,6 +54,9 @@ foreach unit $kept_units {
     setattr -mod -set keep_hierarchy 1 "$unit*"
 }
 synth -top $design_name -flatten -run coarse:fine
+# Adders and comparators get parallel-prefix carries. The default ripple
+# carry left 24 levels on the 32-bit send limit and timestamp paths.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $design_name -run fine: -noabc
 chformal -remove
 renames -wire

@@ -90,10 +90,14 @@ foreach {column master_name pattern} $macro_columns {
     if {$count == 2 && 2 * $height > 0.9 * ($core_ury - $core_lly)} {
         set rows [list $core_lly [expr {$core_ury - $height - $track_pitch}]]
     } else {
-        set start [expr {$core_lly + (($core_ury - $core_lly) - $count * $height) / 2.0}]
+        # Stacked macros keep a halo between them, or the router cannot reach
+        # the lowest pins of the upper one without a spacing error.
+        set gap   [snap_up $macro_halo $row_height]
+        set stack [expr {$count * $height + ($count - 1) * $gap}]
+        set start [expr {$core_lly + (($core_ury - $core_lly) - $stack) / 2.0}]
         set start [expr {$core_lly + [snap_up [expr {$start - $core_lly}] $row_height]}]
         set rows {}
-        for {set i 0} {$i < $count} {incr i} { lappend rows [expr {$start + $i * $height}] }
+        for {set i 0} {$i < $count} {incr i} { lappend rows [expr {$start + $i * ($height + $gap)}] }
     }
 
     foreach inst $members y $rows {

@@ -34,6 +34,14 @@ global_placement -timing_driven -routability_driven \
 
 source $::env(FLOW_DIR)/slice/scan_chains.tcl
 
+# Constant inputs that the scan stitching left on the shared tie cells get a
+# tie cell each, so that no tie net runs across the slice.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # Buffers added by the resizer and the chains need their supply pins joined.
 global_connect
 

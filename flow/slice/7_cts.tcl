@@ -38,6 +38,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------------------
+# Gated branches against the free registers
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each clock gate's input against the free
+# registers, so the registers behind a gate come out ahead of the free ones by
+# up to 60 ps, more than port registers may differ from their mean. Buffers
+# ahead of the gates' clock pins bring their branches level.
+source $::env(FLOW_DIR)/common/clock_balance.tcl
+balance_gated_branches core_clk $setup_corner $sram_clock_buffer $gate_delay_rounds $gate_delay_tolerance
+
+# ------------------------------------------------------------------------------
 # SRAM clock delay
 # ------------------------------------------------------------------------------
 
@@ -45,11 +56,6 @@ report_worst_slack -min
 # the registers. Buffers in front of each SRAM clock pin bring it to a set
 # lead on the registers' mean arrival, which keeps hold at the SRAM inputs
 # without much cost to the writes.
-proc clock_latency {pin corner} {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
-}
-
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set target [expr {[mean_clock_arrival core_clk $setup_corner] - $sram_clock_lead}]
 set index 0
@@ -58,15 +64,15 @@ foreach inst [$block getInsts] {
     set pin [get_pins "[$inst getName]/$sram_clock_pin"]
     set box [[$inst findITerm $sram_clock_pin] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set before [clock_latency $pin $setup_corner]
+    set before [clock_latency $pin core_clk $setup_corner]
     for {set step 0} {$step < $sram_clock_steps} {incr step} {
-        if {[clock_latency $pin $setup_corner] >= $target} { break }
+        if {[clock_latency $pin core_clk $setup_corner] >= $target} { break }
         insert_buffer -buffer_cell $sram_clock_buffer -net [get_nets -of_objects $pin] \
             -load_pins $pin -location $location -buffer_name sram_clock_${index}_$step
         estimate_parasitics -placement
     }
     puts [format "%s clock %.1f ps, %d buffers, now %.1f ps against %.1f ps" [$inst getName] \
-        $before $step [clock_latency $pin $setup_corner] $target]
+        $before $step [clock_latency $pin core_clk $setup_corner] $target]
     incr index
 }
 

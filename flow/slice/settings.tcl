@@ -71,10 +71,12 @@ set sram_clock_pin       clk
 set sram_clock_buffer    BUFx4_ASAP7_75t_L
 set sram_clock_lead      40
 set sram_clock_steps     8
+set gate_delay_rounds    4
+set gate_delay_tolerance 15
 set cts_buffer           BUFx12_ASAP7_75t_L
 set cts_cluster_size     20
 set cts_cluster_diameter 40
-set hold_margin          10
+set hold_margin          20
 set hold_cells           "*/HB*xp67_ASAP7_75t_L"
 
 # ------------------------------------------------------------------------------
