@@ -26,12 +26,16 @@ slice_place_rtl1 detailed place    -183.3    -11,619    -8.0 / -9.9   n/a      n
 exp_a            detailed place    -179.7    -11,703    -8.0 / -10.5  n/a      n/a   5,304      0.521   cf6ad8e
 exp_d            detailed place    -729.0    -17,398    -8.3 / -10.7  n/a      n/a   5,901      0.518   cf6ad8e
 slice_place_2    detailed place    -41.8     -277       -8.0 / -10.2  n/a      n/a   5,621      0.518   c525d9f
+slice_route_1    GDS, sign-off     -75.9     -336       -15.0 / -4.2  0        1     6,605      0.558   6eb9d55
+slice_route_2    GDS, sign-off     +11.2     0          +27.3 / +9.0  0        0     6,797      0.557   4353ec2
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
 divider and repair over every endpoint but still mapped the carry-save trees
 alone. Records: ``slice_place_rtl1.rst``, ``slice_scoreboard_size.rst``,
-``slice_place_2.rst``.
+``slice_place_2.rst``, ``slice_route_1.rst``, ``slice_route_2.rst``. From
+slice_route_1 on, timing is sign-off's on extracted parasitics with
+propagated clocks (hold at SS / FF).
 
 cc_top runs
 ===========

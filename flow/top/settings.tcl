@@ -12,7 +12,7 @@ set design_name          cc_top
 set slice_name           cc_slice
 set slice_count          8
 set row_count            4
-set thread_count         4
+set thread_count         8
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -12,7 +12,7 @@ SLICE_VIEWS   := $(SLICE_BUILD)/views
 TOP_RUNS      := $(TOP_ROOT)/runs/cc_top
 
 TOP_TIME       = /usr/bin/time -f "%e" -o $(TOP_BUILD)/logs/$(notdir $(basename $@)).time
-TOP_OPENROAD   = $(TOP_TIME) openroad -no_init -no_splash -exit -threads 4
+TOP_OPENROAD   = $(TOP_TIME) openroad -no_init -no_splash -exit -threads 8
 TOP_ENV        = FLOW_DIR=$(TOP_FLOW) BUILD_DIR=$(TOP_BUILD) ROOT_DIR=$(TOP_ROOT) \
                  SLICE_VIEWS=$(SLICE_VIEWS) SLICE_ODB=$(SLICE_ODB) RUNS_DIR=$(TOP_RUNS) TMPDIR=/tmp
 
@@ -127,7 +127,7 @@ $(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_SDC) $(
 $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/6_cts.odb
 	$(TOP_ENV) /usr/bin/time -f "%e" -o $(TOP_BUILD)/logs/7_route.time \
-	    openroad -no_init -no_splash -exit -threads 4 $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
+	    openroad -no_init -no_splash -exit -threads 8 $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@
