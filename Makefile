@@ -244,3 +244,29 @@ test-early: $(BUILD)/4_global_place.odb
 	$(MAKE) top-synth top-views
 	$(SIGNOFF) run signoff/cc_slice.toml --early $(BUILD)/4_global_place.odb --out $(SIGNOFF_OUT)/early_slice
 	$(SIGNOFF) run signoff/cc_top.toml --early $(TOP_BUILD)/1_synth.v --out $(SIGNOFF_OUT)/early_top
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, the sign-off run of each, and the
+# project's own checks. Each step runs even when an earlier one fails, and
+# the target fails at the end if any did.
+SIGNOFF_STEPS := signoff-slice signoff-top targets scan flat-timing
+
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== make $$step"; \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-slice: slice
+	$(MAKE) top-views
+	$(SIGNOFF) run signoff/cc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_slice
+
+signoff-top: top
+	$(SIGNOFF) run signoff/cc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_top

@@ -21,9 +21,10 @@ design.
 ==== ======== ======================================== ======================================== ========================================
 ID   Severity Failing case                             Fix                                      Covered by
 ==== ======== ======================================== ======================================== ========================================
-R1   serious  16 top chains of four slice chains each  Top chain 15 holds only fabric_clk       Scan shift simulation through every
-              leave no chain for the fabric_clk flops  flops; chains 0 to 10 take four slice    chain, chain 15 included, and the
-              without mixing clock domains.            chains and 11 to 14 take five.           scan script's one-clock check.
+R1   serious  16 top chains of four slice chains each  Top chain 15 holds only fabric_clk       ``make scan-top``, which traces every
+              leave no chain for the fabric_clk flops  flops; chains 0 to 10 take four slice    chain's clock domain and flushes it;
+              without mixing clock domains.            chains and 11 to 14 take five.           ``make scan-top-bad`` fails on a core
+                                                                                                flop moved onto chain 15.
 R2   serious  Four egress credits over a 9-cycle loop  Egress queues of half the row's loop     cc_top_tb run ``row3_rate``
               give a row 3 slice 417 M/s, below its    plus one entry: 6 for rows 2 and 3, 4    (``FIGURE row3_rate_mps``, at least
               468.75 M/s.                              for rows 0 and 1, bypassed when empty.   468).
@@ -42,9 +43,9 @@ R5   serious  Handshakes stayed live for two or three  Raw resets force ack*_rea
 R6   serious  Every duplicate ACK named the first      rxt_next (HighRxt + 1) kept per          cc_slice_tb run ``sack`` and cc_top_tb
               hole again (holes 0, 5 and 10).          connection, realigned on each            run ``sack_recovery``: offsets 0, 5,
                                                        cumulative ACK, search starts there.     10 in order.
-R7   minor    A grid fed over all its top straps       Top fed at an assumed bump grid, one     The top's ir check with those
-              shows almost no drop.                    VDD and one VSS bump in every 50 um      sources (not run yet).
-                                                       cell on M9.
+R7   minor    A grid fed over all its top straps       Top fed at an assumed bump grid, one     The top's ir check, fed at those
+              shows almost no drop.                    VDD and one VSS bump in every 50 um      points (``signoff/cc_top_power.toml``,
+                                                       cell on M9.                              written by the power-grid stage).
 R8   minor    Spare compute stages were miscounted.    Four spare stages (write-back at 16 or   ``reread_cycles`` in cc_slice_tb.
                                                        18 still re-reads within 16 cycles).
 R9   serious  A later ACK on one port overtook an      Ingress keeps arrival order per          cc_top_tb run ``order`` and

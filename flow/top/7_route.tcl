@@ -25,7 +25,10 @@ global_connect
 # ------------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $grt_adjustment
-global_route -congestion_iterations 50 -congestion_report_file $reports/7_congestion.rpt -verbose
+# Overflow left in the spine after 20 rounds goes to the detailed router,
+# since each further round took over a minute and did not clear it.
+global_route -congestion_iterations 20 -allow_congestion \
+    -congestion_report_file $reports/7_congestion.rpt -verbose
 report_wire_length -global_route -summary
 
 # ------------------------------------------------------------------------------
