@@ -52,8 +52,11 @@ top_egress     cc_top       repaired, legal   +2.1      0           10.1 (FF) n/
 top_station    cc_top       repaired, legal   -1.0      -1.0        10.1 (FF) n/a        n/a    7,160      54d2497
 scan_fix       cc_top       repaired, legal   -137.7    -14,754     9.8       n/a        n/a    n/a        6eb9d55
 spine_move     cc_top       repaired, legal   -489.9    -19,405     10.1      n/a        n/a    n/a        6eb9d55
+top_route_1    cc_top       clock tree; GRT   -178.6    -10,608     -67.5     420,045    n/a    n/a        719a8c1
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
 scan chains that had cut 10,183 functional nets, so their timing is withdrawn
 (record ``cc_top/scan_fix.rst``). Run ``spine_move`` was rejected.
+Run ``top_route_1`` reached the clock tree, and its global routing was
+stopped with the overflow given (record ``cc_top/top_route_1.rst``).
