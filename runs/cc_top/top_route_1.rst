@@ -74,3 +74,15 @@ does not move the long vertical runs onto M7 above the slices. The next run
 needs a wider spine or a routing of the spine buses that keeps them on M5
 and M7, and the top's clock tree needs balancing against the slice views
 before it routes.
+
+5 Trial with the CUGR router
+============================
+
+The clock-tree database of this run was routed again in a scratch folder
+with the CUGR global router and no layer adjustment (the committed flow
+keeps FastRoute). Global routing left a total wire overflow of 3,283 and
+1,200,888 um of wire, with M3 carrying 39% of it and M7 12%. Detailed routing
+from those guides ended its first pass with 69,150 violations and stood at
+54,293 after 30% of its second pass, 35 minutes in, when it was stopped.
+The router does not converge on this floorplan either, which points at the
+spine's width rather than at the global router.

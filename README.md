@@ -98,7 +98,8 @@ synthesised netlist and the benches on the final netlist pass
 The top (run `top_route_1`) stops at global routing. With the routed
 slice's abstract every layer up to M6 is blocked over the slices, and the
 router left 420,045 of overflow, nearly all within 40 um of the spine
-(`runs/cc_top/top_route_1.rst`). Its placed tree reaches the slices up to
+(`runs/cc_top/top_route_1.rst`). A trial with the CUGR router also failed
+to converge in detailed routing. Its placed tree reaches the slices up to
 153.5 ps apart against the 30 ps of the specification, and setup after the
 tree is -178.6 ps at SS.
 
