@@ -39,6 +39,13 @@ read_slang --top $design_name \
 setattr -unset init
 hierarchy -check -top $design_name
 
+# The register arrays of cc_issue are mapped to flops before synth, one word
+# per element, with no read register absorbed. Synth's opt_mem_widen would
+# join elements into wide words and name the flops by those words, which the
+# rtl check then pairs with the wrong RTL bits.
+procs
+memory -nowiden -nordff
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
