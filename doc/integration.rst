@@ -101,7 +101,7 @@ Clocks, resets, test       6
 Total                      704
 ========================== ====== ============
 
-The block is planned at about 280 x 790 um. It uses M1 to M7 for signals and
+The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and
 M8 and M9 for its power grid. The ACK ingress budget gives 65% of the period
 to the outside because the receive parsers are expected at the far die edge.
 The update egress gives 45% to the outside. The budgets are listed in

@@ -624,29 +624,29 @@ The top is a vertical spine at the centre with four rows of mirrored slice
 pairs, and a foot along the south edge. The foot holds the ingress, the egress,
 the counters, the timestamp register and the AHB unit. The row stations stand
 in the spine beside their rows. The top routes signals on M1 to M7 and carries
-its power grid on M8 and M9. The following table derives the planned outline.
+its power grid on M8 and M9. The following table derives the outline from
+the slice outline fixed at RTL freeze (section 9.1 and the README).
 
 ========================== ========== =====================================
 Dimension                  Size (um)  Basis
 ========================== ========== =====================================
-Slice pair                 240        2 x 120
-Spine                      30         planned
-East and west margins      10         planned
-Width                      280        derived
-Foot                       40         planned
-Channel above the foot     10         planned
-Rows                       700        4 x 175
-Channels between rows      30         3 x 10
-North and south margins    10         planned
-Height                     790        derived
-Row pitch                  185        175 + 10, derived
+Slice pair                 289.87     2 x 144.94
+Spine                      60         section 9.5
+East and west margins      8.64       2 x 4.32
+Width                      358.56     derived
+Foot with south margin     41.47      40 planned, on the row grid
+Rows                       709.56     4 x 177.39
+Channels between rows      12.15      3 x 4.05, on the row grid
+North margin               4.43       on the row grid
+Height                     767.61     derived
+Row pitch                  181.44     177.39 + 4.05, derived
 ========================== ========== =====================================
 
-The channels between rows are at most 10 um wide and are planned at 10 um.
-They hold no cells. Because every slice port faces the spine, no bus crosses a
+The channels between rows are at most 10 um wide and are 4.05 um, the slice
+halos on the row grid. They hold no cells. Because every slice port faces the spine, no bus crosses a
 channel. The spine runs about 130 um from the foot to the station of the south
-row and about 700 um to that of the north row (planned). The runs to rows 2
-and 3 are two and three row pitches (370 and 555 um) longer than that of the
+row and about 680 um to that of the north row (derived). The runs to rows 2
+and 3 are two and three row pitches (363 and 544 um) longer than that of the
 south row, which is why those rows have a spine stage each way (section 5.4).
 
 All top pins sit on the south edge next to the spine, on M5 and M7. There are
@@ -680,16 +680,19 @@ The following table gives the vertical tracks available to them (derived).
 =============================== =========== ========
 Layer and place                 Pitch (um)  Tracks
 =============================== =========== ========
-M5 in the 30 um spine           0.048       625
-M7 in the 30 um spine           0.064       468
+M5 in the 60 um spine           0.048       1,250
+M7 in the 60 um spine           0.064       937
 M7 over slices, inner 30 um     0.064       936
-Total                                       2,029
+Total                                       3,123
 =============================== =========== ========
 
-The spine's own M5 and M7 tracks (1,093) cannot hold the segment alone. The
-slices route only up to M6, so the top's M7 is free above them, and the inner
-30 um of each slice is counted as well. The 1,427 signals then use 70% of the
-tracks (derived). M3 in the spine is left to the stations' own wiring.
+The spine's own M5 and M7 tracks (2,187) hold the segment at 65%, and with
+the M7 tracks over the inner 30 um of each slice the 1,427 signals use 46% of
+the tracks (derived). The spine was first planned at 30 um, where the
+segment needed the M7 tracks over the slices as well (70% of 2,029). The
+global router did not move the long runs onto them, and the top did not
+route (run top_route_1), so the spine is 60 um wide. M3 in the spine is left
+to the stations' own wiring.
 
 10 Clocking and test
 ====================
@@ -962,8 +965,8 @@ Total per rail  3%       VDD and VSS each
 ---------------------------------
 
 The top is fed from an assumed flip-chip bump grid with one VDD and one VSS
-bump in every 50 x 50 um cell on M9. Over the planned 280 x 790 um outline
-that gives about 88 bumps on each rail (derived). The top's grid uses M8 and
+bump in every 50 x 50 um cell on M9. Over the 358.56 x 767.61 um outline
+that gives about 110 bumps on each rail (derived). The top's grid uses M8 and
 M9 and reaches each slice through the slice's M6 power pins.
 
 The SRAM power used in the IR analysis is assumed, as given in the following

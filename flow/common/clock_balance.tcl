@@ -67,3 +67,34 @@ proc balance_gated_branches {clock corner buffer rounds tolerance} {
     }
     dict for {gate mean} [branch_means $clock $corner] { puts [format "%s branch %-50s %.1f ps" $clock $gate $mean] }
 }
+
+# Adds a buffer ahead of each block clock pin that arrives more than the
+# tolerance before the latest one, for at most the rounds given. Every block
+# is one master with one insertion delay, so equal pin arrivals mean equal
+# register arrivals inside the blocks. The latest arrival of the first round
+# stays the goal, since a buffer can overshoot it by a few ps and a moving
+# goal then climbs a buffer delay a round.
+proc balance_block_pins {clock corner pins buffer rounds tolerance} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set arrivals {}
+        foreach pin $pins { dict set arrivals $pin [clock_latency [get_pins $pin] $clock $corner] }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+        if {$round == 0} { set goal $latest }
+        puts [format "%s block pins round %d: %.1f to %.1f ps, goal %.1f ps" $clock $round $earliest $latest $goal]
+        if {$round == $rounds} { break }
+        set added 0
+        dict for {pin arrival} $arrivals {
+            if {$arrival >= $goal - $tolerance} { continue }
+            lassign [split $pin /] inst term
+            set box [[[$block findInst $inst] findITerm $term] getBBox]
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name ${clock}_block_delay_${round}_[incr added]
+        }
+        if {$added == 0} { break }
+        estimate_parasitics -placement
+    }
+}

@@ -31,11 +31,13 @@ foreach inst [$block getInsts] {
 
 # Height is set by the two stacked 84 um SRAMs of the outer columns. The width
 # follows from the target utilisation, with the taps counted as a share of the
-# core.
+# core. Since RTL freeze the outline is fixed, and the derived width is only
+# reported beside it.
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 set core_height [snap_up $core_height $row_height]
-set core_width  [expr {($cell_area + $macro_area) / (($target_utilisation - $tap_area_share) * $core_height)}]
-set core_width  [snap_up $core_width $site_width]
+set derived_width [expr {($cell_area + $macro_area) / (($target_utilisation - $tap_area_share) * $core_height)}]
+set derived_width [snap_up $derived_width $site_width]
+set core_width  [snap_up $frozen_core_width $site_width]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -49,6 +51,7 @@ puts $outline [format "%-22s %10.1f um2" "standard cells" $cell_area]
 puts $outline [format "%-22s %10.1f um2" "macros" $macro_area]
 puts $outline [format "%-22s %10.2f" "target utilisation" $target_utilisation]
 puts $outline [format "%-22s %10.2f" "tap share allowed" $tap_area_share]
+puts $outline [format "%-22s %10.3f um" "derived core width" $derived_width]
 puts $outline [format "%-22s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $outline [format "%-22s %10.3f x %.3f um" "die" $die_width $die_height]
 close $outline

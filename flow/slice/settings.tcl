@@ -28,6 +28,7 @@ set clock_gate_cell      ICGx2_ASAP7_75t_L
 
 set target_utilisation   0.53
 set core_height          175.0
+set frozen_core_width    142.776
 set core_margin          1.08
 set tap_area_share       0.02
 set channel_width        10.0

@@ -110,6 +110,15 @@ foreach clock {core_clk fabric_clk} {
 }
 estimate_parasitics -placement
 
+# The tree reaches the slices of the south rows up to 110 ps before those of
+# the north rows. Delay buffers ahead of the early pins bring them level.
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }
+}
+balance_block_pins core_clk ss $slice_pins $slice_delay_buffer $slice_delay_rounds $slice_pin_tolerance
+estimate_parasitics -placement
+
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/6_clock_latency.rpt
 report_step tree

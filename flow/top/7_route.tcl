@@ -1,35 +1,13 @@
 # ==============================================================================
 # 7_route.tcl
-# cc_top fill, global and detailed routing, final views
+# cc_top detailed routing and final views
 # ==============================================================================
 
 source $::env(FLOW_DIR)/top/load.tcl
 read_physical_views
-load_stage $build/6_cts.odb
+load_stage $build/7_grt.odb
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
     -clock ${min_clock_layer}-${max_routing_layer}
-
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-
-# Decap and filler cells of both thresholds go in before routing, since a
-# filler must match the implant of its neighbours. The decaps carry M1
-# shapes, and added after routing they can break spacing to the wires.
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# ------------------------------------------------------------------------------
-# Global route
-# ------------------------------------------------------------------------------
-
-set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $grt_adjustment
-# Overflow left in the spine after 20 rounds goes to the detailed router,
-# since each further round took over a minute and did not clear it.
-global_route -congestion_iterations 20 -allow_congestion \
-    -congestion_report_file $reports/7_congestion.rpt -verbose
-report_wire_length -global_route -summary
 
 # ------------------------------------------------------------------------------
 # Detailed route

@@ -29,7 +29,7 @@ set keep_modules         "cc_ingress cc_egress cc_counters cc_ahb_regs cc_timest
 # ------------------------------------------------------------------------------
 
 set die_margin           4.32
-set spine_width          30.0
+set spine_width          60.0
 set foot_height          40.0
 set row_channel          4.0
 set slice_halo           1.08
@@ -78,6 +78,9 @@ set slice_clock_buffer   BUFx24_ASAP7_75t_L
 set gate_delay_buffer    BUFx4_ASAP7_75t_L
 set gate_delay_rounds    4
 set gate_delay_tolerance 15
+set slice_delay_buffer   BUFx4_ASAP7_75t_L
+set slice_delay_rounds   6
+set slice_pin_tolerance  10
 set hold_buffer_percent  50
 
 # ------------------------------------------------------------------------------
@@ -85,5 +88,6 @@ set hold_buffer_percent  50
 # ------------------------------------------------------------------------------
 
 set grt_adjustment       0.20
+set grt_iterations       20
 set drt_end_iteration    64
 set fill_cells           "DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL"

@@ -48,7 +48,7 @@ TOP_LIB_GZ    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(for
 TOP_LIBS      := $(patsubst $(PLATFORM_LIB)/%.lib.gz,$(TOP_BUILD)/lib/%.lib,$(TOP_LIB_GZ)) \
                  $(TOP_BUILD)/lib/fakeram_256x128_ff.lib $(TOP_BUILD)/lib/fakeram_256x64_ff.lib
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-detail top-cts top-route \
+.PHONY: top top-synth top-floorplan top-pdn top-place top-detail top-cts top-grt top-route \
         top-gds top-gds-scratch top-report top-views top-check top-gds-check-bad top-clean
 
 top: top-report top-gds
@@ -59,6 +59,7 @@ top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-place:     $(TOP_BUILD)/4_place.odb
 top-detail:    $(TOP_BUILD)/5_detail.odb
 top-cts:       $(TOP_BUILD)/6_cts.odb
+top-grt:       $(TOP_BUILD)/7_grt.odb
 top-route:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-report:    $(TOP_BUILD)/8_report.stamp
@@ -123,9 +124,13 @@ $(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_SDC) $(
     $(TOP_BUILD)/5_detail.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_cts.tcl > $(TOP_BUILD)/logs/6_cts.log 2>&1
 
+$(TOP_BUILD)/7_grt.odb: $(call top_stamp,$(TOP_FLOW)/top/7_grt.tcl $(TOP_SDC) $(TOP_COMMON)) \
+    $(TOP_BUILD)/6_cts.odb
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_grt.tcl > $(TOP_BUILD)/logs/7_grt.log 2>&1
+
 # The route stage writes the final database, DEF and netlist together.
 $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC) $(TOP_COMMON)) \
-    $(TOP_BUILD)/6_cts.odb
+    $(TOP_BUILD)/7_grt.odb
 	$(TOP_ENV) /usr/bin/time -f "%e" -o $(TOP_BUILD)/logs/7_route.time \
 	    openroad -no_init -no_splash -exit -threads 8 $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
 
