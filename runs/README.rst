@@ -28,14 +28,15 @@ exp_d            detailed place    -729.0    -17,398    -8.3 / -10.7  n/a      n
 slice_place_2    detailed place    -41.8     -277       -8.0 / -10.2  n/a      n/a   5,621      0.518   c525d9f
 slice_route_1    GDS, sign-off     -75.9     -336       -15.0 / -4.2  0        1     6,605      0.558   6eb9d55
 slice_route_2    GDS, sign-off     +11.2     0          +27.3 / +9.0  0        0     6,797      0.557   4353ec2
+slice_route_3    GDS, sign-off     +10.0     0          +10.0 (all)   0        0     6,857      0.559   c4f789d
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
 divider and repair over every endpoint but still mapped the carry-save trees
 alone. Records: ``slice_place_rtl1.rst``, ``slice_scoreboard_size.rst``,
-``slice_place_2.rst``, ``slice_route_1.rst``, ``slice_route_2.rst``. From
-slice_route_1 on, timing is sign-off's on extracted parasitics with
-propagated clocks (hold at SS / FF).
+``slice_place_2.rst``, ``slice_route_1.rst``, ``slice_route_2.rst``,
+``slice_route_3.rst``. From slice_route_1 on, timing is sign-off's on
+extracted parasitics with propagated clocks (hold at SS / FF).
 
 cc_top runs
 ===========
@@ -53,6 +54,7 @@ top_station    cc_top       repaired, legal   -1.0      -1.0        10.1 (FF) n/
 scan_fix       cc_top       repaired, legal   -137.7    -14,754     9.8       n/a        n/a    n/a        6eb9d55
 spine_move     cc_top       repaired, legal   -489.9    -19,405     10.1      n/a        n/a    n/a        6eb9d55
 top_route_1    cc_top       clock tree; GRT   -178.6    -10,608     -67.5     420,045    n/a    n/a        719a8c1
+top_spine60    cc_top       routed            -137.6    -14,526     -63.7     0          0      8,947      c4f789d
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -60,3 +62,6 @@ scan chains that had cut 10,183 functional nets, so their timing is withdrawn
 (record ``cc_top/scan_fix.rst``). Run ``spine_move`` was rejected.
 Run ``top_route_1`` reached the clock tree, and its global routing was
 stopped with the overflow given (record ``cc_top/top_route_1.rst``).
+Run ``top_spine60`` widened the spine to 60 um and routed with no marker
+(record ``cc_top/top_spine60.rst``). From ``top_spine60`` on, a routed
+run's timing is the flow's own on extracted parasitics (hold at FF).

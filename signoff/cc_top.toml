@@ -103,3 +103,70 @@ name      = ["ahb_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 1.6]
 output_ns = [0.0, 1.6]
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ack0_desc[14]", "ack1_desc[14]"]
+reason = "descriptor bit 14 is reserved (specification, section 2.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register window is 4 KB and ahb_haddr[31:12] is ignored (specification, section 7)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "not used: every transfer is served as a single transfer (interface, section 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ exactly when HTRANS[1] is set, so bit 0 (BUSY against IDLE, SEQ against NONSEQ) changes nothing for a slave that serves single transfers"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Specification, section 6.2 and 6.3: toggles and levels between the AHB
+# unit and the core side pass two-stage synchronisers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.cfg_ack", "u_ahb_regs.cfg_request", "u_ahb_regs.cfg_valid", "u_ahb_regs.read_request", "u_counters.read_ack"]
+reason = "configuration and counter-read toggles and the configuration valid level, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_ahb_regs.u_core_reset_sync.stage", "u_core_reset_sync.stage"]
+modes  = ["func"]
+reason = "core_rst_n is asynchronous and reaches only its two-stage synchronisers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ahb_regs.core_ready", "u_ahb_regs.fabric_ready"]
+reason = "each side's ready flip-flop, low in reset, reaches the other domain only through a two-stage synchroniser"
+
+# Held registers, stable while the synchronised toggle that qualifies them
+# travels to the other side.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.cfg_transfer"]
+to     = ["u_ahb_regs.cfg"]
+reason = "transfer register held from the request toggle until the acknowledge returns; the core copies it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.read_select"]
+to     = ["u_counters.select_core"]
+reason = "counter selection held from the read request toggle until the acknowledge returns; the core takes it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.read_data", "u_counters.read_valid"]
+to     = ["u_ahb_regs.counter_value", "u_ahb_regs.counter_valid"]
+reason = "counter value and valid flag held by the core until the next request; the AHB unit takes them on the synchronised acknowledge"

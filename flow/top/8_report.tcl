@@ -65,22 +65,25 @@ close $handle
 dict set figures router_violations $markers
 
 # The overflow is the last column of the Total row in the global router's
-# final congestion report.
-set route_log $build/logs/7_route.log
-if {![file exists $route_log]} {
-    error "no route log $route_log"
+# final congestion report, and the wire length the detailed router's last
+# total.
+proc read_log {path} {
+    if {![file exists $path]} { error "no log $path" }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
 }
-set handle [open $route_log]
-set log [read $handle]
-close $handle
+set grt_log $build/logs/7_grt.log
+set log [read_log $grt_log]
 set start [string last "Final congestion report" $log]
 if {$start < 0 || ![regexp -line -start $start {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
-    error "$route_log: no final congestion report"
+    error "$grt_log: no final congestion report"
 }
 dict set figures grt_overflow $overflow
 
-# The wire length is the detailed router's last total.
-if {![regexp {.*Total wire length = ([0-9.]+) um} $log -> wire_length]} {
+set route_log $build/logs/7_route.log
+if {![regexp {.*Total wire length = ([0-9.]+) um} [read_log $route_log] -> wire_length]} {
     error "$route_log: no detailed-route wire length"
 }
 dict set figures wire_length_um $wire_length

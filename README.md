@@ -7,7 +7,7 @@ level, `cc_top`, holding a spine and eight placed copies of one hardened
 slice, `cc_slice`, with six SRAMs a slice (48 in all). The behaviour follows
 RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
-![Routed slice: macros grey, units in colour, pins red](runs/slice_route_2.png)
+![Routed slice: macros grey, units in colour, pins red](runs/slice_route_3.png)
 
 The specification is `doc/spec.rst`, the ports, formats and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -20,7 +20,7 @@ that cover them in `doc/design_review.rst`. The Python reference model is
 Each figure names the run that made it. Bench and mutant figures come from
 `signoff run ... --only lock,design,bench,coverage,mutants`; slice layout
 figures come from the whole `signoff run signoff/cc_slice.toml` on the
-layout of run `slice_route_2` (extracted parasitics, propagated clocks,
+layout of run `slice_route_3` (extracted parasitics, propagated clocks,
 every mode at SS, TT and FF). Records are in `runs/`.
 
 | Target | Limit | Measured | Run | Commit |
@@ -35,15 +35,16 @@ every mode at SS, TT and FF). Records are in `runs/`.
 | Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | cc_top mutants | 48c9188 |
 | Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.8% | cc_slice coverage | 68343c9 |
 | Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | cc_top coverage | 68343c9 |
-| Slice cells | planned 26,000 | 37,778 synthesised | slice_route_2 | 4353ec2 |
-| Slice setup, all modes and corners | not negative | +11.2 ps | slice_route_2 sign-off | 4353ec2 |
-| Slice hold, all modes and corners | not negative | +9.0 ps (FF) | slice_route_2 sign-off | 4353ec2 |
-| Slice router markers | none | 0 | slice_route_2 sign-off | 4353ec2 |
-| Slice power, TT workload | recorded | 42.9 mW | slice_route_2 sign-off | 4353ec2 |
-| Slice SLVT share | at most 32% | 0.5% | slice_route_2, `make targets` | 4353ec2 |
-| Slice utilisation at the start | 53% | 51.5% (core 142.8 x 175.2 um) | slice_route_2, `make targets` | 4353ec2 |
-| Slice clock slew | recorded | 131.7 ps | slice_route_2, `make targets` | 4353ec2 |
-| Slice sign-off | SIGNOFF PASS | OPEN: 28 passed, `rtl` open | slice_route_2 sign-off | 719a8c1 |
+| Slice cells | planned 26,000 | 37,868 synthesised | slice_route_3 | c4f789d |
+| Slice setup, all modes and corners | not negative | +10.0 ps | slice_route_3 sign-off | c4f789d |
+| Slice hold, all modes and corners | not negative | +10.0 ps | slice_route_3 sign-off | c4f789d |
+| Slice router markers | none | 0 | slice_route_3 sign-off | c4f789d |
+| Slice power, TT workload | recorded | 42.9 mW | slice_route_3 sign-off | c4f789d |
+| Slice SLVT share | at most 32% | 0.49% | slice_route_3, `make targets` | a274a96 |
+| Slice utilisation at the start | 53% | 51.5% (core 142.8 x 175.2 um) | slice_route_3, `make targets` | a274a96 |
+| Slice clock slew | recorded | 129.9 ps | slice_route_3, `make targets` | a274a96 |
+| Slice scan shift | every chain | 8 chains, 7,573 flops, pass | slice_route_3, `make scan-slice` | a274a96 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | slice_route_3 sign-off | a274a96 |
 | Top cells, own logic | planned 17,000 | 35,863 synthesised | top_route_1 | 719a8c1 |
 | Top setup after the clock tree, SS | not negative | -178.6 ps (placement parasitics) | top_route_1 | 719a8c1 |
 | Top hold after the clock tree, SS | not negative | -67.5 ps (placement parasitics) | top_route_1 | 719a8c1 |
