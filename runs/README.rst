@@ -55,6 +55,7 @@ scan_fix       cc_top       repaired, legal   -137.7    -14,754     9.8       n/
 spine_move     cc_top       repaired, legal   -489.9    -19,405     10.1      n/a        n/a    n/a        6eb9d55
 top_route_1    cc_top       clock tree; GRT   -178.6    -10,608     -67.5     420,045    n/a    n/a        719a8c1
 top_spine60    cc_top       routed            -137.6    -14,526     -63.7     0          0      8,947      c4f789d
+top_route_2    cc_top       GRT; DRT running  -93.8     -8,283      -38.9     0          309    n/a        c4f789d
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -64,4 +65,6 @@ Run ``top_route_1`` reached the clock tree, and its global routing was
 stopped with the overflow given (record ``cc_top/top_route_1.rst``).
 Run ``top_spine60`` widened the spine to 60 um and routed with no marker
 (record ``cc_top/top_spine60.rst``). From ``top_spine60`` on, a routed
-run's timing is the flow's own on extracted parasitics (hold at FF).
+run's timing is the flow's own on extracted parasitics (hold at FF), and
+``top_route_2`` gives its figures at global route (record
+``cc_top/top_route_2.rst``).

@@ -70,3 +70,52 @@ egress queues, whose gated branches arrive up to 170 ps later, for example::
 
 The tree builder also put a chain of nine delay buffers (about 130 ps at SS)
 at the root of the register tree to match the slices' insertion.
+
+5 Sign-off preview
+==================
+
+``signoff run`` was made in full on this layout with a copy of
+``signoff/cc_top.toml`` whose ``[files]`` point at the scratch folder (6
+jobs). The configuration then had no crossing entries and no unread inputs
+listed; with those added since, ``structure`` and ``crossings`` pass on the
+same layout (``--only structure,crossings``). The checks that failed only on
+a pending row with nothing under it (placement, grid, antenna, parasitics,
+corners, power, routing, lvs) passed. The misses::
+
+    fail setup/func/SS: -0.14098 ns (at least 0), upd0_ready to u_egress/upd_credit[5]$_SDFF_PN0_/D; 508 of 23004 endpoints miss
+    fail hold/func/FF: -0.063748 ns (at least 0), g_row[3].u_station/cfg_out[33]$_DFF_P_/QN to u_slice6/cfg_mss_recip[19]; 1377 of 22844 endpoints miss
+    fail slew/func/SS: 193 pins over; worst u_core_reset_sync/cell1/A 0.8998 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.059594 ns (at most 0.053334), u_egress/upd_credit[5]$_SDFF_PN0_/CLK at 0.6903, mean 0.7499
+    fail slew/func/TT: 237.28 ps (at most 60), g_row[3].u_station/slice_ack_desc[256]$_DFF_P_/CLK; 2 of 10193 pins over
+    fail drop/VDD: 3.6773 % (at most 2), 25.7 mV at clkbuf_6_20_0_core_clk_regs (207.63, 249.75)
+    error drop/VSS: power.sources: ['M9', 32.08, 758.805] lies on no wire of VSS
+    fail macros: 15 of 2624 macro inputs differ from the synthesised netlist: u_slice7/scan_in[3], ...
+    fail synth/test=workload: ... cc_issue.sv:349: Assertion failed in cc_top_tb.dut.u_u_slice1.u_issue: read outside a read cycle or during the context clear
+
+The diagnosis of each is in ``signoff/pending``. In short: the slew miss is
+one tie cell whose net reaches 22 loads across the foot; the 15 slice scan
+inputs are driven by top flops that stitching put ahead of the slice chains;
+the gate simulation stops at 1 ns, before the top's reset pipeline reaches
+the slices, on an assertion of the slice's RTL model started from a random
+state.
+
+6 Flat timing
+=============
+
+``make flat-timing`` on the preview's netlists and extracted SPEF (both
+levels, every slice instance) failed as it must on these misses:
+
+========= ====== ============ ============
+Mode      Corner Setup (ps)   Hold (ps)
+========= ====== ============ ============
+func      SS     -225.1       -47.1
+func      FF     +5.3         -67.5
+shift     SS     +4,203.3     -47.1
+shift     FF     +4,400.0     -67.5
+========= ====== ============ ============
+
+The worst setup endpoint is the same as in sign-off,
+``u_egress/upd_credit[5]``. The script also reports 15 slice port pins
+without a constrained path (``u_slice0/scan_out[7]`` first). The one
+rebudget of the slice ports was not made, because this layout is not a
+recorded run of the committed flow.

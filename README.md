@@ -45,12 +45,13 @@ every mode at SS, TT and FF). Records are in `runs/`.
 | Slice clock slew | recorded | 129.9 ps | slice_route_3, `make targets` | a274a96 |
 | Slice scan shift | every chain | 8 chains, 7,573 flops, pass | slice_route_3, `make scan-slice` | a274a96 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | slice_route_3 sign-off | a274a96 |
-| Top cells, own logic | planned 17,000 | 35,863 synthesised | top_route_1 | 719a8c1 |
-| Top setup after the clock tree, SS | not negative | -178.6 ps (placement parasitics) | top_route_1 | 719a8c1 |
-| Top hold after the clock tree, SS | not negative | -67.5 ps (placement parasitics) | top_route_1 | 719a8c1 |
-| Top global routing overflow | none | 420,045 (stopped) | top_route_1 | 719a8c1 |
-| Clock spread at the eight slices | at most 30 ps | 109.4 ps SS / 153.5 ps FF | top_route_1, `make targets` | 719a8c1 |
-| Top sign-off | SIGNOFF PASS | not run: no routed top | top_route_1 | 719a8c1 |
+| Top cells, own logic | planned 17,000 | 35,863 synthesised | top_route_2 | c4f789d |
+| Top global routing overflow | none | 0 (60 um spine) | top_route_2 | c4f789d |
+| Top detailed routing | no marker | 446 after 28 passes, still running at landing | top_route_2 | c4f789d |
+| Top setup, extracted, SS | not negative | -141.0 ps | top_spine60 sign-off preview | c4f789d, scratch |
+| Top hold, extracted, SS / FF | not negative | -47.1 / -63.7 ps | top_spine60 sign-off preview | c4f789d, scratch |
+| Clock spread at the eight slices | at most 30 ps | 54.6 ps SS / 60.4 ps FF | top_spine60, `make target-clock-ports` on its extracted SPEF | c4f789d, scratch |
+| Top sign-off | SIGNOFF PASS | not run on a recorded top; preview on top_spine60 lists the misses | top_spine60 | c4f789d, scratch |
 
 ## Test command
 
@@ -84,25 +85,33 @@ committed.
 
 ## Status
 
-The slice has been taken through its clock tree, routing and GDS, and its
-`signoff run` has been made in full. The top, with its eight slices and 48
-SRAMs, has been taken through placement and its clock tree; its routing does
-not converge yet. Nothing is signed off.
+The slice is signed off. The top, with its eight slices and 48 SRAMs, routes
+with a 60 um spine, and a sign-off preview of a routed top lists its misses;
+no routed top of the committed flow exists yet.
 
-The slice (run `slice_route_2`) meets setup and hold in both modes at every
-corner, routes with no marker and passes 28 sign-off checks. Its run is
-SIGNOFF OPEN, with `rtl` on the pending list: the proof against the RTL pairs
-the wrong bits of the entry arrays in `cc_issue`, while the proof against the
-synthesised netlist and the benches on the final netlist pass
-(`runs/slice_route_2.rst`).
+The slice (run `slice_route_3`) meets setup and hold in both modes at every
+corner, routes with no marker, and its whole `signoff run
+signoff/cc_slice.toml` gave SIGNOFF PASS with 29 checks passed
+(`runs/slice_route_3.rst`). Synthesis now keeps one word per element in the
+register arrays of `cc_issue`, which the `rtl` check needed.
 
-The top (run `top_route_1`) stops at global routing. With the routed
-slice's abstract every layer up to M6 is blocked over the slices, and the
-router left 420,045 of overflow, nearly all within 40 um of the spine
-(`runs/cc_top/top_route_1.rst`). A trial with the CUGR router also failed
-to converge in detailed routing. Its placed tree reaches the slices up to
-153.5 ps apart against the 30 ps of the specification, and setup after the
-tree is -178.6 ps at SS.
+The top's spine was widened from 30 to 60 um after run `top_route_1` left
+420,045 of global-route overflow (specification, section 9.5). Two runs
+followed:
+
+- `top_spine60`, a scratch run on the content of commit c4f789d with an
+  earlier pin-balance routine, routed with no marker after 35 detailed passes
+  (`runs/cc_top/top_spine60.rst`). A sign-off preview on its layout, with a
+  copy of `signoff/cc_top.toml` whose files point at it, failed slack
+  (setup -141.0 ps, hold -63.7 ps), electrical (a shared tie net at 0.9 ns
+  slew), clocks, ir, equiv and rtl (15 slice scan inputs rewired by scan
+  stitching) and gatesim. Those items stand in `signoff/pending` with their
+  figures.
+- `top_route_2`, `make top` with the committed flow on commit c4f789d and the
+  views of `slice_route_3`, had no global-route overflow. Its detailed
+  routing stood at 446 violations after 28 passes at landing, every one in a
+  20 x 20 um box at the pin window, where the input buffers and their hold
+  buffers crowd (`runs/cc_top/top_route_2.rst`).
 
 ### RTL freeze
 
@@ -113,22 +122,33 @@ from a report, a review or a failing test. The slice outline derived at the
 53% starting utilisation of the specification, with the synthesis of that
 commit, is a core of 142.78 x 175.23 um (25,019 um2) inside a die of
 144.94 x 177.39 um (25,710 um2), figures of the sign-off run of
-`slice_route_2`.
+`slice_route_2`. This outline is fixed in the slice flow (`frozen_core_width`
+in `flow/slice/settings.tcl`); the width derived from later synthesis is
+only reported. The top built on it is 358.56 x 767.61 um.
 
 ### Open
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The slice's `rtl` check, as above.
-- The top's routing (a wider spine or spine buses kept on M5 and M7), its
-  clock tree against the slice views, its timing, and its whole `signoff run`
-  with the bump feed points of design review R7.
-- Flat timing (`make flat-timing`) and the one rebudget of the slice ports
-  that follows from it have not been run: they need the top's sign-off
-  outputs, which do not exist while the top is not routed.
+- A routed top from the committed flow, its GDS and its whole `signoff run
+  signoff/cc_top.toml`. The pin window of 60 um crowds the input and hold
+  buffers, so detailed routing of `top_route_2` converges slowly.
+- The top's timing: setup misses on the egress credit and queue counters
+  and on the row stations' descriptor registers, hold misses on scan hops
+  into the egress queues' gated branches and on the inputs of the slices.
+- The clock tree reaches the slices 54.6 ps (SS) and 60.4 ps (FF) apart once
+  routed, against 30 ps. The pins are balanced on estimated parasitics, which
+  put them 22 ps apart.
+- The top's power grid: 3.7% of VDD drop against 2%, and one VSS feed point
+  written by the grid stage lies on no VSS wire.
+- The top's gate simulation stops at 1 ns on the slice's RTL assertion in
+  `cc_issue` (read outside a read cycle): the slice model starts from a
+  random state before the top's reset pipeline reaches it.
+- Flat timing (`make flat-timing`) was run only on the preview's outputs, and
+  the one rebudget of the slice ports waits for a recorded top.
 - `make signoff` has not been run from a clean checkout; its steps were run
   one by one in the runs named above.
-- Sizes are over plan: the slice synthesises to 37,778 cells (planned 26,000)
+- Sizes are over plan: the slice synthesises to 37,868 cells (planned 26,000)
   and the top to 35,863 (planned 17,000), within the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
