@@ -119,3 +119,13 @@ The worst setup endpoint is the same as in sign-off,
 without a constrained path (``u_slice0/scan_out[7]`` first). The one
 rebudget of the slice ports was not made, because this layout is not a
 recorded run of the committed flow.
+
+7 Layout
+========
+
+``top_spine60.png`` shows the routed top (fill dark grey, slices light
+grey, units in colour). The flow's unit table places the egress unit's
+12,781 cells with their centre at y 251 um, beside row 1, and the counters
+at y 111 um, while the foot below y 41 um holds mainly the ingress. The
+egress credit and queue-count paths that miss setup run from there to the
+pins at the south edge.

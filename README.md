@@ -9,6 +9,8 @@ RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
 ![Routed slice: macros grey, units in colour, pins red](runs/slice_route_3.png)
 
+![Routed top of run top_spine60: slices light grey, fill dark grey, units in colour](runs/cc_top/top_spine60.png)
+
 The specification is `doc/spec.rst`, the ports, formats and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
 slice port budgets in `doc/budgets.rst` and the review findings with the tests
