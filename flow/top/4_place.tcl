@@ -67,6 +67,16 @@ for {set row 0} {$row < 4} {incr row} {
 
 source $::env(FLOW_DIR)/top/scan_chains.tcl
 
+# The tie cell that stitching leaves on the reset synchronisers and constant
+# inputs drove 21 loads across the foot at 0.9 ns of slew. Each load gets a
+# tie cell of its own.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -93,7 +93,7 @@ corners, power, routing, lvs) passed. The misses::
     fail synth/test=workload: ... cc_issue.sv:349: Assertion failed in cc_top_tb.dut.u_u_slice1.u_issue: read outside a read cycle or during the context clear
 
 The diagnosis of each is in ``signoff/pending``. In short: the slew miss is
-one tie cell whose net reaches 22 loads across the foot; the 15 slice scan
+one tie cell whose net reaches 21 loads across the foot; the 15 slice scan
 inputs are driven by top flops that stitching put ahead of the slice chains;
 the gate simulation stops at 1 ns, before the top's reset pipeline reaches
 the slices, on an assertion of the slice's RTL model started from a random
