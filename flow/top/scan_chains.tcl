@@ -85,21 +85,40 @@ if {$tie_loads == 0} {
 # ------------------------------------------------------------------------------
 
 # Each chain takes an equal share of the core flops, cut from the bottom up,
-# and puts them ahead of its first slice chain.
+# and puts them after its last slice chain, ahead of the scan_out port's
+# buffer. Every slice scan_in pin then keeps the driver that the RTL gives it
+# (a scan_in port or the previous slice chain), so the proofs against the RTL
+# and the synthesised netlist pair the slice inputs in functional mode.
 set core [lsort -integer -index 1 [dict get $flops core_clk]]
 set share [expr {([llength $core] + 14) / 15}]
 for {set chain 0} {$chain < 15} {incr chain} {
     set first_global [expr {$chain < 11 ? 4 * $chain : 44 + 5 * ($chain - 11)}]
-    set slice [$block findInst u_slice[expr {$first_global / 8}]]
-    set slice_pin [$slice findITerm "scan_in\[[expr {$first_global % 8}]\]"]
-    set in_net [$slice_pin getNet]
-    $slice_pin disconnect
+    set last_global  [expr {$first_global + ($chain < 11 ? 3 : 4)}]
+    set slice [$block findInst u_slice[expr {$last_global / 8}]]
+    set out_net [[$slice findITerm "scan_out\[[expr {$last_global % 8}]\]"] getNet]
+
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set ports [$out_net getBTerms]
+    if {[llength $loads] + [llength $ports] != 1} {
+        error "scan chain $chain: slice chain $last_global drives [llength $loads] pins and [llength $ports] ports"
+    }
 
     set group [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
-    lassign [net_location $in_net] x y
+    lassign [net_location $out_net] x y
     set order [nearest_order $group $x $y]
-    $slice_pin connect [link_flops $chain $order $in_net]
-    puts "scan chain $chain: [llength $order] top flops ahead of slice chain $first_global"
+    if {[llength $loads] == 1} {
+        set port_buffer [lindex $loads 0]
+        $port_buffer disconnect
+        $port_buffer connect [link_flops $chain $order $out_net]
+    } else {
+        set port [lindex $ports 0]
+        $port disconnect
+        drive_scan_out $port [link_flops $chain $order $out_net]
+    }
+    puts "scan chain $chain: [llength $order] top flops after slice chain $last_global"
 }
 
 # ------------------------------------------------------------------------------
