@@ -135,6 +135,11 @@ Each miss stands in `signoff/pending` with its figure.
 - A routed top from the committed flow, its GDS and its whole `signoff run
   signoff/cc_top.toml`. The pin window of 60 um crowds the input and hold
   buffers, so detailed routing of `top_route_2` converges slowly.
+- Two fixes from the preview are in the placement stage but have not been
+  through a routed run: every constant load gets its own tie cell, and the
+  top flops follow the slice chains so that each slice `scan_in` pin keeps
+  its RTL driver (`make scan-top` passes on a scratch placement with them:
+  16 chains, 70,777 flops).
 - The top's timing: setup misses on the egress credit and queue counters
   and on the row stations' descriptor registers, hold misses on scan hops
   into the egress queues' gated branches and on the inputs of the slices.
