@@ -55,7 +55,7 @@ scan_fix       cc_top       repaired, legal   -137.7    -14,754     9.8       n/
 spine_move     cc_top       repaired, legal   -489.9    -19,405     10.1      n/a        n/a    n/a        6eb9d55
 top_route_1    cc_top       clock tree; GRT   -178.6    -10,608     -67.5     420,045    n/a    n/a        719a8c1
 top_spine60    cc_top       routed            -137.6    -14,526     -63.7     0          0      8,947      c4f789d
-top_route_2    cc_top       GRT; DRT running  -93.8     -8,283      -38.9     0          309    n/a        c4f789d
+top_route_2    cc_top       GRT; DRT running  -93.8     -8,283      -38.9     0          2,272  n/a        c4f789d
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with

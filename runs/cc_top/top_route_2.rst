@@ -65,7 +65,7 @@ change.
 4 State at landing
 ==================
 
-Detailed routing was still running at landing, at 309 violations after
-about 30 passes. The run has no final database yet, so the top has no GDS
+Detailed routing was still running at landing: 300 violations at the 34th
+pass and 2,272 at the 35th, where the router widened its search again. The run has no final database yet, so the top has no GDS
 and no sign-off run of its own. The misses of a routed top are those of the
 sign-off preview on ``top_spine60`` (``top_spine60.rst``).

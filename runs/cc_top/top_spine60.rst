@@ -92,7 +92,17 @@ corners, power, routing, lvs) passed. The misses::
     fail macros: 15 of 2624 macro inputs differ from the synthesised netlist: u_slice7/scan_in[3], ...
     fail synth/test=workload: ... cc_issue.sv:349: Assertion failed in cc_top_tb.dut.u_u_slice1.u_issue: read outside a read cycle or during the context clear
 
-The diagnosis of each is in ``signoff/pending``. In short: the slew miss is
+The run took 84 minutes, most of it in drc, which passed on the 555 of the
+die's 2,772 windows that the command drew::
+
+    SIGNOFF FAIL cc_top (not signed off): 10 passed; failed: crossings, placement, grid, routing, antenna, power, drc, lvs, corners, parasitics, levels, record; open: gatesim, equiv, rtl, structure, macros, ir, slack, clocks, electrical
+
+Of the failed checks, all but crossings and record failed only on pending
+rows with nothing under them, and record failed because ``runs/signoff.csv``
+has no top row. Its figures: 46,485 timed endpoints, power 369.29 mW (each
+slice at the 42.91 mW of its own run), wire length 933,430 um.
+
+The diagnosis of each miss is in ``signoff/pending``. In short: the slew miss is
 one tie cell whose net reaches 21 loads across the foot; the 15 slice scan
 inputs are driven by top flops that stitching put ahead of the slice chains;
 the gate simulation stops at 1 ns, before the top's reset pipeline reaches

@@ -49,7 +49,7 @@ every mode at SS, TT and FF). Records are in `runs/`.
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | slice_route_3 sign-off | a274a96 |
 | Top cells, own logic | planned 17,000 | 35,863 synthesised | top_route_2 | c4f789d |
 | Top global routing overflow | none | 0 (60 um spine) | top_route_2 | c4f789d |
-| Top detailed routing | no marker | 446 after 28 passes, still running at landing | top_route_2 | c4f789d |
+| Top detailed routing | no marker | 2,272 at pass 35 (300 at pass 34), still running at landing | top_route_2 | c4f789d |
 | Top setup, extracted, SS | not negative | -141.0 ps | top_spine60 sign-off preview | c4f789d, scratch |
 | Top hold, extracted, SS / FF | not negative | -47.1 / -63.7 ps | top_spine60 sign-off preview | c4f789d, scratch |
 | Clock spread at the eight slices | at most 30 ps | 54.6 ps SS / 60.4 ps FF | top_spine60, `make target-clock-ports` on its extracted SPEF | c4f789d, scratch |
@@ -107,13 +107,14 @@ followed:
   copy of `signoff/cc_top.toml` whose files point at it, failed slack
   (setup -141.0 ps, hold -63.7 ps), electrical (a shared tie net at 0.9 ns
   slew), clocks, ir, equiv and rtl (15 slice scan inputs rewired by scan
-  stitching) and gatesim. Those items stand in `signoff/pending` with their
-  figures.
+  stitching) and gatesim, and passed drc on the 555 windows it drew. Those
+  items stand in `signoff/pending` with their figures.
 - `top_route_2`, `make top` with the committed flow on commit c4f789d and the
   views of `slice_route_3`, had no global-route overflow. Its detailed
-  routing stood at 446 violations after 28 passes at landing, every one in a
-  20 x 20 um box at the pin window, where the input buffers and their hold
-  buffers crowd (`runs/cc_top/top_route_2.rst`).
+  routing stood at 2,272 violations at its 35th pass (300 at the 34th) at
+  landing. Those of the 20th pass all lay in one 20 x 20 um box at the pin
+  window, where the input buffers and their hold buffers crowd
+  (`runs/cc_top/top_route_2.rst`).
 
 ### RTL freeze
 
