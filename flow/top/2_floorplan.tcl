@@ -106,7 +106,10 @@ if {[llength $pins] != [llength [get_ports *]]} {
     error "pin order lists [llength $pins] of [llength [get_ports *]] ports"
 }
 
-# Slots on every second M5 and M7 track, merged from west to east.
+# Slots on every second M5 and M7 track, merged from west to east. The pins
+# are spread evenly over the pin window rather than packed at the centre:
+# packed, the input and hold buffers behind them crowd one 20 um box of the
+# foot, and detailed routing stalls there.
 set slots {}
 foreach {layer pitch offset width} {M5 0.096 0.012 0.024 M7 0.128 0.016 0.032} {
     for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
@@ -115,14 +118,20 @@ foreach {layer pitch offset width} {M5 0.096 0.012 0.024 M7 0.128 0.016 0.032} {
 }
 set slots [lsort -real -index 0 $slots]
 set centre [expr {($spine_x0 + $spine_x1) / 2}]
-set first [lsearch -index 0 -real -bisect $slots $centre]
-set first [expr {$first - [llength $pins] / 2}]
-foreach pin $pins slot [lrange $slots $first [expr {$first + [llength $pins] - 1}]] {
-    lassign $slot x layer width
+set low [lsearch -index 0 -real -bisect $slots [expr {$centre - $pin_window / 2}]]
+set high [lsearch -index 0 -real -bisect $slots [expr {$centre + $pin_window / 2}]]
+set stride [expr {($high - $low) / [llength $pins]}]
+if {$stride < 1} { error "[llength $pins] pins do not fit the $pin_window um pin window" }
+set first [expr {[lsearch -index 0 -real -bisect $slots $centre] - $stride * [llength $pins] / 2}]
+set placed {}
+foreach pin $pins {
+    lassign [lindex $slots $first] x layer width
     place_pin -pin_name $pin -layer $layer -location [list $x 0] -pin_size [list $width 0.5] \
         -force_to_die_boundary -placed_status
+    lappend placed $x
+    incr first $stride
 }
-puts [format "pins from %.3f to %.3f um, spine centre %.3f um" \
-    [lindex $slots $first 0] [lindex $slots [expr {$first + [llength $pins] - 1}] 0] $centre]
+puts [format "pins from %.3f to %.3f um, spine centre %.3f um, one pin every %d slots" \
+    [lindex $placed 0] [lindex $placed end] $centre $stride]
 
 write_db $build/2_floorplan.odb

@@ -96,12 +96,19 @@ global_connect
 # Bump feed points
 # ------------------------------------------------------------------------------
 
-# One VDD and one VSS bump in every 50 um cell, each on the M9 strap of its net
-# nearest the cell's centre. The list feeds the later IR analysis.
+# One VDD and one VSS bump in every 50 um cell of a grid centred on the die.
+# A bump's pad is taken as 16 um long on the M9 strap of its net nearest the
+# bump, and feeds that strap at five points along the pad. A single point a
+# bump would put the whole current through one spot of the thin M9 strap.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x [ord::dbu_to_microns [$die xMax]]
 set die_y [ord::dbu_to_microns [$die yMax]]
+set columns [expr {int(floor($die_x / $bump_pitch))}]
+set rows [expr {int(floor($die_y / $bump_pitch))}]
+set first_x [expr {($die_x - $columns * $bump_pitch) / 2 + $bump_pitch / 2}]
+set first_y [expr {($die_y - $rows * $bump_pitch) / 2 + $bump_pitch / 2}]
+
 # The list is written into the sign-off configuration as a generated file.
 set sources [open $::env(ROOT_DIR)/signoff/cc_top_power.toml w]
 puts $sources "# ------------------------------------------------------------------------------"
@@ -115,25 +122,32 @@ foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
-            lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
         }
     }
-    set straps [lsort -unique -real $straps]
     if {![llength $straps]} { error "$net_name has no M9 strap" }
     set points {}
-    for {set y0 0} {$y0 < $die_y} {set y0 [expr {$y0 + $bump_pitch}]} {
-        for {set x0 0} {$x0 < $die_x} {set x0 [expr {$x0 + $bump_pitch}]} {
-            set centre_x [expr {min($x0 + $bump_pitch / 2, $die_x)}]
-            set centre_y [expr {min($y0 + $bump_pitch / 2, ($y0 + $die_y) / 2)}]
-            set best [lindex $straps 0]
-            foreach x $straps {
-                if {abs($x - $centre_x) < abs($best - $centre_x)} { set best $x }
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set bump_x [expr {$first_x + $column * $bump_pitch}]
+            set bump_y [expr {$first_y + $row * $bump_pitch}]
+            set best ""
+            foreach strap $straps {
+                lassign $strap x y_min y_max
+                if {$y_min > $bump_y - $bump_pad / 2 || $y_max < $bump_y + $bump_pad / 2} { continue }
+                if {$best eq "" || abs($x - $bump_x) < abs($best - $bump_x)} { set best $x }
             }
-            lappend points [format {["M9", %.3f, %.3f]} $best $centre_y]
+            if {$best eq "" || abs($best - $bump_x) > $bump_pitch / 2} {
+                error [format "%s bump at (%.2f, %.2f) has no M9 strap under its pad" $net_name $bump_x $bump_y]
+            }
+            for {set step -2} {$step <= 2} {incr step} {
+                lappend points [format {["M9", %.3f, %.3f]} $best [expr {$bump_y + $step * $bump_pad / 4}]]
+            }
         }
     }
     puts $sources "sources.$net_name = \[[join $points ", "]\]"
-    puts "$net_name: [llength $straps] M9 straps, [llength $points] bumps"
+    puts "$net_name: [llength $straps] M9 straps, [expr {$rows * $columns}] bumps, [llength $points] feed points"
 }
 close $sources
 

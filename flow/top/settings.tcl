@@ -33,7 +33,7 @@ set spine_width          60.0
 set foot_height          40.0
 set row_channel          4.0
 set slice_halo           1.08
-set pin_window           60.0
+set pin_window           120.0
 set pin_layers           "M5 M7"
 set min_routing_layer    M2
 set max_routing_layer    M7
@@ -53,6 +53,7 @@ set strap_pitch_m7       10.8
 set strap_pitch_m8       25.0
 set strap_pitch_m9       25.0
 set bump_pitch           50.0
+set bump_pad             16.0
 set supply_pin_layer     M6
 
 # ------------------------------------------------------------------------------
