@@ -10,11 +10,11 @@ proc clock_latency {pin clock corner} {
     return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
 }
 
-# Mean register latency of each clock gate's branch and of the registers
-# behind no gate ("free"), for one clock.
-proc branch_means {clock corner} {
+# Register latencies of each clock gate's branch and of the registers behind
+# no gate ("free"), for one clock.
+proc branch_latencies {clock corner} {
     sta::worst_slack_cmd max
-    set sums {}
+    set latencies {}
     foreach pin [sta::all_registers -clock_pins] {
         set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
         if {![dict exists $arrivals $clock $corner]} { continue }
@@ -35,9 +35,52 @@ proc branch_means {clock corner} {
             if {$input eq "NULL"} { break }
             set net [$input getNet]
         }
-        dict lappend sums $gate $latency
+        dict lappend latencies $gate $latency
     }
-    return [dict map {gate values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    return $latencies
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Mean register latency of each branch.
+proc branch_means {clock corner} {
+    return [dict map {gate values} [branch_latencies $clock $corner] { mean $values }]
+}
+
+# Adds buffers ahead of the root of a clock's register tree, which the tree
+# builder names clkbuf_regs_0_CLOCK, until the free registers are within the
+# tolerance of the mean of the gated registers. The gates hang on the tree
+# builder's macro tree beside the slices, so the gated registers arrive with
+# the slices' own registers, and the free registers about 50 ps before them.
+proc delay_register_tree {clock corner buffer rounds tolerance} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set root [$block findInst clkbuf_regs_0_$clock]
+    if {$root eq "NULL"} { error "$clock has no register tree root clkbuf_regs_0_$clock" }
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set latencies [branch_latencies $clock $corner]
+        if {![dict exists $latencies free]} { error "$clock reaches no register outside a clock gate" }
+        set free [mean [dict get $latencies free]]
+        set gated {}
+        dict for {gate values} $latencies {
+            if {$gate ne "free"} { lappend gated {*}$values }
+        }
+        if {![llength $gated]} {
+            puts "$clock reaches no gated register, register tree left as built"
+            return
+        }
+        set goal [mean $gated]
+        puts [format "%s register tree round %d: free registers at %.1f ps, gated registers at %.1f ps" \
+            $clock $round $free $goal]
+        if {$round == $rounds || $free >= $goal - $tolerance} { break }
+        set box [[$root findITerm A] getBBox]
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [$root getName]/A] \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name ${clock}_tree_delay_$round
+        estimate_parasitics -placement
+    }
 }
 
 # Adds a buffer ahead of the clock pin of each gate whose branch is more than

@@ -101,10 +101,11 @@ proc report_step {step} {
         -format end -digits 1 > $reports/6_${step}_hold.rpt
 }
 
-# The tree builder balances each clock gate's input against the free
-# registers, which leaves the gated branches up to 100 ps late. Buffers ahead
-# of the gates' clock pins bring the branches level.
+# The free registers are brought level with the gated ones first, then each
+# gated branch that is still early with the free registers.
 source $::env(FLOW_DIR)/common/clock_balance.tcl
+delay_register_tree core_clk ss $gate_delay_buffer $tree_delay_rounds $gate_delay_tolerance
+estimate_parasitics -placement
 foreach clock {core_clk fabric_clk} {
     balance_gated_branches $clock ss $gate_delay_buffer $gate_delay_rounds $gate_delay_tolerance
 }

@@ -79,6 +79,7 @@ set slice_clock_buffer   BUFx24_ASAP7_75t_L
 set gate_delay_buffer    BUFx4_ASAP7_75t_L
 set gate_delay_rounds    4
 set gate_delay_tolerance 15
+set tree_delay_rounds    6
 set slice_delay_buffer   BUFx4_ASAP7_75t_L
 set slice_delay_rounds   6
 set slice_pin_tolerance  10

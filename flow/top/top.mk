@@ -120,7 +120,7 @@ $(TOP_BUILD)/5_detail.odb: $(call top_stamp,$(TOP_FLOW)/top/5_detail.tcl $(TOP_S
     $(TOP_BUILD)/4_place.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/5_detail.tcl > $(TOP_BUILD)/logs/5_detail.log 2>&1
 
-$(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_SDC) $(TOP_COMMON)) \
+$(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/5_detail.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_cts.tcl > $(TOP_BUILD)/logs/6_cts.log 2>&1
 
