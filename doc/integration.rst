@@ -111,8 +111,10 @@ specification section 11.2.
 =======
 
 The block's grid is planned against an assumed flip-chip bump grid with one
-VDD and one VSS bump in every 50 x 50 um cell on M9. The chip's bump plan over
-the block must be at least as dense, or the IR-drop figures do not hold. The
+VDD and one VSS bump in every 50 x 50 um cell on M9, each with a pad 16 um
+long on an M9 strap of its rail. The chip's bump plan over the block must be
+at least as dense, with pads at least as long, or the IR-drop figures do not
+hold. The
 static IR drop is limited to 3% of the supply on each rail, 2% in the top and
 1% in each slice (specification section 14).
 

@@ -654,7 +654,9 @@ All top pins sit on the south edge next to the spine, on M5 and M7. There are
 ``ts_now`` (32), the AHB slave (114), 32 scan data pins and six clock, reset
 and test pins. With one pin on every second track of each layer the edge takes
 18.2 pins per micrometre, so the pins need a window of at least 39 um centred
-on the spine (derived).
+on the spine (derived). They are spread evenly over a 120 um window, one on
+every third of those slots, so that the input and hold buffers behind them
+have room in the foot.
 
 9.5 Spine tracks
 ----------------
@@ -965,9 +967,12 @@ Total per rail  3%       VDD and VSS each
 ---------------------------------
 
 The top is fed from an assumed flip-chip bump grid with one VDD and one VSS
-bump in every 50 x 50 um cell on M9. Over the 358.56 x 767.61 um outline
-that gives about 110 bumps on each rail (derived). The top's grid uses M8 and
-M9 and reaches each slice through the slice's M6 power pins.
+bump in every 50 x 50 um cell on M9, the grid starting at the die's lower
+left corner. Over the 358.56 x 767.61 um outline that gives 128 bumps on each
+rail, counting the cells cut by the die edge (derived). Each bump is taken to
+have a pad 16 um long on the M9 strap of its rail nearest the bump, and feeds
+the strap along the pad. The top's grid uses M8 and M9 and reaches each slice
+through the slice's M6 power pins.
 
 The SRAM power used in the IR analysis is assumed, as given in the following
 table. The figures per macro are estimates and the totals are derived.

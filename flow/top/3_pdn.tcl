@@ -66,7 +66,7 @@ global_connect
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch_m5 -offset 2.16
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch $strap_pitch_m7 -offset 3.24
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch $strap_pitch_m8 -offset 6.0
@@ -96,18 +96,24 @@ global_connect
 # Bump feed points
 # ------------------------------------------------------------------------------
 
-# One VDD and one VSS bump in every 50 um cell of a grid centred on the die.
-# A bump's pad is taken as 16 um long on the M9 strap of its net nearest the
-# bump, and feeds that strap at five points along the pad. A single point a
-# bump would put the whole current through one spot of the thin M9 strap.
+# One VDD and one VSS bump in every 50 um cell of a grid from the die's lower
+# left corner. A cell cut by the die edge has its bump in the middle of the
+# part inside. A bump's pad is taken as 16 um long on the M9 strap of its net
+# nearest the bump, moved inward where the strap ends, and feeds the strap at
+# five points along the pad. One point a bump would draw its whole current
+# through a single spot of the thin M9 strap.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x [ord::dbu_to_microns [$die xMax]]
 set die_y [ord::dbu_to_microns [$die yMax]]
-set columns [expr {int(floor($die_x / $bump_pitch))}]
-set rows [expr {int(floor($die_y / $bump_pitch))}]
-set first_x [expr {($die_x - $columns * $bump_pitch) / 2 + $bump_pitch / 2}]
-set first_y [expr {($die_y - $rows * $bump_pitch) / 2 + $bump_pitch / 2}]
+set bumps_x {}
+for {set x0 0} {$x0 < $die_x} {set x0 [expr {$x0 + $bump_pitch}]} {
+    lappend bumps_x [expr {($x0 + min($x0 + $bump_pitch, $die_x)) / 2}]
+}
+set bumps_y {}
+for {set y0 0} {$y0 < $die_y} {set y0 [expr {$y0 + $bump_pitch}]} {
+    lappend bumps_y [expr {($y0 + min($y0 + $bump_pitch, $die_y)) / 2}]
+}
 
 # The list is written into the sign-off configuration as a generated file.
 set sources [open $::env(ROOT_DIR)/signoff/cc_top_power.toml w]
@@ -128,26 +134,27 @@ foreach net_name {VDD VSS} {
     }
     if {![llength $straps]} { error "$net_name has no M9 strap" }
     set points {}
-    for {set row 0} {$row < $rows} {incr row} {
-        for {set column 0} {$column < $columns} {incr column} {
-            set bump_x [expr {$first_x + $column * $bump_pitch}]
-            set bump_y [expr {$first_y + $row * $bump_pitch}]
+    foreach bump_y $bumps_y {
+        foreach bump_x $bumps_x {
             set best ""
             foreach strap $straps {
                 lassign $strap x y_min y_max
-                if {$y_min > $bump_y - $bump_pad / 2 || $y_max < $bump_y + $bump_pad / 2} { continue }
-                if {$best eq "" || abs($x - $bump_x) < abs($best - $bump_x)} { set best $x }
+                if {$y_max - $y_min < $bump_pad || $y_min > $bump_y + $bump_pitch / 2
+                    || $y_max < $bump_y - $bump_pitch / 2} { continue }
+                if {$best eq "" || abs($x - $bump_x) < abs([lindex $best 0] - $bump_x)} { set best $strap }
             }
-            if {$best eq "" || abs($best - $bump_x) > $bump_pitch / 2} {
-                error [format "%s bump at (%.2f, %.2f) has no M9 strap under its pad" $net_name $bump_x $bump_y]
+            if {$best eq "" || abs([lindex $best 0] - $bump_x) > $bump_pitch / 2} {
+                error [format "%s bump at (%.2f, %.2f) has no M9 strap under it" $net_name $bump_x $bump_y]
             }
+            lassign $best x y_min y_max
+            set pad_y [expr {min(max($bump_y, $y_min + $bump_pad / 2), $y_max - $bump_pad / 2)}]
             for {set step -2} {$step <= 2} {incr step} {
-                lappend points [format {["M9", %.3f, %.3f]} $best [expr {$bump_y + $step * $bump_pad / 4}]]
+                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$pad_y + $step * $bump_pad / 4}]]
             }
         }
     }
     puts $sources "sources.$net_name = \[[join $points ", "]\]"
-    puts "$net_name: [llength $straps] M9 straps, [expr {$rows * $columns}] bumps, [llength $points] feed points"
+    puts "$net_name: [llength $straps] M9 straps, [expr {[llength $bumps_x] * [llength $bumps_y]}] bumps, [llength $points] feed points"
 }
 close $sources
 

@@ -32,7 +32,10 @@ set displacement {150 150}
 # Electrical repair
 # ------------------------------------------------------------------------------
 
-repair_design
+# The slice scan_in pins have no slew limit in the slice's view, so a scan
+# port that drives a north slice straight up the spine is buffered only by
+# the wire length limit.
+repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement $displacement
 report_stage repair_design
 

@@ -1,6 +1,6 @@
 # ==============================================================================
 # 7_route.tcl
-# cc_top detailed routing and final views
+# cc_top detailed routing and extraction
 # ==============================================================================
 
 source $::env(FLOW_DIR)/top/load.tcl
@@ -35,11 +35,14 @@ if {$unrouted > 0} {
 report_wire_length -detailed_route -summary
 
 # ------------------------------------------------------------------------------
-# Final views
+# Routed database and parasitics
 # ------------------------------------------------------------------------------
 
-# Written before any extraction, which drops the router's patches.
+# Written before the extraction, which drops the router's patches. The ECO
+# stage reads the parasitics.
 global_connect
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_db $build/7_route.odb
+set rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rules
+extract_parasitics -ext_model_file $rules
+write_spef $build/7_route.spef

@@ -49,6 +49,7 @@ set slice_height_plan    175.0
 # ------------------------------------------------------------------------------
 
 set tap_distance         25
+set strap_pitch_m5       5.4
 set strap_pitch_m7       10.8
 set strap_pitch_m8       25.0
 set strap_pitch_m9       25.0
@@ -61,6 +62,7 @@ set supply_pin_layer     M6
 # ------------------------------------------------------------------------------
 
 set place_density        0.72
+set max_wire_length      200
 set setup_margin         0
 set hold_margin          10
 set slack_goal           -53
@@ -93,3 +95,11 @@ set grt_adjustment       0.20
 set grt_iterations       20
 set drt_end_iteration    64
 set fill_cells           "DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL"
+
+# ------------------------------------------------------------------------------
+# Routed ECO
+# ------------------------------------------------------------------------------
+
+set eco_delay_step       20
+set eco_hold_margin      10
+set eco_buffer_percent   10

@@ -49,7 +49,7 @@ TOP_LIBS      := $(patsubst $(PLATFORM_LIB)/%.lib.gz,$(TOP_BUILD)/lib/%.lib,$(TO
                  $(TOP_BUILD)/lib/fakeram_256x128_ff.lib $(TOP_BUILD)/lib/fakeram_256x64_ff.lib
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-detail top-cts top-grt top-route \
-        top-gds top-gds-scratch top-report top-views top-check top-gds-check-bad top-clean
+        top-eco top-gds top-gds-scratch top-report top-views top-check top-gds-check-bad top-clean
 
 top: top-report top-gds
 
@@ -60,7 +60,8 @@ top-place:     $(TOP_BUILD)/4_place.odb
 top-detail:    $(TOP_BUILD)/5_detail.odb
 top-cts:       $(TOP_BUILD)/6_cts.odb
 top-grt:       $(TOP_BUILD)/7_grt.odb
-top-route:     $(TOP_BUILD)/final.odb
+top-route:     $(TOP_BUILD)/7_route.odb
+top-eco:       $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-report:    $(TOP_BUILD)/8_report.stamp
 top-views:     $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_VIEWS)/cc_slice_tt.lib
@@ -128,11 +129,14 @@ $(TOP_BUILD)/7_grt.odb: $(call top_stamp,$(TOP_FLOW)/top/7_grt.tcl $(TOP_SDC) $(
     $(TOP_BUILD)/6_cts.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_grt.tcl > $(TOP_BUILD)/logs/7_grt.log 2>&1
 
-# The route stage writes the final database, DEF and netlist together.
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC) $(TOP_COMMON)) \
+$(TOP_BUILD)/7_route.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/7_grt.odb
-	$(TOP_ENV) /usr/bin/time -f "%e" -o $(TOP_BUILD)/logs/7_route.time \
-	    openroad -no_init -no_splash -exit -threads 8 $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
+
+# The ECO stage writes the final database, DEF and netlist together.
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)) \
+    $(TOP_BUILD)/7_route.odb
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco.log 2>&1
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@
