@@ -269,4 +269,5 @@ signoff-slice: slice
 	$(SIGNOFF) run signoff/cc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_slice
 
 signoff-top: top
+	$(MAKE) top-views
 	$(SIGNOFF) run signoff/cc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_top

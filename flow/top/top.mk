@@ -64,7 +64,7 @@ top-route:     $(TOP_BUILD)/7_route.odb
 top-eco:       $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-report:    $(TOP_BUILD)/8_report.stamp
-top-views:     $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_VIEWS)/cc_slice_tt.lib
+top-views:     $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_VIEWS)/cc_slice_tt.lib $(SLICE_VIEWS)/cc_slice.v
 
 # ------------------------------------------------------------------------------
 # Run-time Liberty copies
@@ -95,6 +95,11 @@ $(SLICE_VIEWS)/cc_slice_%.lib: $(SLICE_ODB) $(call top_stamp,$(TOP_ROOT)/scripts
 
 $(SLICE_LEF): $(SLICE_VIEWS)/cc_slice_ss.lib
 	test -s $@
+
+# Hand-off netlist of the slice
+$(SLICE_VIEWS)/cc_slice.v: $(SLICE_ODB) $(call top_stamp,$(TOP_ROOT)/scripts/slice_netlist.tcl)
+	@mkdir -p $(SLICE_VIEWS)
+	$(TOP_ENV) openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/slice_netlist.tcl > $(SLICE_VIEWS)/netlist.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Stages
