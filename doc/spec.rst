@@ -817,6 +817,13 @@ behind the pins with no logic ahead of them.
 forced ``ack*_ready`` and ``upd*_valid`` are bounded to one ``core_clk``
 period.
 
+The scan data ports are timed for setup in shift mode only. In functional
+mode ``scan_en`` is held low by case analysis, so no flop takes its SI input
+and a ``scan_out`` pin carries nothing that is read. The paths from
+``scan_in`` keep their hold check in both modes. A ``scan_in`` pin can drive
+a slice's ``scan_in`` pin in the north row, about 700 um up the spine, which
+the functional period could not carry.
+
 11.3 Slice ports
 ----------------
 

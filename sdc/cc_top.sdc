@@ -105,11 +105,19 @@ set_input_delay  {*}$core_io -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_io -min 0 [get_ports $core_scan_out]
 
-# In functional mode a scan_out pin carries the last flop of a slice chain,
-# which nothing outside reads, across 500 um of spine. Its path is timed in
-# shift mode only.
+# In functional mode a scan_out pin carries the last flop of a chain, which
+# nothing outside reads, across 500 um of spine. Its path is timed in shift
+# mode only.
 if {$mode eq "func"} {
     set_false_path -to [get_ports $core_scan_out]
+}
+
+# A scan_in pin drives the scan_in pin of a slice, up to 700 um up the spine,
+# and from there the SI pin of the slice chain's first flop. Functional mode
+# holds scan_en low, so no flop takes its SI input and the path carries no
+# data. Its setup is timed in shift mode only, and its hold in both modes.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports $core_scan_in]
 }
 
 # ------------------------------------------------------------------------------
