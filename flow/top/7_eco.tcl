@@ -144,6 +144,15 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+set new_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { incr new_cells }
+}
+
+# The fill goes back before routing, since the decaps carry M1 shapes.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
@@ -158,16 +167,10 @@ foreach net [$block getNets] {
         incr changed
     }
 }
-set new_cells 0
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { incr new_cells }
-}
 puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed nets unrouted"
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
-filler_placement $fill_cells
-global_connect
 
 # Written before the extraction, which drops the router's patches.
 write_db $build/final.odb
