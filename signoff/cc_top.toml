@@ -151,6 +151,15 @@ scheme = "reset"
 from   = ["u_ahb_regs.core_ready", "u_ahb_regs.fabric_ready"]
 reason = "each side's ready flip-flop, low in reset, reaches the other domain only through a two-stage synchroniser"
 
+# The SDC times the scan inputs' setup in shift mode only, which makes them
+# asynchronous inputs in functional mode.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan data held by the tester; functional mode holds scan_en low, so no flop takes it"
+
 # Held registers, stable while the synchronised toggle that qualifies them
 # travels to the other side.
 [[crossing]]

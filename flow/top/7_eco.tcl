@@ -1,11 +1,17 @@
 # ==============================================================================
 # 7_eco.tcl
-# cc_top slice clock balance and hold repair on the routed top
+# cc_top slice clock balance and timing repair on the routed top
 # ==============================================================================
+
+# Round 1 balances the slice clock pins and repairs slew, setup and hold.
+# Round 2 repairs only what the routing of round 1 left.
+set round  $::env(ECO_ROUND)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
 
 source $::env(FLOW_DIR)/top/load.tcl
 read_physical_views
-load_stage $build/7_route.odb
+load_stage $build/$input.odb
 set_dont_use $top_dont_use
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
     -clock ${min_clock_layer}-${max_routing_layer}
@@ -19,16 +25,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # The placement estimates put the slice clock pins 22 ps apart, and the
-# routed clock nets 55 to 60 ps apart, so the last balance and the hold
-# repair run on the parasitics that the route stage extracted.
+# routed clock nets 55 to 60 ps apart, so the last balance and the repairs
+# run on the parasitics extracted from the routed input.
 foreach corner $corners {
-    read_spef -corner $corner $build/7_route.spef
+    read_spef -corner $corner $build/$input.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
 
 proc report_eco {step} {
-    global reports
+    global reports round
     puts "$step"
     foreach {corner side} {ss max ss min ff min} {
         set scene [sta::find_scene $corner]
@@ -37,7 +43,7 @@ proc report_eco {step} {
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
     report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
-        -format end -digits 1 > $reports/7_eco_${step}_hold.rpt
+        -format end -digits 1 > $reports/7_eco_${round}_${step}_hold.rpt
 }
 
 proc slice_arrivals {corner} {
@@ -99,20 +105,33 @@ global_route -start_incremental
 
 # Each pin more than the tolerance before the latest one at SS gets a chain
 # of delay buffers beside it, one buffer for each step of delay it lacks.
-set arrivals [slice_arrivals ss]
-set goal [tcl::mathfunc::max {*}[dict values $arrivals]]
 set added 0
-dict for {pin arrival} $arrivals {
-    set count [expr {int(($goal - $arrival) / $eco_delay_step + 0.5)}]
-    if {$goal - $arrival <= $slice_pin_tolerance || $count == 0} { continue }
-    lassign [split $pin /] inst term
-    set box [[[$block findInst $inst] findITerm $term] getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -buffer_cell $slice_delay_buffer -load_pins [get_pins $pin] -location $location \
-            -buffer_name core_clk_eco_delay_[incr added]
+if {$round == 1} {
+    set arrivals [slice_arrivals ss]
+    set goal [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {pin arrival} $arrivals {
+        set count [expr {int(($goal - $arrival) / $eco_delay_step + 0.5)}]
+        if {$goal - $arrival <= $slice_pin_tolerance || $count == 0} { continue }
+        lassign [split $pin /] inst term
+        set box [[[$block findInst $inst] findITerm $term] getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $slice_delay_buffer -load_pins [get_pins $pin] -location $location \
+                -buffer_name core_clk_eco_delay_[incr added]
+        }
+        puts [format "%s: %.1f ps before the latest pin, %d delay buffers" $pin [expr {$goal - $arrival}] $count]
     }
-    puts [format "%s: %.1f ps before the latest pin, %d delay buffers" $pin [expr {$goal - $arrival}] $count]
+}
+
+# ------------------------------------------------------------------------------
+# Electrical and setup repair
+# ------------------------------------------------------------------------------
+
+# Routing detours leave some slice outputs and row-station inputs over the
+# slew limit, which placement estimates did not show.
+repair_design -max_wire_length $max_wire_length
+if {$round == 1} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_setup_tns
 }
 
 # ------------------------------------------------------------------------------
@@ -169,13 +188,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed nets unrouted"
 
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+global_route -end_incremental -congestion_report_file $reports/7_eco_${round}_congestion.rpt
+detailed_route -output_drc $reports/7_eco_${round}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 
 # Written before the extraction, which drops the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_db $build/$output.odb
+write_def $build/$output.def
+write_verilog $build/$output.v
 
 # ------------------------------------------------------------------------------
 # Result on extracted parasitics
@@ -184,9 +203,9 @@ write_verilog $build/final.v
 set rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rules
 extract_parasitics -ext_model_file $rules
-write_spef $build/7_eco.spef
+write_spef $build/$output.spef
 foreach corner $corners {
-    read_spef -corner $corner $build/7_eco.spef
+    read_spef -corner $corner $build/$output.spef
 }
 report_eco after
 report_slices after

@@ -103,3 +103,4 @@ set fill_cells           "DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7
 set eco_delay_step       20
 set eco_hold_margin      10
 set eco_buffer_percent   10
+set eco_setup_tns        100

@@ -138,10 +138,17 @@ $(TOP_BUILD)/7_route.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC
     $(TOP_BUILD)/7_grt.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
 
-# The ECO stage writes the final database, DEF and netlist together.
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)) \
-    $(TOP_BUILD)/7_route.odb
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco.log 2>&1
+# The ECO stage runs twice on the routed top. Its second round writes the
+# final database, DEF, netlist and parasitics together.
+TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP_BUILD)/7_eco_1.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_route.odb
+	$(TOP_ENV) ECO_ROUND=1 ECO_INPUT=7_route ECO_OUTPUT=7_eco_1 \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_1.log 2>&1
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_1.odb
+	$(TOP_ENV) ECO_ROUND=2 ECO_INPUT=7_eco_1 ECO_OUTPUT=final \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_2.log 2>&1
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@
