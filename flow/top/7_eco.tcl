@@ -129,9 +129,13 @@ if {$round == 1} {
 
 # Routing detours leave some slice outputs and row-station inputs over the
 # slew limit, which placement estimates did not show.
-repair_design -max_wire_length $max_wire_length
+# Sign-off read up to 15% more slew than this repair left on the row-3
+# station nets after round 1, so round 2 repairs to a margin.
 if {$round == 1} {
+    repair_design -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_setup_tns
+} else {
+    repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 }
 
 # ------------------------------------------------------------------------------

@@ -104,3 +104,4 @@ set eco_delay_step       20
 set eco_hold_margin      10
 set eco_buffer_percent   10
 set eco_setup_tns        100
+set eco_slew_margin      20
