@@ -394,8 +394,10 @@ foreach inst $slices {
             if {[usable $slack]} { note_worst $port hold $slack $owner $bit min }
         }
         # In shift mode every scan flop takes SI, so only the scan data ports
-        # must be timed there.
-        set must_time [expr {$mode eq "func" || $port in {scan_in scan_out}}]
+        # must be timed there. In functional mode the SDC times only the hold
+        # of the paths from the scan_in ports, so the slice scan_in pins need
+        # no setup path there.
+        set must_time [expr {$mode eq "func" ? $port ne "scan_in" : $port in {scan_in scan_out}}]
         if {!$timed && $must_time && [llength $timed_loads]
             && [sta::pin_sim_logic_value [lindex $timed_loads 0]] ni {0 1}} {
             lappend untimed [get_full_name $pin]

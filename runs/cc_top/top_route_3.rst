@@ -109,13 +109,73 @@ the tree stage sit mostly on the scan hops between those branches. Ordering
 each chain by clock branch, and keeping the egress unit near the pins, are
 the next changes. Neither was made in this run.
 
-5 Sign-off
+5 Sign-off of the first ECO
+===========================
+
+The whole ``signoff run signoff/cc_top.toml --record`` on this layout (with
+the ECO stage of 9d5e5c9: slice clock balance and hold repair only) took 63
+minutes on 8 cores, 60 of them in ``drc``. Its verdict and misses::
+
+    SIGNOFF FAIL cc_top (not signed off): 24 passed; failed: crossings, ir, clocks, electrical; open: slack
+    fail setup/func/SS: -0.079414 ns (at least 0), ack1_desc[119] to u_ingress/pin_desc[279]$_DFF_P_/D; 282 of 22989 endpoints miss
+    fail slew/func/SS: 283 pins over; worst g_row[3].u_station/south_upd_data[130]$_DFF_P_/D 0.5719 ns (at most 0.32)
+    fail capacitance/func/SS: 2 pins over; worst u_egress/cell7301/Y 25.64 fF (at most 23.04)
+    fail slew/func/TT: 133.83 ps (at most 60), u_ahb_regs/data_write$_DFFE_PP_/CLK; 2 of 10193 pins over
+    fail drop/VDD: 2.0283 % (at most 2), 14.2 mV at u_slice4 (56.02, 491.957)
+    fail unlisted/func: 15 crossings with no [[crossing]] entry: scan_in[14] (asynchronous) to u_slice7.scan_in[3] (core_clk)
+
+``drc`` (3 of 3), ``lvs``, ``routing``, ``equiv``, ``rtl``, ``gatesim`` (24 of
+24), ``power`` (369.5 mW), ``levels`` and hold in every mode and corner
+passed. The equivalence and RTL checks pass now that the top flops follow
+the slice chains, and the gate simulation passes with the bench's
+assertions held off until the first reset.
+
+The misses led to the two-round ECO stage (commit 594ffe4 and the slew
+margin after it) and to the ``[[crossing]]`` entry that lists the scan
+inputs as static in functional mode. The setup miss runs through nine hold
+buffers that the tree stage put on the ingress input, ahead of a pin
+register clocked 121 ps before the mean arrival.
+
+The port-register skew now passes, and the slice clock spread on sign-off's
+parasitics is 32.8 ps at SS and 33.9 ps at FF (``make targets``, 30 ps
+allowed). ``make scan-top`` on this layout passed: 16 chains, 70,777 flops.
+
+6 Two ECO rounds
+================
+
+The ECO stage now runs twice (commits 594ffe4 and 159099d). Round 1 adds
+``repair_design`` and ``repair_timing -setup`` to the slice clock balance and
+the hold repair. Round 2 reads round 1's parasitics and repairs slew, to a
+20% margin, and hold. Both rounds ran in a scratch folder on this run's
+routed database and were copied into ``build/cc_top``, where the report and
+GDS stages were run by make. The following table gives the flow's figures
+after each version.
+
+================================ ============= ============= =============
+Figure                           First ECO     Round 1       Round 2
+================================ ============= ============= =============
+Cells added                      1,371         1,579         446
+Nets routed again                1,128         2,551         415
+Detailed-route passes            5             6             6
+Setup at SS                      -81.4 ps      -63.0 ps      -63.7 ps
+Setup TNS at SS                  -9,274 ps     -2,924 ps     -2,660 ps
+Hold at SS / FF                  +13.0 / 0.0   +2.3 / -12.5  +12.9 / -1.1
+Slice clock pins, SS / FF        32.2 / 32.4   36.1 / 35.2   40.6 / 38.3
+================================ ============= ============= =============
+
+Sign-off's own checks on the layout of round 1 (``--only
+electrical,slack,clocks,crossings`` on a scratch copy of the configuration)
+gave setup -63.6 ps (``upd1_ready`` to ``u_egress/upd_credit[5]``), 47 pins
+over the slew limit (worst 0.368 ns), the same two TT clock pins (143.0 ps)
+and no unlisted crossing. After round 2, ``--only electrical`` found 5 pins
+over, worst 0.367 ns on ``g_row[3].u_station/cell320/Y``. Those nets drive
+slice inputs, and the slice view's pin capacitance leaves out the slice's
+own wire, so the flow's repair sees less load than the flat sign-off.
+
+The whole sign-off run on the layout of round 2 follows in section 7.
+
+7 Pictures
 ==========
 
-The whole ``signoff run signoff/cc_top.toml --record`` on this layout is in
-section 6 once finished.
-
-6 Pictures
-==========
-
-``layout.png`` shows the routed top (fill grey, units in colour).
+``top_route_3.png`` shows the routed top after ECO round 2 (fill grey, units in
+colour).

@@ -47,13 +47,20 @@ every mode at SS, TT and FF). Records are in `runs/`.
 | Slice clock slew | recorded | 129.9 ps | slice_route_3, `make targets` | a274a96 |
 | Slice scan shift | every chain | 8 chains, 7,573 flops, pass | slice_route_3, `make scan-slice` | a274a96 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | slice_route_3 sign-off | a274a96 |
-| Top cells, own logic | planned 17,000 | 35,863 synthesised | top_route_2 | c4f789d |
-| Top global routing overflow | none | 0 (60 um spine) | top_route_2 | c4f789d |
-| Top detailed routing | no marker | 2,272 at pass 35 (300 at pass 34), still running at landing | top_route_2 | c4f789d |
-| Top setup, extracted, SS | not negative | -141.0 ps | top_spine60 sign-off preview | c4f789d, scratch |
-| Top hold, extracted, SS / FF | not negative | -47.1 / -63.7 ps | top_spine60 sign-off preview | c4f789d, scratch |
-| Clock spread at the eight slices | at most 30 ps | 54.6 ps SS / 60.4 ps FF | top_spine60, `make target-clock-ports` on its extracted SPEF | c4f789d, scratch |
-| Top sign-off | SIGNOFF PASS | not run on a recorded top; preview on top_spine60 lists the misses | top_spine60 | c4f789d, scratch |
+| Top cells, own logic | planned 17,000 | 35,855 synthesised | top_route_3 sign-off | 9d5e5c9 |
+| Top global routing overflow | none | 0 | top_route_3 | 9d5e5c9 |
+| Top detailed routing | no marker | 0 after 7 passes (25 min), 0 after each ECO round | top_route_3 | 9d5e5c9, 159099d |
+| Top setup, extracted, SS | not negative | -79.4 ps (first ECO, sign-off); -63.5 ps (ECO round 2, flow) | top_route_3 | 9d5e5c9, 159099d |
+| Top hold, every mode and corner | not negative | met (first ECO, sign-off); -1.1 ps at FF on one endpoint (ECO round 2, flow) | top_route_3 | 9d5e5c9, 159099d |
+| Top DRC and LVS | no class beyond a stock block's | pass, pass (drc 60 min) | top_route_3 sign-off, first ECO | 9d5e5c9 |
+| Top IR drop, VDD / VSS | at most 2% each | 2.03% / pass | top_route_3 sign-off, first ECO | 9d5e5c9 |
+| Top power, TT workload | recorded | 369.5 mW | top_route_3 sign-off, first ECO | 9d5e5c9 |
+| Clock spread at the eight slices | at most 30 ps | 32.8 ps SS / 33.9 ps FF (first ECO, sign-off parasitics); 40.6 / 38.3 ps (ECO round 2, flow) | top_route_3, `make targets` | 9d5e5c9, 159099d |
+| Top SLVT share | at most 32% | 2.17% | top_route_3, `make targets` | 9d5e5c9 |
+| Top row channels | at most 10 um | 4.05 um | top_route_3, `make targets` | 9d5e5c9 |
+| Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_3, `make targets` | 9d5e5c9 |
+| Top scan shift | every chain | 16 chains, 70,777 flops, pass | top_route_3, `make scan-top` | 9d5e5c9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first ECO (24 passed); see Status | top_route_3 | 9d5e5c9 |
 
 ## Test command
 
@@ -78,7 +85,8 @@ off.
 The flow is driven by make, one stage a target, each stage rerunning when
 the content of its inputs changes. `make slice` takes the slice to GDS
 (`build/cc_slice/`), `make top-views` writes its LEF and one Liberty view a
-corner, and `make top` takes the top to GDS (`build/cc_top/`). `make signoff`
+corner, and `make top` takes the top through routing and two routed ECO
+rounds to GDS (`build/cc_top/`). `make signoff`
 does all of that from a clean checkout and then runs `signoff run` on both
 levels and the project's own checks: the target checks (`make targets`), the
 scan shift simulation (`make scan`) and flat timing (`make flat-timing`). It
@@ -87,34 +95,25 @@ committed.
 
 ## Status
 
-The slice is signed off. The top, with its eight slices and 48 SRAMs, routes
-with a 60 um spine, and a sign-off preview of a routed top lists its misses;
-no routed top of the committed flow exists yet.
+The slice is signed off. The top is built by the committed flow to GDS with
+no router marker (run `top_route_3`), and its whole `signoff run
+signoff/cc_top.toml` lists the misses that remain.
 
 The slice (run `slice_route_3`) meets setup and hold in both modes at every
 corner, routes with no marker, and its whole `signoff run
 signoff/cc_slice.toml` gave SIGNOFF PASS with 29 checks passed
-(`runs/slice_route_3.rst`). Synthesis now keeps one word per element in the
-register arrays of `cc_issue`, which the `rtl` check needed.
+(`runs/slice_route_3.rst`).
 
-The top's spine was widened from 30 to 60 um after run `top_route_1` left
-420,045 of global-route overflow (specification, section 9.5). Two runs
-followed:
-
-- `top_spine60`, a scratch run on the content of commit c4f789d with an
-  earlier pin-balance routine, routed with no marker after 35 detailed passes
-  (`runs/cc_top/top_spine60.rst`). A sign-off preview on its layout, with a
-  copy of `signoff/cc_top.toml` whose files point at it, failed slack
-  (setup -141.0 ps, hold -63.7 ps), electrical (a shared tie net at 0.9 ns
-  slew), clocks, ir, equiv and rtl (15 slice scan inputs rewired by scan
-  stitching) and gatesim, and passed drc on the 555 windows it drew. Those
-  items stand in `signoff/pending` with their figures.
-- `top_route_2`, `make top` with the committed flow on commit c4f789d and the
-  views of `slice_route_3`, had no global-route overflow. Its detailed
-  routing stood at 2,272 violations at its 35th pass (300 at the 34th) at
-  landing. Those of the 20th pass all lay in one 20 x 20 um box at the pin
-  window, where the input buffers and their hold buffers crowd
-  (`runs/cc_top/top_route_2.rst`).
+The top (`runs/cc_top/top_route_3.rst`) routes in 7 detailed passes now
+that its 704 pins are spread over a 120 um window. A routed ECO stage
+(`flow/top/7_eco.tcl`, two rounds) balances the slice clock pins and repairs
+slew, setup and hold on extracted parasitics. The whole sign-off run after
+the first version of that stage gave SIGNOFF FAIL with 24 checks passed:
+`drc`, `lvs`, `equiv`, `rtl`, `gatesim` and hold everywhere passed, and
+setup (-79.4 ps), slew (283 pins), the TT clock slew on 2 fabric_clk pins,
+the VDD drop (2.03%) and 15 unlisted scan crossings failed. The second
+version of the stage and the crossing entry followed from those reports;
+the sign-off run on its layout is reported in the record.
 
 ### RTL freeze
 
@@ -133,31 +132,34 @@ only reported. The top built on it is 358.56 x 767.61 um.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- A routed top from the committed flow, its GDS and its whole `signoff run
-  signoff/cc_top.toml`. The pin window of 60 um crowds the input and hold
-  buffers, so detailed routing of `top_route_2` converges slowly.
-- Two fixes from the preview are in the placement stage but have not been
-  through a routed run: every constant load gets its own tie cell, and the
-  top flops follow the slice chains so that each slice `scan_in` pin keeps
-  its RTL driver (`make scan-top` passes on a scratch placement with them:
-  16 chains, 70,777 flops).
-- The top's timing: setup misses on the egress credit and queue counters
-  and on the row stations' descriptor registers, hold misses on scan hops
-  into the egress queues' gated branches and on the inputs of the slices.
-- The clock tree reaches the slices 54.6 ps (SS) and 60.4 ps (FF) apart once
-  routed, against 30 ps. The pins are balanced on estimated parasitics, which
-  put them 22 ps apart.
-- The top's power grid: 3.7% of VDD drop against 2%, and one VSS feed point
-  written by the grid stage lies on no VSS wire.
-- The top's gate simulation stops at 1 ns on the slice's RTL assertion in
-  `cc_issue` (read outside a read cycle): the slice model starts from a
-  random state before the top's reset pipeline reaches it.
-- Flat timing (`make flat-timing`) was run only on the preview's outputs, and
-  the one rebudget of the slice ports waits for a recorded top.
+- Top setup: `upd*_ready` into the egress credit and queue counters, and the
+  ingress inputs through the hold buffers that the tree stage put ahead of
+  early pin registers (-63.5 ps after ECO round 2). The egress unit sits
+  beside row 1 (y 249.5 um) while its ready inputs come from the pins; a
+  placement region near the pins is the next change.
+- Hold buffers: the tree stage inserts about 14,800, mostly on scan hops
+  between gated branches of the egress queues that the tree leaves up to
+  108 ps apart at FF after balancing them at SS. Ordering each chain by
+  clock branch is the next change.
+- Slew on row-3 station nets into the slices (5 pins, 0.367 ns against
+  0.32 ns): the slice view's pin capacitance leaves out the slice's own
+  wire, so the flow sees less load than the flat sign-off.
+- Clock slew at TT on 2 `fabric_clk` pins (133.8 to 143.0 ps against 60 ps):
+  a flop and a leaf buffer hang on one trunk net 130 um long.
+- VDD drop 2.03% against 2% at the power pins of `u_slice4`. Wider M8 and
+  M9 straps need a rerun from the grid stage.
+- Clock spread at the slices: 32.8 to 40.6 ps against 30 ps. The ECO
+  balances at SS; each delay buffer adds about 20 ps at SS and 12 ps at FF.
+- The one rebudget of the slice ports, from the flat timing of the final
+  top.
 - `make signoff` has not been run from a clean checkout; its steps were run
-  one by one in the runs named above.
+  one by one in the runs named above. The recorded top ran its stages on
+  three commits (`runs/cc_top/top_route_3.rst`, section 1), so a clean
+  rebuild differs in its placement repair and tree stage.
+- The functional-mode exceptions on the scan ports rest on the case analysis
+  of `scan_en`; no proof or bench assertion was written for them.
 - Sizes are over plan: the slice synthesises to 37,868 cells (planned 26,000)
-  and the top to 35,863 (planned 17,000), within the sign-off size limits.
+  and the top to 35,855 (planned 17,000), within the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
   ports; `make targets` reports it only.
