@@ -56,7 +56,7 @@ spine_move     cc_top       repaired, legal   -489.9    -19,405     10.1      n/
 top_route_1    cc_top       clock tree; GRT   -178.6    -10,608     -67.5     420,045    n/a    n/a        719a8c1
 top_spine60    cc_top       routed            -137.6    -14,526     -63.7     0          0      8,947      c4f789d
 top_route_2    cc_top       GRT; DRT running  -93.8     -8,283      -38.9     0          2,272  n/a        c4f789d
-top_route_3    cc_top       GDS, sign-off     -79.4     -8,917      met       0          0      9,061      9d5e5c9
+top_route_3    cc_top       GDS, sign-off     -66.1     -2,966      -1.1      0          0      9,132      159099d
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -69,6 +69,7 @@ Run ``top_spine60`` widened the spine to 60 um and routed with no marker
 run's timing is the flow's own on extracted parasitics (hold at FF), and
 ``top_route_2`` gives its figures at global route (record
 ``cc_top/top_route_2.rst``).
-Run ``top_route_3`` is the first top of the committed flow to reach GDS; its
-row gives sign-off's figures after the first ECO version (record
-``cc_top/top_route_3.rst``, which also gives the second).
+Run ``top_route_3`` is the first top of the committed flow to reach GDS. Its
+row gives sign-off's figures on the final layout, after the second ECO round
+(hold at FF). The record ``cc_top/top_route_3.rst`` also gives those after
+the first ECO version.

@@ -174,7 +174,41 @@ own wire, so the flow's repair sees less load than the flat sign-off.
 
 The whole sign-off run on the layout of round 2 follows in section 7.
 
-7 Pictures
+7 Sign-off of round 2
+=====================
+
+The whole ``signoff run signoff/cc_top.toml --record`` on the layout of
+round 2 (the configuration of commit 0ada56a) wrote its figures to
+``runs/signoff.csv``. Its misses, all on the pending list::
+
+    fail setup/func/SS: -0.066133 ns (at least 0), upd0_ready to u_egress/upd_credit[5]$_SDFF_PN0_/D; 194 of 22989 endpoints miss, by 2.966 ns in all
+    fail hold/func/FF: -0.001148 ns (at least 0), u_egress/upd_credit[2]$_SDFF_PN0_/QN to u_egress/g_queue[6].g_entry[5].data[40]$_DFF_P_/SI; 1 of 22844 endpoints miss
+    fail slew/func/SS: 5 pins over; worst g_row[3].u_station/cell320/Y 0.3666 ns (at most 0.32)
+    fail slew/func/TT: 142.69 ps (at most 60), u_ahb_regs/data_write$_DFFE_PP_/CLK; 2 of 10193 pins over
+    fail drop/VDD: 2.0283 % (at most 2), 14.2 mV at u_slice4 (56.02, 491.957)
+
+The run took 65 minutes on 8 cores, 61 of them in ``drc``, and passed 25
+checks, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``, ``crossings`` and
+``power`` (369.6 mW) among them::
+
+    SIGNOFF OPEN cc_top (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+The project's own checks on the same layout:
+
+================================ =========================================
+Check                            Result
+================================ =========================================
+``make flat-timing``             func setup -67.8 ps at SS, hold -1.15 ps
+                                 at FF in both modes; fails
+``make target-clock-ports``      41.6 ps at SS, 40.1 ps at FF; fails
+``make target-clock-slew-top``   201.6 ps, reported (no SDC limit)
+================================ =========================================
+
+The slice clock spread grew from the first ECO's 32.8 ps to 41.6 ps, since
+round 1 balanced the pins on the parasitics of the routed input and its own
+routing then moved them again.
+
+8 Pictures
 ==========
 
 ``top_route_3.png`` shows the routed top after ECO round 2 (fill grey, units in

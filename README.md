@@ -50,17 +50,20 @@ every mode at SS, TT and FF). Records are in `runs/`.
 | Top cells, own logic | planned 17,000 | 35,855 synthesised | top_route_3 sign-off | 9d5e5c9 |
 | Top global routing overflow | none | 0 | top_route_3 | 9d5e5c9 |
 | Top detailed routing | no marker | 0 after 7 passes (25 min), 0 after each ECO round | top_route_3 | 9d5e5c9, 159099d |
-| Top setup, extracted, SS | not negative | -79.4 ps (first ECO, sign-off); -63.5 ps (ECO round 2, flow) | top_route_3 | 9d5e5c9, 159099d |
-| Top hold, every mode and corner | not negative | met (first ECO, sign-off); -1.1 ps at FF on one endpoint (ECO round 2, flow) | top_route_3 | 9d5e5c9, 159099d |
-| Top DRC and LVS | no class beyond a stock block's | pass, pass (drc 60 min) | top_route_3 sign-off, first ECO | 9d5e5c9 |
-| Top IR drop, VDD / VSS | at most 2% each | 2.03% / pass | top_route_3 sign-off, first ECO | 9d5e5c9 |
-| Top power, TT workload | recorded | 369.5 mW | top_route_3 sign-off, first ECO | 9d5e5c9 |
-| Clock spread at the eight slices | at most 30 ps | 32.8 ps SS / 33.9 ps FF (first ECO, sign-off parasitics); 40.6 / 38.3 ps (ECO round 2, flow) | top_route_3, `make targets` | 9d5e5c9, 159099d |
+| Top setup, extracted, SS | not negative | -66.1 ps (-79.4 ps after the first ECO) | top_route_3 sign-off | 159099d |
+| Top hold, every mode and corner | not negative | -1.1 ps at FF on one endpoint (met after the first ECO) | top_route_3 sign-off | 159099d |
+| Top DRC and LVS | no class beyond a stock block's | pass, pass (drc 61 min) | top_route_3 sign-off | 159099d |
+| Top slew | Liberty's 0.32 ns | 5 pins over, worst 0.367 ns (283 after the first ECO) | top_route_3 sign-off | 159099d |
+| Top clock-pin slew at TT | at most 60 ps | 142.7 ps on 2 fabric_clk pins | top_route_3 sign-off | 159099d |
+| Top IR drop, VDD / VSS | at most 2% each | 2.03% / pass | top_route_3 sign-off | 159099d |
+| Top power, TT workload | recorded | 369.6 mW | top_route_3 sign-off | 159099d |
+| Clock spread at the eight slices | at most 30 ps | 41.6 ps SS / 40.1 ps FF (32.8 / 33.9 after the first ECO) | top_route_3, `make target-clock-ports` on sign-off's parasitics | 159099d |
+| Flat timing, both levels | no violation | func setup -67.8 ps at SS, hold -1.15 ps at FF | top_route_3, `make flat-timing` | 0ada56a |
 | Top SLVT share | at most 32% | 2.17% | top_route_3, `make targets` | 9d5e5c9 |
 | Top row channels | at most 10 um | 4.05 um | top_route_3, `make targets` | 9d5e5c9 |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_3, `make targets` | 9d5e5c9 |
-| Top scan shift | every chain | 16 chains, 70,777 flops, pass | top_route_3, `make scan-top` | 9d5e5c9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first ECO (24 passed); see Status | top_route_3 | 9d5e5c9 |
+| Top scan shift | every chain | 16 chains, 70,777 flops, pass | top_route_3, `make scan-top` | 9d5e5c9, 159099d |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | top_route_3 sign-off | 159099d |
 
 ## Test command
 
@@ -112,8 +115,11 @@ the first version of that stage gave SIGNOFF FAIL with 24 checks passed:
 `drc`, `lvs`, `equiv`, `rtl`, `gatesim` and hold everywhere passed, and
 setup (-79.4 ps), slew (283 pins), the TT clock slew on 2 fabric_clk pins,
 the VDD drop (2.03%) and 15 unlisted scan crossings failed. The second
-version of the stage and the crossing entry followed from those reports;
-the sign-off run on its layout is reported in the record.
+version of the stage and the crossing entry followed from those reports.
+The whole sign-off run on the final layout gave SIGNOFF OPEN with 25 checks
+passed: every miss left is on the pending list (setup -66.1 ps, hold
+-1.1 ps at FF on one endpoint, 5 slew pins, the TT clock slew on 2 pins and
+the VDD drop of 2.03%).
 
 ### RTL freeze
 
