@@ -60,9 +60,11 @@ flat-dev: flat-dev-inputs
 # Rebudget
 # ------------------------------------------------------------------------------
 
-# Run once, on the first flat result from extracted layouts.
+# Run once, on the first flat result from extracted layouts. FLAT_SOURCE names
+# the run, layouts and commit that made the result, for the record.
 flat-rebudget:
-	$(FLAT_BUDGETS) --flat $(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(mode)_SS.json)
+	@test -n "$(FLAT_SOURCE)" || { echo "flat-rebudget: set FLAT_SOURCE to the run that made the flat result"; exit 1; }
+	$(FLAT_BUDGETS) --flat $(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(mode)_SS.json) --source "$(FLAT_SOURCE)"
 
 # ------------------------------------------------------------------------------
 # Bad inputs that must fail
@@ -81,13 +83,21 @@ flat-test:
 	@rm -rf $(FLAT_WORK)/test/root
 	@mkdir -p $(FLAT_WORK)/test/root/sdc $(FLAT_WORK)/test/root/doc
 	@if $(FLAT_BUDGETS) --root $(FLAT_WORK)/test/root --flat $(FLAT_CASES)/bad_port_func_SS.json \
-	        $(FLAT_CASES)/good_shift_SS.json > $(FLAT_WORK)/test/bad_port.out 2>&1; then \
+	        $(FLAT_CASES)/good_shift_SS.json --source "a bad result" > $(FLAT_WORK)/test/bad_port.out 2>&1; then \
 	    echo "flat-test: a result with an unknown port passed"; exit 1; \
 	fi
 	@grep -q "unknown slice port" $(FLAT_WORK)/test/bad_port.out || \
 	    { echo "flat-test: the bad result failed for another reason"; cat $(FLAT_WORK)/test/bad_port.out; exit 1; }
 	@echo "flat-test: result with an unknown port refused"
-	$(FLAT_BUDGETS) --root $(FLAT_WORK)/test/root --flat $(FLAT_CASES)/good_func_SS.json $(FLAT_CASES)/good_shift_SS.json
+	@if $(FLAT_BUDGETS) --root $(FLAT_WORK)/test/root --flat $(FLAT_CASES)/good_func_SS.json \
+	        $(FLAT_CASES)/good_shift_SS.json > $(FLAT_WORK)/test/no_source.out 2>&1; then \
+	    echo "flat-test: a rebudget without a named source passed"; exit 1; \
+	fi
+	@grep -q "needs --source" $(FLAT_WORK)/test/no_source.out || \
+	    { echo "flat-test: the unnamed rebudget failed for another reason"; cat $(FLAT_WORK)/test/no_source.out; exit 1; }
+	@echo "flat-test: rebudget without a named source refused"
+	$(FLAT_BUDGETS) --root $(FLAT_WORK)/test/root --flat $(FLAT_CASES)/good_func_SS.json $(FLAT_CASES)/good_shift_SS.json \
+	    --source "the synthetic results of tests/cases/flat"
 	$(FLAT_BUDGETS) --root $(FLAT_WORK)/test/root --check
 	@grep -q -- '-max    690.0 \[get_ports {ack_valid ack_desc\[\*\]}\]' $(FLAT_WORK)/test/root/sdc/cc_slice_budgets.tcl && \
 	 grep -q -- '-max    471.0 \[get_ports {scan_in\[\*\]}\]' $(FLAT_WORK)/test/root/sdc/cc_slice_budgets.tcl && \
@@ -95,7 +105,7 @@ flat-test:
 	    { echo "flat-test: rebudget of the synthetic result differs from 690.0, 471.0 and 595.7 ps"; exit 1; }
 	@echo "flat-test: rebudget gives the expected budgets"
 	@if $(FLAT_BUDGETS) --root $(FLAT_WORK)/test/root --flat $(FLAT_CASES)/good_func_SS.json \
-	        $(FLAT_CASES)/good_shift_SS.json > $(FLAT_WORK)/test/twice.out 2>&1; then \
+	        $(FLAT_CASES)/good_shift_SS.json --source "a second run" > $(FLAT_WORK)/test/twice.out 2>&1; then \
 	    echo "flat-test: a second rebudget passed"; exit 1; \
 	fi
 	@echo "flat-test: second rebudget refused"

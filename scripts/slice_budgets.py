@@ -138,7 +138,7 @@ def read_flat(paths):
     missing = [mode for mode in PERIODS if not any(key[1] == mode for key in rows)]
     if missing:
         raise BudgetError(f"no flat result for mode {', '.join(missing)}")
-    return rows, sorted(links)
+    return rows, sorted(links), None
 
 
 def port_row(port, mode, record):
@@ -225,6 +225,9 @@ def table_rows(lines, headers, where):
     raise BudgetError(f"{where}: no table '{headers[0]}'")
 
 
+SOURCE_LEAD = "The flat result used is that of "
+
+
 def read_record(path):
     """The rebudget already applied, or None while the budgets are the starting ones."""
     if not path.exists():
@@ -257,7 +260,10 @@ def read_record(path):
         if len(fields) != 3 or fields[0] not in PERIODS:
             raise BudgetError(f"{path}: unread row '{' '.join(fields)}'")
         links.append(tuple(fields))
-    return rows, sorted(links)
+    sources = [line[len(SOURCE_LEAD):] for line in section if line.startswith(SOURCE_LEAD)]
+    if len(sources) != 1 or not sources[0].endswith("."):
+        raise BudgetError(f"{path}: no line '{SOURCE_LEAD}...' naming the flat run")
+    return rows, sorted(links), sources[0][:-1]
 
 
 # ------------------------------------------------------------------------------
@@ -428,8 +434,10 @@ def rebudget_text(delays, record):
             "",
         ]
         return out
-    rows, links = record
+    rows, links, source = record
     out += [
+        SOURCE_LEAD + source + ".",
+        "",
         "The following table gives each port's budget before and after the",
         "rebudget, the worst flat setup slack and the instance that set it, and",
         "the worst top-side and slice-side slacks before and after (ps). A port",
@@ -469,6 +477,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail when the written files are stale")
     parser.add_argument("--flat", nargs="+", metavar="JSON",
                         help="flat timing results at SS, one per mode, for the one rebudget")
+    parser.add_argument("--source", help="the run, layouts and commit that made the flat results")
     args = parser.parse_args()
     tcl_path = args.root / "sdc" / "cc_slice_budgets.tcl"
     rst_path = args.root / "doc" / "budgets.rst"
@@ -482,11 +491,14 @@ def main():
                 raise BudgetError("--check takes no flat result")
             if record is not None:
                 raise BudgetError(f"{rst_path} already holds the rebudget, which is done once")
-            record = read_flat(args.flat)
+            if not args.source:
+                raise BudgetError("--flat needs --source, naming the run that made the results")
+            rows, links, _ = read_flat(args.flat)
+            record = rows, links, args.source.rstrip(".")
         if record is None:
             delays = {(name, mode): base_delay(share, mode) for name, _, _, share, _ in GROUPS for mode in PERIODS}
         else:
-            delays = rebudget(*record)
+            delays = rebudget(*record[:2])
     except BudgetError as error:
         print(f"slice_budgets.py: {error}", file=sys.stderr)
         return 1

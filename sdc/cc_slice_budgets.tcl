@@ -9,66 +9,66 @@
 
 if {$slice_mode eq "func"} {
     # ingress
-    set_input_delay {*}$core_arrival -max    682.7 [get_ports {ack_valid ack_desc[*]}]
+    set_input_delay {*}$core_arrival -max    541.5 [get_ports {ack_valid ack_desc[*]}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {ack_valid ack_desc[*]}]
     # egress credit
-    set_input_delay {*}$core_arrival -max    682.7 [get_ports {upd_credit}]
+    set_input_delay {*}$core_arrival -max    618.6 [get_ports {upd_credit}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {upd_credit}]
     # reset
-    set_input_delay {*}$core_arrival -max    640.0 [get_ports {rst_n}]
+    set_input_delay {*}$core_arrival -max    496.2 [get_ports {rst_n}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {rst_n}]
     # configuration
-    set_input_delay {*}$core_arrival -max    640.0 [get_ports {cfg_*}]
+    set_input_delay {*}$core_arrival -max    508.6 [get_ports {cfg_*}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {cfg_*}]
     # credit return
-    set_output_delay {*}$core_arrival -max    682.7 [get_ports {ack_credit}]
+    set_output_delay {*}$core_arrival -max    710.4 [get_ports {ack_credit}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {ack_credit}]
     # updates
-    set_output_delay {*}$core_arrival -max    682.7 [get_ports {upd_valid upd_data[*]}]
+    set_output_delay {*}$core_arrival -max    620.1 [get_ports {upd_valid upd_data[*]}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {upd_valid upd_data[*]}]
     # events
-    set_output_delay {*}$core_arrival -max    640.0 [get_ports {evt_ack evt_rxt evt_timeout}]
+    set_output_delay {*}$core_arrival -max    526.6 [get_ports {evt_ack evt_rxt evt_timeout}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {evt_ack evt_rxt evt_timeout}]
     # scan enable
     set_input_delay {*}$core_arrival -max    640.0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {scan_en test_mode}]
     # scan data in
-    set_input_delay {*}$core_arrival -max    640.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_arrival -max    634.0 [get_ports {scan_in[*]}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {scan_in[*]}]
     # scan data out
-    set_output_delay {*}$core_arrival -max    640.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_arrival -max    503.7 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {scan_out[*]}]
 
 } elseif {$slice_mode eq "shift"} {
     # ingress
-    set_input_delay {*}$core_arrival -max   6400.0 [get_ports {ack_valid ack_desc[*]}]
+    set_input_delay {*}$core_arrival -max   5008.1 [get_ports {ack_valid ack_desc[*]}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {ack_valid ack_desc[*]}]
     # egress credit
-    set_input_delay {*}$core_arrival -max   6400.0 [get_ports {upd_credit}]
+    set_input_delay {*}$core_arrival -max   5085.2 [get_ports {upd_credit}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {upd_credit}]
     # reset
-    set_input_delay {*}$core_arrival -max   6000.0 [get_ports {rst_n}]
+    set_input_delay {*}$core_arrival -max   4962.9 [get_ports {rst_n}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {rst_n}]
     # configuration
-    set_input_delay {*}$core_arrival -max   6000.0 [get_ports {cfg_*}]
+    set_input_delay {*}$core_arrival -max   4975.2 [get_ports {cfg_*}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {cfg_*}]
     # credit return
-    set_output_delay {*}$core_arrival -max   6400.0 [get_ports {ack_credit}]
+    set_output_delay {*}$core_arrival -max   5177.0 [get_ports {ack_credit}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {ack_credit}]
     # updates
-    set_output_delay {*}$core_arrival -max   6400.0 [get_ports {upd_valid upd_data[*]}]
+    set_output_delay {*}$core_arrival -max   5086.8 [get_ports {upd_valid upd_data[*]}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {upd_valid upd_data[*]}]
     # events
-    set_output_delay {*}$core_arrival -max   6000.0 [get_ports {evt_ack evt_rxt evt_timeout}]
+    set_output_delay {*}$core_arrival -max   4993.2 [get_ports {evt_ack evt_rxt evt_timeout}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {evt_ack evt_rxt evt_timeout}]
     # scan enable
     set_input_delay {*}$core_arrival -max   6000.0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {scan_en test_mode}]
     # scan data in
-    set_input_delay {*}$core_arrival -max   6000.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_arrival -max   7588.2 [get_ports {scan_in[*]}]
     set_input_delay {*}$core_arrival -min      0.0 [get_ports {scan_in[*]}]
     # scan data out
-    set_output_delay {*}$core_arrival -max   6000.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_arrival -max   4970.4 [get_ports {scan_out[*]}]
     set_output_delay {*}$core_arrival -min      0.0 [get_ports {scan_out[*]}]
 } else {
     error "cc_slice_budgets.tcl: unknown mode $slice_mode"
