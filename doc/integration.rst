@@ -107,6 +107,11 @@ to the outside because the receive parsers are expected at the far die edge.
 The update egress gives 45% to the outside. The budgets are listed in
 specification section 11.2.
 
+The scan pins are timed in shift mode. In functional mode ``scan_en`` and
+``test_mode`` must be held low, ``scan_in`` may take any value and is not
+timed for setup, and ``scan_out`` carries the last flop of each chain and is
+not timed at all: the chip must not use ``scan_out`` outside shift mode.
+
 7 Power
 =======
 

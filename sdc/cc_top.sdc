@@ -107,7 +107,9 @@ set_output_delay {*}$core_io -min 0 [get_ports $core_scan_out]
 
 # In functional mode a scan_out pin carries the last flop of a chain, which
 # nothing outside reads, across 500 um of spine. Its path is timed in shift
-# mode only.
+# mode only. No proof or bench assertion stands behind this exception: it
+# rests on the rule of the integration notes (section 6) that the chip uses
+# scan_out in shift mode only.
 if {$mode eq "func"} {
     set_false_path -to [get_ports $core_scan_out]
 }
@@ -116,6 +118,10 @@ if {$mode eq "func"} {
 # and from there the SI pin of the slice chain's first flop. Functional mode
 # holds scan_en low, so no flop takes its SI input and the path carries no
 # data. Its setup is timed in shift mode only, and its hold in both modes.
+# The top bench drives scan_in with a pattern that toggles every pin while
+# scan_en is low, so its scoreboards check that scan_in reaches no functional
+# state; the planted fault tests/faults/scan_in_leak.patch shows the bench
+# failing when it does.
 if {$mode eq "func"} {
     set_false_path -setup -from [get_ports $core_scan_in]
 }

@@ -179,3 +179,11 @@ scheme = "qualified"
 from   = ["u_counters.read_data", "u_counters.read_valid"]
 to     = ["u_ahb_regs.counter_value", "u_ahb_regs.counter_valid"]
 reason = "counter value and valid flag held by the core until the next request; the AHB unit takes them on the synchronised acknowledge"
+
+# A fault planted in a copy of the project: scan_in[0] reaches the ingress
+# descriptor in functional mode. The top bench drives scan_in with a pattern
+# while scan_en is low (the ground for the functional-mode scan_in setup
+# exception in the SDC), and must fail on it.
+[[fault]]
+patch = "tests/faults/scan_in_leak.patch"
+fails = "bench"
