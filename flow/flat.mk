@@ -81,7 +81,7 @@ flat-test:
 	    { echo "flat-test: the unlinked slice failed for another reason"; cat $(FLAT_WORK)/test/unlinked.out; exit 1; }
 	@echo "flat-test: unlinked slice refused"
 	@rm -rf $(FLAT_WORK)/test/root
-	@mkdir -p $(FLAT_WORK)/test/root/sdc $(FLAT_WORK)/test/root/doc
+	@mkdir -p $(FLAT_WORK)/test/root/sdc $(FLAT_WORK)/test/root/doc $(FLAT_WORK)/test/root/signoff
 	@if $(FLAT_BUDGETS) --root $(FLAT_WORK)/test/root --flat $(FLAT_CASES)/bad_port_func_SS.json \
 	        $(FLAT_CASES)/good_shift_SS.json --source "a bad result" > $(FLAT_WORK)/test/bad_port.out 2>&1; then \
 	    echo "flat-test: a result with an unknown port passed"; exit 1; \

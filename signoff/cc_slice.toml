@@ -3,7 +3,7 @@
 # Sign-off configuration of the slice partition
 # ------------------------------------------------------------------------------
 
-include = "signoff/cc_slice.limits.toml"
+include = ["signoff/cc_slice.limits.toml", "signoff/cc_slice_budgets.toml"]
 design  = "designs/cc_slice.json"
 
 [files]
@@ -57,26 +57,12 @@ names  = ["ack_desc[15]", "test_mode"]
 reason = "descriptor bit 15 is reserved, and the slice has no test-mode logic of its own (its clock gates take scan_en)"
 
 # ------------------------------------------------------------------------------
-# Port budgets (from scripts/slice_budgets.py, as shares of the period)
+# Port budgets: the drive and load here, the delays of each mode in
+# signoff/cc_slice_budgets.toml, which scripts/slice_budgets.py writes from the
+# budget record (doc/budgets.rst, after its one rebudget)
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
-
-[[timing.port]]
-name      = ["ack_valid", "ack_desc", "upd_credit"]
-input_pct = [0.0, 64.0]
-
-[[timing.port]]
-name      = ["rst_n", "cfg_*", "scan_en", "test_mode", "scan_in"]
-input_pct = [0.0, 60.0]
-
-[[timing.port]]
-name       = ["ack_credit", "upd_valid", "upd_data"]
-output_pct = [0.0, 64.0]
-
-[[timing.port]]
-name       = ["evt_*", "scan_out"]
-output_pct = [0.0, 60.0]
