@@ -141,3 +141,42 @@ proc balance_block_pins {clock corner pins buffer rounds tolerance} {
         estimate_parasitics -placement
     }
 }
+
+# Register clock pins over the slew limit at the first corner that has the
+# clock, by the net that feeds them. Block pins (SRAMs, slices) are left to
+# balances of their own.
+proc slow_clock_sinks {limit} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} { continue }
+        set slew [get_property $pin slew_max]
+        if {$slew <= $limit} { continue }
+        dict lappend sinks [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+    }
+    return $sinks
+}
+
+# Each clock net with slow register pins gets a buffer at their centre that
+# drives them alone, which takes them off the long net. Returns the number of
+# buffers.
+proc buffer_clock_sinks {sinks buffer prefix} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    dict for {net pins} $sinks {
+        set loads {}
+        set x 0.0
+        set y 0.0
+        foreach record $pins {
+            lassign $record pin slew
+            lappend loads $pin
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+            set x [expr {$x + $px / double($dbu)}]
+            set y [expr {$y + $py / double($dbu)}]
+            puts [format "%s: clock slew %.1f ps on %s" [get_full_name $pin] $slew $net]
+        }
+        set count [llength $loads]
+        insert_buffer -buffer_cell $buffer -load_pins $loads \
+            -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name ${prefix}_[incr added]
+    }
+    return $added
+}

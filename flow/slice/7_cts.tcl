@@ -38,6 +38,20 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ------------------------------------------------------------------------------
+# Slow clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder can leave a leaf net across 110 um of the slice (a rebuild
+# at new port budgets put six init_ssthresh registers 70 um from their leaf
+# buffer at 79 ps on placement estimates, and 82 ps at TT in sign-off against
+# 60 ps). The register pins over the limit at SS get a buffer of their own.
+source $::env(FLOW_DIR)/common/clock_balance.tcl
+set slow [slow_clock_sinks $clock_pin_slew]
+puts "clock pins over $clock_pin_slew ps at SS: [dict size $slow] nets,\
+    [buffer_clock_sinks $slow $cts_buffer clock_slew] buffers"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Gated branches against the free registers
 # ------------------------------------------------------------------------------
 
@@ -45,7 +59,6 @@ report_worst_slack -min
 # registers, so the registers behind a gate come out ahead of the free ones by
 # up to 60 ps, more than port registers may differ from their mean. Buffers
 # ahead of the gates' clock pins bring their branches level.
-source $::env(FLOW_DIR)/common/clock_balance.tcl
 balance_gated_branches core_clk $setup_corner $sram_clock_buffer $gate_delay_rounds $gate_delay_tolerance
 
 # ------------------------------------------------------------------------------

@@ -77,6 +77,9 @@ set gate_delay_tolerance 15
 set cts_buffer           BUFx12_ASAP7_75t_L
 set cts_cluster_size     20
 set cts_cluster_diameter 40
+# Register clock-pin slew at SS on placement estimates, below sign-off's 60 ps
+# at TT with room for the routed wire
+set clock_pin_slew       50
 set hold_margin          20
 set hold_cells           "*/HB*xp67_ASAP7_75t_L"
 
