@@ -69,8 +69,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch_m5 -offset 2.16
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch $strap_pitch_m7 -offset 3.24
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch $strap_pitch_m8 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch $strap_pitch_m9 -offset 6.0
+add_pdn_stripe -grid top -layer M8 -width $strap_width_top -spacing 1.6 -pitch $strap_pitch_m8 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width $strap_width_top -spacing 1.6 -pitch $strap_pitch_m9 -offset 6.0
 
 # The default via arrays break the deck's cut spacing above M6, so the M6-M7
 # and M8-M9 arrays are given explicit cut pitches.

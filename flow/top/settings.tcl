@@ -52,6 +52,10 @@ set tap_distance         25
 set strap_pitch_m5       5.4
 set strap_pitch_m7       10.8
 set strap_pitch_m8       25.0
+# M8 and M9 straps at the kit's widest M8 wire. At 1.6 um the VDD drop was
+# 2.03% at u_slice4 (top_route_3); the same layout with its M8 and M9 straps
+# widened to 2.0 um gave 1.29% VDD and 1.32% VSS in sign-off's ir check.
+set strap_width_top      2.0
 set strap_pitch_m9       25.0
 set bump_pitch           50.0
 set bump_pad             16.0
@@ -105,3 +109,18 @@ set eco_hold_margin      10
 set eco_buffer_percent   10
 set eco_setup_tns        100
 set eco_slew_margin      20
+# The kit's Liberty limit on signal slew, which sign-off applies at SS
+set eco_max_slew         320
+# Margin below that limit, on extracted parasitics, past which a driver is
+# upsized against later routing detours
+set eco_slew_upsize      40
+# Sign-off limits clock-pin slew to 60 ps at TT. The ECO holds register clock
+# pins to that figure at SS, where slews are higher.
+set eco_clock_slew       60
+set eco_clock_buffer     BUFx8_ASAP7_75t_L
+# Clock delay ahead of registers that miss setup: the slack kept on their own
+# paths out, and the latest arrival allowed past the mean register arrival
+# (sign-off's port skew limit is 5% of the period, 53.3 ps).
+set eco_skew_margin      10
+set eco_port_skew        40
+set eco_skew_steps       5
