@@ -148,7 +148,7 @@ proc balance_block_pins {clock corner pins buffer rounds tolerance} {
 proc slow_clock_sinks {limit} {
     set sinks {}
     foreach pin [all_registers -clock_pins] {
-        if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} { continue }
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} { continue }
         set slew [get_property $pin slew_max]
         if {$slew <= $limit} { continue }
         dict lappend sinks [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]

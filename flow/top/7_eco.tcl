@@ -71,6 +71,59 @@ report_eco before
 report_slices before
 
 # ------------------------------------------------------------------------------
+# Slews on the extracted parasitics
+# ------------------------------------------------------------------------------
+
+# repair_design judges slew on its own wire estimates, which read up to 15%
+# below the extracted parasitics on the long two-pin nets from the row-3
+# station into the slices. The router's repairs after an ECO round also
+# detour some of those nets: g_row[3].u_station/cell320 drove 15.2 fF of wire
+# at 213 ps after round 1 and 27.0 fF at 368 ps after round 2. The drivers
+# over the limit less eco_slew_upsize on the extracted parasitics are listed
+# before any edit and upsized after the repair, unless the repair changed
+# them.
+proc extracted_slew_drivers {limit} {
+    global block
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} { continue }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew > $limit} { dict set drivers [$inst getName] [list $slew [[$inst getMaster] getName]] }
+        }
+    }
+    return $drivers
+}
+
+# The next stronger cell of the same function, from the drive strength in the
+# kit's cell names (INVx1 to INVx3, BUFx2 to BUFx4): at least twice the
+# strength where the library has it, else the strongest one.
+proc stronger_cell {master} {
+    global top_dont_use
+    if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_.*)$} $master -> head strength fast tail]} { return "" }
+    set best ""
+    for {set k [expr {$strength + 1}]} {$k <= 4 * $strength + 4} {incr k} {
+        set name $head$k$fast$tail
+        if {[llength [get_lib_cells -quiet */$name]] == 0} { continue }
+        set banned 0
+        foreach pattern $top_dont_use { if {[string match $pattern $name]} { set banned 1 } }
+        if {$banned} { continue }
+        set best $name
+        if {$k >= 2 * $strength} { break }
+    }
+    return $best
+}
+
+set slew_drivers [extracted_slew_drivers [expr {$eco_max_slew * (1.0 - $eco_slew_upsize / 100.0)}]]
+set clock_sinks [slow_clock_sinks $eco_clock_slew]
+puts "extracted parasitics: [dict size $slew_drivers] drivers over the slew limit less the margin,\
+    [dict size $clock_sinks] clock nets with register pins over $eco_clock_slew ps"
+
+# ------------------------------------------------------------------------------
 # Connections before the edits
 # ------------------------------------------------------------------------------
 
@@ -124,6 +177,62 @@ if {$round == 1} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock delay ahead of late registers
+# ------------------------------------------------------------------------------
+
+# The registers that take the pins' inputs and the ingress skid state miss
+# setup by up to 60 ps, while the paths that leave them have 100 ps and more
+# to spare. Each core_clk register that misses setup gets delay buffers ahead
+# of its clock pin, one for each whole step of delay, as long as its own paths
+# out keep the margin and its clock arrives at most eco_port_skew after the
+# mean register arrival, which the SDC's port budgets count from.
+proc delay_late_registers {step} {
+    global block dbu slice_delay_buffer eco_delay_step eco_skew_margin eco_port_skew eco_skew_steps
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set vertex_arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $vertex_arrivals core_clk ss]} {
+            lappend arrivals [sta::time_sta_ui [dict get $vertex_arrivals core_clk ss]]
+        }
+    }
+    set mean [mean $arrivals]
+    # Path objects do not survive the next search, so the endpoints are read first.
+    set misses {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set delayed 0
+    set buffers 0
+    foreach miss $misses {
+        lassign $miss pin slack
+        set cell [get_cells -of_objects $pin]
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+        if {[llength $clock_pin] != 1 || [get_property $cell ref_name] eq $::slice_name} { continue }
+        set vertex_arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+        if {![dict exists $vertex_arrivals core_clk ss]} { continue }
+        set arrival [sta::time_sta_ui [dict get $vertex_arrivals core_clk ss]]
+        set out 1e9
+        foreach path [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+            set out [get_property $path slack]
+        }
+        set delay [expr {min(-$slack + $eco_skew_margin, $out - $eco_skew_margin, $mean + $eco_port_skew - $arrival)}]
+        set count [expr {min(int($delay / $eco_delay_step), $eco_skew_steps)}]
+        if {$count < 1} { continue }
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_buffer -buffer_cell $slice_delay_buffer -load_pins $clock_pin -location $location \
+                -buffer_name core_clk_skew_${step}_[incr buffers]
+        }
+        incr delayed
+    }
+    puts [format "late registers: %d of %d missing setup delayed by %d buffers (mean arrival %.1f ps)" \
+        $delayed [llength $misses] $buffers $mean]
+}
+
+delay_late_registers $round
+
+# ------------------------------------------------------------------------------
 # Electrical and setup repair
 # ------------------------------------------------------------------------------
 
@@ -137,6 +246,24 @@ if {$round == 1} {
 } else {
     repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 }
+
+set upsized 0
+dict for {name record} $slew_drivers {
+    lassign $record slew master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { continue }
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+        puts [format "%s (%s): %.1f ps, no stronger cell" $name $master $slew]
+        continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+    incr upsized
+    puts [format "%s: %.1f ps on extracted parasitics, %s to %s" $name $slew $master $stronger]
+}
+
+set clock_buffers [buffer_clock_sinks $clock_sinks $eco_clock_buffer clock_slew_eco$round]
+puts "eco: $upsized drivers upsized for slew, $clock_buffers clock buffers for slow register pins"
 
 # ------------------------------------------------------------------------------
 # Hold repair
