@@ -156,27 +156,38 @@ proc slow_clock_sinks {limit} {
     return $sinks
 }
 
-# Each clock net with slow register pins gets a buffer at their centre that
-# drives them alone, which takes them off the long net. Returns the number of
-# buffers.
-proc buffer_clock_sinks {sinks buffer prefix} {
+# The slow register pins of each clock net are grouped by the square of the
+# given size they sit in, and each group gets a buffer at its centre that
+# drives it alone. One buffer for a whole net would stand where the tree's
+# own buffer stands when the pins lie at both ends of a long leaf net.
+# Returns the number of buffers.
+proc buffer_clock_sinks {sinks buffer prefix size} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set added 0
     dict for {net pins} $sinks {
-        set loads {}
-        set x 0.0
-        set y 0.0
+        set groups {}
         foreach record $pins {
             lassign $record pin slew
-            lappend loads $pin
             lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-            set x [expr {$x + $px / double($dbu)}]
-            set y [expr {$y + $py / double($dbu)}]
+            set x [expr {$px / double($dbu)}]
+            set y [expr {$py / double($dbu)}]
+            dict lappend groups "[expr {int($x / $size)}] [expr {int($y / $size)}]" [list $pin $x $y]
             puts [format "%s: clock slew %.1f ps on %s" [get_full_name $pin] $slew $net]
         }
-        set count [llength $loads]
-        insert_buffer -buffer_cell $buffer -load_pins $loads \
-            -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name ${prefix}_[incr added]
+        dict for {square members} $groups {
+            set loads {}
+            set x 0.0
+            set y 0.0
+            foreach member $members {
+                lassign $member pin px py
+                lappend loads $pin
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+            }
+            set count [llength $loads]
+            insert_buffer -buffer_cell $buffer -load_pins $loads \
+                -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name ${prefix}_[incr added]
+        }
     }
     return $added
 }

@@ -44,11 +44,12 @@ report_worst_slack -min
 # The tree builder can leave a leaf net across 110 um of the slice (a rebuild
 # at new port budgets put six init_ssthresh registers 70 um from their leaf
 # buffer at 79 ps on placement estimates, and 82 ps at TT in sign-off against
-# 60 ps). The register pins over the limit at SS get a buffer of their own.
+# 60 ps). The register pins over the limit at SS get buffers of their own,
+# one for each clock_pin_group square they sit in.
 source $::env(FLOW_DIR)/common/clock_balance.tcl
 set slow [slow_clock_sinks $clock_pin_slew]
 puts "clock pins over $clock_pin_slew ps at SS: [dict size $slow] nets,\
-    [buffer_clock_sinks $slow $cts_buffer clock_slew] buffers"
+    [buffer_clock_sinks $slow $cts_buffer clock_slew $clock_pin_group] buffers"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

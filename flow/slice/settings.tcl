@@ -80,6 +80,7 @@ set cts_cluster_diameter 40
 # Register clock-pin slew at SS on placement estimates, below sign-off's 60 ps
 # at TT with room for the routed wire
 set clock_pin_slew       50
+set clock_pin_group      30
 set hold_margin          20
 set hold_cells           "*/HB*xp67_ASAP7_75t_L"
 

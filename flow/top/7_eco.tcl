@@ -262,7 +262,7 @@ dict for {name record} $slew_drivers {
     puts [format "%s: %.1f ps on extracted parasitics, %s to %s" $name $slew $master $stronger]
 }
 
-set clock_buffers [buffer_clock_sinks $clock_sinks $eco_clock_buffer clock_slew_eco$round]
+set clock_buffers [buffer_clock_sinks $clock_sinks $eco_clock_buffer clock_slew_eco$round $eco_clock_group]
 puts "eco: $upsized drivers upsized for slew, $clock_buffers clock buffers for slow register pins"
 
 # ------------------------------------------------------------------------------

@@ -118,6 +118,7 @@ set eco_slew_upsize      40
 # pins to that figure at SS, where slews are higher.
 set eco_clock_slew       60
 set eco_clock_buffer     BUFx8_ASAP7_75t_L
+set eco_clock_group      30
 # Clock delay ahead of registers that miss setup: the slack kept on their own
 # paths out, and the latest arrival allowed past the mean register arrival
 # (sign-off's port skew limit is 5% of the period, 53.3 ps).
