@@ -2,18 +2,18 @@ name,figure,value
 cc_slice,bench_reread_cycles,12
 cc_slice,bench_slice_ack_rate_mps,468.74
 cc_slice,bench_slice_latency_cycles,16
-cc_slice,cell_area_um2,6797.44
+cc_slice,cell_area_um2,6822.08
 cc_slice,core_area_um2,25018.6
 cc_slice,die_area_um2,25710.2
 cc_slice,excepted_endpoints,0
 cc_slice,exceptions,4
-cc_slice,hold_slack_ns,0.008999
+cc_slice,hold_slack_ns,0.011997
 cc_slice,period_ns,1.06667
-cc_slice,power_mw,42.8625
-cc_slice,setup_slack_ns,0.011216
-cc_slice,synth_cells,37778
+cc_slice,power_mw,42.9232
+cc_slice,setup_slack_ns,0.012376
+cc_slice,synth_cells,37868
 cc_slice,timed_endpoints,31608
-cc_slice,wire_length_um,288931
+cc_slice,wire_length_um,288665
 cc_top,bench_ack_rate_mps,1846.1
 cc_top,bench_latency_cycles,22
 cc_top,bench_row3_rate_mps,468.7
