@@ -252,6 +252,8 @@ dict for {name record} $slew_drivers {
     lassign $record slew master
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { continue }
+    # Registers keep their size, so that no scan flop moves.
+    if {[string match SDF* $master]} { continue }
     set stronger [stronger_cell $master]
     if {$stronger eq ""} {
         puts [format "%s (%s): %.1f ps, no stronger cell" $name $master $slew]
@@ -291,7 +293,20 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The moved cells keep one site free on either side. Round 1 of the
+# clean-checkout run at 201f985 placed them against locked cells, and
+# detailed routing then stopped on DRT-1231: no access point for the SE pin
+# of u_ingress/pin_desc[211].
+set moving {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        lappend moving [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+puts "eco: [llength $moving] cells legalised with one site of padding"
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set new_cells 0
