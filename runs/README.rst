@@ -29,13 +29,18 @@ slice_place_2    detailed place    -41.8     -277       -8.0 / -10.2  n/a      n
 slice_route_1    GDS, sign-off     -75.9     -336       -15.0 / -4.2  0        1     6,605      0.558   6eb9d55
 slice_route_2    GDS, sign-off     +11.2     0          +27.3 / +9.0  0        0     6,797      0.557   4353ec2
 slice_route_3    GDS, sign-off     +10.0     0          +10.0 (all)   0        0     6,857      0.559   c4f789d
+slice_route_4    GDS, sign-off     +13.8     0          +12.9 (all)   0        0     6,817      n/a     fa4a47b
+slice_route_5    GDS, sign-off     +12.4     0          +12.0 (all)   0        0     6,822      0.558   c6a38d1
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
 divider and repair over every endpoint but still mapped the carry-save trees
 alone. Records: ``slice_place_rtl1.rst``, ``slice_scoreboard_size.rst``,
 ``slice_place_2.rst``, ``slice_route_1.rst``, ``slice_route_2.rst``,
-``slice_route_3.rst``. From slice_route_1 on, timing is sign-off's on
+``slice_route_3.rst``, ``slice_route_4.rst``, ``slice_route_5.rst``.
+Run ``slice_route_4`` is the first slice on the rebudgeted ports (clean
+checkout); its sign-off failed ``sdc`` and ``clocks``. Run
+``slice_route_5`` is the slice after both fixes (SIGNOFF PASS). From slice_route_1 on, timing is sign-off's on
 extracted parasitics with propagated clocks (hold at SS / FF).
 
 cc_top runs
@@ -57,6 +62,7 @@ top_route_1    cc_top       clock tree; GRT   -178.6    -10,608     -67.5     42
 top_spine60    cc_top       routed            -137.6    -14,526     -63.7     0          0      8,947      c4f789d
 top_route_2    cc_top       GRT; DRT running  -93.8     -8,283      -38.9     0          2,272  n/a        c4f789d
 top_route_3    cc_top       GDS, sign-off     -66.1     -2,966      -1.1      0          0      9,132      159099d
+top_route_4    cc_top       routed; ECO stop  -106.5    -11,705     -26.1     0          0      n/a        201f985
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -73,3 +79,8 @@ Run ``top_route_3`` is the first top of the committed flow to reach GDS. Its
 row gives sign-off's figures on the final layout, after the second ECO round
 (hold at FF). The record ``cc_top/top_route_3.rst`` also gives those after
 the first ECO version.
+Run ``top_route_4`` is ``make signoff`` from a clean checkout of 201f985.
+Its row gives the flow's figures on the routed top before the ECO stage
+(hold at FF), which stopped in detailed routing on DRT-1231 in both tries
+(record ``cc_top/top_route_4.rst``).
+

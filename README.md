@@ -7,7 +7,7 @@ level, `cc_top`, holding a spine and eight placed copies of one hardened
 slice, `cc_slice`, with six SRAMs a slice (48 in all). The behaviour follows
 RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
-![Routed slice: macros grey, units in colour, pins red](runs/slice_route_3.png)
+![Routed slice of run slice_route_5: macros grey, units in colour, pins red](runs/slice_route_5.png)
 
 ![Routed top of run top_spine60: slices light grey, fill dark grey, units in colour](runs/cc_top/top_spine60.png)
 
@@ -22,8 +22,9 @@ that cover them in `doc/design_review.rst`. The Python reference model is
 Each figure names the run that made it. Bench and mutant figures come from
 `signoff run ... --only lock,design,bench,coverage,mutants`; slice layout
 figures come from the whole `signoff run signoff/cc_slice.toml` on the
-layout of run `slice_route_3` (extracted parasitics, propagated clocks,
-every mode at SS, TT and FF). Records are in `runs/`.
+layout of run `slice_route_5` (extracted parasitics, propagated clocks,
+every mode at SS, TT and FF), built on the port budgets of the one
+rebudget. Records are in `runs/`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -37,16 +38,18 @@ every mode at SS, TT and FF). Records are in `runs/`.
 | Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | cc_top mutants | 48c9188 |
 | Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.8% | cc_slice coverage | 68343c9 |
 | Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | cc_top coverage | 68343c9 |
-| Slice cells | planned 26,000 | 37,868 synthesised | slice_route_3 | c4f789d |
-| Slice setup, all modes and corners | not negative | +10.0 ps | slice_route_3 sign-off | c4f789d |
-| Slice hold, all modes and corners | not negative | +10.0 ps | slice_route_3 sign-off | c4f789d |
-| Slice router markers | none | 0 | slice_route_3 sign-off | c4f789d |
-| Slice power, TT workload | recorded | 42.9 mW | slice_route_3 sign-off | c4f789d |
-| Slice SLVT share | at most 32% | 0.49% | slice_route_3, `make targets` | a274a96 |
-| Slice utilisation at the start | 53% | 51.5% (core 142.8 x 175.2 um) | slice_route_3, `make targets` | a274a96 |
-| Slice clock slew | recorded | 129.9 ps | slice_route_3, `make targets` | a274a96 |
-| Slice scan shift | every chain | 8 chains, 7,573 flops, pass | slice_route_3, `make scan-slice` | a274a96 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | slice_route_3 sign-off | a274a96 |
+| Slice cells | planned 26,000 | 37,868 synthesised | slice_route_5 | c6a38d1 |
+| Slice setup, all modes and corners | not negative | +12.4 ps | slice_route_5 sign-off | c6a38d1 |
+| Slice hold, all modes and corners | not negative | +12.0 ps | slice_route_5 sign-off | c6a38d1 |
+| Slice router markers | none | 0 | slice_route_5 sign-off | c6a38d1 |
+| Slice power, TT workload | recorded | 42.9 mW | slice_route_5 sign-off | c6a38d1 |
+| Slice clock-pin slew at TT | at most 60 ps | pass (81.6 ps on 16 pins before c6a38d1) | slice_route_5 sign-off | c6a38d1 |
+| Slice port budgets | rebudgeted once from flat timing | done, `doc/budgets.rst` section 5 | flat timing of top_route_3 | a32a1ab |
+| Slice SLVT share | at most 32% | 0.56% | slice_route_5, `make target-slvt-slice` | c6a38d1 |
+| Slice utilisation at the start | 53% | 51.5% (core 142.8 x 175.2 um) | slice_route_5, `make target-utilisation` | c6a38d1 |
+| Slice clock slew (SRAM clock pin) | recorded | 129.9 ps | slice_route_5, `make target-clock-slew-slice` | c6a38d1 |
+| Slice scan shift | every chain | 8 chains, 7,573 flops, pass | slice_route_5, `make scan-slice` | c6a38d1 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | slice_route_5 sign-off | c6a38d1 |
 | Top cells, own logic | planned 17,000 | 35,855 synthesised | top_route_3 sign-off | 9d5e5c9 |
 | Top global routing overflow | none | 0 | top_route_3 | 9d5e5c9 |
 | Top detailed routing | no marker | 0 after 7 passes (25 min), 0 after each ECO round | top_route_3 | 9d5e5c9, 159099d |
@@ -55,7 +58,7 @@ every mode at SS, TT and FF). Records are in `runs/`.
 | Top DRC and LVS | no class beyond a stock block's | pass, pass (drc 61 min) | top_route_3 sign-off | 159099d |
 | Top slew | Liberty's 0.32 ns | 5 pins over, worst 0.367 ns (283 after the first ECO) | top_route_3 sign-off | 159099d |
 | Top clock-pin slew at TT | at most 60 ps | 142.7 ps on 2 fabric_clk pins | top_route_3 sign-off | 159099d |
-| Top IR drop, VDD / VSS | at most 2% each | 2.03% / pass | top_route_3 sign-off | 159099d |
+| Top IR drop, VDD / VSS | at most 2% each | 2.03% / pass (1.29% / 1.32% with the straps widened to 2.0 um, `signoff run --only ir` on an edited copy of that layout) | top_route_3 sign-off | 159099d |
 | Top power, TT workload | recorded | 369.6 mW | top_route_3 sign-off | 159099d |
 | Clock spread at the eight slices | at most 30 ps | 41.6 ps SS / 40.1 ps FF (32.8 / 33.9 after the first ECO) | top_route_3, `make target-clock-ports` on sign-off's parasitics | 159099d |
 | Flat timing, both levels | no violation | func setup -67.8 ps at SS, hold -1.15 ps at FF | top_route_3, `make flat-timing` | 0ada56a |
@@ -98,28 +101,44 @@ committed.
 
 ## Status
 
-The slice is signed off. The top is built by the committed flow to GDS with
-no router marker (run `top_route_3`), and its whole `signoff run
-signoff/cc_top.toml` lists the misses that remain.
+The slice is signed off on the port budgets of its one rebudget. The top is
+built by the committed flow to GDS with no router marker (run
+`top_route_3`), and its whole `signoff run signoff/cc_top.toml` lists the
+misses that remain. `make signoff` from a clean checkout (run `top_route_4`)
+has not yet come through: it stops in the top's routed ECO stage.
 
-The slice (run `slice_route_3`) meets setup and hold in both modes at every
-corner, routes with no marker, and its whole `signoff run
-signoff/cc_slice.toml` gave SIGNOFF PASS with 29 checks passed
-(`runs/slice_route_3.rst`).
+The slice port budgets were rebudgeted once, from the flat timing of
+`top_route_3`'s final layout (`doc/budgets.rst`, section 5, generated by
+`scripts/slice_budgets.py`, which also writes the budgets that sign-off
+checks the slice SDC against). The slice built on them (run
+`slice_route_5`) meets setup (+12.4 ps) and hold (+12.0 ps) in both modes at
+every corner, routes with no marker, and its whole `signoff run
+signoff/cc_slice.toml` gave SIGNOFF PASS with 28 checks passed
+(`runs/slice_route_5.rst`). The first slice on those budgets
+(`slice_route_4`, clean checkout of fa4a47b) failed `sdc`, since sign-off
+still read the starting budgets, and `clocks` (82.2 ps at TT on 17 pins);
+both are fixed (656d700, c6a38d1).
 
-The top (`runs/cc_top/top_route_3.rst`) routes in 7 detailed passes now
-that its 704 pins are spread over a 120 um window. A routed ECO stage
-(`flow/top/7_eco.tcl`, two rounds) balances the slice clock pins and repairs
-slew, setup and hold on extracted parasitics. The whole sign-off run after
-the first version of that stage gave SIGNOFF FAIL with 24 checks passed:
-`drc`, `lvs`, `equiv`, `rtl`, `gatesim` and hold everywhere passed, and
-setup (-79.4 ps), slew (283 pins), the TT clock slew on 2 fabric_clk pins,
-the VDD drop (2.03%) and 15 unlisted scan crossings failed. The second
-version of the stage and the crossing entry followed from those reports.
-The whole sign-off run on the final layout gave SIGNOFF OPEN with 25 checks
-passed: every miss left is on the pending list (setup -66.1 ps, hold
--1.1 ps at FF on one endpoint, 5 slew pins, the TT clock slew on 2 pins and
-the VDD drop of 2.03%).
+The top (`runs/cc_top/top_route_3.rst`) gave SIGNOFF OPEN with 25 checks
+passed on its final layout; every miss left is on the pending list (setup
+-66.1 ps, hold -1.1 ps at FF on one endpoint, 5 slew pins, the TT clock slew
+on 2 pins and the VDD drop of 2.03%). The flow has since changed for each of
+them, judged on `top_route_3`'s saved databases but not yet in a signed-off
+top (`runs/cc_top/top_route_4.rst`, section 1):
+
+- M8 and M9 straps at 2.0 um: VDD drop 1.29% and VSS 1.32% in `signoff run
+  --only ir` on that layout with its straps widened;
+- the ECO stage delays the clock of registers that miss setup, upsizes
+  drivers over 60% of the slew limit on extracted parasitics and buffers
+  register clock pins over 60 ps at SS: a round 2 trial took setup from
+  -60.6 to -29.8 ps and left no slew or clock-pin miss.
+
+The clean-checkout run `top_route_4` (201f985) routed the top with no
+overflow and no marker after 8 passes, at -106.5 ps before the ECO stage,
+and then stopped twice in the ECO's detailed routing on DRT-1231 (no access
+point for the SE pin of `u_ingress/pin_desc[211]`), the second time with the
+padded legalisation of c2f6d6b. So no top sign-off, target check, scan
+simulation or flat timing came from it.
 
 ### RTL freeze
 
@@ -136,34 +155,36 @@ only reported. The top built on it is 358.56 x 767.61 um.
 
 ### Open
 
-Each miss stands in `signoff/pending` with its figure.
+Each sign-off miss stands in `signoff/pending` with its figure; the top's
+are those of `top_route_3`.
 
-- Top setup: `upd*_ready` into the egress credit and queue counters, and the
-  ingress inputs through the hold buffers that the tree stage put ahead of
-  early pin registers (-63.5 ps after ECO round 2). The egress unit sits
-  beside row 1 (y 249.5 um) while its ready inputs come from the pins; a
-  placement region near the pins is the next change.
+- The ECO stage of the clean-checkout top stops on DRT-1231 at
+  `u_ingress/pin_desc[211]/SE` (`runs/cc_top/top_route_4.rst`, section 3).
+  Until it passes, `make signoff` does not reach the top's sign-off, and the
+  flow's changes for setup, slew, clock-pin slew and IR drop stand on trials
+  only.
+- Top setup: -66.1 ps in sign-off of `top_route_3`. The routed top of
+  `top_route_4` is at -106.5 ps before the ECO; its placement repair and
+  tree stage no longer work on the `scan_in` paths, and the egress unit
+  still sits beside row 1 (y 249.5 um) while its ready inputs come from the
+  pins.
 - Hold buffers: the tree stage inserts about 14,800, mostly on scan hops
   between gated branches of the egress queues that the tree leaves up to
-  108 ps apart at FF after balancing them at SS. Ordering each chain by
-  clock branch is the next change.
-- Slew on row-3 station nets into the slices (5 pins, 0.367 ns against
-  0.32 ns): the slice view's pin capacitance leaves out the slice's own
-  wire, so the flow sees less load than the flat sign-off.
-- Clock slew at TT on 2 `fabric_clk` pins (133.8 to 143.0 ps against 60 ps):
-  a flop and a leaf buffer hang on one trunk net 130 um long.
-- VDD drop 2.03% against 2% at the power pins of `u_slice4`. Wider M8 and
-  M9 straps need a rerun from the grid stage.
-- Clock spread at the slices: 32.8 to 40.6 ps against 30 ps. The ECO
-  balances at SS; each delay buffer adds about 20 ps at SS and 12 ps at FF.
-- The one rebudget of the slice ports, from the flat timing of the final
-  top.
-- `make signoff` has not been run from a clean checkout; its steps were run
-  one by one in the runs named above. The recorded top ran its stages on
-  three commits (`runs/cc_top/top_route_3.rst`, section 1), so a clean
-  rebuild differs in its placement repair and tree stage.
-- The functional-mode exceptions on the scan ports rest on the case analysis
-  of `scan_en`; no proof or bench assertion was written for them.
+  108 ps apart at FF. Ordering each chain by clock branch is the next change.
+- Slew on row-3 station nets into the slices, TT clock slew on 2
+  `fabric_clk` pins and the VDD drop: fixed in the flow, measured only on
+  trials.
+- Clock spread at the slices: 32.8 to 41.6 ps against 30 ps after
+  `top_route_3`'s ECO rounds, and 44.7 ps at SS before the ECO of
+  `top_route_4`. The ECO balances at SS; each delay buffer adds about 20 ps
+  at SS and 12 ps at FF.
+- Flat timing of the rebudgeted slice with a routed top has not been run.
+- The functional-mode false path to `scan_out` rests on the integration
+  rule that the chip uses `scan_out` in shift mode only; no proof or bench
+  assertion stands behind it. The `scan_in` setup exception is backed by
+  the top bench (an LFSR on `scan_in` in functional mode) and the planted
+  fault `tests/faults/scan_in_leak.patch`, which `signoff --only faults`
+  saw caught.
 - Sizes are over plan: the slice synthesises to 37,868 cells (planned 26,000)
   and the top to 35,855 (planned 17,000), within the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
