@@ -112,8 +112,20 @@ passes (13,448, 592, 376, 29 violations)::
     [ERROR DRT-1231] Pin u_ingress\/pin_desc\[211\]$_DFF_P_/SE does not have access point
 
 The flop sits in the dense pin-register block of the foot, between two
-tap cells and an abutting hold buffer, and was not moved by the ECO. The
-cause was not found in this run; the trials of section 1 ran the same steps
-in round 2 without the error. No final top database, sign-off, target
+tap cells and an abutting hold buffer, and was not moved by the ECO: the
+database written after the ECO's legalisation shows the same cells around
+it as ``7_route``, except the fill, which the ECO takes out and places
+afresh. Fresh fill put a DECAPx1 in the row above the flop where the routed
+input had a plain filler, but a try that refilled with plain fillers only
+(no decaps) gave the same violation counts in the first three passes
+(13,448, 592, 376), 17 in the fourth, and the same error, so the fill is
+not the cause. The trials of section 1 ran the same steps in round 2
+without the error. The cause is not known.
+
+A try that puts the input's fill back wherever no moved cell stands, before
+``filler_placement`` fills the rest, failed in legalisation:
+``filler_placement`` does not see existing fill and placed 192,562 cells
+over the 188,434 put back (DPL-0033, 192,019 overlaps). It was not
+committed. No final top database, sign-off, target
 check, scan simulation or flat timing came from this run. The picture
 ``top_route_4.png`` is the routed database before the ECO.
