@@ -120,7 +120,12 @@ input had a plain filler, but a try that refilled with plain fillers only
 (no decaps) gave the same violation counts in the first three passes
 (13,448, 592, 376), 17 in the fourth, and the same error, so the fill is
 not the cause. The trials of section 1 ran the same steps in round 2
-without the error. The cause is not known.
+without the error. A third try cleared the pin access stored in the
+database (``clearPinAccess`` on every master pin, ``clearPrefAccessPoints``
+on every instance pin) before detailed routing; the router computed the
+same 473 unique instance patterns, gave 13,448, 592, 376 and 29 violations
+and stopped on the same pin. The cause is not known. None of the three tries
+was committed.
 
 A try that puts the input's fill back wherever no moved cell stands, before
 ``filler_placement`` fills the rest, failed in legalisation:
