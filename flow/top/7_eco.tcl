@@ -335,6 +335,18 @@ foreach net [$block getNets] {
 puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed nets unrouted"
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_${round}_congestion.rpt
+if {$eco_reroute_all} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+        if {[llength [$net getGuides]] == 0} {
+            error "eco: net [$net getName] has wires but no global-route guide"
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    puts "eco: wires of all $rerouted routed signal nets destroyed, guides kept"
+}
 detailed_route -output_drc $reports/7_eco_${round}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 
 # Written before the extraction, which drops the router's patches.
