@@ -108,9 +108,10 @@ The update egress gives 45% to the outside. The budgets are listed in
 specification section 11.2.
 
 The scan pins are timed in shift mode. In functional mode ``scan_en`` and
-``test_mode`` must be held low, ``scan_in`` may take any value and is not
-timed for setup, and ``scan_out`` carries the last flop of each chain and is
-not timed at all: the chip must not use ``scan_out`` outside shift mode.
+``test_mode`` must be held low and ``scan_in`` may take any value and is not
+timed for setup. ``scan_out[14:0]`` are gated by ``scan_en`` and read 0
+outside shift mode; ``scan_out[15]``, the ``fabric_clk`` chain, carries its
+last flop in both modes and is timed against ``fabric_clk`` in both.
 
 7 Power
 =======

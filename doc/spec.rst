@@ -818,9 +818,11 @@ forced ``ack*_ready`` and ``upd*_valid`` are bounded to one ``core_clk``
 period.
 
 The scan data ports are timed for setup in shift mode only. In functional
-mode ``scan_en`` is held low by case analysis, so no flop takes its SI input
-and a ``scan_out`` pin carries nothing that is read. The paths from
-``scan_in`` keep their hold check in both modes. A ``scan_in`` pin can drive
+mode ``scan_en`` is held low by case analysis, so no flop takes its SI input.
+Each core chain's ``scan_out`` pin is gated by ``scan_en``: outside shift
+mode it reads 0, and no functional path reaches it. ``scan_out[15]``, the
+``fabric_clk`` chain, carries its last flop in both modes and is timed in
+both. The paths from ``scan_in`` keep their hold check in both modes. A ``scan_in`` pin can drive
 a slice's ``scan_in`` pin in the north row, about 700 um up the spine, which
 the functional period could not carry.
 

@@ -27,6 +27,8 @@ SCAN_FLOP_PREFIX = "SDFH"
 BUFFER_PREFIXES = ("BUF", "HB")
 INVERTER_PREFIXES = ("INV", "CKINV")
 CLOCK_GATE_PREFIX = "ICG"
+# An output gate that scan_en opens in shift mode (the top's scan_out pins).
+SCAN_GATE_PREFIX = "AND2"
 FLOP_UDP = re.compile(r"\baltos_dff\s*\(\s*(?P<q>\w+)\s*,\s*\w+\s*,\s*(?P<clk>\w+)\s*,"
                       r"\s*(?P<d>\w+)\s*,\s*\w+\s*\)\s*;")
 FLOP_CHECK_UDP = re.compile(r"[ \t]*\baltos_dff_err\s*\([^;]*\)\s*;\n?")
@@ -435,6 +437,28 @@ class Design:
             raise CheckError(f"{self.module.name}: net {bit_name(bit)} has more than one driver")
         self.drivers[bit] = driver
 
+    def buffered_port(self, bit):
+        """The input port that drives a net through non-inverting buffers
+        only, or None."""
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
+            driver = self.drivers.get(bit)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return bit_name(driver[1])
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            instance = driver[1]
+            if not instance.master.startswith(BUFFER_PREFIXES):
+                return None
+            bit = self.pin_net(instance, "A")
+            if bit is None:
+                return None
+        return None
+
     def clock_source(self, bit, memo):
         """The input port that a clock net comes from, or None."""
         seen = []
@@ -510,7 +534,7 @@ class Trace:
 
 def trace_chain(design, chain, slice_traces=None, clock_memo=None):
     """Follows scan_out[chain] back to scan_in[chain] through flops, buffers,
-    inverters and, at the top, slice chains."""
+    inverters, an AND gate opened by scan_en and, at the top, slice chains."""
     trace = Trace(chain)
     bit = ("scan_out", chain)
     seen = set()
@@ -552,6 +576,17 @@ def trace_chain(design, chain, slice_traces=None, clock_memo=None):
             if next_bit is None:
                 trace.problem = f"input of {instance.name} is not connected"
                 return trace
+        elif master.startswith(SCAN_GATE_PREFIX) and pin == "Y":
+            # One input must be scan_en through buffers, the other carries
+            # the chain.
+            inputs = [design.pin_net(instance, name) for name in ("A", "B")]
+            enabled = [bit_in is not None and design.buffered_port(bit_in) == "scan_en"
+                       for bit_in in inputs]
+            if enabled.count(True) != 1 or None in inputs:
+                trace.problem = (f"{instance.name} ({master}) does not take scan_en "
+                                 f"on exactly one input")
+                return trace
+            next_bit = inputs[enabled.index(False)]
         elif slice_traces is not None and master in design.submodules \
                 and pin == "scan_out" and port_index is not None:
             inner = slice_traces[port_index]
@@ -887,7 +922,7 @@ def read_case_expectations(path, simulator):
     expected = set()
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         words = line.split()
-        if not words or words[0].startswith("#") or words[0] in ("level", "cut", "move"):
+        if not words or words[0].startswith("#") or words[0] in ("level", "cut", "move", "ungate"):
             continue
         if words[0] != "expect" or len(words) < 2:
             raise CheckError(f"{path}:{number}: unparsed line")

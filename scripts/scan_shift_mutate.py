@@ -24,6 +24,7 @@ from scan_shift import CheckError  # noqa: E402
 
 CUT = re.compile(r"cut chain (\d+) flop (\d+)")
 MOVE = re.compile(r"move chain (\d+) flop (\d+) to chain (\d+) flop (\d+)")
+UNGATE = re.compile(r"ungate chain (\d+)")
 
 
 def read_case(path):
@@ -40,6 +41,8 @@ def read_case(path):
             faults.append(("cut",) + tuple(int(value) for value in CUT.fullmatch(text).groups()))
         elif MOVE.fullmatch(text):
             faults.append(("move",) + tuple(int(value) for value in MOVE.fullmatch(text).groups()))
+        elif UNGATE.fullmatch(text):
+            faults.append(("ungate", int(UNGATE.fullmatch(text).group(1))))
         else:
             raise CheckError(f"{path}:{number}: unparsed line")
     if level is None or not faults:
@@ -60,6 +63,25 @@ def flop(design, traces, chain, position):
     if not 1 <= position <= len(flops):
         raise CheckError(f"chain {chain} has {len(flops)} flops, not {position}")
     return design.instances[flops[position - 1]]
+
+
+def output_gate(design, chain):
+    """The scan_en gate that drives scan_out[chain], through buffers."""
+    bit = ("scan_out", chain)
+    for _ in range(64):
+        driver = design.drivers.get(bit)
+        if driver is None or driver[0] == "port":
+            break
+        if driver[0] == "assign":
+            bit = driver[1]
+            continue
+        instance = driver[1]
+        if instance.master.startswith(scan_shift.SCAN_GATE_PREFIX):
+            return instance
+        if not instance.master.startswith(scan_shift.BUFFER_PREFIXES):
+            break
+        bit = design.pin_net(instance, "A")
+    raise CheckError(f"scan_out[{chain}] has no {scan_shift.SCAN_GATE_PREFIX} gate behind buffers")
 
 
 def main():
@@ -95,6 +117,19 @@ def main():
             if fault[0] == "cut":
                 _, chain, position = fault
                 edits.append((flop(design, traces, chain, position), "SI", None))
+                continue
+            if fault[0] == "ungate":
+                # The gate's scan_en input takes the chain's own net, so the
+                # gate still passes the chain in shift mode but no longer
+                # holds the pin at 0 outside it.
+                gate = output_gate(design, fault[1])
+                nets = {pin: design.pin_net(gate, pin) for pin in ("A", "B")}
+                enables = [pin for pin, net in nets.items()
+                           if net is not None and design.buffered_port(net) == "scan_en"]
+                if len(enables) != 1:
+                    raise CheckError(f"{gate.name} does not take scan_en on exactly one input")
+                other = "B" if enables[0] == "A" else "A"
+                edits.append((gate, enables[0], nets[other]))
                 continue
             _, chain, position, target_chain, target_position = fault
             moved = flop(design, traces, chain, position)

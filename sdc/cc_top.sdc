@@ -105,14 +105,10 @@ set_input_delay  {*}$core_io -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_io -min 0 [get_ports $core_scan_out]
 
-# In functional mode a scan_out pin carries the last flop of a chain, which
-# nothing outside reads, across 500 um of spine. Its path is timed in shift
-# mode only. No proof or bench assertion stands behind this exception: it
-# rests on the rule of the integration notes (section 6) that the chip uses
-# scan_out in shift mode only.
-if {$mode eq "func"} {
-    set_false_path -to [get_ports $core_scan_out]
-}
+# Each core chain's scan_out is gated by scan_en in the RTL. In functional
+# mode scan_en is held low by case analysis, so the pins are constant 0 and
+# no path reaches them; the top bench fails if one of them is not 0. No
+# exception is set on them.
 
 # A scan_in pin drives the scan_in pin of a slice, up to 700 um up the spine,
 # and from there the SI pin of the slice chain's first flop. Functional mode

@@ -187,3 +187,11 @@ reason = "counter value and valid flag held by the core until the next request; 
 [[fault]]
 patch = "tests/faults/scan_in_leak.patch"
 fails = "bench"
+
+# A fault planted in a copy of the project: the gate ahead of each core
+# chain's scan_out pin is a NAND. The top bench checks that the pins read 0
+# in functional mode (the ground for setting no functional-mode exception on
+# them in the SDC), and must fail on it.
+[[fault]]
+patch = "tests/faults/scan_out_nand.patch"
+fails = "bench"

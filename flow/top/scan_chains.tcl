@@ -85,8 +85,8 @@ if {$tie_loads == 0} {
 # ------------------------------------------------------------------------------
 
 # Each chain takes an equal share of the core flops, cut from the bottom up,
-# and puts them after its last slice chain, ahead of the scan_out port's
-# buffer. Every slice scan_in pin then keeps the driver that the RTL gives it
+# and puts them after its last slice chain, ahead of the AND gate by which
+# the RTL opens the scan_out port with scan_en. Every slice scan_in pin then keeps the driver that the RTL gives it
 # (a scan_in port or the previous slice chain), so the proofs against the RTL
 # and the synthesised netlist pair the slice inputs in functional mode.
 set core [lsort -integer -index 1 [dict get $flops core_clk]]
@@ -110,9 +110,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lassign [net_location $out_net] x y
     set order [nearest_order $group $x $y]
     if {[llength $loads] == 1} {
-        set port_buffer [lindex $loads 0]
-        $port_buffer disconnect
-        $port_buffer connect [link_flops $chain $order $out_net]
+        set port_gate [lindex $loads 0]
+        $port_gate disconnect
+        $port_gate connect [link_flops $chain $order $out_net]
     } else {
         set port [lindex $ports 0]
         $port disconnect

@@ -509,7 +509,10 @@ module cc_top (
       assign slice_scan_in[FIRST + i] = slice_scan_out[FIRST + i - 1];
     end
 
-    assign scan_out[c] = slice_scan_out[FIRST + LENGTH - 1];
+    // The chain's output is gated by scan_en, so outside shift mode the pin
+    // reads 0 and, with scan_en held low by case analysis, carries no path
+    // to time: the functional-mode constraints need no exception on it.
+    assign scan_out[c] = scan_en & slice_scan_out[FIRST + LENGTH - 1];
   end
 
   assign scan_out[15] = 1'b0;
