@@ -31,13 +31,13 @@ rebudget. Records are in `runs/`.
 | Slice rate (`bench_slice_ack_rate_mps`) | at least 468 M/s | 468.74 | cc_slice bench, workload | 4353ec2 |
 | Slice port-to-port latency | at most 20 cycles | 16 | cc_slice bench, latency | 4353ec2 |
 | Same-connection re-read | at most 16 cycles | 12 | cc_slice bench, reread | 4353ec2 |
-| Top rate, both ports (`bench_ack_rate_mps`) | at least 1,190 M/s | 1,846.1 | cc_top bench, workload | 48c9188 |
-| Ingress pin to egress pin latency | at most 27 cycles | 22 | cc_top bench, latency | 48c9188 |
-| One row 3 slice alone (design review R2) | at least 468 M/s | 468.7 | cc_top bench, row3_rate | 48c9188 |
+| Top rate, both ports (`bench_ack_rate_mps`) | at least 1,190 M/s | 1,846.1 | cc_top bench, workload | 0a4d6d8 |
+| Ingress pin to egress pin latency | at most 27 cycles | 22 | cc_top bench, latency | 0a4d6d8 |
+| One row 3 slice alone (design review R2) | at least 468 M/s | 468.7 | cc_top bench, row3_rate | 0a4d6d8 |
 | Mutants caught, slice (all / control) | 85% / 70% | 96.7% / 95% | cc_slice mutants | 4353ec2 |
-| Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | cc_top mutants | 48c9188 |
+| Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | cc_top mutants | 0a4d6d8 |
 | Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.8% | cc_slice coverage | 68343c9 |
-| Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | cc_top coverage | 68343c9 |
+| Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | cc_top coverage | 0a4d6d8 |
 | Slice cells | planned 26,000 | 37,868 synthesised | slice_route_5 | c6a38d1 |
 | Slice setup, all modes and corners | not negative | +12.4 ps | slice_route_5 sign-off | c6a38d1 |
 | Slice hold, all modes and corners | not negative | +12.0 ps | slice_route_5 sign-off | c6a38d1 |
@@ -142,10 +142,13 @@ simulation or flat timing came from it.
 
 ### RTL freeze
 
-The RTL is frozen at commit 48c9188, the last RTL change (the top's
-timestamp subtraction and egress merge, asked for by the placed top's worst
-paths in `runs/cc_top/scan_fix.rst`). From here an RTL change needs a reason
-from a report, a review or a failing test. The slice outline derived at the
+The RTL was frozen at commit 48c9188 (the top's timestamp subtraction and
+egress merge, asked for by the placed top's worst paths in
+`runs/cc_top/scan_fix.rst`). From there an RTL change needs a reason from a
+report, a review or a failing test. One has been made since: 0a4d6d8 gates
+the core chains' `scan_out` pins by `scan_en`, because the functional-mode
+false path to those pins had no proof or bench assertion behind it; the
+slice RTL is unchanged. The RTL now stands at 0a4d6d8. The slice outline derived at the
 53% starting utilisation of the specification, with the synthesis of that
 commit, is a core of 142.78 x 175.23 um (25,019 um2) inside a die of
 144.94 x 177.39 um (25,710 um2), figures of the sign-off run of
@@ -179,12 +182,16 @@ are those of `top_route_3`.
   `top_route_4`. The ECO balances at SS; each delay buffer adds about 20 ps
   at SS and 12 ps at FF.
 - Flat timing of the rebudgeted slice with a routed top has not been run.
-- The functional-mode false path to `scan_out` rests on the integration
-  rule that the chip uses `scan_out` in shift mode only; no proof or bench
-  assertion stands behind it. The `scan_in` setup exception is backed by
-  the top bench (an LFSR on `scan_in` in functional mode) and the planted
-  fault `tests/faults/scan_in_leak.patch`, which `signoff --only faults`
-  saw caught.
+- The `scan_in` setup exception is backed by the top bench (an LFSR on
+  `scan_in` in functional mode) and the planted fault
+  `tests/faults/scan_in_leak.patch`. The core chains' `scan_out` pins are
+  gated by `scan_en`, so functional mode needs no exception on them; the
+  top bench fails if one is not 0 there, and the planted fault
+  `tests/faults/scan_out_nand.patch` shows it failing. RTL simulation ties
+  the slice chains low, so it cannot see a pin left ungated; in the layout
+  the scan shift check's trace wants each core chain to pass an AND gate
+  with `scan_en` on its other input (failure case
+  `tests/cases/scan/top_ungated_scan_out.case`).
 - Sizes are over plan: the slice synthesises to 37,868 cells (planned 26,000)
   and the top to 35,855 (planned 17,000), within the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
