@@ -252,9 +252,9 @@ test-early: $(BUILD)/4_global_place.odb
 # Every level from a clean checkout to GDS, the sign-off run of each, and the
 # project's own checks. Each step runs even when an earlier one fails, and
 # the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top targets scan flat-timing
+SIGNOFF_STEPS := signoff-slice signoff-top targets-signoff scan flat-timing
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top targets-signoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -263,6 +263,16 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# The target checks read the parasitics that sign-off extracted at SS and
+# FF; a missing file fails them. Alone, 'make targets' estimates them from
+# the placement.
+targets-signoff:
+	$(MAKE) targets \
+	    TARGET_SLICE_SPEF_SS=$(SIGNOFF_OUT)/cc_slice/parasitics/SS.spef \
+	    TARGET_SLICE_SPEF_FF=$(SIGNOFF_OUT)/cc_slice/parasitics/FF.spef \
+	    TARGET_TOP_SPEF_SS=$(SIGNOFF_OUT)/cc_top/parasitics/SS.spef \
+	    TARGET_TOP_SPEF_FF=$(SIGNOFF_OUT)/cc_top/parasitics/FF.spef
 
 signoff-slice: slice
 	$(MAKE) top-views
