@@ -63,6 +63,8 @@ top_spine60    cc_top       routed            -137.6    -14,526     -63.7     0 
 top_route_2    cc_top       GRT; DRT running  -93.8     -8,283      -38.9     0          2,272  n/a        c4f789d
 top_route_3    cc_top       GDS, sign-off     -66.1     -2,966      -1.1      0          0      9,132      159099d
 top_route_4    cc_top       routed; ECO stop  -106.5    -11,705     -26.1     0          0      n/a        201f985
+top_route_5    cc_top       GDS, sign-off     -11.1     -191        -2.8      0          0      9,131      43d2ea1
+top_route_6    cc_top       GDS, sign-off     -18.4     -709        -6.4      0          0      9,152      a42dcce
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -83,4 +85,13 @@ Run ``top_route_4`` is ``make signoff`` from a clean checkout of 201f985.
 Its row gives the flow's figures on the routed top before the ECO stage
 (hold at FF), which stopped in detailed routing on DRT-1231 in both tries
 (record ``cc_top/top_route_4.rst``).
+Run ``top_route_5`` is ``make signoff`` from a clean checkout of 43d2ea1,
+with the ECO's full reroute; its row gives sign-off's figures on the final
+layout (hold at FF). Its machine was lost during the top's scan shift
+simulation, so it gave no scan, flat timing or record rows (record
+``cc_top/top_route_5.rst``, which also gives the ECO trials on
+``top_route_4``). Run ``top_route_6`` is ``make signoff`` from a clean
+checkout of a42dcce, through every step; its row gives sign-off's figures
+(record ``cc_top/top_route_6.rst``). The slice of both runs is that of
+``slice_route_5``.
 

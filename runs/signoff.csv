@@ -17,16 +17,16 @@ cc_slice,wire_length_um,288665
 cc_top,bench_ack_rate_mps,1846.1
 cc_top,bench_latency_cycles,22
 cc_top,bench_row3_rate_mps,468.7
-cc_top,cell_area_um2,9132.34
+cc_top,cell_area_um2,9152.14
 cc_top,core_area_um2,272806
 cc_top,die_area_um2,275234
-cc_top,excepted_endpoints,1216
-cc_top,exceptions,14
-cc_top,hold_slack_ns,-0.001148
+cc_top,excepted_endpoints,1201
+cc_top,exceptions,13
+cc_top,hold_slack_ns,-0.006388
 cc_top,max_delays_ns,33.2
 cc_top,period_ns,1.06667
-cc_top,power_mw,369.606
-cc_top,setup_slack_ns,-0.066133
-cc_top,synth_cells,35855
+cc_top,power_mw,371.437
+cc_top,setup_slack_ns,-0.018381
+cc_top,synth_cells,35813
 cc_top,timed_endpoints,46470
-cc_top,wire_length_um,951909
+cc_top,wire_length_um,952379

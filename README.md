@@ -9,7 +9,7 @@ RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
 ![Routed slice of run slice_route_5: macros grey, units in colour, pins red](runs/slice_route_5.png)
 
-![Routed top of run top_spine60: slices light grey, fill dark grey, units in colour](runs/cc_top/top_spine60.png)
+![Routed top of run top_route_6: slices light grey, fill dark grey, units in colour](runs/cc_top/top_route_6.png)
 
 The specification is `doc/spec.rst`, the ports, formats and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -50,23 +50,23 @@ rebudget. Records are in `runs/`.
 | Slice clock slew (SRAM clock pin) | recorded | 129.9 ps | slice_route_5, `make target-clock-slew-slice` | c6a38d1 |
 | Slice scan shift | every chain | 8 chains, 7,573 flops, pass | slice_route_5, `make scan-slice` | c6a38d1 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | slice_route_5 sign-off | c6a38d1 |
-| Top cells, own logic | planned 17,000 | 35,855 synthesised | top_route_3 sign-off | 9d5e5c9 |
-| Top global routing overflow | none | 0 | top_route_3 | 9d5e5c9 |
-| Top detailed routing | no marker | 0 after 7 passes (25 min), 0 after each ECO round | top_route_3 | 9d5e5c9, 159099d |
-| Top setup, extracted, SS | not negative | -66.1 ps (-79.4 ps after the first ECO) | top_route_3 sign-off | 159099d |
-| Top hold, every mode and corner | not negative | -1.1 ps at FF on one endpoint (met after the first ECO) | top_route_3 sign-off | 159099d |
-| Top DRC and LVS | no class beyond a stock block's | pass, pass (drc 61 min) | top_route_3 sign-off | 159099d |
-| Top slew | Liberty's 0.32 ns | 5 pins over, worst 0.367 ns (283 after the first ECO) | top_route_3 sign-off | 159099d |
-| Top clock-pin slew at TT | at most 60 ps | 142.7 ps on 2 fabric_clk pins | top_route_3 sign-off | 159099d |
-| Top IR drop, VDD / VSS | at most 2% each | 2.03% / pass (1.29% / 1.32% with the straps widened to 2.0 um, `signoff run --only ir` on an edited copy of that layout) | top_route_3 sign-off | 159099d |
-| Top power, TT workload | recorded | 369.6 mW | top_route_3 sign-off | 159099d |
-| Clock spread at the eight slices | at most 30 ps | 41.6 ps SS / 40.1 ps FF (32.8 / 33.9 after the first ECO) | top_route_3, `make target-clock-ports` on sign-off's parasitics | 159099d |
-| Flat timing, both levels | no violation | func setup -67.8 ps at SS, hold -1.15 ps at FF | top_route_3, `make flat-timing` | 0ada56a |
-| Top SLVT share | at most 32% | 2.17% | top_route_3, `make targets` | 9d5e5c9 |
-| Top row channels | at most 10 um | 4.05 um | top_route_3, `make targets` | 9d5e5c9 |
-| Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_3, `make targets` | 9d5e5c9 |
-| Top scan shift | every chain | 16 chains, 70,777 flops, pass | top_route_3, `make scan-top` | 9d5e5c9, 159099d |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | top_route_3 sign-off | 159099d |
+| Top cells, own logic | planned 17,000 | 35,813 synthesised | top_route_6 sign-off | a42dcce |
+| Top global routing overflow | none | 0 | top_route_6 | a42dcce |
+| Top detailed routing | no marker | 0 after 8 passes (33 min), 0 after each ECO round, no DRT-1231 | top_route_6 | a42dcce |
+| Top setup, extracted, SS | not negative | -18.4 ps at func/SS, 135 endpoints (-11.1 ps in top_route_5) | top_route_6 sign-off | a42dcce |
+| Top hold, every mode and corner | not negative | -6.4 ps at FF on 5 endpoints (-2.8 ps in top_route_5) | top_route_6 sign-off | a42dcce |
+| Top DRC and LVS | no class beyond a stock block's | pass, pass (drc 118 min) | top_route_6 sign-off | a42dcce |
+| Top slew | Liberty's 0.32 ns | 1 pin over, 0.361 ns (none in top_route_5) | top_route_6 sign-off | a42dcce |
+| Top clock-pin slew at TT | at most 60 ps | 52.5 ps, pass | top_route_6 sign-off | a42dcce |
+| Top IR drop, VDD / VSS | at most 2% each | 1.844% / 1.889% | top_route_6 sign-off | a42dcce |
+| Top power, TT workload | recorded | 371.4 mW | top_route_6 sign-off | a42dcce |
+| Clock spread at the eight slices | at most 30 ps | 23.8 ps SS / 23.8 ps FF, insertion 888.3 ps | top_route_6, `make targets-signoff` | a42dcce |
+| Flat timing, both levels | no violation | func setup -17.7 ps at SS, hold -6.4 ps at FF (top paths; every slice port meets) | top_route_6, `make flat-timing` | a42dcce |
+| Top SLVT share | at most 32% | 2.87% | top_route_6, `make targets-signoff` | a42dcce |
+| Top row channels | at most 10 um | 4.05 um | top_route_6, `make targets-signoff` | a42dcce |
+| Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_6, `make targets-signoff` | a42dcce |
+| Top scan shift | every chain | 16 chains, 70,777 flops, pass | top_route_6, `make scan-top` | a42dcce |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; open: slack, clocks (port skew 61.6 ps against 53.3 ps), electrical; failed: ir and record, on rows renewed since (see Status) | top_route_6 sign-off | a42dcce |
 
 ## Test command
 
@@ -94,18 +94,22 @@ the content of its inputs changes. `make slice` takes the slice to GDS
 corner, and `make top` takes the top through routing and two routed ECO
 rounds to GDS (`build/cc_top/`). `make signoff`
 does all of that from a clean checkout and then runs `signoff run` on both
-levels and the project's own checks: the target checks (`make targets`), the
+levels and the project's own checks: the target checks on the parasitics
+that sign-off extracted (`make targets-signoff`; alone, `make targets`
+estimates them from the placement), the
 scan shift simulation (`make scan`) and flat timing (`make flat-timing`). It
 takes hours and runs outside CI. `build/` is a working folder and is not
 committed.
 
 ## Status
 
-The slice is signed off on the port budgets of its one rebudget. The top is
-built by the committed flow to GDS with no router marker (run
-`top_route_3`), and its whole `signoff run signoff/cc_top.toml` lists the
-misses that remain. `make signoff` from a clean checkout (run `top_route_4`)
-has not yet come through: it stops in the top's routed ECO stage.
+The slice is signed off on the port budgets of its one rebudget. `make
+signoff` from a clean checkout of a42dcce (run `top_route_6`) ran every
+step to its end: it rebuilt the slice (SIGNOFF PASS) and the top to GDS, ran
+both levels' whole `signoff run`, the target checks, the scan shift
+simulation and flat timing, and failed on the top's sign-off and flat
+timing. The top's sign-off and flat timing still miss;
+each miss is in `signoff/pending` with its figure and listed under Open.
 
 The slice port budgets were rebudgeted once, from the flat timing of
 `top_route_3`'s final layout (`doc/budgets.rst`, section 5, generated by
@@ -114,31 +118,35 @@ checks the slice SDC against). The slice built on them (run
 `slice_route_5`) meets setup (+12.4 ps) and hold (+12.0 ps) in both modes at
 every corner, routes with no marker, and its whole `signoff run
 signoff/cc_slice.toml` gave SIGNOFF PASS with 28 checks passed
-(`runs/slice_route_5.rst`). The first slice on those budgets
-(`slice_route_4`, clean checkout of fa4a47b) failed `sdc`, since sign-off
-still read the starting budgets, and `clocks` (82.2 ps at TT on 17 pins);
-both are fixed (656d700, c6a38d1).
+(`runs/slice_route_5.rst`). The clean-checkout rebuilds of `top_route_5`
+and `top_route_6` gave a slice with the same layout picture (bit for bit)
+and cell area, 288,703 um of wire against 288,665, and SIGNOFF PASS again
+with 28 checks passed (setup +13.4 ps, hold +11.6 ps).
 
-The top (`runs/cc_top/top_route_3.rst`) gave SIGNOFF OPEN with 25 checks
-passed on its final layout; every miss left is on the pending list (setup
--66.1 ps, hold -1.1 ps at FF on one endpoint, 5 slew pins, the TT clock slew
-on 2 pins and the VDD drop of 2.03%). The flow has since changed for each of
-them, judged on `top_route_3`'s saved databases but not yet in a signed-off
-top (`runs/cc_top/top_route_4.rst`, section 1):
+The top of `top_route_6` (`runs/cc_top/top_route_6.rst`) routes with no
+overflow and no router marker after detailed routing and after each ECO
+round. Its whole `signoff run
+signoff/cc_top.toml` gave SIGNOFF FAIL with 25 checks passed. Two checks
+failed on the project's own files, both renewed since: `ir` passed both
+drops (VDD 1.844%, VSS 1.889%) but failed on the pending row of
+`top_route_3`, which had no miss under it any more, and `record` failed
+because the figures moved from those recorded for `top_route_3`; the row is
+removed, and the cc_top rows of `runs/signoff.csv` were renewed from the same
+layout with `signoff run ... --record`. Three checks stay open on the
+pending list: `slack` (setup, and hold at FF), `clocks` (the port skew of
+`core_clk`) and `electrical` (one slew pin). The target checks on sign-off's parasitics all pass (clock spread at
+the slices 23.8 ps at SS and FF), the scan shift simulation passes on every
+chain, and flat timing shows the same misses as the top's sign-off, on top
+paths, with every slice port met. Run `top_route_5` (43d2ea1, the same flow)
+gave -11.1 ps of setup, -2.8 ps of hold at FF and no slew miss in its
+sign-off; the two runs part before detailed routing.
 
-- M8 and M9 straps at 2.0 um: VDD drop 1.29% and VSS 1.32% in `signoff run
-  --only ir` on that layout with its straps widened;
-- the ECO stage delays the clock of registers that miss setup, upsizes
-  drivers over 60% of the slew limit on extracted parasitics and buffers
-  register clock pins over 60 ps at SS: a round 2 trial took setup from
-  -60.6 to -29.8 ps and left no slew or clock-pin miss.
-
-The clean-checkout run `top_route_4` (201f985) routed the top with no
-overflow and no marker after 8 passes, at -106.5 ps before the ECO stage,
-and then stopped twice in the ECO's detailed routing on DRT-1231 (no access
-point for the SE pin of `u_ingress/pin_desc[211]`), the second time with the
-padded legalisation of c2f6d6b. So no top sign-off, target check, scan
-simulation or flat timing came from it.
+The ECO stage of the earlier clean-checkout run `top_route_4` stopped on
+DRT-1231 (no access point for the SE pin of `u_ingress/pin_desc[211]`).
+Since 88ea11b each ECO round destroys the wires of every signal net after
+its edits and routes the whole top again from the kept guides; `top_route_5`
+and `top_route_6` came through both rounds with no DRT-1231 and no marker
+(`runs/cc_top/top_route_5.rst`, section 1, gives the trials).
 
 ### RTL freeze
 
@@ -159,29 +167,43 @@ only reported. The top built on it is 358.56 x 767.61 um.
 ### Open
 
 Each sign-off miss stands in `signoff/pending` with its figure; the top's
-are those of `top_route_3`.
+are those of `top_route_6`.
 
-- The ECO stage of the clean-checkout top stops on DRT-1231 at
-  `u_ingress/pin_desc[211]/SE` (`runs/cc_top/top_route_4.rst`, section 3).
-  Until it passes, `make signoff` does not reach the top's sign-off, and the
-  flow's changes for setup, slew, clock-pin slew and IR drop stand on trials
-  only.
-- Top setup: -66.1 ps in sign-off of `top_route_3`. The routed top of
-  `top_route_4` is at -106.5 ps before the ECO; its placement repair and
-  tree stage no longer work on the `scan_in` paths, and the egress unit
-  still sits beside row 1 (y 249.5 um) while its ready inputs come from the
-  pins.
-- Hold buffers: the tree stage inserts about 14,800, mostly on scan hops
-  between gated branches of the egress queues that the tree leaves up to
-  108 ps apart at FF. Ordering each chain by clock branch is the next change.
-- Slew on row-3 station nets into the slices, TT clock slew on 2
-  `fabric_clk` pins and the VDD drop: fixed in the flow, measured only on
-  trials.
-- Clock spread at the slices: 32.8 to 41.6 ps against 30 ps after
-  `top_route_3`'s ECO rounds, and 44.7 ps at SS before the ECO of
-  `top_route_4`. The ECO balances at SS; each delay buffer adds about 20 ps
-  at SS and 12 ps at FF.
-- Flat timing of the rebudgeted slice with a routed top has not been run.
+- Top setup: -18.4 ps at func/SS on 135 endpoints in sign-off of
+  `top_route_6` (-11.1 ps in `top_route_5`). The worst paths start at the
+  `upd*_ready` pins, which fan out through a wire buffer, rebuffers and five
+  slew buffers into the egress unit's output-data select; the capturing
+  `u_egress/out_data` registers clock 65 ps before the register that the
+  input budget counts from, after two ECO delay buffers
+  (`runs/cc_top/top_route_6.rst`, section 2).
+- Top hold at FF: -6.4 ps on 5 endpoints in func and shift, a scan hop in
+  `u_counters` (count[105] into the SI of count[103]). The ECO's hold
+  repair stops short of its 10 ps margin (RSZ-0064) in both rounds; that
+  the whole reroute after it moves the wires the repair was sized on is a
+  likely further cause, not checked.
+- Port skew (`clocks`): 61.6 ps against 53.3 ps at func/SS on 20 of 645 port
+  registers (`u_ingress/pin_desc[272]` at 877.1 ps, mean 815.6 ps). In the
+  sign-off netlist that register's clock passes three delay buffers of ECO
+  round 1, which delays input registers that miss setup. The ECO caps each delay at 40 ps after the mean arrival
+  of all `core_clk` registers, while sign-off holds each register on a port
+  path within 5% of the period (53.3 ps) of the mean of those registers
+  alone. A change that caps port registers against their own mean was
+  written and started as a trial on `top_route_6`'s routed top (it counted
+  646 port registers at a mean of 802.0 ps before round 1) but was stopped
+  in its first round to keep the machine for the run, so it is not measured
+  and not in the flow.
+- Slew: one pin over at SS, the D pin of
+  `g_row[3].u_station/south_upd_data[157]` at 0.361 ns against 0.32 ns.
+- Flat timing: `make flat-timing` on `top_route_6` fails with func setup
+  -17.7 ps at SS and hold -6.4 ps at FF, the top paths above; every slice
+  port meets, so the one rebudget stands.
+- The incremental reroute (only the nets that a round touched) after a full
+  first round reached 0 markers in 4 passes in a trial and is a lead for a
+  third ECO round; it is not in the flow (`runs/cc_top/top_route_5.rst`,
+  section 1).
+- Hold buffers: the tree stage inserts 14,207 (`top_route_6`), mostly on
+  scan hops between gated branches of the egress queues. Ordering each chain
+  by clock branch is the next change.
 - The `scan_in` setup exception is backed by the top bench (an LFSR on
   `scan_in` in functional mode) and the planted fault
   `tests/faults/scan_in_leak.patch`. The core chains' `scan_out` pins are
@@ -193,7 +215,7 @@ are those of `top_route_3`.
   with `scan_en` on its other input (failure case
   `tests/cases/scan/top_ungated_scan_out.case`).
 - Sizes are over plan: the slice synthesises to 37,868 cells (planned 26,000)
-  and the top to 35,855 (planned 17,000), within the sign-off size limits.
+  and the top to 35,813 (`top_route_6`) (planned 17,000), within the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
   ports; `make targets` reports it only.
