@@ -132,7 +132,9 @@ drops (VDD 1.844%, VSS 1.889%) but failed on the pending row of
 `top_route_3`, which had no miss under it any more, and `record` failed
 because the figures moved from those recorded for `top_route_3`; the row is
 removed, and the cc_top rows of `runs/signoff.csv` were renewed from the same
-layout with `signoff run ... --record`. Three checks stay open on the
+layout with `signoff run ... --record`. The whole top sign-off has not
+been run again on the renewed files, so its verdict with them is not
+measured. Three checks stay open on the
 pending list: `slack` (setup, and hold at FF), `clocks` (the port skew of
 `core_clk`) and `electrical` (one slew pin). The target checks on sign-off's parasitics all pass (clock spread at
 the slices 23.8 ps at SS and FF), the scan shift simulation passes on every
