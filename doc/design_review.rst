@@ -15,8 +15,9 @@ it, and worked through concrete cases. A second reading of the plan found
 further cases. Every finding is listed in the table below with its failing
 case, severity, the fix now in the specification and the test or run that
 covers it. Findings R1 to R9 come from the design review of the plan, and C1 to
-C6 from the second reading. Nothing in the table was found by running the
-design.
+C6 from the second reading. C7 comes from the top's sign-off timing of run
+top_route_6 and is the only finding in the table that was found by running the
+flow on the design.
 
 ==== ======== ======================================== ======================================== ========================================
 ID   Severity Failing case                             Fix                                      Covered by
@@ -70,6 +71,12 @@ C5   serious  An AHB access in the first cycle after   fabric_rst_n is a synchro
 C6   serious  An old ACK's SACK ranges, relative to    An old ACK changes no state: its SACK    Model tests and cc_slice_tb run
               its own ACK number, marked lost segment  ranges, duplicate count and RTT sample   ``old_ack``.
               6 as received.                           are ignored.
+C7   serious  ``upd0_ready``, 480 ps after the clock,  Two-entry output buffer per stream. The  cc_top_tb run ``egress_stall`` and the
+              fanned out into the 192-bit output-data  merge writes only while the buffer held  bench rows for rate, latency and row 3.
+              select and every queue pop. Sign-off of  fewer than two updates, and
+              run top_route_6 missed setup by 18.4 ps  ``upd*_ready`` loads only the read
+              into ``u_egress/out_data[185]``.         pointer, occupancy and valid flip-flops.
+                                                       The lock of M5 covers both entries.
 ==== ======== ======================================== ======================================== ========================================
 
 2 Checked and found to hold
@@ -80,3 +87,9 @@ slice's port count against its edge, the top outline and spine tracks, the
 south-edge pin count, the SRAM read path, the time left to the first ingress
 flop, the ingress credit loop, the split of the IR-drop limit and the cell
 estimates, and found that they hold.
+
+The output buffer of C7 was worked through for a stall of one stream with both
+entries full, both streams stalled, ``upd*_ready`` toggling every cycle, a core
+reset with entries held, one slice's updates on both streams under case M5 of
+the interfaces document, and credit return during a stall. None of these gave a
+further finding.

@@ -103,10 +103,11 @@ Port                                Bits   Specification
 At the top, a descriptor is accepted at a rising edge of ``core_clk`` at which
 ``ack*_valid`` and ``ack*_ready`` are both high. Each port can accept one
 descriptor a cycle. An update leaves at an edge at which ``upd*_valid`` and
-``upd*_ready`` are both high. An update that is not taken stays unchanged in
-its stream's output register. The ready and valid outputs come from
-flip-flops, except that a core reset forces them low at once (specification
-section 6.1).
+``upd*_ready`` are both high. While ``upd*_valid`` is high and ``upd*_ready``
+low, ``upd*_valid`` and ``upd*_data`` hold, and the update stays in its
+stream's output buffer. With ``upd*_ready`` high each stream can carry one
+update a cycle. The ready and valid outputs come from flip-flops, except that
+a core reset forces them low at once (specification section 6.1).
 
 The slice ports have no ready and use credits instead. The top drives
 ``ack_valid`` only against a credit of the slice's ingress queue, and each
@@ -171,8 +172,8 @@ M4   Two grants on one egress stream   Never occurs. The merge grants at most on
                                        each stream in a cycle. Which of several waiting
                                        slices is granted is free, because they hold
                                        different connections.
-M5   A slice's update waiting in one   The slice's next update is granted only on that       5.3
-     stream's output register          stream, so it leaves after the waiting one. Other
+M5   A slice's update held in one      The slice's next update is granted only on that       5.3
+     stream's output buffer            stream, so it leaves after the held one. Other
                                        slices may use the other stream meanwhile.
 M6   AHB access during a core reset    Fabric-domain registers are served as usual. STATUS   6.2, 6.3,
                                        shows the core in reset once the fabric side has      7

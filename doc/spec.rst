@@ -402,7 +402,7 @@ cc_ingress          pin registers, 2-entry skid per port, RTT sample, steering
 cc_timestamp        ``ts_now`` pin register
 cc_spine_stage      registers on every bus between the foot and rows 2 and 3
 cc_row_station      2:1 selection into each slice, first southbound register
-cc_egress           per-slice update queues, two-grant merge, output registers
+cc_egress           per-slice update queues, two-grant merge, output buffers
 cc_counters         per-slice counters
 cc_ahb_regs         AHB-Lite slave, configuration, counter read handshake
 =================== ===========================================================
@@ -423,10 +423,41 @@ and when both heads want one slice the older head goes first.
 
 Each slice has an update queue at the foot, bypassed when empty: 6 entries for
 rows 2 and 3 and 4 for rows 0 and 1. Each cycle the round-robin merge grants up
-to two slices, one to ``upd0`` and one to ``upd1``. A slice whose previous
-update still waits in one stream's output register is granted only on that
-stream. After a core reset each queue returns its depth in ``upd_credit``
-pulses, starting 16 cycles after the foot's reset ends.
+to two slices, one to ``upd0`` and one to ``upd1``, and writes each granted
+update into its stream's two-entry output buffer. A stream takes a grant only
+when its buffer held fewer than two updates at the start of the cycle, so the
+merge never reads ``upd*_ready``. An update granted in cycle t is on the pins
+from cycle t + 1.
+
+``upd*_valid`` is high while the buffer holds an update, and ``upd*_data``
+shows the oldest one until it leaves with the handshake of the interface
+document, section 3. With ``upd*_ready`` high each stream carries one update a
+cycle. After a stall that filled both entries, ``upd*_valid`` stays high and the
+merge writes to the buffer again in the cycle after the first update leaves.
+
+A slice with an update in either entry of one stream's buffer is granted only
+on that stream, so its updates leave in order. After a core reset each queue
+returns its depth in ``upd_credit`` pulses, starting 16 cycles after the foot's
+reset ends, and both buffers are empty.
+
+``upd*_ready`` arrives 480 ps after the clock (section 11.2). It loads only the
+read pointer, occupancy and valid flip-flops of its buffer, and never the merge,
+the queue pops or the data select. The following table gives the registers of
+one buffer. They are plain enable flip-flops on the ungated clock. The free
+entry is loaded in every cycle in which the buffer has room, with all zeros
+when there is no grant, so the entry enables come from flip-flops only.
+
+================ ====== ==================================================
+Register         Bits   Loaded
+================ ====== ==================================================
+Entries          192    2 x 96, free entry while the buffer has room
+Entry sources    16     2 x 8, one-hot slice, with the entry
+Write pointer    1      on a grant
+Read pointer     1      when an update leaves
+Occupancy        2      on a grant or when an update leaves
+Valid            1      on a grant or when an update leaves
+Total            213    426 for both streams (derived)
+================ ====== ==================================================
 
 5.4 Registers per row
 ---------------------

@@ -55,6 +55,17 @@ stage  = "layout"
 reason = "scan flops are mapped in synthesis and stitched into chains in placement order"
 
 # ------------------------------------------------------------------------------
+# Bench runs beyond the design file
+# ------------------------------------------------------------------------------
+
+# The design file holds twelve runs of the top bench, the most it may list,
+# so the egress stall run is listed here.
+[[extra_bench]]
+top      = "cc_top_tb"
+files    = ["tb/cc_top_tb.sv"]
+plusargs = ["+test=egress_stall"]
+
+# ------------------------------------------------------------------------------
 # Port budgets beyond the specification's limits
 # ------------------------------------------------------------------------------
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // cc_egress.sv
-// Egress update queues, two-grant merge and output registers
+// Egress update queues, two-grant merge and output buffers
 // ============================================================================
 
 module cc_egress (
@@ -142,15 +142,23 @@ module cc_egress (
   // Two-grant merge
   // --------------------------------------------------------------------------
 
-  logic [1:0]       out_valid;
-  logic [1:0][95:0] out_data;
-  logic [1:0][7:0]  out_source;
-  logic [1:0]       out_ready;
-  logic [1:0]       accept;
-  logic [2:0]       pointer;
+  logic [1:0]            out_valid;
+  logic [1:0][1:0]       out_count;
+  logic [1:0]            out_read;
+  logic [1:0]            out_write;
+  logic [1:0][1:0][95:0] out_entry;
+  logic [1:0][1:0][7:0]  out_source;
+  logic [1:0][95:0]      out_data;
+  logic [1:0]            out_ready;
+  logic [1:0]            out_take;
+  logic [1:0]            accept;
+  logic [2:0]            pointer;
 
+  // upd*_ready arrives 480 ps into the cycle and is kept out of the merge. A
+  // stream accepts while its buffer held fewer than two updates at the edge,
+  // and the ready inputs load only the read side of the buffers.
   assign out_ready = {upd1_ready, upd0_ready};
-  assign accept    = ~out_valid | out_ready;
+  assign accept    = {out_count[1] != 2'd2, out_count[0] != 2'd2};
 
   // Round-robin order from the pointer. ahead[s][j] is set when slice j comes
   // before slice s, so it depends on the pointer register only.
@@ -184,18 +192,24 @@ module cc_egress (
     return index;
   endfunction
 
-  // A slice whose last update still sits in one output register may only be
-  // granted on that stream, so its updates cannot overtake each other.
+  // A slice with an update in either entry of one stream's buffer may only
+  // be granted on that stream, so its updates cannot overtake each other.
   logic [1:0][7:0] locked;
   logic [7:0]      eligible0;
   logic [7:0]      eligible1;
   logic [7:0]      pick0;
   logic [7:0]      pick1_alone;
   logic [7:0]      pick1_after;
+  logic [7:0]      pick1;
   logic [1:0][7:0] grant;
 
   for (genvar k = 0; k < 2; k++) begin : g_lock
-    assign locked[k] = out_valid[k] ? out_source[k] : 8'd0;
+    logic [1:0] held;
+
+    assign held[0]   = out_count[k] == 2'd2 || (out_count[k] == 2'd1 && !out_read[k]);
+    assign held[1]   = out_count[k] == 2'd2 || (out_count[k] == 2'd1 && out_read[k]);
+    assign locked[k] = (held[0] ? out_source[k][0] : 8'd0)
+                     | (held[1] ? out_source[k][1] : 8'd0);
   end
 
   assign eligible0   = head_valid & ~locked[1];
@@ -203,20 +217,19 @@ module cc_egress (
   assign pick0       = first_from(eligible0, ahead);
   assign pick1_alone = first_from(eligible1, ahead);
   assign pick1_after = first_from(eligible1 & ~pick0, ahead);
+  assign pick1       = accept[0] ? pick1_after : pick1_alone;
 
-  // The picks are made without the ready inputs, which only select among
-  // them at the end, for the grants and for the data.
   logic [1:0]      grant_any;
   logic [1:0][2:0] grant_index;
 
   assign grant[0] = accept[0] ? pick0 : 8'd0;
-  assign grant[1] = !accept[1] ? 8'd0 : (accept[0] ? pick1_after : pick1_alone);
+  assign grant[1] = accept[1] ? pick1 : 8'd0;
   assign pop      = grant[0] | grant[1];
 
   assign grant_any[0]   = accept[0] && eligible0 != 8'd0;
   assign grant_any[1]   = accept[1] && (accept[0] ? (eligible1 & ~pick0) != 8'd0 : eligible1 != 8'd0);
   assign grant_index[0] = encode(pick0);
-  assign grant_index[1] = accept[0] ? encode(pick1_after) : encode(pick1_alone);
+  assign grant_index[1] = encode(pick1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,12 +242,11 @@ module cc_egress (
   end
 
   // --------------------------------------------------------------------------
-  // Output registers
+  // Output buffers
   // --------------------------------------------------------------------------
 
   // Head data is selected by AND-OR with the one-hot picks, so each pick bit
-  // drives only its own slice's 96 gates and no encoded index is needed. An
-  // output register loaded without a grant takes all zeros.
+  // drives only its own slice's 96 gates and no encoded index is needed.
   function automatic logic [95:0] select_head(input logic [7:0] onehot, input logic [7:0][95:0] data);
     logic [7:0][95:0] masked;
     for (int s = 0; s < 8; s++) begin
@@ -244,45 +256,81 @@ module cc_egress (
          | ((masked[4] | masked[5]) | (masked[6] | masked[7]));
   endfunction
 
-  // Stream 1's pick depends on upd0_ready through accept[0]. Both candidates
-  // are selected in full and accept[0] only chooses between them ahead of the
-  // register, so the ready input does not drive the 96-bit selection.
-  logic [95:0]      data0;
-  logic [95:0]      data1_after;
-  logic [95:0]      data1_alone;
   logic [1:0][95:0] selected;
 
-  assign data0       = select_head(pick0, head_data);
-  assign data1_after = select_head(pick1_after, head_data);
-  assign data1_alone = select_head(pick1_alone, head_data);
-  assign selected[0] = data0;
-  assign selected[1] = accept[0] ? data1_after : data1_alone;
+  assign selected[0] = select_head(pick0, head_data);
+  assign selected[1] = select_head(pick1, head_data);
 
   for (genvar k = 0; k < 2; k++) begin : g_out
+    logic [1:0] occupancy;
+
+    assign out_take[k] = out_valid[k] && out_ready[k];
+    assign occupancy   = out_count[k] + 2'(grant_any[k]) - 2'(out_take[k]);
+
+    // Pointers, occupancy and valid
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        out_read[k]  <= 1'b0;
+        out_write[k] <= 1'b0;
+        out_count[k] <= 2'd0;
         out_valid[k] <= 1'b0;
-      end else if (accept[k]) begin
-        out_valid[k] <= grant_any[k];
+      end else begin
+        if (out_take[k]) begin
+          out_read[k] <= !out_read[k];
+        end
+        if (grant_any[k]) begin
+          out_write[k] <= !out_write[k];
+        end
+        out_count[k] <= occupancy;
+        out_valid[k] <= occupancy != 2'd0;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (accept[k]) begin
-        out_data[k]   <= selected[k];
-        out_source[k] <= grant[k];
+    // The free entry is loaded in every cycle with room, with all zeros when
+    // there is no grant. Its enable then comes from flip-flops only.
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (accept[k] && out_write[k] == 1'(e)) begin
+          out_entry[k][e]  <= selected[k];
+          out_source[k][e] <= grant[k];
+        end
       end
     end
 
+    assign out_data[k] = out_read[k] ? out_entry[k][1] : out_entry[k][0];
+
+    // Merge checks
     a_lock : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       (grant[k] & locked[1 - k]) == 8'd0);
 
     a_grant_match : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       grant_any[k] == (grant[k] != 8'd0));
+
+    // Buffer checks
+    a_write_room : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+      grant_any[k] |-> out_count[k] < 2'd2);
+
+    a_take_held : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+      out_take[k] |-> out_count[k] != 2'd0);
+
+    a_count_range : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+      out_count[k] <= 2'd2);
+
+    a_count_valid : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+      out_valid[k] == (out_count[k] != 2'd0));
+
+    a_count_pointers : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+      (out_count[k] == 2'd1) == (out_read[k] != out_write[k]));
+
+    a_hold : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+      out_valid[k] && !out_ready[k] |=> out_valid[k] && out_data[k] == $past(out_data[k]));
   end
 
   a_one_grant : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (grant[0] & grant[1]) == 8'd0);
+
+  a_lock_apart : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    (locked[0] & locked[1]) == 8'd0);
 
   assign upd0_valid = out_valid[0] && core_rst_n;
   assign upd1_valid = out_valid[1] && core_rst_n;
