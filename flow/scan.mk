@@ -113,3 +113,9 @@ scan-top-bad:
 	$(SCAN_CHECK) prepare --level top --netlist $(SCAN_WORK)/top_bad_gate/cc_top.v \
 	    --slice-netlist $(SCAN_WORK)/top_bad/source/cc_slice.v --out $(SCAN_WORK)/top_bad_gate --seed $(SCAN_SEED)
 	$(call scan_verilator,top,$(SCAN_WORK)/top_bad_gate,--expect $(SCAN_CASES)/top_ungated_scan_out.case)
+	rm -f $(SCAN_WORK)/top_bad_lockup/result_*.txt
+	$(SCAN_MUTATE) --case $(SCAN_CASES)/top_lockup_latch.case --netlist $(SCAN_WORK)/top_bad/source/cc_top.v \
+	    --slice-netlist $(SCAN_WORK)/top_bad/source/cc_slice.v --out $(SCAN_WORK)/top_bad_lockup/cc_top.v
+	$(SCAN_CHECK) prepare --level top --netlist $(SCAN_WORK)/top_bad_lockup/cc_top.v \
+	    --slice-netlist $(SCAN_WORK)/top_bad/source/cc_slice.v --out $(SCAN_WORK)/top_bad_lockup --seed $(SCAN_SEED)
+	$(call scan_verilator,top,$(SCAN_WORK)/top_bad_lockup,--expect $(SCAN_CASES)/top_lockup_latch.case)

@@ -29,6 +29,8 @@ INVERTER_PREFIXES = ("INV", "CKINV")
 CLOCK_GATE_PREFIX = "ICG"
 # An output gate that scan_en opens in shift mode (the top's scan_out pins).
 SCAN_GATE_PREFIX = "AND2"
+# Lockup latch between clock branches, open while its clock is low
+LOCKUP_PREFIX = "DLL"
 FLOP_UDP = re.compile(r"\baltos_dff\s*\(\s*(?P<q>\w+)\s*,\s*\w+\s*,\s*(?P<clk>\w+)\s*,"
                       r"\s*(?P<d>\w+)\s*,\s*\w+\s*\)\s*;")
 FLOP_CHECK_UDP = re.compile(r"[ \t]*\baltos_dff_err\s*\([^;]*\)\s*;\n?")
@@ -495,6 +497,40 @@ class Design:
             memo[visited] = source
         return source
 
+    def clock_branch(self, bit, memo):
+        """The clock gate or input port at the head of a clock net's branch,
+        as (name, inversions) through buffers and inverters, or (None, 0)."""
+        if bit in memo:
+            return memo[bit]
+        start = bit
+        inversions = 0
+        root = None
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
+            driver = self.drivers.get(bit)
+            if driver is None:
+                break
+            if driver[0] == "port":
+                root = bit_name(driver[1])
+                break
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            instance = driver[1]
+            if instance.master.startswith(CLOCK_GATE_PREFIX):
+                root = instance.name
+                break
+            if not instance.master.startswith(BUFFER_PREFIXES + INVERTER_PREFIXES):
+                break
+            if instance.master.startswith(INVERTER_PREFIXES):
+                inversions += 1
+            bit = self.pin_net(instance, "A")
+            if bit is None:
+                break
+        memo[start] = (root, inversions % 2)
+        return memo[start]
+
 
 def undriven_loads(design):
     """Nets that feed an input pin and have no driver, with one load each."""
@@ -529,15 +565,49 @@ class Trace:
         self.length = 0
         self.slice_chains = []
         self.domains = set()
+        self.latches = []
+        self.lockups = []
+        self.unlatched = 0
+        self.lockup_problems = []
         self.problem = None
 
 
-def trace_chain(design, chain, slice_traces=None, clock_memo=None):
+def branch_text(branch):
+    root, inverted = branch
+    if root is None:
+        return "no clock gate or port"
+    return f"{root} inverted" if inverted else root
+
+
+def check_hop(trace, below, latch, above):
+    """Judges the hop from a flop or slice chain into the top flop after it.
+    A lockup latch on the hop must be clocked from the launching side's
+    branch, with the same polarity. A hop between branches without a latch
+    is only counted."""
+    if below is None or below[0] != "flop":
+        return
+    if latch is not None:
+        instance, branch = latch
+        trace.lockups.append((instance.name, above[1], below[1]))
+        if branch[0] is None or branch != above[2]:
+            trace.lockup_problems.append(f"{instance.name} is clocked from {branch_text(branch)}, "
+                                         f"the {above[0]} {above[1]} ahead of it from {branch_text(above[2])}")
+    elif above[0] == "slice" or above[2] != below[2]:
+        trace.unlatched += 1
+
+
+def trace_chain(design, chain, slice_traces=None, clock_memo=None, branch_memo=None):
     """Follows scan_out[chain] back to scan_in[chain] through flops, buffers,
-    inverters, an AND gate opened by scan_en and, at the top, slice chains."""
+    inverters, lockup latches, an AND gate opened by scan_en and, at the top,
+    slice chains."""
     trace = Trace(chain)
     bit = ("scan_out", chain)
     seen = set()
+    branch_memo = {} if branch_memo is None else branch_memo
+    # The element last met on the way back (kind, name, clock branch), and a
+    # lockup latch met since then
+    below = None
+    latch = None
     while True:
         if bit in seen:
             trace.problem = f"the chain loops at net {bit_name(bit)}"
@@ -551,24 +621,48 @@ def trace_chain(design, chain, slice_traces=None, clock_memo=None):
             if bit != ("scan_in", chain):
                 trace.problem = f"the chain starts at port {bit_name(bit)}"
                 return trace
+            if latch is not None:
+                trace.problem = f"lockup latch {latch[0].name} is not between two flops"
+                return trace
             break
         if driver[0] == "assign":
             bit = driver[1]
             continue
         _, instance, pin, port_index = driver
         master = instance.master
-        if master.startswith(SCAN_FLOP_PREFIX) and pin == "QN":
+        is_flop = master.startswith(SCAN_FLOP_PREFIX) and pin == "QN"
+        is_slice = slice_traces is not None and master in design.submodules \
+            and pin == "scan_out" and port_index is not None
+        is_buffer = master.startswith(BUFFER_PREFIXES + INVERTER_PREFIXES)
+        if latch is not None and not (is_flop or is_slice or is_buffer):
+            trace.problem = f"lockup latch {latch[0].name} is not between two flops"
+            return trace
+        if is_flop:
+            clock = design.pin_net(instance, "CLK")
+            above = ("flop", instance.name, design.clock_branch(clock, branch_memo) if clock else (None, 0))
+            check_hop(trace, below, latch, above)
+            below, latch = above, None
             trace.flops.append(instance.name)
             trace.length += 1
             trace.parity ^= 1
-            clock = design.pin_net(instance, "CLK")
             trace.domains.add(design.clock_source(clock, clock_memo) if clock else None)
             next_bit = design.pin_net(instance, "SI")
             if next_bit is None:
                 trace.problem = (f"SI of {instance.name} is not connected, "
                                  f"{trace.length} flops from scan_out")
                 return trace
-        elif master.startswith(BUFFER_PREFIXES + INVERTER_PREFIXES):
+        elif master.startswith(LOCKUP_PREFIX) and pin == "Q":
+            if below is None or below[0] != "flop":
+                trace.problem = f"lockup latch {instance.name} is not between two flops"
+                return trace
+            clock = design.pin_net(instance, "CLK")
+            latch = (instance, design.clock_branch(clock, branch_memo) if clock else (None, 0))
+            trace.latches.append(instance.name)
+            next_bit = design.pin_net(instance, "D")
+            if next_bit is None:
+                trace.problem = f"D of {instance.name} is not connected, {trace.length} flops from scan_out"
+                return trace
+        elif is_buffer:
             if master.startswith(INVERTER_PREFIXES):
                 trace.inverters += 1
                 trace.parity ^= 1
@@ -586,17 +680,20 @@ def trace_chain(design, chain, slice_traces=None, clock_memo=None):
                 trace.problem = (f"{instance.name} ({master}) does not take scan_en "
                                  f"on exactly one input")
                 return trace
+            below = ("gate", instance.name, None)
             next_bit = inputs[enabled.index(False)]
-        elif slice_traces is not None and master in design.submodules \
-                and pin == "scan_out" and port_index is not None:
+        elif is_slice:
             inner = slice_traces[port_index]
             trace.slice_chains.append((instance.name, port_index))
             if not inner.complete:
                 trace.problem = f"passes through {instance.name} chain {port_index}, which is broken"
                 return trace
+            clock = design.pin_net(instance, "core_clk")
+            above = ("slice", instance.name, design.clock_branch(clock, branch_memo) if clock else (None, 0))
+            check_hop(trace, below, latch, above)
+            below, latch = above, None
             trace.length += inner.length
             trace.parity ^= inner.parity
-            clock = design.pin_net(instance, "core_clk")
             trace.domains.add(design.clock_source(clock, clock_memo) if clock else None)
             next_bit = design.pin_net(instance, "scan_in", port_index)
             if next_bit is None:
@@ -608,6 +705,8 @@ def trace_chain(design, chain, slice_traces=None, clock_memo=None):
         bit = next_bit
     trace.flops.reverse()
     trace.slice_chains.reverse()
+    trace.latches.reverse()
+    trace.lockups.reverse()
     trace.complete = True
     return trace
 
@@ -616,11 +715,14 @@ def check_level(design, chains, clocks, slice_traces=None, label=""):
     """Traces every chain of one netlist and returns the traces and failures."""
     failures = []
     clock_memo = {}
-    traces = [trace_chain(design, chain, slice_traces, clock_memo) for chain in range(chains)]
+    branch_memo = {}
+    traces = [trace_chain(design, chain, slice_traces, clock_memo, branch_memo) for chain in range(chains)]
     where = (label + " ").lstrip()
     for trace in traces:
         if trace.problem:
             failures.append(("trace", f"{where}chain {trace.chain}", trace.problem))
+        for problem in trace.lockup_problems:
+            failures.append(("lockup", f"{where}chain {trace.chain}", problem))
 
     # Flops on no chain
     on_chain = {}
@@ -638,6 +740,14 @@ def check_level(design, chains, clocks, slice_traces=None, label=""):
         failures.append(("no-chain", label.strip(),
                          f"{len(missing)} of {len(flops)} flops are on no chain ({names}"
                          f"{', ...' if len(missing) > 5 else ''})"))
+    latched = {name for trace in traces for name in trace.latches}
+    latches = [instance for instance in design.module.instances if instance.master.startswith(LOCKUP_PREFIX)]
+    stray = [instance for instance in latches if instance.name not in latched]
+    if stray:
+        names = ", ".join(instance.name for instance in stray[:5])
+        failures.append(("no-chain", label.strip(),
+                         f"{len(stray)} of {len(latches)} lockup latches are on no chain ({names}"
+                         f"{', ...' if len(stray) > 5 else ''})"))
     not_scan = [instance for instance in flops if not instance.master.startswith(SCAN_FLOP_PREFIX)]
     if not_scan:
         failures.append(("no-chain", label.strip(),
@@ -770,6 +880,7 @@ def prepare(arguments):
         "netlists": [str(path) for path in netlists],
         "chains": [{"chain": trace.chain, "complete": trace.complete, "length": trace.length,
                     "parity": trace.parity, "inverters": trace.inverters,
+                    "latches": len(trace.latches), "unlatched": trace.unlatched,
                     "domains": sorted(str(domain) for domain in trace.domains),
                     "slice_chains": [f"{name}.{index}" for name, index in trace.slice_chains]}
                    for trace in traces],
@@ -875,14 +986,14 @@ def compare(arguments):
         elif delay != length or not chain["complete"]:
             failures.append(("length", where, f"the pattern comes out after {delay} cycles, {traced}"))
         rows.append((index, length, "-" if delay is None else delay, chain["parity"],
-                     ",".join(chain["domains"]) or "-", compared, wrong, unknown,
-                     "complete" if chain["complete"] else "broken"))
+                     ",".join(chain["domains"]) or "-", chain["latches"], chain["unlatched"],
+                     compared, wrong, unknown, "complete" if chain["complete"] else "broken"))
 
     lines = [f"Scan shift of {result['level']} in {arguments.simulator}: {', '.join(result['netlists'])}",
              f"{result['flops']} flops, {cycles} shift cycles, pattern seed {result['seed']}", ""]
-    row_format = "{:>5} {:>6} {:>6} {:>8} {:<20} {:>8} {:>6} {:>7}  {}"
-    lines.append(row_format.format("chain", "flops", "delay", "inverted", "clock",
-                                   "compared", "wrong", "unknown", "trace"))
+    row_format = "{:>5} {:>6} {:>6} {:>8} {:<20} {:>7} {:>9} {:>8} {:>6} {:>7}  {}"
+    lines.append(row_format.format("chain", "flops", "delay", "inverted", "clock", "latches",
+                                   "unlatched", "compared", "wrong", "unknown", "trace"))
     for row in rows:
         lines.append(row_format.format(*map(str, row)))
     lines.append("")
@@ -922,7 +1033,7 @@ def read_case_expectations(path, simulator):
     expected = set()
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         words = line.split()
-        if not words or words[0].startswith("#") or words[0] in ("level", "cut", "move", "ungate"):
+        if not words or words[0].startswith("#") or words[0] in ("level", "cut", "move", "ungate", "reclock"):
             continue
         if words[0] != "expect" or len(words) < 2:
             raise CheckError(f"{path}:{number}: unparsed line")

@@ -23,6 +23,8 @@ import scan_shift  # noqa: E402
 from scan_shift import CheckError  # noqa: E402
 
 CUT = re.compile(r"cut chain (\d+) flop (\d+)")
+CUT_LATCH = re.compile(r"cut chain (\d+) latch (\d+)")
+RECLOCK = re.compile(r"reclock chain (\d+) latch (\d+)")
 MOVE = re.compile(r"move chain (\d+) flop (\d+) to chain (\d+) flop (\d+)")
 UNGATE = re.compile(r"ungate chain (\d+)")
 
@@ -39,6 +41,10 @@ def read_case(path):
             level = words[1]
         elif CUT.fullmatch(text):
             faults.append(("cut",) + tuple(int(value) for value in CUT.fullmatch(text).groups()))
+        elif CUT_LATCH.fullmatch(text):
+            faults.append(("cut latch",) + tuple(int(value) for value in CUT_LATCH.fullmatch(text).groups()))
+        elif RECLOCK.fullmatch(text):
+            faults.append(("reclock",) + tuple(int(value) for value in RECLOCK.fullmatch(text).groups()))
         elif MOVE.fullmatch(text):
             faults.append(("move",) + tuple(int(value) for value in MOVE.fullmatch(text).groups()))
         elif UNGATE.fullmatch(text):
@@ -63,6 +69,17 @@ def flop(design, traces, chain, position):
     if not 1 <= position <= len(flops):
         raise CheckError(f"chain {chain} has {len(flops)} flops, not {position}")
     return design.instances[flops[position - 1]]
+
+
+def lockup(design, traces, chain, position):
+    """Lockup latch N of a chain, counted from scan_in, and the flop after it."""
+    lockups = traces[chain].lockups
+    if not traces[chain].complete:
+        raise CheckError(f"chain {chain} does not trace: {traces[chain].problem}")
+    if not 1 <= position <= len(lockups):
+        raise CheckError(f"chain {chain} has {len(lockups)} lockup latches, not {position}")
+    latch, _, after = lockups[position - 1]
+    return design.instances[latch], design.instances[after]
 
 
 def output_gate(design, chain):
@@ -118,6 +135,14 @@ def main():
                 _, chain, position = fault
                 edits.append((flop(design, traces, chain, position), "SI", None))
                 continue
+            if fault[0] == "cut latch":
+                latch, _ = lockup(design, traces, fault[1], fault[2])
+                edits.append((latch, "D", None))
+                continue
+            if fault[0] == "reclock":
+                latch, after = lockup(design, traces, fault[1], fault[2])
+                edits.append((latch, "CLK", design.pin_net(after, "CLK")))
+                continue
             if fault[0] == "ungate":
                 # The gate's scan_en input takes the chain's own net, so the
                 # gate still passes the chain in shift mode but no longer
@@ -133,6 +158,8 @@ def main():
                 continue
             _, chain, position, target_chain, target_position = fault
             moved = flop(design, traces, chain, position)
+            if any(launch == moved.name for _, launch, _ in traces[chain].lockups):
+                raise CheckError(f"{moved.name} launches a lockup latch, which the move would leave on no chain")
             after = flop(design, traces, chain, position + 1)
             ahead = flop(design, traces, target_chain, target_position)
             moved_in = design.pin_net(moved, "SI")

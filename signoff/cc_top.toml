@@ -54,6 +54,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are mapped in synthesis and stitched into chains in placement order"
 
+# The DLLx1 cells are placed by the stitching in stage 4, not by synthesis.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches at the hops of a chain between clock branches, open while the launching clock is low, each driving only the SI pin of the next flop"
+
 # ------------------------------------------------------------------------------
 # Bench runs beyond the design file
 # ------------------------------------------------------------------------------
