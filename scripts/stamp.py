@@ -32,7 +32,14 @@ def main(argv):
     if len(argv) < 3:
         raise SystemExit("usage: stamp.py STAMP FILE...")
     stamp = pathlib.Path(argv[1])
-    inputs = sorted(set(argv[2:]))
+    # Inputs inside the checkout are named from its root, so that a clone in
+    # another folder finds its stages current.
+    root = pathlib.Path.cwd().resolve()
+    inputs = set()
+    for path in argv[2:]:
+        resolved = pathlib.Path(path).resolve()
+        inputs.add(str(resolved.relative_to(root)) if resolved.is_relative_to(root) else path)
+    inputs = sorted(inputs)
     text = digest(inputs) + "\n" + "".join(f"{path}\n" for path in inputs)
     if stamp.is_file() and stamp.read_text() == text:
         return 0

@@ -78,6 +78,10 @@ set abc_libs {}
 foreach lib $lvt_libs { lappend abc_libs -liberty $lib }
 abc -D $abc_delay_target {*}$abc_libs {*}$dont_use -constr $constraints
 splitnets
+# splitnets adds its wires in the memory order of the wires it splits, which
+# changes from run to run and reached the names of the insbuf buffers below.
+# The design is sorted by name here so that the netlist repeats.
+sort
 opt_clean -purge
 
 tee -q -o $reports/1_synth_units.rpt stat -liberty $seq_lib {*}$abc_libs -top $design_name

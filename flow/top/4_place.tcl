@@ -20,6 +20,69 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # ------------------------------------------------------------------------------
+# Pin registers
+# ------------------------------------------------------------------------------
+
+# An input with a tight budget may load only a few registers, since its budget
+# leaves no time for a fan-out tree behind the pin. In run top_route_6
+# upd0_ready fanned out into the whole egress merge.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc pin_x {port} {
+    lassign [[[ord::get_db_block] findBTerm [get_full_name $port]] getFirstPinLocation] found x y
+    if {!$found} { error "port [get_full_name $port] is not placed" }
+    return $x
+}
+
+proc port_registers {port} {
+    if {[get_property $port direction] eq "input"} {
+        return [get_fanout -from $port -endpoints_only -flat -only_cells]
+    }
+    # Input ports that reach an output, such as core_rst_n, come back unnamed
+    return [lmap cell [get_fanin -to $port -startpoints_only -flat -only_cells] {
+        if {[get_full_name $cell] eq ""} { continue } else { set cell }
+    }]
+}
+
+foreach port [pin_ports $pin_inputs] {
+    set count [llength [port_registers $port]]
+    if {$count > $pin_register_limit} {
+        error "[get_full_name $port] loads $count registers, more than $pin_register_limit"
+    }
+}
+
+# The ingress and timestamp pin registers are held beside their pins, in a
+# band at the foot, while the rest of the top is placed around them. Each
+# register goes to the mean of its pins, in one of pin_register_rows rows
+# taken in turn from west to east, and stage 5 legalises them. The egress
+# output buffers are left free: held at the foot, they put the merge's
+# accept-to-entry path (-83 ps at global route) up the spine and back, while
+# the 586.7 ps that the update pins leave inside the top covers the wire to
+# wherever the placer puts them.
+set pin_registers {}
+foreach port [pin_ports $pin_anchor_ports] {
+    foreach cell [port_registers $port] {
+        dict lappend pin_registers [sta::sta_to_db_inst $cell] [pin_x $port]
+    }
+}
+set ranked {}
+dict for {inst xs} $pin_registers {
+    lappend ranked [list $inst [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+}
+set row_pitch [expr {round($row_height * $dbu)}]
+set band_bottom [expr {round($pin_register_band * $dbu)}]
+set index 0
+foreach record [lsort -real -index 1 $ranked] {
+    lassign $record inst x
+    set y [expr {$band_bottom + ($index % $pin_register_rows) * 2 * $row_pitch}]
+    $inst setLocation [expr {round($x)}] $y
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts "pin registers: $index held at the foot"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
@@ -28,6 +91,7 @@ buffer_ports -inputs -outputs
 # load is a slice scan_in pin without capacitance, and holding those nets with
 # set_dont_touch does not avoid it. Timing is repaired in the next stage.
 global_placement -density $place_density
+foreach record $ranked { [lindex $record 0] setPlacementStatus PLACED }
 
 # ------------------------------------------------------------------------------
 # Row stations beside their rows
@@ -36,7 +100,6 @@ global_placement -density $place_density
 # The placer pulls row 3's station towards the foot, since most of its nets
 # run down the spine. Each station is moved as a block so that its centre
 # lies level with the middle of its row; legalisation follows in stage 5.
-set block [ord::get_db_block]
 for {set row 0} {$row < 4} {incr row} {
     set box [[$block findInst u_slice[expr {2 * $row}]] getBBox]
     set target [expr {([$box yMin] + [$box yMax]) / 2}]

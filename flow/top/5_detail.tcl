@@ -35,7 +35,7 @@ set displacement {150 150}
 # The slice scan_in pins have no slew limit in the slice's view, so a scan
 # port that drives a north slice straight up the spine is buffered only by
 # the wire length limit.
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $displacement
 report_stage repair_design
 
@@ -52,9 +52,8 @@ report_stage setup
 # ------------------------------------------------------------------------------
 
 # Hold is repaired at both corners, and the FF corner binds.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement -max_displacement $displacement
-optimize_mirroring
 check_placement -verbose
 report_stage hold
 report_worst_slack -min

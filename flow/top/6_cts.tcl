@@ -11,6 +11,11 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
     -clock ${min_clock_layer}-${max_routing_layer}
 release_scan_case
 
+# Cells are mirrored here, in a session that has only read its inputs. At the
+# end of 5_detail the command visited the nets in the order of their memory
+# addresses, which after the repairs differed from run to run.
+optimize_mirroring
+
 set block [ord::get_db_block]
 set displacement [list $cts_displacement $cts_displacement]
 
@@ -72,34 +77,16 @@ puts [format "slice clock pin: %.1f fF, insertion delay %s" $pin_cap \
 # Non-default rules are left off: with them, repair_timing after the tree
 # stops with ODB-0445.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$insertion
+    -clustering_unbalance_ratio $cts_unbalance_ratio -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$insertion
 report_cts -out_file $reports/6_cts.rpt
 detailed_placement -max_displacement $displacement
 
 # ------------------------------------------------------------------------------
-# Constraints on the built tree
+# Branch and block balance
 # ------------------------------------------------------------------------------
 
-# The port budgets follow the mean arrival of the built tree, so the SDC is
-# read again once the tree stands.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
-release_scan_case
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc report_step {step} {
-    global reports
-    puts "after $step"
-    report_worst_slack -max
-    report_tns -max
-    report_worst_slack -min
-    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
-        -format end -digits 1 > $reports/6_${step}_setup.rpt
-    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-        -format end -digits 1 > $reports/6_${step}_hold.rpt
-}
 
 # The free registers are brought level with the gated ones first, then each
 # gated branch that is still early with the free registers.
@@ -118,7 +105,59 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }
 }
 balance_block_pins core_clk ss $slice_pins $slice_delay_buffer $slice_delay_rounds $slice_pin_tolerance
+
+# The lockup latch behind each slice chain takes its clock from the slice's
+# clock pin, so that it closes the slice's own tree delay before the slice's
+# last flop launches. On a register leaf of the tree it needed hold buffers.
+# The latch's input is traced back through the buffers that repair put in.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} { continue }
+    set driver [net_driver [[$inst findITerm D] getNet]]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne $slice_name} { continue }
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect [[$driver findITerm core_clk] getNet]
+    incr moved
+}
+puts "lockup latches behind slice chains: $moved moved to their slice's clock pin"
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean arrival of the
+# built tree, which the SDC picks as it is read, so it is read once the tree
+# and its balance buffers stand. Read before the balance, it kept a register
+# that the balance moved away from the mean.
+set ::clock_tree_built 1
+read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
+release_scan_case
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_step {step} {
+    global reports
+    puts "after $step"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+        -format end -digits 1 > $reports/6_${step}_setup.rpt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -format end -digits 1 > $reports/6_${step}_hold.rpt
+}
 
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/6_clock_latency.rpt
@@ -133,11 +172,11 @@ detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 report_step setup
 
-# Hold buffers land in front of the slice inputs, beside the spine. The
-# buffer budget is raised above the default 20% of the instances, because
-# every scan hop into a gated register and every input of a late slice pin
-# needs a buffer.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold cells land mostly on the budgeted pins and on the slice outputs into
+# the row stations. The budget stays above the default 20% of the instances
+# as a bound, since before the chains were ordered by clock branch the stage
+# needed 14,207 (run top_route_6).
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 estimate_parasitics -placement

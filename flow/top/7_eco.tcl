@@ -4,7 +4,8 @@
 # ==============================================================================
 
 # Round 1 balances the slice clock pins and repairs slew, setup and hold.
-# Round 2 repairs only what the routing of round 1 left.
+# Round 2 repairs what the routing of round 1 left. Round 3 repairs hold
+# alone on the routed and extracted result of round 2.
 set round  $::env(ECO_ROUND)
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -67,8 +68,51 @@ proc report_slices {step} {
     }
 }
 
+# Registers on the core_clk ports, whose clock arrivals sign-off holds within
+# 5% of the period of their own mean
+proc port_registers {} {
+    set registers {}
+    foreach port [all_inputs -no_clocks] {
+        foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    foreach port [all_outputs] {
+        foreach cell [get_fanin -to $port -startpoints_only -flat -only_cells] {
+            if {[get_full_name $cell] ne ""} { dict set registers [get_full_name $cell] $cell }
+        }
+    }
+    sta::worst_slack_cmd max
+    set pins {}
+    dict for {name cell} $registers {
+        if {[get_property $cell ref_name] eq $::slice_name} { continue }
+        set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+        if {[llength $pin] != 1} { continue }
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrivals core_clk ss]} { dict set pins $name $pin }
+    }
+    if {![dict size $pins]} { error "no core_clk register found on the ports" }
+    return $pins
+}
+
+proc report_ports {step} {
+    global port_clock_pins
+    foreach corner {ss ff} {
+        set values {}
+        dict for {name pin} $port_clock_pins {
+            lappend values [clock_latency $pin core_clk $corner]
+        }
+        set mean [mean $values]
+        puts [format "%s port registers %s: %d, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $step $corner \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
+            [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]]
+    }
+}
+
+set port_clock_pins [port_registers]
 report_eco before
 report_slices before
+report_ports before
 
 # ------------------------------------------------------------------------------
 # Slews on the extracted parasitics
@@ -185,9 +229,12 @@ if {$round == 1} {
 # to spare. Each core_clk register that misses setup gets delay buffers ahead
 # of its clock pin, one for each whole step of delay, as long as its own paths
 # out keep the margin and its clock arrives at most eco_port_skew after the
-# mean register arrival, which the SDC's port budgets count from.
+# mean register arrival, which the SDC's port budgets count from. Registers on
+# the ports keep their clocks: sign-off holds them within 53.3 ps of their own
+# mean, and run top_route_6 broke that with 20 of them delayed.
 proc delay_late_registers {step} {
     global block dbu slice_delay_buffer eco_delay_step eco_skew_margin eco_port_skew eco_skew_steps
+    global port_clock_pins
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set vertex_arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -208,6 +255,7 @@ proc delay_late_registers {step} {
         set cell [get_cells -of_objects $pin]
         set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
         if {[llength $clock_pin] != 1 || [get_property $cell ref_name] eq $::slice_name} { continue }
+        if {[dict exists $port_clock_pins [get_full_name $cell]]} { continue }
         set vertex_arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
         if {![dict exists $vertex_arrivals core_clk ss]} { continue }
         set arrival [sta::time_sta_ui [dict get $vertex_arrivals core_clk ss]]
@@ -230,7 +278,9 @@ proc delay_late_registers {step} {
         $delayed [llength $misses] $buffers $mean]
 }
 
-delay_late_registers $round
+if {$round < 3} {
+    delay_late_registers $round
+}
 
 # ------------------------------------------------------------------------------
 # Electrical and setup repair
@@ -242,9 +292,12 @@ delay_late_registers $round
 # station nets after round 1, so round 2 repairs to a margin.
 if {$round == 1} {
     repair_design -max_wire_length $max_wire_length
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_setup_tns
-} else {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns
+} elseif {$round == 2} {
     repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
+} else {
+    set slew_drivers {}
+    set clock_sinks {}
 }
 
 set upsized 0
@@ -273,9 +326,33 @@ puts "eco: $upsized drivers upsized for slew, $clock_buffers clock buffers for s
 
 # The repair stops with RSZ-0060 once it has used its buffer budget. The
 # buffers placed up to then are kept, and the endpoints left are reported.
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent} message]} {
+if {[catch {repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent} message]} {
     if {![string match *RSZ-0060* $message]} { error $message }
     puts "hold repair stopped at its buffer budget: $message"
+}
+
+# The repair can leave a few endpoints inside its margin (RSZ-0064). In the
+# last round each of them gets one delay cell ahead of its pin, where setup
+# leaves room for it.
+if {$round == 3} {
+    set mended 0
+    # Pin objects are kept, since names with brackets do not survive get_pins.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $eco_hold_margin] {
+        set pin [get_property $path endpoint]
+        dict set endpoints [get_full_name $pin] $pin
+    }
+    set mend_cell [get_lib_cells */$eco_mend_cell]
+    unset_dont_use $mend_cell
+    dict for {name pin} $endpoints {
+        if {[get_property $pin direction] ne "input"} { continue }
+        if {[get_property $pin slack_max] < $eco_mend_setup} { continue }
+        insert_buffer -buffer_cell $eco_mend_cell -load_pins $pin -buffer_name hold_mend_[incr mended] \
+            -net_name hold_mend_net_$mended
+    }
+    set_dont_use $mend_cell
+    puts "eco: $mended of [dict size $endpoints] hold endpoints inside the margin mended with $eco_mend_cell"
 }
 
 # ------------------------------------------------------------------------------
@@ -323,31 +400,51 @@ global_connect
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
+# The resizer drops the wires of the nets it edits as it goes, so the
+# signatures count every changed net, routed or not.
 set changed 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $signatures $name] || [$net getWire] eq "NULL"} { continue }
+    if {![dict exists $signatures $name]} { continue }
     if {[net_signature $net] ne [dict get $signatures $name]} {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         incr changed
     }
 }
-puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed nets unrouted"
+puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed nets changed"
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_${round}_congestion.rpt
-if {$eco_reroute_all} {
-    set rerouted 0
-    foreach net [$block getNets] {
+
+proc destroy_signal_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
         if {[llength [$net getGuides]] == 0} {
             error "eco: net [$net getName] has wires but no global-route guide"
         }
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr destroyed
     }
-    puts "eco: wires of all $rerouted routed signal nets destroyed, guides kept"
+    return $destroyed
 }
-detailed_route -output_drc $reports/7_eco_${round}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+
+# A route of the changed nets alone can stop on DRT-1231, a pin of an
+# untouched cell without an access point (u_egress/g_queue[7] SE pin in a
+# trial of round 3 on run top_route_6). The round then routes the whole top
+# again from the kept guides, which has not met DRT-1231.
+proc route_round {round} {
+    global reports drt_end_iteration
+    detailed_route -output_drc $reports/7_eco_${round}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+}
+if {$round in $eco_full_reroute} {
+    puts "eco: wires of all [destroy_signal_wires] routed signal nets destroyed, guides kept"
+    route_round $round
+} elseif {[catch {route_round $round} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    puts "eco: the route of the changed nets stopped on DRT-1231; wires of all [destroy_signal_wires]\
+        routed signal nets destroyed, guides kept"
+    route_round $round
+}
 
 # Written before the extraction, which drops the router's patches.
 write_db $build/$output.odb

@@ -33,6 +33,12 @@ report_wire_length -global_route -summary
 # Timing on global-route parasitics
 # ------------------------------------------------------------------------------
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so the parasitics come first. Read on
+# wires without parasitics, the SDC picked u_egress/out_count[3], 69 ps after
+# the mean at SS and 61 ps at FF, and the ingress pins read 84 ps short of
+# setup at SS (run top_grt_1).
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
 set_propagated_clock [all_clocks]

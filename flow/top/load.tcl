@@ -49,7 +49,84 @@ proc load_stage {odb} {
 # and the delay calculation of the whole design, and repair_design stalls. A
 # full timing update must come between the release and the first repair, or
 # repair_design stalls all the same. The report stage reads the SDC as written.
+#
+# The released scan_en also opens the core chains' scan_out gates, whose
+# paths from the last flop of a chain (up to 700 um up the spine) are timed
+# only in shift mode, at 10 ns. At the functional period they would take
+# repair effort for a mode in which they are never timed, so the flow drops
+# them. In functional mode the gates hold the pins at 0, which the top
+# testbench asserts.
 proc release_scan_case {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_false_path -from [get_ports {scan_en test_mode}]
+    set core_scan_out {}
+    for {set chain 0} {$chain < 15} {incr chain} { lappend core_scan_out "scan_out\[$chain\]" }
+    set_false_path -to [get_ports $core_scan_out]
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+proc pin_ports {names} {
+    set ports {}
+    foreach name $names {
+        set found [get_ports -quiet "$name $name\\\[*\\\]"]
+        if {![llength $found]} { error "no port $name" }
+        lappend ports {*}$found
+    }
+    return $ports
+}
+
+# Nets from a budgeted port through its chain of buffers, up to the first
+# other cell.
+proc port_chain_nets {port} {
+    set input [expr {[get_property $port direction] eq "input"}]
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set nets {}
+    while {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+        set pins [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] == $input} { continue } else { set iterm }
+        }]
+        if {[llength $pins] != 1} { break }
+        set inst [[lindex $pins 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { break }
+        set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+    }
+    # Each net is named to STA by a buffer pin on it, since the port names'
+    # brackets do not survive the pattern match of get_nets.
+    set found {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
+            lappend found [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+            break
+        }
+    }
+    return $found
+}
+
+# The kit's delay cells are freed for hold repair alone, since repair_design
+# and buffer_ports would take them as plain buffers. They stay off the
+# budgeted pins, where the OCV on the clock trees leaves a narrow window
+# between hold and setup: an HB4xp67 reads about 40 ps at FF and 100 ps at
+# SS, and in run top_grt_1 two of them took the ingress pins to -97 ps of
+# setup at global route. Those nets are held while the delay cells repair the
+# rest, and are then repaired with buffers.
+proc repair_hold {args} {
+    global hold_delay_cells pin_inputs pin_outputs
+    set held {}
+    foreach port [pin_ports [concat $pin_inputs $pin_outputs]] {
+        lappend held {*}[port_chain_nets $port]
+    }
+    set cells [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+    set_dont_touch $held
+    unset_dont_use $cells
+    set failed [catch {repair_timing -hold {*}$args} message options]
+    set_dont_use $cells
+    unset_dont_touch $held
+    if {$failed} { return -options $options $message }
+    repair_timing -hold {*}$args
 }

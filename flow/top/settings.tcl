@@ -66,9 +66,30 @@ set supply_pin_layer     M6
 # ------------------------------------------------------------------------------
 
 set place_density        0.72
+# Registers on the budgeted core_clk pins, held at the foot during placement
+set pin_inputs           "ack0_valid ack0_desc ack1_valid ack1_desc ts_now upd0_ready upd1_ready"
+set pin_register_limit   8
+set pin_anchor_ports     "ack0_valid ack0_desc ack1_valid ack1_desc ts_now ack0_ready ack1_ready"
+set pin_outputs          "ack0_ready ack1_ready upd0_valid upd0_data upd1_valid upd1_data"
+# The band starts 10.8 um above the die edge, clear of the input and hold
+# buffers behind the pins, and spans 16 rows two pitches apart.
+set pin_register_band    10.8
+set pin_register_rows    16
 set max_wire_length      200
-set setup_margin         0
+# Slew and capacitance margins of repair_design at placement, in percent. The
+# extracted slews of the long spine nets read up to 15% above the placement
+# estimates, and one slice output into the row 3 station reached 0.361 ns
+# against 0.32 ns at sign-off (run top_route_6).
+set slew_margin          20
+set cap_margin           20
+# Setup repair before routing aims above zero, since the tree, global routing
+# and detailed routing each took slack away (run top_route_6: -1 ps at
+# placement, -60 ps after the tree, -73 ps at global route, -110 ps routed).
+set setup_margin         40
 set hold_margin          10
+# The kit's delay cells, barred with the weak *xp* cells by the platform's
+# dont-use list, are freed for hold repair alone.
+set hold_delay_cells     "HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L"
 set slack_goal           -53
 
 # ------------------------------------------------------------------------------
@@ -77,6 +98,13 @@ set slack_goal           -53
 
 set cts_buffers          "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 set cts_root_buffer      BUFx12_ASAP7_75t_L
+# The tree builder assigns sink clusters to the branches of its H-tree with a
+# capacity, and the dense foot overflowed into branches up to 400 um away:
+# 400 registers arrived more than 60 ps after the mean, the ingress pin
+# registers up to 240 ps (run top_grt_4). Run alone on that placement, a ratio
+# of 0.3 left 150 such registers and a latest arrival 64 ps after the mean;
+# 1.0 left 388, 0.15 and 0.5 were worse on the placement of run top_grt_5.
+set cts_unbalance_ratio  0.3
 set clock_wire_layer     M5
 set min_clock_layer      M4
 set cts_displacement     150
@@ -108,6 +136,7 @@ set eco_delay_step       20
 set eco_hold_margin      10
 set eco_buffer_percent   10
 set eco_setup_tns        100
+set eco_setup_margin     0
 set eco_slew_margin      20
 # The kit's Liberty limit on signal slew, which sign-off applies at SS
 set eco_max_slew         320
@@ -125,9 +154,15 @@ set eco_clock_group      30
 set eco_skew_margin      10
 set eco_port_skew        40
 set eco_skew_steps       5
-# Every signal wire is destroyed after the incremental global route, and the
-# detailed router routes the whole top again from the kept guides. Routing
-# only the changed nets stopped twice on DRT-1231 (an untouched pin without an
-# access point) in run top_route_4; a full pass from guides routed the same
-# top with 0 violations in 18 minutes at 8 threads.
-set eco_reroute_all      1
+# Rounds whose edits are followed by destroying every signal wire and routing
+# the whole top again from the kept guides. Routing only the changed nets
+# stopped twice on DRT-1231 (an untouched pin without an access point) in the
+# first round of run top_route_4. After a full first round, rerouting only
+# the changed nets took the same top from 906 markers to 0 in 4 passes
+# (10m43s, run top_route_5), so the later rounds route only what they touched
+# and fall back to the full route on DRT-1231.
+set eco_full_reroute     1
+# The last round's delay cell for hold endpoints left inside the margin, and
+# the setup slack in ps that such an endpoint must keep
+set eco_mend_cell        HB2xp67_ASAP7_75t_L
+set eco_mend_setup       40

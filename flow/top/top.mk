@@ -24,14 +24,15 @@ TOP_RTL       := $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) $(sort $(wildca
 TOP_SDC       := $(TOP_ROOT)/sdc/cc_top.sdc
 TOP_COMMON    := $(TOP_FLOW)/common/platform.tcl $(TOP_FLOW)/top/settings.tcl $(TOP_FLOW)/top/load.tcl
 
-# Stages depend on content stamps of the repository's files, so a touched but
-# unchanged file starts nothing.
+# Stages depend on content stamps of the repository's files, named from the
+# checkout's root, so a touched but unchanged file starts nothing, nor does a
+# clone in another folder.
 TOP_STAMPS    := $(TOP_BUILD)/stamps
 top_stamp      = $(patsubst $(TOP_ROOT)/%,$(TOP_STAMPS)/%.sha,$(1))
 
 $(TOP_STAMPS)/%.sha: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(TOP_ROOT)/$* | cmp -s - $@ || sha256sum $(TOP_ROOT)/$* > $@
+	@cd $(TOP_ROOT) && { sha256sum $* | cmp -s - $@ || sha256sum $* > $@; }
 
 .PHONY: FORCE
 FORCE:
@@ -138,17 +139,22 @@ $(TOP_BUILD)/7_route.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC
     $(TOP_BUILD)/7_grt.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
 
-# The ECO stage runs twice on the routed top. Its second round writes the
-# final database, DEF, netlist and parasitics together.
+# The ECO stage runs three times on the routed top. Its third round, a hold
+# repair alone, writes the final database, DEF, netlist and parasitics
+# together.
 TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP_BUILD)/7_eco_1.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_route.odb
 	$(TOP_ENV) ECO_ROUND=1 ECO_INPUT=7_route ECO_OUTPUT=7_eco_1 \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_1.log 2>&1
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_1.odb
-	$(TOP_ENV) ECO_ROUND=2 ECO_INPUT=7_eco_1 ECO_OUTPUT=final \
+$(TOP_BUILD)/7_eco_2.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_1.odb
+	$(TOP_ENV) ECO_ROUND=2 ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2 \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_2.log 2>&1
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_2.odb
+	$(TOP_ENV) ECO_ROUND=3 ECO_INPUT=7_eco_2 ECO_OUTPUT=final \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_3.log 2>&1
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@
