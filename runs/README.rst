@@ -65,6 +65,12 @@ top_route_3    cc_top       GDS, sign-off     -66.1     -2,966      -1.1      0 
 top_route_4    cc_top       routed; ECO stop  -106.5    -11,705     -26.1     0          0      n/a        201f985
 top_route_5    cc_top       GDS, sign-off     -11.1     -191        -2.8      0          0      9,131      43d2ea1
 top_route_6    cc_top       GDS, sign-off     -18.4     -709        -6.4      0          0      9,152      a42dcce
+top_grt_1      cc_top       GRT               -109.9    -26,563     -4.5      0          n/a    n/a        88b3211
+top_grt_2      cc_top       GRT               -113.4    -24,158     -67.4     0          n/a    n/a        88b3211
+top_grt_3      cc_top       GRT               -137.6    -20,434     -93.4     0          n/a    n/a        8b20901
+top_grt_4      cc_top       GRT               -163.1    -20,329     -115.8    0          n/a    n/a        8b20901
+top_grt_5      cc_top       GRT               -159.0    -14,115     -113.2    0          n/a    n/a        8b20901
+top_grt_6      cc_top       GRT               -31.8     -1,263      -15.9     0          n/a    n/a        737fba8
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -94,4 +100,11 @@ simulation, so it gave no scan, flat timing or record rows (record
 checkout of a42dcce, through every step; its row gives sign-off's figures
 (record ``cc_top/top_route_6.rst``). The slice of both runs is that of
 ``slice_route_5``.
+Runs ``top_grt_1`` to ``top_grt_6`` judged the closure changes at global
+routing, with the flow's figures on global-route parasitics (hold at the
+worse of SS and FF). Runs ``top_grt_1`` to ``top_grt_5`` ran flow states
+between commits, and the commit named is the first that holds their RTL and
+scan stitching; ``top_grt_6`` ran the flow of 737fba8 (record
+``cc_top/top_grt.rst``). The record
+``cc_top/repeat.rst`` compares two builds of one commit stage by stage.
 

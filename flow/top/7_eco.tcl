@@ -347,7 +347,11 @@ if {$round == 3} {
     unset_dont_use $mend_cell
     dict for {name pin} $endpoints {
         if {[get_property $pin direction] ne "input"} { continue }
-        if {[get_property $pin slack_max] < $eco_mend_setup} { continue }
+        set setup 1e9
+        foreach path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            set setup [get_property $path slack]
+        }
+        if {$setup < $eco_mend_setup} { continue }
         insert_buffer -buffer_cell $eco_mend_cell -load_pins $pin -buffer_name hold_mend_[incr mended] \
             -net_name hold_mend_net_$mended
     }

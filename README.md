@@ -31,13 +31,13 @@ rebudget. Records are in `runs/`.
 | Slice rate (`bench_slice_ack_rate_mps`) | at least 468 M/s | 468.74 | cc_slice bench, workload | 4353ec2 |
 | Slice port-to-port latency | at most 20 cycles | 16 | cc_slice bench, latency | 4353ec2 |
 | Same-connection re-read | at most 16 cycles | 12 | cc_slice bench, reread | 4353ec2 |
-| Top rate, both ports (`bench_ack_rate_mps`) | at least 1,190 M/s | 1,846.1 | cc_top bench, workload | 0a4d6d8 |
-| Ingress pin to egress pin latency | at most 27 cycles | 22 | cc_top bench, latency | 0a4d6d8 |
-| One row 3 slice alone (design review R2) | at least 468 M/s | 468.7 | cc_top bench, row3_rate | 0a4d6d8 |
+| Top rate, both ports (`bench_ack_rate_mps`) | at least 1,190 M/s | 1,846.1 | cc_top bench, workload (CI trial) | 737fba8 |
+| Ingress pin to egress pin latency | at most 27 cycles | 22 | cc_top bench, latency (CI trial) | 737fba8 |
+| One row 3 slice alone (design review R2) | at least 468 M/s | 468.7 | cc_top bench, row3_rate (CI trial) | 737fba8 |
 | Mutants caught, slice (all / control) | 85% / 70% | 96.7% / 95% | cc_slice mutants | 4353ec2 |
-| Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | cc_top mutants | 0a4d6d8 |
+| Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | cc_top mutants (CI trial) | 737fba8 |
 | Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.8% | cc_slice coverage | 68343c9 |
-| Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | cc_top coverage | 0a4d6d8 |
+| Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | cc_top coverage (CI trial) | 737fba8 |
 | Slice cells | planned 26,000 | 37,868 synthesised | slice_route_5 | c6a38d1 |
 | Slice setup, all modes and corners | not negative | +12.4 ps | slice_route_5 sign-off | c6a38d1 |
 | Slice hold, all modes and corners | not negative | +12.0 ps | slice_route_5 sign-off | c6a38d1 |
@@ -119,9 +119,15 @@ checks the slice SDC against). The slice built on them (run
 every corner, routes with no marker, and its whole `signoff run
 signoff/cc_slice.toml` gave SIGNOFF PASS with 28 checks passed
 (`runs/slice_route_5.rst`). The clean-checkout rebuilds of `top_route_5`
-and `top_route_6` gave a slice with the same layout picture (bit for bit)
-and cell area, 288,703 um of wire against 288,665, and SIGNOFF PASS again
-with 28 checks passed (setup +13.4 ps, hold +11.6 ps).
+and `top_route_6` gave the same slice figures as each other (288,703 um of
+wire, SIGNOFF PASS with 28 checks passed, setup +13.4 ps, hold +11.6 ps);
+`slice_route_5`, an in-place build of c6a38d1, had 288,665 um. The slice
+stages of a42dcce were run again one at a time from synthesis to the views
+in a clone of their own, and every database, DEF, netlist and view equalled
+that of `top_route_6` (sha1; the SPEF and GDS differ only in their date
+fields). The slice limits now carry the frozen outline as a goal (die area
+at most 25,711 um2). The die of 144.94 x 177.39 um is 25,710 um2; the
+slice's sign-off has not been run since the goal was added.
 
 The top of `top_route_6` (`runs/cc_top/top_route_6.rst`) routes with no
 overflow and no router marker after detailed routing and after each ECO
@@ -155,10 +161,14 @@ and `top_route_6` came through both rounds with no DRT-1231 and no marker
 The RTL was frozen at commit 48c9188 (the top's timestamp subtraction and
 egress merge, asked for by the placed top's worst paths in
 `runs/cc_top/scan_fix.rst`). From there an RTL change needs a reason from a
-report, a review or a failing test. One has been made since: 0a4d6d8 gates
-the core chains' `scan_out` pins by `scan_en`, because the functional-mode
-false path to those pins had no proof or bench assertion behind it; the
-slice RTL is unchanged. The RTL now stands at 0a4d6d8. The slice outline derived at the
+report, a review or a failing test. Two have been made since, and the slice
+RTL is unchanged. 0a4d6d8 gates the core chains' `scan_out` pins by
+`scan_en`, because the functional-mode false path to those pins had no proof
+or bench assertion behind it. 88b3211 gives each egress stream a two-entry
+output buffer whose write side does not read `upd*_ready`, because the top's
+sign-off of `top_route_6` missed setup by 18.4 ps on `upd0_ready` into the
+192-bit output-data select (design review C7). The RTL now stands at
+88b3211. The slice outline derived at the
 53% starting utilisation of the specification, with the synthesis of that
 commit, is a core of 142.78 x 175.23 um (25,019 um2) inside a die of
 144.94 x 177.39 um (25,710 um2), figures of the sign-off run of
@@ -169,43 +179,52 @@ only reported. The top built on it is 358.56 x 767.61 um.
 ### Open
 
 Each sign-off miss stands in `signoff/pending` with its figure; the top's
-are those of `top_route_6`.
+are those of `top_route_6`, the last top signed off. The changes of the
+closure round (88b3211, 8b20901, 737fba8) were judged at placement, tree and
+global route in runs `top_grt_1` to `top_grt_6` (`runs/cc_top/top_grt.rst`)
+and have not been through routing, the ECO, sign-off, flat timing or the
+scan shift simulation in a full run. A clean-checkout `make signoff` of the
+current commit is the next step.
 
-- Top setup: -18.4 ps at func/SS on 135 endpoints in sign-off of
-  `top_route_6` (-11.1 ps in `top_route_5`). The worst paths start at the
-  `upd*_ready` pins, which fan out through a wire buffer, rebuffers and five
-  slew buffers into the egress unit's output-data select; the capturing
-  `u_egress/out_data` registers clock 65 ps before the register that the
-  input budget counts from, after two ECO delay buffers
-  (`runs/cc_top/top_route_6.rst`, section 2).
-- Top hold at FF: -6.4 ps on 5 endpoints in func and shift, a scan hop in
-  `u_counters` (count[105] into the SI of count[103]). The ECO's hold
-  repair stops short of its 10 ps margin (RSZ-0064) in both rounds; that
-  the whole reroute after it moves the wires the repair was sized on is a
-  likely further cause, not checked.
-- Port skew (`clocks`): 61.6 ps against 53.3 ps at func/SS on 20 of 645 port
-  registers (`u_ingress/pin_desc[272]` at 877.1 ps, mean 815.6 ps). In the
-  sign-off netlist that register's clock passes three delay buffers of ECO
-  round 1, which delays input registers that miss setup. The ECO caps each delay at 40 ps after the mean arrival
-  of all `core_clk` registers, while sign-off holds each register on a port
-  path within 5% of the period (53.3 ps) of the mean of those registers
-  alone. A change that caps port registers against their own mean was
-  written and started as a trial on `top_route_6`'s routed top (it counted
-  646 port registers at a mean of 802.0 ps before round 1) but was stopped
-  in its first round to keep the machine for the run, so it is not measured
-  and not in the flow.
-- Slew: one pin over at SS, the D pin of
+- Top setup: -18.4 ps at func/SS in sign-off of `top_route_6`, from the
+  `upd*_ready` pins into the egress output-data select. The egress output
+  buffer (88b3211) takes those pins off the select; the new flow's figure
+  before routing is in `runs/cc_top/top_grt.rst` (run `top_grt_6`).
+- Top hold at FF: -6.4 ps on 5 endpoints in sign-off of `top_route_6`. The
+  ECO's third round now repairs hold alone on the extracted result of round
+  2, mends the endpoints left inside the margin with a delay cell, and routes
+  only what it changed; tried only on `top_route_6`'s final top, where the
+  route of the changed nets stopped on DRT-1231 and the round fell back to
+  the full route (`runs/cc_top/top_grt.rst`, section 5). The full route moves
+  wires that the repair was sized on, so the 4 to 6 ps that flat timing
+  reads worse than a level alone may still be lost.
+- Port skew (`clocks`): 61.6 ps against 53.3 ps at func/SS in `top_route_6`,
+  on input registers that ECO round 1 delayed. The ECO now leaves every
+  register on a port out of its clock delays; not yet measured at FF, TT
+  and SS.
+- Slew: one pin over at SS in `top_route_6`, the D pin of
   `g_row[3].u_station/south_upd_data[157]` at 0.361 ns against 0.32 ns.
+  Repair at placement now keeps a 20% slew and capacitance margin; not yet
+  measured on a routed top.
 - Flat timing: `make flat-timing` on `top_route_6` fails with func setup
   -17.7 ps at SS and hold -6.4 ps at FF, the top paths above; every slice
   port meets, so the one rebudget stands.
-- The incremental reroute (only the nets that a round touched) after a full
-  first round reached 0 markers in 4 passes in a trial and is a lead for a
-  third ECO round; it is not in the flow (`runs/cc_top/top_route_5.rst`,
-  section 1).
-- Hold buffers: the tree stage inserts 14,207 (`top_route_6`), mostly on
-  scan hops between gated branches of the egress queues. Ordering each chain
-  by clock branch is the next change.
+- Hold cells: the tree stage of `top_route_6` inserted 14,207 hold buffers
+  and detailed placement 2,931. Ordering the chains by clock branch with
+  lockup latches, delay cells and a tree without far-hung foot registers are
+  in the flow; the counts of `top_grt_6` are in its record. Part of what
+  remains is on the budgeted input pins, where the SDC's input delays count
+  from a reference register whose clock path gets no reconvergence credit
+  against the capturing register, so the 5% derate on both clock paths must
+  be made up with delay on each pin.
+- Repeatability: top synthesis and the mirroring step repeat since 737fba8;
+  two 5_detail runs with mirroring removed still differed in 81 bytes of
+  database tables (not in the DEF), which was not traced further, and no
+  stage after 5_detail was compared.
+- Egress bench run `egress_stall` (design review C7) is listed as an extra
+  bench, since the design file holds the twelve runs that sign-off allows;
+  sign-off runs it in the coverage and mutant checks, not in the bench check,
+  and does not count it at a release.
 - The `scan_in` setup exception is backed by the top bench (an LFSR on
   `scan_in` in functional mode) and the planted fault
   `tests/faults/scan_in_leak.patch`. The core chains' `scan_out` pins are
