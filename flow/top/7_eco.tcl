@@ -468,3 +468,4 @@ foreach corner $corners {
 }
 report_eco after
 report_slices after
+report_ports after

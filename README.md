@@ -103,6 +103,20 @@ committed.
 
 ## Status
 
+The design is not signed off: the top's last sign-off (`top_route_6`) missed
+setup, hold, port skew and slew, and the changes made for those misses have
+been judged only up to global routing. They are the egress output buffer
+(RTL, 88b3211), scan chains ordered by clock branch with lockup latches
+(8b20901) and the flow changes of 737fba8 (pin registers held at the foot,
+repair margins, delay cells for hold off the budgeted pins, the SDC read on
+the balanced tree, the tree's clustering ratio, three ECO rounds with port
+registers left out of the clock delays, and repeatable synthesis and
+mirroring). At global routing, run `top_grt_6` reads -31.8 ps of setup
+(TNS -1,263 ps) and -15.9 ps of hold, against -73.3 ps (TNS -8,480 ps) and
+-16.4 ps for `top_route_6`, with 6,412 hold cells against 17,138
+(`runs/cc_top/top_grt.rst`). A clean-checkout `make signoff` of the current
+commit has not been run.
+
 The slice is signed off on the port budgets of its one rebudget. `make
 signoff` from a clean checkout of a42dcce (run `top_route_6`) ran every
 step to its end: it rebuilt the slice (SIGNOFF PASS) and the top to GDS, ran
