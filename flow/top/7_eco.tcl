@@ -419,36 +419,24 @@ puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed net
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_${round}_congestion.rpt
 
-proc destroy_signal_wires {} {
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-        if {[llength [$net getGuides]] == 0} {
-            error "eco: net [$net getName] has wires but no global-route guide"
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# Every round destroys the wires of all signal nets and routes the whole top
+# again from the kept guides. A route of the changed nets alone stopped on
+# DRT-1231, a pin of an untouched cell without an access point, in round 1
+# of run top_route_4 and in two trials of round 3 on the final top of run
+# top_route_6 (the SE pin of u_egress/g_queue[7].g_entry[3].data[80], also
+# with the wires within 3 um of the new cells destroyed). A second detailed
+# route in the same session after that stop ended with 27 and 893 markers.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    if {[llength [$net getGuides]] == 0} {
+        error "eco: net [$net getName] has wires but no global-route guide"
     }
-    return $destroyed
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
 }
-
-# A route of the changed nets alone can stop on DRT-1231, a pin of an
-# untouched cell without an access point (u_egress/g_queue[7] SE pin in a
-# trial of round 3 on run top_route_6). The round then routes the whole top
-# again from the kept guides, which has not met DRT-1231.
-proc route_round {round} {
-    global reports drt_end_iteration
-    detailed_route -output_drc $reports/7_eco_${round}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
-}
-if {$round in $eco_full_reroute} {
-    puts "eco: wires of all [destroy_signal_wires] routed signal nets destroyed, guides kept"
-    route_round $round
-} elseif {[catch {route_round $round} message]} {
-    if {![string match *DRT-1231* $message]} { error $message }
-    puts "eco: the route of the changed nets stopped on DRT-1231; wires of all [destroy_signal_wires]\
-        routed signal nets destroyed, guides kept"
-    route_round $round
-}
+puts "eco: wires of all $destroyed routed signal nets destroyed, guides kept"
+detailed_route -output_drc $reports/7_eco_${round}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
 
 # Written before the extraction, which drops the router's patches.
 write_db $build/$output.odb

@@ -154,14 +154,6 @@ set eco_clock_group      30
 set eco_skew_margin      10
 set eco_port_skew        40
 set eco_skew_steps       5
-# Rounds whose edits are followed by destroying every signal wire and routing
-# the whole top again from the kept guides. Routing only the changed nets
-# stopped twice on DRT-1231 (an untouched pin without an access point) in the
-# first round of run top_route_4. After a full first round, rerouting only
-# the changed nets took the same top from 906 markers to 0 in 4 passes
-# (10m43s, run top_route_5), so the later rounds route only what they touched
-# and fall back to the full route on DRT-1231.
-set eco_full_reroute     1
 # The last round's delay cell for hold endpoints left inside the margin, and
 # the setup slack in ps that such an endpoint must keep
 set eco_mend_cell        HB2xp67_ASAP7_75t_L

@@ -150,9 +150,8 @@ traces that net back through buffers.
 
 None of these runs was routed within this record; ``top_grt_6`` went on to
 detailed routing (``top_route_7``). The three ECO rounds, their port-register
-rule, the hold mending of round 3 and the fallback from the route of the
-changed nets to the full route were tried only as round 3 on the final top of
-``top_route_6`` (section 5). Sign-off, flat timing, the target checks and the
+rule, the hold mending of round 3 and a route of the changed nets alone were
+tried only as round 3 on the final top of ``top_route_6`` (section 5). Sign-off, flat timing, the target checks and the
 scan shift simulation were not run on any of them.
 
 5 ECO round 3 on top_route_6
@@ -170,3 +169,14 @@ the full route::
 
     [ERROR DRT-1231] Pin u_egress\/g_queue\[7\].g_entry\[3\].data\[80\]$_DFF_P_/SE does not have access point
     eco: the route of the changed nets stopped on DRT-1231; wires of all 63524 routed signal nets destroyed, guides kept
+
+That second detailed route, in the same session, stalled at 27 markers to
+its last pass. A second trial destroyed the wires of every cell within 3 um
+of the new cells as well (8,293 nets) before routing: the route stopped on
+DRT-1231 at the same pin, and the full route after it stalled at 893
+markers. The round's figures after that route were setup -19.9 ps at SS and
+hold -1.3 ps at FF. Its count of 646 port registers, the slices left out,
+spread 60.3 ps from their mean at SS on the layout of ``top_route_6``, where
+sign-off read 61.6 ps. The ECO therefore routes the whole top again in
+every round, as a first detailed route of its session, which came through
+without a marker in ``top_route_5`` and ``top_route_6``.

@@ -1,0 +1,69 @@
+.. ============================================================================
+.. top_route_7.rst
+.. Detailed routing and ECO of run top_grt_6
+.. ============================================================================
+
+===========
+top_route_7
+===========
+
+1 Run
+=====
+
+The global-routed top of ``top_grt_6`` (flow of 737fba8) was taken on in
+its clone with ``make -f flow/top/top.mk top-route`` and then ``top-eco``,
+at 8 threads, with the ECO script of 2eaa248. It is not a clean checkout:
+the stages up to global routing were those of ``top_grt_6``, whose databases
+were dated forward by hand after a comment-only edit of the settings, so
+that make did not run them again. Sign-off, flat timing, the target checks
+and the scan shift simulation were not run.
+
+2 Detailed routing
+==================
+
+Detailed routing took 1,700.8 s (28 min) and ended with 0 violations and no
+antenna violation. The ECO's first round read the routed top on its
+extracted parasitics before any edit::
+
+    before
+      ss max slack -31.8 ps, tns -2792.4 ps
+      ss min slack -31.8 ps, tns -687.3 ps
+      ff min slack -32.6 ps, tns -1476.8 ps
+    before slice clock pins ss: 423.3 to 491.1 ps, spread 67.7 ps
+    before port registers ss: 749, 741.9 to 804.0 ps, mean 758.2 ps, skew 45.8 ps
+    before port registers ff: 749, 469.6 to 518.3 ps, mean 484.4 ps, skew 33.9 ps
+
+The following table sets these against ``top_route_6`` at the same point.
+
+=============================== ============== ==============
+Routed top before the ECO       top_route_6    top_route_7
+=============================== ============== ==============
+Setup WNS, SS                   -110.0 ps      -31.8 ps
+Setup TNS, SS                   -21,927 ps     -2,792 ps
+Hold WNS, FF                    -22.0 ps       -32.6 ps
+Port register spread, SS        n/a            45.8 ps (limit 53.3)
+Detailed routing                33 min, 0      28 min, 0
+=============================== ============== ==============
+
+The worst setup endpoint is an ingress pin register
+(``u_ingress/pin_desc[211]``), which the round's setup repair took to 0 by
+resizing 657 cells. The worst hold endpoints are D pins of the egress queue
+entries of slice 5 (``u_egress/g_queue[5].g_entry[1].data[28]``, -32.6 ps at
+FF), whose gated branch arrives late. The goal of 20 ps of setup before the
+ECO is missed by 11.8 ps.
+
+The unit extents of the routed top (``layout_png.py`` on ``7_route.odb``,
+picture ``top_route_7.png``; the fill hides the cells) put the ingress at the
+foot and the egress queues up the spine beside rows 0 and 1::
+
+    unit                    cells   x min   x max   y min   y max  x mean  y mean
+    u_egress                13207   151.0   207.1     4.0   332.4   186.7   232.7
+    u_ingress                3534   140.5   195.3     6.2   139.9   170.6    26.5
+    u_timestamp                64   182.9   198.8    10.5    19.4   193.1    15.5
+    g_row[1].u_station       2018   150.4   207.9    57.5   407.2   175.6   311.5
+
+3 ECO
+=====
+
+Round 1 delayed 42 of 288 late registers (none on a port) with 47 buffers and
+put 15 delay buffers ahead of seven slice clock pins.

@@ -165,10 +165,14 @@ sign-off; the two runs part before detailed routing.
 
 The ECO stage of the earlier clean-checkout run `top_route_4` stopped on
 DRT-1231 (no access point for the SE pin of `u_ingress/pin_desc[211]`).
-Since 88ea11b each ECO round destroys the wires of every signal net after
-its edits and routes the whole top again from the kept guides; `top_route_5`
+From 88ea11b each ECO round destroyed the wires of every signal net after
+its edits and routed the whole top again from the kept guides; `top_route_5`
 and `top_route_6` came through both rounds with no DRT-1231 and no marker
-(`runs/cc_top/top_route_5.rst`, section 1, gives the trials).
+(`runs/cc_top/top_route_5.rst`, section 1, gives the trials). There are
+now three rounds, and every one still routes the whole top again: trials of
+a third round that routed only its changed nets stopped on DRT-1231 on
+`top_route_6`, and a second route in the same session did not converge
+(`runs/cc_top/top_grt.rst`, section 5).
 
 ### RTL freeze
 
@@ -206,12 +210,14 @@ current commit is the next step.
   before routing is in `runs/cc_top/top_grt.rst` (run `top_grt_6`).
 - Top hold at FF: -6.4 ps on 5 endpoints in sign-off of `top_route_6`. The
   ECO's third round now repairs hold alone on the extracted result of round
-  2, mends the endpoints left inside the margin with a delay cell, and routes
-  only what it changed; tried only on `top_route_6`'s final top, where the
-  route of the changed nets stopped on DRT-1231 and the round fell back to
-  the full route (`runs/cc_top/top_grt.rst`, section 5). The full route moves
-  wires that the repair was sized on, so the 4 to 6 ps that flat timing
-  reads worse than a level alone may still be lost.
+  2 and mends the endpoints left inside the margin with a delay cell where
+  setup allows. Routing only what it changed stopped on DRT-1231 in two
+  trials on `top_route_6`'s final top (an untouched egress flop's SE pin),
+  and the detailed route run again in the same session ended with 27 and 893
+  markers (`runs/cc_top/top_grt.rst`, section 5), so the round routes the
+  whole top again. That route moves wires that the repair was sized on, so
+  the 4 to 6 ps that flat timing reads worse than a level alone may still be
+  lost.
 - Port skew (`clocks`): 61.6 ps against 53.3 ps at func/SS in `top_route_6`,
   on input registers that ECO round 1 delayed. The ECO now leaves every
   register on a port out of its clock delays; not yet measured at FF, TT
