@@ -205,6 +205,7 @@ include flow/top/top.mk
 include flow/targets.mk
 include flow/flat.mk
 include flow/scan.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Verification
