@@ -65,5 +65,37 @@ foot and the egress queues up the spine beside rows 0 and 1::
 3 ECO
 =====
 
-Round 1 delayed 42 of 288 late registers (none on a port) with 47 buffers and
-put 15 delay buffers ahead of seven slice clock pins.
+Round 1 (1,887 s) put 15 delay buffers ahead of seven slice clock pins,
+delayed 42 of 288 late registers with 47 buffers (no register on a port),
+upsized 67 drivers over the slew margin on the extracted parasitics (the
+worst, ``u_egress/cell1701``, at 326.0 ps), repaired setup to 0 on its own
+estimate, and inserted hold cells at 1,209 endpoints (RSZ-0064 left 4 inside
+the margin). Its full route went from 17,500 markers to 0 in 8 passes. On the
+extracted result::
+
+    after
+      ss max slack -15.8 ps, tns -254.5 ps
+      ss min slack 11.3 ps, tns 0.0 ps
+      ff min slack -1.2 ps, tns -1.3 ps
+    after slice clock pins ss: 495.0 to 520.1 ps, spread 25.2 ps
+    after slice clock pins ff: 315.8 to 340.7 ps, spread 24.8 ps
+    after port registers ss: 749, 741.9 to 807.3 ps, mean 758.5 ps, skew 48.8 ps
+    after port registers ff: 749, 469.5 to 521.1 ps, mean 484.6 ps, skew 36.5 ps
+
+The following table sets the flow's figures after each round against
+``top_route_6``.
+
+=============================== ============== ==============
+After ECO round                 top_route_6    top_route_7
+=============================== ============== ==============
+Round 1 setup WNS / TNS, SS     n/a            -15.8 / -254.5 ps
+Round 1 hold WNS, FF            n/a            -1.2 ps
+Round 1 port register spread    n/a            48.8 ps SS, 36.5 ps FF
+Round 2 setup WNS, SS           -15.3 ps       TBD
+Round 2 hold WNS, FF            -6.4 ps        TBD
+=============================== ============== ==============
+
+Round 2 was started by hand with the ECO script of 94b6452 (every round
+routes the whole top again), since the script of the first make call would
+have routed only the changed nets. Round 3 and the report and GDS stages
+were not run.

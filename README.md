@@ -101,6 +101,25 @@ scan shift simulation (`make scan`) and flat timing (`make flat-timing`). It
 takes hours and runs outside CI. `build/` is a working folder and is not
 committed.
 
+## Hand-off views
+
+`make views` writes the hand-off views of both levels into `build/views/`
+from the databases that `make signoff` leaves in `build/`, and `make
+views-check` checks them. For the slice they are the GDS, the abstract LEF,
+a Liberty timing abstract at SS, TT and FF (each written in a session of its
+own, from the slice SDC without a driving cell on the clock), the netlist,
+the SPEF of each corner, the SDC of each mode (`func`, `shift`) and the
+port budgets; for the top, the GDS with all eight slices, the netlist, the
+SPEF of each corner and the SDC of each mode. `build/views/MANIFEST` gives
+each view's size and sha256. The check compares the views with the manifest,
+checks the top GDS, and loads each level's netlist, Liberty, SPEF and SDC in
+OpenSTA at SS, failing on any error, unlinked cell or loaded net without
+parasitics; `make views-check-bad` shows it failing on a missing SPEF. Built
+from the databases of run `top_route_6`, the views came to 19 files and
+808,631,638 bytes, and the check passed (the top loaded at -16.4 ps of setup
+at SS, as its own report read). The views of the current flow have not been
+built, since it has not yet been through `make signoff`.
+
 ## Status
 
 The design is not signed off: the top's last sign-off (`top_route_6`) missed
@@ -114,8 +133,13 @@ registers left out of the clock delays, and repeatable synthesis and
 mirroring). At global routing, run `top_grt_6` reads -31.8 ps of setup
 (TNS -1,263 ps) and -15.9 ps of hold, against -73.3 ps (TNS -8,480 ps) and
 -16.4 ps for `top_route_6`, with 6,412 hold cells against 17,138
-(`runs/cc_top/top_grt.rst`). A clean-checkout `make signoff` of the current
-commit has not been run.
+(`runs/cc_top/top_grt.rst`). Routed on (run `top_route_7`, not a clean
+checkout), it reads -31.8 ps of setup and -32.6 ps of hold at FF on its
+extracted parasitics before the ECO (`top_route_6`: -110.0 ps and -22.0 ps),
+and after the first ECO round -15.8 ps of setup (TNS -254.5 ps), -1.2 ps of
+hold at FF and a port-register spread of 48.8 ps at SS, in the flow's own
+figures (`runs/cc_top/top_route_7.rst`). A clean-checkout `make signoff` of
+the current commit has not been run.
 
 The slice is signed off on the port budgets of its one rebudget. `make
 signoff` from a clean checkout of a42dcce (run `top_route_6`) ran every
@@ -220,8 +244,9 @@ current commit is the next step.
   lost.
 - Port skew (`clocks`): 61.6 ps against 53.3 ps at func/SS in `top_route_6`,
   on input registers that ECO round 1 delayed. The ECO now leaves every
-  register on a port out of its clock delays; not yet measured at FF, TT
-  and SS.
+  register on a port out of its clock delays; the flow read 48.8 ps at SS
+  and 36.5 ps at FF after round 1 of `top_route_7`, and sign-off's figures
+  at SS, TT and FF are not measured.
 - Slew: one pin over at SS in `top_route_6`, the D pin of
   `g_row[3].u_station/south_upd_data[157]` at 0.361 ns against 0.32 ns.
   Repair at placement now keeps a 20% slew and capacitance margin; not yet
