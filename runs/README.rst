@@ -71,6 +71,7 @@ top_grt_3      cc_top       GRT               -137.6    -20,434     -93.4     0 
 top_grt_4      cc_top       GRT               -163.1    -20,329     -115.8    0          n/a    n/a        8b20901
 top_grt_5      cc_top       GRT               -159.0    -14,115     -113.2    0          n/a    n/a        8b20901
 top_grt_6      cc_top       GRT               -31.8     -1,263      -15.9     0          n/a    n/a        737fba8
+top_route_7    cc_top       ECO round 2       -8.8      -47         +2.4      0          0      n/a        94b6452
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -105,6 +106,9 @@ routing, with the flow's figures on global-route parasitics (hold at the
 worse of SS and FF). Runs ``top_grt_1`` to ``top_grt_5`` ran flow states
 between commits, and the commit named is the first that holds their RTL and
 scan stitching; ``top_grt_6`` ran the flow of 737fba8 (record
-``cc_top/top_grt.rst``). The record
-``cc_top/repeat.rst`` compares two builds of one commit stage by stage.
+``cc_top/top_grt.rst``). Run ``top_route_7`` routed ``top_grt_6`` and ran
+two of the three ECO rounds; its row gives the flow's figures on extracted
+parasitics after round 2 (hold at FF, record ``cc_top/top_route_7.rst``).
+The record ``cc_top/repeat.rst`` compares two builds of one commit stage by
+stage.
 

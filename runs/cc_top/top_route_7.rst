@@ -91,11 +91,28 @@ After ECO round                 top_route_6    top_route_7
 Round 1 setup WNS / TNS, SS     n/a            -15.8 / -254.5 ps
 Round 1 hold WNS, FF            n/a            -1.2 ps
 Round 1 port register spread    n/a            48.8 ps SS, 36.5 ps FF
-Round 2 setup WNS, SS           -15.3 ps       TBD
-Round 2 hold WNS, FF            -6.4 ps        TBD
+Round 2 setup WNS / TNS, SS     -15.3 ps / n/a -8.8 / -47.2 ps
+Round 2 hold WNS, FF            -6.4 ps        +2.4 ps
+Round 2 port register spread    n/a            50.0 ps SS, 37.4 ps FF
+Round 2 slice clock spread, SS  n/a            31.5 ps
 =============================== ============== ==============
 
 Round 2 was started by hand with the ECO script of 94b6452 (every round
 routes the whole top again), since the script of the first make call would
-have routed only the changed nets. Round 3 and the report and GDS stages
-were not run.
+have routed only the changed nets. It took 27 minutes: it delayed 3 of 58
+late registers, upsized 8 drivers, inserted hold cells at 99 endpoints
+(RSZ-0064 left 2 inside the margin), and its full route went from 17,283
+markers to 0 in 8 passes. On the extracted result::
+
+    after
+      ss max slack -8.8 ps, tns -47.2 ps
+      ss min slack 17.6 ps, tns 0.0 ps
+      ff min slack 2.4 ps, tns 0.0 ps
+    after slice clock pins ss: 488.5 to 519.9 ps, spread 31.5 ps
+    after port registers ss: 749, 742.6 to 808.8 ps, mean 758.8 ps, skew 50.0 ps
+    after port registers ff: 749, 470.1 to 522.1 ps, mean 484.7 ps, skew 37.4 ps
+
+The slice clock pins spread 31.5 ps at SS on the flow's parasitics, over the
+30 ps of the target, which the target check reads on sign-off's. Round 3, the
+report and GDS stages, sign-off, flat timing, the target checks and the scan
+shift simulation were not run on this top.

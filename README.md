@@ -136,9 +136,10 @@ mirroring). At global routing, run `top_grt_6` reads -31.8 ps of setup
 (`runs/cc_top/top_grt.rst`). Routed on (run `top_route_7`, not a clean
 checkout), it reads -31.8 ps of setup and -32.6 ps of hold at FF on its
 extracted parasitics before the ECO (`top_route_6`: -110.0 ps and -22.0 ps),
-and after the first ECO round -15.8 ps of setup (TNS -254.5 ps), -1.2 ps of
-hold at FF and a port-register spread of 48.8 ps at SS, in the flow's own
-figures (`runs/cc_top/top_route_7.rst`). A clean-checkout `make signoff` of
+after the first ECO round -15.8 ps of setup (TNS -254.5 ps) and -1.2 ps of
+hold at FF, and after the second -8.8 ps of setup (TNS -47.2 ps), +2.4 ps
+of hold at FF and a port-register spread of 50.0 ps at SS, in the flow's own
+figures (`runs/cc_top/top_route_7.rst`; round 3 was not run). A clean-checkout `make signoff` of
 the current commit has not been run.
 
 The slice is signed off on the port budgets of its one rebudget. `make
@@ -244,8 +245,8 @@ current commit is the next step.
   lost.
 - Port skew (`clocks`): 61.6 ps against 53.3 ps at func/SS in `top_route_6`,
   on input registers that ECO round 1 delayed. The ECO now leaves every
-  register on a port out of its clock delays; the flow read 48.8 ps at SS
-  and 36.5 ps at FF after round 1 of `top_route_7`, and sign-off's figures
+  register on a port out of its clock delays; the flow read 50.0 ps at SS
+  and 37.4 ps at FF after round 2 of `top_route_7`, and sign-off's figures
   at SS, TT and FF are not measured.
 - Slew: one pin over at SS in `top_route_6`, the D pin of
   `g_row[3].u_station/south_upd_data[157]` at 0.361 ns against 0.32 ns.
