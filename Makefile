@@ -252,13 +252,40 @@ test-early: $(BUILD)/4_global_place.odb
 
 # Every level from a clean checkout to GDS, the sign-off run of each, and the
 # project's own checks. Each step runs even when an earlier one fails, and
-# the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top targets-signoff scan flat-timing
+# the target fails at the end if any did. Two steps run beside the critical
+# path, each into a log of its own that is printed when it ends: the slice's
+# sign-off beside the top flow (which needs only the slice's views), and the
+# scan shift simulation beside the top's sign-off (which it does not read).
+# The target checks and flat timing read sign-off's parasitics, so they come
+# last.
+
+define signoff_side
+	( $(MAKE) $(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).rc ) &
+endef
+
+define signoff_join
+	wait; \
+	for step in $(1); do \
+	    echo "=== make $$step (beside, log $(SIGNOFF_OUT)/$$step.log)"; \
+	    cat $(SIGNOFF_OUT)/$$step.log; \
+	    [ "$$(cat $(SIGNOFF_OUT)/$$step.rc 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
+	done
+endef
 
 .PHONY: signoff signoff-slice signoff-top targets-signoff
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/signoff-slice.rc $(SIGNOFF_OUT)/scan.rc; \
+	failed=""; \
+	echo "=== make slice top-views"; \
+	{ $(MAKE) slice && $(MAKE) top-views; } || failed="$$failed slice"; \
+	$(call signoff_side,signoff-slice) \
+	echo "=== make top"; \
+	$(MAKE) top || failed="$$failed top"; \
+	$(call signoff_side,scan) \
+	echo "=== make signoff-top"; \
+	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
+	$(call signoff_join,signoff-slice scan); \
+	for step in targets-signoff flat-timing; do \
 	    echo "=== make $$step"; \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
