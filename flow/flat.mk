@@ -22,7 +22,7 @@ FLAT_BUDGETS     = $(FLAT_PYTHON) $(FLAT_ROOT)/scripts/slice_budgets.py
 FLAT_DEV_SLICE  ?= $(FLAT_ROOT)/build/cc_slice/5_detail_place.odb
 FLAT_DEV_TOP    ?= $(FLAT_ROOT)/build/cc_top/5_detail.odb
 
-.PHONY: flat-timing flat-dev flat-dev-inputs flat-rebudget flat-test
+.PHONY: flat-timing flat-ports flat-dev flat-dev-inputs flat-rebudget flat-test
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -43,6 +43,13 @@ endef
 
 flat-timing:
 	$(call flat_sessions,$(FLAT_SLICE_OUT),$(FLAT_TOP_OUT),$(FLAT_OUT))
+
+# Each slice port's worst flat slacks on the final layouts, beside the one
+# rebudget, for the run record.
+flat-ports:
+	@test -n "$(FLAT_SOURCE)" || { echo "flat-ports: set FLAT_SOURCE to the run that made the flat result"; exit 1; }
+	$(FLAT_PYTHON) $(FLAT_ROOT)/scripts/flat_ports.py --flat $(FLAT_OUT) --source "$(FLAT_SOURCE)" > $(FLAT_OUT)/ports.rst.new
+	mv $(FLAT_OUT)/ports.rst.new $(FLAT_OUT)/ports.rst
 
 # ------------------------------------------------------------------------------
 # Development run on placed databases
