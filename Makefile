@@ -207,6 +207,7 @@ include flow/flat.mk
 include flow/scan.mk
 include flow/views.mk
 include flow/pictures.mk
+include flow/units.mk
 
 # ------------------------------------------------------------------------------
 # Verification

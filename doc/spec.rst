@@ -28,18 +28,23 @@ an egress port. Updates of one connection leave in the order in which its
 descriptors were accepted. Updates of different connections may leave in any
 order.
 
-The following table lists the fixed sizes.
+The following table lists the fixed sizes. The outlines and cell counts are
+those of the built levels, read with ``make unit-cells`` from the runs named.
 
-============================== ============ =======================================
-Item                           Value        Note
-============================== ============ =======================================
-Connections                    4,096        512 a slice
-``SCOREBOARD_SEGMENTS`` (S)    64           accepted range 64 to 128
-Slice rate                     468.75 M/s   one descriptor every two cycles
-Slice port to port             16 cycles    without contention, see section 4.6
-Same-connection re-read        12 cycles    limit 16
-Ingress pin to egress pin      22 cycles    worst row, limit 27
-============================== ============ =======================================
+============================== ==================== =======================================
+Item                           Value                Note
+============================== ==================== =======================================
+Connections                    4,096                512 a slice
+``SCOREBOARD_SEGMENTS`` (S)    64                   accepted range 64 to 128
+Slice rate                     468.75 M/s           one descriptor every two cycles
+Slice port to port             16 cycles            without contention, see section 4.6
+Same-connection re-read        12 cycles            limit 16
+Ingress pin to egress pin      22 cycles            worst row, limit 27
+Slice die                      144.94 x 177.39 um   run slice_route_5, section 9.1
+Slice standard cells           47,312               routed, run slice_route_5, section 9.1
+Top die                        358.56 x 767.61 um   run top_route_7, section 9.4
+Top standard cells             53,230               routed, run top_route_7, section 9.4
+============================== ==================== =======================================
 
 2 Formats
 =========
@@ -407,6 +412,8 @@ cc_counters         per-slice counters
 cc_ahb_regs         AHB-Lite slave, configuration, counter read handshake
 =================== ===========================================================
 
+The cells and area of each unit are given in section 9.4.
+
 5.2 Ingress and ordering
 ------------------------
 
@@ -574,31 +581,115 @@ partner is the same layout placed with an MY mirror, so one pin order serves
 both orientations. The slice routes signals on M1 to M6 and takes its supply
 from M6 pins.
 
+The built slice die is 144.94 x 177.39 um (run ``slice_route_5``). Its core
+is 142.776 x 175.23 um and sits 1.08 um (four rows, 20 sites) inside the die
+on every side. ``make unit-cells`` gives the outline, cell and area figures
+of this section from the database of that run, and the macro positions are
+read from the same database. They follow from the floorplan settings of the
+slice.
+
 The height is set by the two ``fakeram_256x128`` macros stacked in each outer
-column (2 x 84.0 um = 168.0 um). The planned height of 175 um leaves 7 um for
-the macro halos and the rounding to whole cell rows. The width follows from a
-starting utilisation of 53%, counted as standard cells, tap cells and macros
-over the core area. The following table gives the planned area.
+column. The core height of 175.0 um in the settings is rounded up to 649
+rows of 0.27 um. The lower macro of each outer column stands on the first M4
+track above the core edge, and the upper one is placed a track below the
+core top and then moved up onto the next M4 track. No placement halo is set
+on the macros. The following table derives the height.
 
-=================== ======= ============ ======================================
-Item                Count   Area (um2)   Basis
-=================== ======= ============ ======================================
-fakeram_256x128     4       5,617.9      16.72 x 84.0 um each, derived
-fakeram_256x64      2       1,404.5      16.72 x 42.0 um each, derived
-Standard cells      26,000  3,900        0.15 um2 average, planned
-Tap cells                   100          planned
-Placed area                 11,022.4     derived
-Core area at 53%            20,797       derived
-=================== ======= ============ ======================================
+=========================== ========== ==============================================
+Dimension                   Size (um)  Basis
+=========================== ========== ==============================================
+Two fakeram_256x128         168.00     2 x 84.0, context and scoreboard columns
+Gap between the two macros  7.20       from 85.104 to 92.304 um above the die edge
+Track offsets               0.03       0.024 below the lower macro, 0.006 above the
+                                       upper one
+Core height                 175.23     649 x 0.27, from 175.0 rounded up
+Die margins                 2.16       2 x 1.08
+Die height                  177.39     derived
+=========================== ========== ==============================================
 
-At a height of 175 um the core is 118.8 um wide (derived), which is planned as
-120 um. The outline is fixed at RTL freeze by the same calculation on the
-synthesised cell area and does not change after that.
+The width is the sum of the three macro columns, their pin channels and the
+logic region (section 9.2). The flow derives a core width from each synthesis
+as the synthesised cell and macro area divided by 51% of the core height (the
+starting utilisation of 53% less a tap share of 2%), rounded up to the
+0.054 um site grid. The outline was fixed at RTL freeze by that calculation,
+and the core width stays at 142.776 um. On the synthesis of run
+``slice_route_5`` the flow derived 142.884 um, two sites wider than the
+frozen width, and the synthesised cells, taps and macros fill 51.5% of the
+frozen core.
 
-The RTL is larger than planned. Run ``slice_place_2`` synthesised 35,780 cells
-at 64 scoreboard segments, and the flow derived a core of 140.6 x 175.2 um
-from it, with 36,414 cells placed and a utilisation of 51.8% after placement.
-The logic region is about 20 um wider than the table below plans.
+The following table gives the area of the built slice (run ``slice_route_5``,
+``make unit-cells``). The utilisation counts standard cells, taps, row ends
+and macros over the core.
+
+=========================== ======== ============ ============================================
+Item                        Count    Area (um2)   Basis
+=========================== ======== ============ ============================================
+fakeram_256x128             4        5,617.9      16.72 x 84.0 um each
+fakeram_256x64              2        1,404.5      16.72 x 42.0 um each
+Standard cells, synthesised 37,868   5,746.0      0.152 um2 average
+Standard cells, routed      47,312   6,822.1      after repair, clock tree and hold cells
+Taps and row ends           4,042    117.9        one tap every 25 um, one cell at each row end
+Core                                 25,018.6     142.776 x 175.23 um
+Utilisation, routed                  55.8%        derived
+=========================== ======== ============ ============================================
+
+The built slice is larger than the plan at every step, and the outline was
+not cut back to the planned width. The following table sets the built
+figures (run ``slice_route_5``) against the plan, which assumed 26,000 cells
+of 0.15 um2 and a core of 120 x 175 um.
+
+=========================== ============ =========== ===================================
+Item                        Plan         Built       Difference
+=========================== ============ =========== ===================================
+Standard cells, synthesised 26,000       37,868      +46%
+Standard-cell area, synth.  3,900 um2    5,746.0 um2 +47%
+Standard cells, routed                   47,312      +9,444 on the synthesis
+Standard-cell area, routed               6,822.1 um2 +1,076.1 um2 on the synthesis
+Core width                  120 um       142.776 um  +22.776 um, all in the logic region
+Core height                 175 um       175.23 um   row grid
+Utilisation, synthesised    53% at start 51.5%       standard cells, taps and macros
+Utilisation, routed                      55.8%       over the core
+=========================== ============ =========== ===================================
+
+The scoreboard is built at 64 segments (``SCOREBOARD_SEGMENTS``). The divider
+and the scoreboard hold 19,809 of the synthesised cells. Hold cells make up
+7,986 of the routed cells (815.1 um2), which the plan did not count.
+
+The following table gives the cells of each unit, synthesised
+(``1_synth.v``) and routed (``final.odb``), from run ``slice_route_5``
+(``make unit-cells``). The row ``cc_slice module`` counts the cells of the
+slice module outside its units, which are the capture, configuration, tag
+and write-back registers and the clock gates of the compute stages. A resized
+cell keeps its unit. The placement stage first removes the buffers of
+synthesis, and every cell that the flow adds afterwards is counted in a group
+of its own. The fill row counts the filler cells of the routed slice.
+
+=============== ============ ============ ============ ============
+Unit            Synth. cells Synth. (um2) Routed cells Routed (um2)
+=============== ============ ============ ============ ============
+u_issue                4,214        912.4        3,990        896.2
+u_rtt                  1,976        304.4        1,917        300.1
+u_scoreboard           8,664      1,114.9        8,250      1,085.1
+u_window               1,982        335.4        1,935        332.0
+u_divider             11,145      1,342.6       10,553      1,299.6
+u_recovery             4,369        699.7        4,283        694.3
+u_output               2,080        433.1        1,948        423.8
+cc_slice module        3,437        603.4        3,242        590.4
+Clock tree                                         933        189.0
+Hold cells                                       7,986        815.1
+Port buffers                                       416         30.4
+Repair buffers                                   1,621        154.8
+Scan stitching                                      16          1.6
+Tie cells                  1          0.0          222          9.7
+Logic cells           37,868      5,746.0       47,312      6,822.1
+Taps                                               838         24.4
+Row ends                                         3,204         93.4
+Fill                                           359,252     10,221.3
+Physical cells                                 363,294     10,339.2
+fakeram_256x128            4      5,617.9            4      5,617.9
+fakeram_256x64             2      1,404.5            2      1,404.5
+Macros                     6      7,022.4            6      7,022.4
+=============== ============ ============ ============ ============
 
 9.2 Macro columns
 -----------------
@@ -606,26 +697,39 @@ The logic region is about 20 um wider than the table below plans.
 The six macros stand in three columns along the far edge. From the far edge
 inwards these are the context, scoreboard and RTT columns. Every macro is
 placed MY so that its M4 pin edge faces the ports. Each column is followed by
-a pin channel of at least 10 um that carries a soft placement blockage. The two
-RTT macros take 84 um of their column and leave 91 um of it to standard cells
-(derived).
+a pin channel of 10 um that carries a soft placement blockage. The next
+column starts on the 0.054 um site grid, 0.01 um past its channel.
+
+The two RTT macros (2 x 42.0 um) are stacked in the middle of their column
+with a gap of 1.104 um, which is the 1.0 um macro halo of the settings rounded
+up to whole rows and moved onto the next M4 track. The stack takes 85.10 um
+of the column and leaves 90.13 um of it to standard cells, 45.10 um below
+and 45.03 um above (run ``slice_route_5``).
 
 The capture registers sit between the RTT column and the port-side logic,
 together with the compute stages. The issue and output units sit along the
-port edge. The following table adds up the planned width from the far edge.
+port edge. The following table adds up the built width from the far edge,
+from the database of run ``slice_route_5`` (``make unit-cells`` gives the die
+and core). The plan had the same columns and channels and a logic region of
+39.84 um, so the whole 22.776 um of extra core width went to the logic
+region.
 
 =================== ========== ================================================
 Region              Width (um) Content
 =================== ========== ================================================
+Die margin          1.08       20 sites
 Context column      16.72      two fakeram_256x128
 Pin channel         10.00      soft placement blockage
+Site rounding       0.01       next column on the site grid
 Scoreboard column   16.72      two fakeram_256x128
 Pin channel         10.00      soft placement blockage
+Site rounding       0.01       next column on the site grid
 RTT column          16.72      two fakeram_256x64, standard cells above and
                                below
 Pin channel         10.00      soft placement blockage
-Logic region        39.84      capture registers, compute, issue and output
-Total               120.00
+Logic region        62.60      capture registers, compute, issue and output
+Die margin          1.08       port edge, 20 sites
+Total               144.94     die width, derived
 =================== ========== ================================================
 
 9.3 Slice ports
@@ -652,33 +756,49 @@ one contiguous group of pins.
 ---------------
 
 The top is a vertical spine at the centre with four rows of mirrored slice
-pairs, and a foot along the south edge. The foot holds the ingress, the egress,
-the counters, the timestamp register and the AHB unit. The row stations stand
-in the spine beside their rows. The top routes signals on M1 to M7 and carries
-its power grid on M8 and M9. The following table derives the outline from
-the slice outline fixed at RTL freeze (section 9.1 and the README).
+pairs, and a foot along the south edge. The foot holds the ingress, the
+timestamp register, the counters and the AHB unit, and the egress queues
+start there. The row stations stand in the spine beside their rows. The top
+routes signals on M1 to M7 and carries its power grid on M8 and M9.
 
-========================== ========== =====================================
+The built top die is 358.56 x 767.61 um and its core 356.40 x 765.45 um, 1.08
+um inside the die (run ``top_route_7``, ``make unit-cells``). The slice rows
+start on a 1.728 um grid, a common multiple of the M4 and M6 track pitches,
+so the pins of both slice orientations land on the top's tracks. The
+following table derives the outline from the frozen slice
+outline (section 9.1) and the floorplan settings of the top, and every size
+in it matches the database of run ``top_route_7``.
+
+========================== ========== ===================================================
 Dimension                  Size (um)  Basis
-========================== ========== =====================================
-Slice pair                 289.87     2 x 144.94
-Spine                      60         section 9.5
-East and west margins      8.64       2 x 4.32
-Width                      358.56     derived
-Foot with south margin     41.47      40 planned, on the row grid
-Rows                       709.56     4 x 177.39
-Channels between rows      12.15      3 x 4.05, on the row grid
-North margin               4.43       on the row grid
-Height                     767.61     derived
-Row pitch                  181.44     177.39 + 4.05, derived
-========================== ========== =====================================
+========================== ========== ===================================================
+Slice pair                 289.872    2 x 144.936
+Spine                      60.000     section 9.5
+West margin                4.320      die margin
+East margin                4.368      die margin, die width rounded up to the 0.054 um
+                                      site grid
+Width                      358.560    derived
+Foot with south margin     41.472     40 rounded up to the 1.728 um grid (24 steps)
+Rows                       709.560    4 x 177.39
+Channels between rows      12.150     3 x 4.05
+North margin               4.428      die margin, die height rounded up to 0.27 um rows
+Height                     767.610    derived
+Row pitch                  181.440    177.39 + 4.0 rounded up to the 1.728 um grid
+                                      (105 steps)
+========================== ========== ===================================================
 
-The channels between rows are at most 10 um wide and are 4.05 um, the slice
-halos on the row grid. They hold no cells. Because every slice port faces the spine, no bus crosses a
-channel. The spine runs about 130 um from the foot to the station of the south
-row and about 680 um to that of the north row (derived). The runs to rows 2
-and 3 are two and three row pitches (363 and 544 um) longer than that of the
-south row, which is why those rows have a spine stage each way (section 5.4).
+The channels between rows are 4.05 um wide, the 4.0 um of the settings plus
+the rounding of the row pitch. Hard blockages cover them, the strip above the
+north row and the margins beside the slices, so they hold no cells. Because
+every slice port faces the spine, no bus crosses a channel. The middle of the
+south row is 130 um above the south die edge and that of the north row 674 um
+(derived). The runs to rows 2 and 3 are two and three row pitches
+(363 and 544 um) longer than that of the south row, which is why those rows
+have a spine stage each way (section 5.4).
+
+The placed egress queues reach up the spine beside rows 0 and 1, with egress
+cells up to 332 um above the south edge in run ``top_route_7`` (unit extents
+from ``layout_png.py``, run record top_route_7, section 2).
 
 All top pins sit on the south edge next to the spine, on M5 and M7. There are
 704 of them: two descriptor ports of 162, two update streams of 98,
@@ -688,6 +808,68 @@ and test pins. With one pin on every second track of each layer the edge takes
 on the spine (derived). They are spread evenly over a 120 um window, one on
 every third of those slots, so that the input and hold buffers behind them
 have room in the foot.
+
+Standard cells stand only in the foot and the spine. The following table
+gives the area of the built top (run ``top_route_7``, ``make unit-cells``),
+placed (``5_detail.odb``) and routed after the second ECO round
+(``7_eco_2.odb``). The utilisation counts standard cells, taps, row ends and
+the slices over the core, and the density counts standard cells, taps and row
+ends over the area left free by the slices and the hard blockages.
+
+=================================== ============ ============ ==================================
+Item                                Placed       Routed       Basis
+=================================== ============ ============ ==================================
+Core area (um2)                     272,806.4    272,806.4    356.40 x 765.45 um
+Slices (um2)                        205,681.6    205,681.6    8 x 144.936 x 177.39 um
+Free area (um2)                     57,899.2     57,899.2     foot 14,395.7, spine 43,503.5
+Standard cells                      44,971       53,230
+Standard-cell area (um2)            7,755.3      8,710.4
+Taps and row ends                   9,413        9,413
+Tap and row-end area (um2)          274.5        274.5
+Utilisation                         78.3%        78.7%        derived
+Density in the foot and spine       13.9%        15.5%        derived
+=================================== ============ ============ ==================================
+
+The following table gives the cells of each unit of the top, synthesised
+(``1_synth.v``), placed (``5_detail.odb``) and routed (``7_eco_2.odb``), from
+run ``top_route_7`` (``make unit-cells``). The row ``cc_top module`` counts
+the cells of the top module outside its units. Synthesis leaves 324 buffers
+and the 15 scan-out gates there, and the placement stage removes the
+buffers. The slices are counted as macros. They are the views of run
+``slice_route_5``, whose cells are given in section 9.1. The routed top adds the clock tree and more hold cells, and its
+free rows are filled with decap and filler cells.
+
+================== ============ ============ ============ ============ ============ ============
+Unit               Synth. cells Synth. (um2) Placed cells Placed (um2) Routed cells Routed (um2)
+================== ============ ============ ============ ============ ============ ============
+u_ingress                 3,736        632.8        3,534        621.5        3,534        622.4
+u_timestamp                  64         13.1           64         13.1           64         13.1
+u_core_reset_sync             6          1.0            6          1.0            6          1.0
+u_spine_north               970        198.0          970        213.8          970        213.6
+u_spine_south               808        164.9          808        167.1          808        167.2
+g_row[0].u_station        2,157        349.2        2,015        338.9        2,015        338.9
+g_row[1].u_station        2,194        356.4        2,017        343.8        2,017        343.9
+g_row[2].u_station        2,121        341.9        2,017        334.4        2,017        334.5
+g_row[3].u_station        2,103        340.6        2,015        345.2        2,015        345.9
+u_egress                 14,345      2,548.7       13,207      2,472.3       13,207      2,472.8
+u_counters                4,914        682.3        4,604        660.1        4,604        660.2
+u_ahb_regs                2,495        374.4        2,355        369.4        2,355        369.7
+cc_top module               339         24.9           15          1.3           15          1.3
+Clock tree                                                                    2,125        399.6
+Hold cells                                          1,182        110.4        7,219        651.7
+Port buffers                                          669         49.8          669         49.8
+Repair buffers                                      9,410      1,698.9        9,507      1,710.6
+Scan stitching                                         62         13.3           62         13.3
+Tie cells                     1          0.0           21          0.9           21          0.9
+Logic cells              36,253      6,028.2       44,971      7,755.3       53,230      8,710.4
+Taps                                                3,727        108.7        3,727        108.7
+Row ends                                            5,686        165.8        5,686        165.8
+Decap                                                                       162,736     46,288.5
+Fill                                                                         34,239        704.4
+Physical cells                                      9,413        274.5      206,388     47,267.4
+cc_slice                      8    205,681.6            8    205,681.6            8    205,681.6
+Macros                        8    205,681.6            8    205,681.6            8    205,681.6
+================== ============ ============ ============ ============ ============ ============
 
 9.5 Spine tracks
 ----------------
