@@ -206,6 +206,7 @@ include flow/targets.mk
 include flow/flat.mk
 include flow/scan.mk
 include flow/views.mk
+include flow/integration.mk
 include flow/pictures.mk
 include flow/units.mk
 

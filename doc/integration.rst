@@ -10,13 +10,75 @@ Zippeite-TOE congestion-control integration notes
 1 Design
 ========
 
-``cc_top`` is delivered as one hard block that contains eight copies of the
-hardened ``cc_slice``. It takes parsed ACKs and the transmit scheduler's SENT
-and TIMEOUT descriptors on two ingress ports and returns send allowances on
-two update streams. The behaviour is given in doc/spec.rst and the ports in
-doc/interface.rst.
+``cc_top`` is delivered as one hard block that contains eight placed copies of
+the hardened ``cc_slice``, each with six SRAMs (48 in all). It takes parsed
+ACKs and the transmit scheduler's SENT and TIMEOUT descriptors on two ingress
+ports and returns send allowances on two update streams. The behaviour is
+given in the specification (*Zippeite-TOE congestion-control subsystem*) and
+the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 
-2 Clocks
+The layout and clock figures below are measured by ``make
+integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
+session for each corner), and each table names the run it was measured on.
+The slice figures come from the slice database that the clean-checkout run
+``top_route_6`` built and signed off (commit a42dcce, the flow and port
+budgets of ``slice_route_5``), read with its own extracted parasitics. These
+are in ``final.spef``, which differs from sign-off's SS, TT and FF files of
+the same database only in its date line. The top figures come from run
+``top_route_7`` after ECO round 2, read with the parasitics that the ECO
+extracted. That top has not been through sign-off.
+
+2 Pins and placement
+====================
+
+The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
+for its power grid, and has no supply pins of its own (section 7). All 704
+signal pins sit on the south edge in a window centred on the spine, on M5 and
+M7, 0.5 um deep. From west to east they follow the data flow, as the following
+table gives (run ``top_route_7``, ``make integration-figures``).
+
+=============================================== ====== ========== ========== ====== ============
+Pins, west to east                              Count  x from     x to       Layers Clock
+                                                       (um)       (um)
+=============================================== ====== ========== ========== ====== ============
+``ahb_*`` (AHB-Lite slave)                      114    121.356    139.920    M5, M7 fabric_clk
+``fabric_rst_n``, ``fabric_clk``                2      140.076    140.268    M5     fabric_clk
+``ack0_valid``, ``ack0_ready``, ``ack0_desc``   162    140.432    166.928    M5, M7 core_clk
+``ack1_valid``, ``ack1_ready``, ``ack1_desc``   162    167.056    193.552    M5, M7 core_clk
+``ts_now``                                      32     193.740    198.828    M5, M7 core_clk
+``core_clk``, ``core_rst_n``                    2      199.020    199.184    M5, M7 none
+``scan_en``, ``test_mode``                      2      199.312    199.500    M5, M7 static
+``scan_in``                                     16     199.692    202.128    M5, M7 per chain
+``scan_out``                                    16     202.284    204.780    M5, M7 per chain
+``upd0_valid``, ``upd0_ready``, ``upd0_data``   98     204.944    220.908    M5, M7 core_clk
+``upd1_valid``, ``upd1_ready``, ``upd1_data``   98     221.072    237.036    M5, M7 core_clk
+Total                                           704    121.356    237.036
+=============================================== ====== ========== ========== ====== ============
+
+The window is 115.7 um wide about the spine centre at x = 179.256 um. The pins
+are spread evenly over it, on every second M5 and M7 track, so that the input
+and hold buffers behind them have room in the foot. The order is set in
+``flow/top/2_floorplan.tcl``.
+
+The slices stand in four rows of mirrored pairs beside the 60 um spine. The
+following table gives their placement (run ``top_route_7``, ``make
+integration-figures``). The west copies are R0 and the east copies are the
+same layout placed MY, so one pin order serves both (section 10.1).
+
+========== =========== ========== ==========
+Instance   Orientation x (um)     y (um)
+========== =========== ========== ==========
+u_slice0   R0          4.320      41.472
+u_slice1   MY          209.256    41.472
+u_slice2   R0          4.320      222.912
+u_slice3   MY          209.256    222.912
+u_slice4   R0          4.320      404.352
+u_slice5   MY          209.256    404.352
+u_slice6   R0          4.320      585.792
+u_slice7   MY          209.256    585.792
+========== =========== ========== ==========
+
+3 Clocks
 ========
 
 The following table lists the two clocks and their sources.
@@ -28,37 +90,92 @@ core_clk    937.5 MHz  100 MHz  six times the 156.25 MHz Ethernet reference
 fabric_clk  250 MHz    100 MHz  AHB-Lite fabric clock, asynchronous to core_clk
 =========== ========== ======== ===============================================
 
-Both clocks enter on the south edge next to the spine. Every ``core_clk``
-port is synchronous, so the receive parsers, the update consumers and the
-transmit scheduler's TSval counter must run on the same ``core_clk``. No
-phase relation is assumed between the two clocks, in shift mode either.
+Every ``core_clk`` port is synchronous, so the receive parsers, the update
+consumers and the transmit scheduler's TSval counter must run on the same
+``core_clk``. No phase relation is assumed between the two clocks, in shift
+mode either.
 
-3 Resets
+3.1 Insertion delay
+-------------------
+
+The following table gives the clock latency inside the block at each corner,
+from the clock pin to the sinks named. A sink's latency is its rising
+arrival midway between the early and the late analysis, which with the
+symmetric 5% derate of the SDC is the nominal delay. Spread is the latest
+sink less the earliest, and skew is the largest distance of a sink from the
+mean. Port registers are the registers on the block's ports, found as the
+ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
+to 5% of the period (53.3 ps for ``core_clk``). The figures are those of run
+``top_route_7`` after ECO round 2 on the parasitics that the ECO extracted
+(``make integration-figures``).
+
+====== ========== ================ ===== ======== ======== ======== ======== ========
+Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
+                                                  (ps)              (ps)     (ps)
+====== ========== ================ ===== ======== ======== ======== ======== ========
+SS     core_clk   Flip-flops       9992  703.8    769.6    871.0    167.2    101.3
+SS     core_clk   Port registers   749   742.6    758.8    808.8    66.2     50.0
+SS     core_clk   Slice clock pins 8     488.5    503.9    519.9    31.5     16.0
+SS     fabric_clk Flip-flops       417   182.8    198.7    238.6    55.8     39.9
+SS     fabric_clk Port registers   262   182.8    198.0    238.6    55.8     40.6
+TT     core_clk   Flip-flops       9992  538.9    588.2    675.5    136.6    87.2
+TT     core_clk   Port registers   749   568.3    583.2    624.9    56.6     41.7
+TT     core_clk   Slice clock pins 8     375.3    390.7    399.0    23.7     15.4
+TT     fabric_clk Flip-flops       417   138.4    151.7    185.7    47.3     34.0
+TT     fabric_clk Port registers   262   138.4    150.9    185.7    47.3     34.7
+FF     core_clk   Flip-flops       9992  446.5    486.3    564.7    118.2    78.4
+FF     core_clk   Port registers   749   470.1    484.7    522.1    52.0     37.4
+FF     core_clk   Slice clock pins 8     311.4    326.7    336.1    24.7     15.3
+FF     fabric_clk Flip-flops       417   112.9    125.0    155.1    42.3     30.2
+FF     fabric_clk Port registers   262   112.9    124.1    155.1    42.3     31.0
+====== ========== ================ ===== ======== ======== ======== ======== ========
+
+The external delays of the block's ports count from the mean clock arrival at
+its registers (the specification, section 11.2). The SDC takes that mean over
+the flip-flops of the table and the lockup latches, so the flip-flop mean
+stands for it. A chip that times the ports from its own clock must add that
+insertion at the corner it checks.
+
+The slice registers see ``core_clk`` at the arrival at their slice's clock
+pin plus the slice's own insertion (section 10.3). Because every slice has the
+same insertion, the spread at the slice registers equals the spread of the
+slice clock pins. The specification, section 10.1, allows 30 ps, which
+``top_route_7`` misses at SS (section 11).
+
+4 Resets
 ========
 
-``core_rst_n`` may be asserted and released asynchronously. It is
-synchronised inside the block.
+The following table gives the two resets.
 
-``fabric_rst_n`` is HRESETn. It may be asserted asynchronously, but it must be
-released synchronously to ``fabric_clk`` and meet the 1.6 ns input delay of
-the other AHB inputs. The fabric domain uses it as a synchronous reset without
-a synchroniser, so an asynchronous release is not allowed.
+============== =========== ============== ================================= ================================
+Reset          Domain      Assertion      Release                           Timing at the pin
+============== =========== ============== ================================= ================================
+core_rst_n     core_clk    asynchronous   asynchronous, synchronised inside no input delay, paths bounded to
+                                          (two stages in the foot)          one core_clk period
+fabric_rst_n   fabric_clk  asynchronous   synchronous to fabric_clk         1,600 ps input delay, as the
+                                                                            other AHB inputs
+============== =========== ============== ================================= ================================
 
-Each reset must stay low for at least 64 ns with both clocks running (derived
-in specification section 13). The two resets are independent and may be
-applied in either order or together.
+``fabric_rst_n`` is HRESETn. The fabric domain uses it as a synchronous reset
+without a synchroniser, so an asynchronous release is not allowed.
+
+Each reset must stay low for at least 64 ns with both clocks running, which is
+60 ``core_clk`` and 16 ``fabric_clk`` cycles (derived in the specification,
+section 13.1). The two resets are independent and may be applied in either
+order or together.
 
 After a core reset every connection is closed, because the slices clear their
 contexts, and each connection must be opened again with OPEN. The block
 fetches its configuration again, and ``ack0_ready`` and ``ack1_ready`` stay
-low for at least 512 ``core_clk`` cycles.
+low for at least 512 ``core_clk`` cycles (546 ns, the specification, section
+13.2).
 
 A fabric reset alone returns the AHB registers to their reset values, while
 the core keeps running on the configuration it holds. Software must write the
 configuration again after a fabric reset if the core is to match what it
 reads back.
 
-4 Timestamp input
+5 Timestamp input
 =================
 
 ``ts_now`` must come from the counter that the transmit scheduler writes into
@@ -67,13 +184,13 @@ modulo 2^32. The block keeps no timestamp counter of its own and takes every
 RTT sample as ``ts_now - tsecr``, so the RTO values and the ``RTO_*``
 registers are in ticks of that counter. ``ts_now`` has a 480 ps input delay.
 
-5 Descriptor sources
-====================
+6 Descriptor sources and port timing
+====================================
 
 The transmit scheduler's SENT and TIMEOUT descriptors are merged into the two
 ingress streams upstream of ``cc_top``, alongside the ACKs from the receive
-parsers. The scheduler fills ``rwnd`` of SENT and TIMEOUT as given in
-specification section 2.1. The block processes the descriptors of one
+parsers. The scheduler fills ``rwnd`` of SENT and TIMEOUT as given in the
+specification, section 2.1. The block processes the descriptors of one
 connection in the order in which it accepts them, with port 0 first within a
 cycle. The merge must therefore present each connection's descriptors in the
 order of the events, for example a SENT ahead of any ACK of the data it
@@ -81,70 +198,310 @@ reports. Descriptors of different connections may be merged in any order.
 
 The slice is chosen by ``conn_id[2:0]``, so spreading the active connections
 over consecutive numbers spreads the load over the slices. A load on at least
-three slices is needed for the rate of 1,190 M/s (specification section 11.5).
+three slices is needed for the rate of 1,190 M/s (the specification, section
+11.5).
 
-6 Pins and placement
-====================
-
-All pins sit on the south edge in a window centred on the spine, on M5 and M7.
-The following table counts them.
-
-========================== ====== ============
-Group                      Pins   Clock
-========================== ====== ============
-``ack0_*``, ``ack1_*``     324    core_clk
-``upd0_*``, ``upd1_*``     196    core_clk
-``ts_now``                 32     core_clk
-AHB-Lite                   114    fabric_clk
-``scan_in``, ``scan_out``  32     scan
-Clocks, resets, test       6
-Total                      704
-========================== ====== ============
-
-The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and
-M8 and M9 for its power grid. The ACK ingress budget gives 65% of the period
-to the outside because the receive parsers are expected at the far die edge.
-The update egress gives 45% to the outside. The budgets are listed in
-specification section 11.2.
-
-The scan pins are timed in shift mode. In functional mode ``scan_en`` and
-``test_mode`` must be held low and ``scan_in`` may take any value and is not
-timed for setup. ``scan_out[14:0]`` are gated by ``scan_en`` and read 0
-outside shift mode; ``scan_out[15]``, the ``fabric_clk`` chain, carries its
-last flop in both modes and is timed against ``fabric_clk`` in both.
+The port budgets are listed in the specification, section 11.2. The ACK
+ingress gives 65% of the period to the outside because the receive parsers are
+expected at the far die edge, and the update egress gives 45%.
 
 7 Power
 =======
 
 The block's grid is planned against an assumed flip-chip bump grid with one
-VDD and one VSS bump in every 50 x 50 um cell on M9, each with a pad 16 um
-long on an M9 strap of its rail. The chip's bump plan over the block must be
-at least as dense, with pads at least as long, or the IR-drop figures do not
-hold. The
-static IR drop is limited to 3% of the supply on each rail, 2% in the top and
-1% in each slice (specification section 14).
+VDD and one VSS bump in every 50 x 50 um cell on M9, the grid starting at the
+die's lower left corner, each with a pad 16 um long on an M9 strap of its rail.
+The chip's bump plan over the block must be at least as dense, with pads at
+least as long, or the IR-drop figures do not hold. ``flow/top/3_pdn.tcl``
+writes the feed points of that plan into ``signoff/cc_top_power.toml``, five
+points along each pad and 128 bumps a rail.
 
-8 Delivered views
+In the committed list, the bumps of the column cut by the east die edge
+(centre x = 354.28 um) have no VDD strap of their own, so their VDD pads fall
+on the strap at x = 335.68 um at the same points as the column beside them.
+The VDD analysis therefore rests on 112 distinct VDD pads, 16 of them carrying
+two bumps. VSS has a strap in that column and 128 distinct pads.
+
+The static IR drop is limited to 3% of the supply on each rail, shared between
+the levels as the specification, section 14.1, gives. The following table
+gives the shares and the last sign-off results.
+
+====== ====== ================================ ================ ================ ==============================
+Level  Share  Path                             VDD drop         VSS drop         Run
+====== ====== ================================ ================ ================ ==============================
+Top    2%     bumps to the slices' M6 pins     1.844%           1.889%           ``top_route_6``, sign-off ``ir``
+Slice  1%     slice M6 pins to its cells       0.489%           0.474%           slice of ``top_route_6``,
+                                                                                 sign-off ``ir``
+====== ====== ================================ ================ ================ ==============================
+
+The SRAM power in these results is assumed at 3.0 mW for ``fakeram_256x128``
+and 1.8 mW for ``fakeram_256x64``.
+
+8 Test
+======
+
+8.1 Modes
+---------
+
+Timing is signed off in two modes, set by case analysis in ``sdc/cc_top.sdc``
+and ``sdc/cc_slice.sdc`` as the following table gives. Capture cycles are not
+timed as a mode of their own.
+
+====== ========= =========== ============ ============
+Mode   scan_en   test_mode   core_clk     fabric_clk
+====== ========= =========== ============ ============
+func   0         0           1066.67 ps   4000 ps
+shift  1         1           10000 ps     10000 ps
+====== ========= =========== ============ ============
+
+In functional mode ``scan_en`` and ``test_mode`` must be held low. Every clock
+gate takes ``scan_en`` as its test enable, so every gate is open during shift.
+``test_mode`` reaches only the slices' ``test_mode`` pins, which read nothing,
+and must be held with ``scan_en``.
+
+``scan_in[14:0]`` may take any value in functional mode and is not timed for
+setup there, while its hold check stays in both modes. ``scan_out[14:0]`` are
+gated by ``scan_en`` and read 0 outside shift mode. ``scan_out[15]``, the
+``fabric_clk`` chain, carries its last flop in both modes and is timed against
+``fabric_clk`` in both. In shift mode every scan pin has half the period of its
+chain's clock (5,000 ps) outside the block.
+
+8.2 Scan chains
+---------------
+
+The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
+10 each hold four slice chains and chains 11 to 14 five, each followed by a
+share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
+``fabric_clk`` flops only. Each slice has eight chains, 947 flops each and 944
+in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_6``).
+The following table gives each chain as traced on the netlist of run
+``top_route_7`` after ECO round 2 (``make integration-figures``).
+
+===== ========== ====== ======= ============================
+Chain Clock      Flops  Latches Slice chains
+===== ========== ====== ======= ============================
+0     core_clk   4455   2       u_slice0 chains 0 to 3
+1     core_clk   4452   5       u_slice0 chains 4 to 7
+2     core_clk   4455   4       u_slice1 chains 0 to 3
+3     core_clk   4452   5       u_slice1 chains 4 to 7
+4     core_clk   4455   1       u_slice2 chains 0 to 3
+5     core_clk   4452   2       u_slice2 chains 4 to 7
+6     core_clk   4455   7       u_slice3 chains 0 to 3
+7     core_clk   4452   7       u_slice3 chains 4 to 7
+8     core_clk   4455   6       u_slice4 chains 0 to 3
+9     core_clk   4452   7       u_slice4 chains 4 to 7
+10    core_clk   4455   6       u_slice5 chains 0 to 3
+11    core_clk   5399   5       u_slice5 chains 4 to 7,
+                                u_slice6 chain 0
+12    core_clk   5402   1       u_slice6 chains 1 to 5
+13    core_clk   5399   1       u_slice6 chains 6 and 7,
+                                u_slice7 chains 0 to 2
+14    core_clk   5386   1       u_slice7 chains 3 to 7
+15    fabric_clk 417    0       none
+Total            70993  60
+===== ========== ====== ======= ============================
+
+One load or unload of the longest chain takes 54.0 us at 100 MHz (derived).
+The trace found no structural failure. The shift simulation (``make scan``)
+passed on all 16 chains of run ``top_route_6`` and has not been run on
+``top_route_7``.
+
+A chain that passes from one clock branch to another does so through a lockup
+latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_<chain>_<n>``), which is
+open while the launching branch's clock is low and drives only the SI pin of
+the next flop. Each slice chain ahead of top flops is a branch of its own, so
+its latch sits beside the slice and is clocked from the slice's clock pin
+net. The latches are placed by the scan stitching of ``flow/top/scan_chains.tcl``
+in the placement stage and are allowed as latches in sign-off.
+
+9 Delivered views
 =================
 
-The following table lists the views delivered for ``cc_top``. The ``cc_slice``
-views come with them, because the top's netlist and parasitics refer to the
-slice as a block.
+``make views`` writes the hand-off views into ``build/views/`` from the
+databases that ``make signoff`` leaves in ``build/`` (``flow/views.mk``), and
+``make views-check`` checks them. The following table lists them. The
+``cc_slice`` views come with the top's, because the top's netlist and
+parasitics refer to the slice as a block.
 
-=========== ==========================================================
-View        Content
-=========== ==========================================================
-GDS         layout
-LEF         abstract with pins and obstructions
-Liberty     timing model at the SS, TT and FF corners
-Netlist     gate-level Verilog with the scan chains
-SPEF        extracted parasitics
-SDC         constraints for the functional and shift modes
-=========== ==========================================================
+========== ================================== =====================================================
+Level      File                               Content
+========== ================================== =====================================================
+cc_top     ``cc_top.gds``                     layout with all eight slices
+cc_top     ``cc_top.v``                       gate-level Verilog with the scan chains
+cc_top     ``cc_top_{ss,tt,ff}.spef``         sign-off's extracted parasitics
+cc_top     ``cc_top_{func,shift}.sdc``        constraints of each mode, written out resolved
+cc_slice   ``cc_slice.gds``                   layout
+cc_slice   ``cc_slice.lef``                   abstract with pins and obstructions
+cc_slice   ``cc_slice_{ss,tt,ff}.lib``        timing abstract, one session a corner (section 10.4)
+cc_slice   ``cc_slice.v``                     gate-level Verilog with the scan chains
+cc_slice   ``cc_slice_{ss,tt,ff}.spef``       sign-off's extracted parasitics
+cc_slice   ``cc_slice_{func,shift}.sdc``      constraints of each mode, written out resolved
+cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
+========== ================================== =====================================================
+
+No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
+of extraction rules, so the three SPEF files of a level are the same file.
+``build/views/MANIFEST`` gives each view's size and sha256. The views now in
+``build/views/`` were built from the databases of run ``top_route_6`` (19
+files, 808,631,638 bytes). Those of ``top_route_7`` have not been built.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
-corners, and their power is assumed at 3.0 mW and 1.8 mW a macro. Every figure
-that rests on them is an estimate. This includes the timing of paths through
-the SRAMs at every corner, the Liberty models built from that timing and the
-IR-drop results.
+corners behind a 10% derate, and their power is assumed (section 7). Every
+figure that rests on them is an estimate. This includes the timing of paths
+through the SRAMs at every corner, the Liberty models built from that timing
+and the IR-drop results.
+
+10 Slice views
+==============
+
+10.1 Orientation and pins
+-------------------------
+
+The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
+signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
+west copies face the spine. The east copies are placed MY, which puts the same
+pins on their west edge at the same heights. The following table gives the
+pin order from south to north (slice of run ``top_route_6``, ``make
+integration-figures``).
+
+=========================================== ====== ========== ========== ======
+Pins, south to north                        Count  y from     y to       Layers
+                                                   (um)       (um)
+=========================================== ====== ========== ========== ======
+``scan_out``                                8      2.268      5.072      M4, M6
+``evt_ack``, ``evt_rxt``, ``evt_timeout``   3      5.484      6.252      M4, M6
+``upd_valid``, ``upd_data``                 97     6.672      44.880     M4, M6
+``ack_credit``                              1      45.276     45.276     M4
+``core_clk``                                1      45.712     45.712     M6
+``rst_n``                                   1      46.092     46.092     M4
+``ack_valid``, ``ack_desc``                 161    46.480     110.224    M4, M6
+``upd_credit``                              1      110.604    110.604    M4
+``cfg_*``                                   152    110.992    171.132    M4, M6
+``scan_en``, ``test_mode``                  2      171.536    171.948    M4, M6
+``scan_in``                                 8      172.304    175.116    M4, M6
+=========================================== ====== ========== ========== ======
+
+10.2 Power pins
+---------------
+
+The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
+``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
+(slice of run ``top_route_6``, ``make integration-figures``).
+
+10.3 Clock insertion
+--------------------
+
+The following table gives the latency from the slice's ``core_clk`` pin to its
+flip-flops and to the clock pins of its six SRAMs, measured as in section 3.1
+on the routed slice with its extracted parasitics, one corner a session. The
+clock is taken at the pin without a driving cell, as the views are written.
+The last two columns give the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the Liberty view of the same corner, which the top
+adds to the pin arrival when it balances the slices. The figures are those of
+the slice of run ``top_route_6`` (``make integration-figures``) and of its
+views.
+
+====== =============== ===== ======== ======== ======== ======== ========= =========
+Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
+                                      (ps)              (ps)     (ps)      (ps)
+====== =============== ===== ======== ======== ======== ======== ========= =========
+SS     Flip-flops      7573  277.3    297.6    327.1    49.7     254.6     334.0
+SS     SRAM clock pins 6     257.3    284.9    329.6    72.3
+TT     Flip-flops      7573  209.3    225.9    245.6    36.3     192.6     250.8
+TT     SRAM clock pins 6     194.5    218.0    247.7    53.2
+FF     Flip-flops      7573  169.4    184.5    199.5    30.1     156.4     203.2
+FF     SRAM clock pins 6     158.0    179.7    200.7    42.7
+====== =============== ===== ======== ======== ======== ======== ========= =========
+
+The view's clock-tree paths enclose the measured range by 1.6 to 4.4 ps at
+each end.
+
+10.4 What the Liberty abstract leaves out
+-----------------------------------------
+
+Each view is written by ``scripts/slice_views.tcl`` with
+``write_timing_model``, in a session of its own, from the functional-mode
+slice SDC and the slice's extracted parasitics. The top reads it in place of
+the slice netlist, and the following are not in it.
+
+- Internal paths. The view has setup and hold checks on the inputs and
+  clock-to-output arcs on the outputs against ``core_clk``, and no
+  combinational arc. Register-to-register paths inside the slice are signed
+  off in the slice alone.
+- Shift mode. The view is written in functional mode only, and the top uses
+  the same arcs in shift mode. ``scan_en`` and ``test_mode`` have no timing
+  arc, because case analysis holds them in that mode, so the top times neither
+  pin into a slice.
+- The clock driving cell. The slice SDC's driving cell is left off
+  ``core_clk``, so the clock-tree paths and clock-to-output arcs count from an
+  ideal edge at the pin. The clock-tree paths and the setup and hold values
+  are scalars, which do not follow the slew that the top's tree delivers at
+  the pin.
+- Real SRAM corners. The SS and FF views rest on the SRAMs' typical view
+  behind the 10% derate (section 9).
+- Design rules and power. The view has no maximum transition or capacitance
+  on its pins, no power or ground pins, and no leakage or internal power. Slew
+  limits at the slice pins come from the top's own rules, and power analysis
+  reads the slice netlist.
+- Clock pulse checks. There is no minimum pulse width or period on
+  ``core_clk``.
+- Outline. The ``area`` attribute (13,706.6 um2 in the views of the slice of
+  run ``top_route_6``) is the slice's cell and macro area, not its 25,710 um2
+  outline, which is in the LEF.
+
+The views carry the operating points of the kit's libraries, 0.63 V and 100 C
+at SS, 0.70 V and 25 C at TT and 0.77 V and 0 C at FF.
+
+10.5 Port budgets
+-----------------
+
+The slice is signed off on its own port budgets, which give the top 46 to 67%
+of the period in functional mode, counted from the mean ``core_clk`` arrival
+at the slice's registers. They were rebudgeted once, from the flat timing of
+run ``top_route_3`` after ECO round 2 with the slice of ``slice_route_3``, and
+do not change again (*cc_slice port budgets*, sections 2 and 5). The
+following table gives the maximum delays of ``sdc/cc_slice_budgets.tcl``,
+which ``signoff/cc_slice_budgets.toml`` repeats for sign-off's check of the
+slice SDC. Every minimum delay is 0 ps.
+
+============= ====== =================================== ========== ===========
+Group         Dir    Ports                               func (ps)  shift (ps)
+============= ====== =================================== ========== ===========
+ingress       in     ``ack_valid``, ``ack_desc``         541.5      5008.1
+egress credit in     ``upd_credit``                      618.6      5085.2
+reset         in     ``rst_n``                           496.2      4962.9
+configuration in     ``cfg_*``                           508.6      4975.2
+credit return out    ``ack_credit``                      710.4      5177.0
+updates       out    ``upd_valid``, ``upd_data``         620.1      5086.8
+events        out    ``evt_ack``, ``evt_rxt``,           526.6      4993.2
+                     ``evt_timeout``
+scan enable   in     ``scan_en``, ``test_mode``          640.0      6000.0
+scan data in  in     ``scan_in``                         634.0      7588.2
+scan data out out    ``scan_out``                        503.7      4970.4
+============= ====== =================================== ========== ===========
+
+The budgets bind only the slice's own implementation. At the top every slice
+port path is timed whole, through the Liberty view, and flat timing of run
+``top_route_6`` (``make flat-timing``) met every slice port.
+
+11 Open items
+=============
+
+- The top is not signed off. Its last sign-off (``top_route_6``) missed setup
+  (-18.4 ps at func/SS), hold (-6.4 ps at FF), port skew (61.6 ps against
+  53.3 ps) and slew (one pin at 0.361 ns against 0.32 ns). After ECO round 2
+  of ``top_route_7`` the flow reads -8.8 ps of setup at SS and +2.4 ps of hold
+  at FF. That top has not been through sign-off, flat timing, the target
+  checks or the shift simulation.
+- The slice clock pins of ``top_route_7`` spread 31.5 ps at SS (section 3.1),
+  over the 30 ps of the specification, section 10.1.
+- The port register skew of ``top_route_7`` is 50.0 ps at SS on the ECO's
+  parasitics (section 3.1), within 53.3 ps. Sign-off's figure is not measured.
+- Flat timing of ``top_route_6`` fails on top paths (setup -17.7 ps at SS,
+  hold -6.4 ps at FF).
+- The views of the current flow have not been built, and no LEF or Liberty
+  view of ``cc_top`` is written.
+- The VDD bumps of the east edge column share pads with their neighbours in
+  the IR analysis (section 7).
+- The SRAM timing and power are estimates (section 9).
