@@ -10,8 +10,8 @@ Zippeite-TOE congestion-control design review
 1 Findings
 ==========
 
-The plan was read against the requirements by reviewers who had no part in
-it, and worked through concrete cases. A second reading of the plan found
+The plan was read against the requirements, and each doubt was worked
+through as a concrete case. A second reading of the plan found
 further cases. Every finding is listed in the table below with its failing
 case, severity, the fix now in the specification and the test or run that
 covers it. Findings R1 to R9 come from the design review of the plan, and C1 to
@@ -82,11 +82,14 @@ C7   serious  ``upd0_ready``, 480 ps after the clock,  Two-entry output buffer p
 2 Checked and found to hold
 ===========================
 
-The design review also recomputed the slice outline and macro columns, the
-slice's port count against its edge, the top outline and spine tracks, the
-south-edge pin count, the SRAM read path, the time left to the first ingress
-flop, the ingress credit loop, the split of the IR-drop limit and the cell
-estimates, and found that they hold.
+The design review also recomputed the macro columns, the slice's port count
+against its edge, the top outline and spine tracks, the south-edge pin count,
+the SRAM read path, the time left to the first ingress flop, the ingress
+credit loop and the split of the IR-drop limit, and found that they hold.
+
+The cell estimates did not hold. The slice synthesised to 37,868 cells
+against the 26,000 of the plan, so its logic region and outline grew by
+22.8 um in width before RTL freeze (the specification, section 9.1).
 
 The output buffer of C7 was worked through for a stall of one stream with both
 entries full, both streams stalled, ``upd*_ready`` toggling every cycle, a core

@@ -319,8 +319,9 @@ clears them.
 4.1 Ports
 ---------
 
-The slice ports are listed in doc/interface.rst. Every input is registered
-inside the slice next to its pin, and every output comes from a flip-flop.
+The slice ports are listed in *Zippeite-TOE congestion-control interfaces*,
+section 2. Every input is registered inside the slice next to its pin, and
+every output comes from a flip-flop.
 
 4.2 Slot schedule
 -----------------
@@ -735,21 +736,24 @@ Total               144.94     die width, derived
 9.3 Slice ports
 ---------------
 
-The slice has 435 port bits (derived from doc/interface.rst section 2). The
-descriptor (160), update (96), configuration (152) and scan (16) buses make
-424 of them, and eleven single-bit ports make the rest. They are placed on M4
-and M6 along the 175 um spine-facing edge. The following table gives the
-tracks of that edge.
+The slice has 435 port bits (derived from *Zippeite-TOE congestion-control
+interfaces*, section 2). The descriptor (160), update (96), configuration
+(152) and scan (16) buses make 424 of them, and eleven single-bit ports make
+the rest. They are placed on M4 and M6 along the spine-facing edge. The pins
+stand on the die edge, so the tracks are counted over the die height of
+177.39 um (run ``slice_route_5``, section 9.1) and not over the core height
+of 175.23 um. The following table gives the tracks of that edge from the
+platform's track offsets and pitches (derived).
 
-======== =========== ========== ===================
-Layer    Pitch (um)  Direction  Tracks on 175 um
-======== =========== ========== ===================
-M4       0.048       horizontal 3,645
-M6       0.064       horizontal 2,734
-Total                           6,379
-======== =========== ========== ===================
+======== =========== ================ ========== ======================
+Layer    Pitch (um)  First track (um) Direction  Tracks on 177.39 um
+======== =========== ================ ========== ======================
+M4       0.048       0.012            horizontal 3,696
+M6       0.064       0.016            horizontal 2,772
+Total                                            6,468
+======== =========== ================ ========== ======================
 
-The ports use 6.8% of the edge tracks (derived), so every bus can be kept in
+The ports use 6.7% of the edge tracks (derived), so every bus can be kept in
 one contiguous group of pins.
 
 9.4 Top outline
@@ -969,9 +973,40 @@ Top chain   Content                                            Clock
 Chain k of slice s has the global number 8s + k. Top chain c takes global
 chains 4c to 4c + 3 for c from 0 to 10, and 44 + 5(c - 11) to 48 + 5(c - 11)
 for c from 11 to 14, which uses all 64 slice chains once (11 x 4 + 4 x 5).
-The longest chain holds five slice chains and its share of the top's core
-flops, about 5,300 flops (planned). At 100 MHz one load or unload of it takes
-53 us (derived).
+
+The chains are stitched from the placed flops after global placement. Each
+slice chain takes a horizontal band of the slice's flops, counted bottom up,
+with the same count in every chain but the last. Each top core chain takes an
+equal share of the top's ``core_clk`` flops after its last slice chain and
+ends at the AND gate that opens its ``scan_out`` pin with ``scan_en``.
+
+Where a top chain passes from one clock branch to another, including from a
+slice chain to the top flops behind it, a lockup latch (``DLLx1_ASAP7_75t_L``,
+named ``scan_lockup_<chain>_<n>``) is inserted. It is clocked by the
+launching branch and passes a new bit only when that clock falls, which
+gives the hop half a shift period of hold margin against the skew between
+the branches. The latch behind a slice chain is placed beside the slice and
+clocked from the net of the slice's clock pin.
+
+The following table gives the chains of the built design as traced and
+shifted by ``make scan`` in run ``top_route_6``. The top's figures include
+the flops of its eight slices. The longest chain is derived from the shift
+cycles, which the check sets to twice the longest chain.
+
+========= ======= ======== ============= ===================== ============
+Level     Chains  Flops    Shift cycles  Longest chain (flops) Result
+========= ======= ======== ============= ===================== ============
+cc_slice  8       7,573    1,894         947                   SCAN PASS
+cc_top    16      70,777   10,774        5,387                 SCAN PASS
+========= ======= ======== ============= ===================== ============
+
+Slice chains 0 to 6 hold 947 flops each and chain 7 holds 944, and the top
+holds 10,193 flops outside its slices (derived). At 100 MHz one load or
+unload of the longest chain takes 53.9 us (derived). Run ``top_route_6``
+(a42dcce) was stitched before the lockup latches were added (8b20901), so its
+chains hold none. The chains of the current flow were built in runs
+``top_grt_3`` to ``top_grt_6`` and ``top_route_7``, and the scan shift
+simulation has not been run on them.
 
 10.4 Modes and case analysis
 ----------------------------
@@ -1042,11 +1077,14 @@ the functional period could not carry.
 11.3 Slice ports
 ----------------
 
-The slice port budgets are the project's own and are listed in
-doc/budgets.rst. They give the top 60 to 64% of the period, counted from the
-mean ``core_clk`` arrival at the slice's registers. They are set before the
-first slice run and rebudgeted once, from the first flat extracted timing of
-the top. They do not change after that.
+The slice port budgets are the project's own and are listed in *cc_slice
+port budgets*, section 2. Each budget is the part of the period given to the
+top, counted from the mean ``core_clk`` arrival at the slice's registers.
+The budgets set before the first slice run gave the top 60 to 64% of the
+period. They were rebudgeted once, from the first flat extracted timing of
+the top (``make flat-timing`` on the final layout of run ``top_route_3``),
+and do not change after that. In functional mode the rebudgeted values give
+the top 46.5% (``rst_n``) to 66.6% (``ack_credit``) of the period.
 
 11.4 Credit loops and queue sizes
 ---------------------------------
