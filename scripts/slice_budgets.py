@@ -15,7 +15,7 @@ PERIODS = {"func": 1066.67, "shift": 10000.0}
 SETUP_UNCERTAINTY = 32.0
 SETUP_CORNER = "SS"
 
-# Slice ports of doc/interface.rst section 2, the clock aside.
+# Slice ports of the interface document, section 2, the clock aside.
 SLICE_PORTS = {
     "rst_n": "input", "ack_valid": "input", "ack_desc": "input", "ack_credit": "output",
     "upd_valid": "output", "upd_data": "output", "upd_credit": "input",

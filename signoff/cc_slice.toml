@@ -59,7 +59,7 @@ reason = "descriptor bit 15 is reserved, and the slice has no test-mode logic of
 # ------------------------------------------------------------------------------
 # Port budgets: the drive and load here, the delays of each mode in
 # signoff/cc_slice_budgets.toml, which scripts/slice_budgets.py writes from the
-# budget record (doc/budgets.rst, after its one rebudget)
+# budget record (the port budget document, after its one rebudget)
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
