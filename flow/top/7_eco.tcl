@@ -34,80 +34,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
 
-proc report_eco {step} {
-    global reports round
-    puts "$step"
-    foreach {corner side} {ss max ss min ff min} {
-        set scene [sta::find_scene $corner]
-        puts [format "  %s %s slack %.1f ps, tns %.1f ps" $corner $side \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-    report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
-        -format end -digits 1 > $reports/7_eco_${round}_${step}_hold.rpt
-}
-
-proc slice_arrivals {corner} {
-    global block slice_name
-    set arrivals {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $slice_name} { continue }
-        set pin [$inst getName]/core_clk
-        dict set arrivals $pin [clock_latency [get_pins $pin] core_clk $corner]
-    }
-    return $arrivals
-}
-
-proc report_slices {step} {
-    foreach corner {ss ff} {
-        set arrivals [slice_arrivals $corner]
-        set values [dict values $arrivals]
-        puts [format "%s slice clock pins %s: %.1f to %.1f ps, spread %.1f ps" $step $corner \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-            [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
-    }
-}
-
-# Registers on the core_clk ports, whose clock arrivals sign-off holds within
-# 5% of the period of their own mean
-proc port_registers {} {
-    set registers {}
-    foreach port [all_inputs -no_clocks] {
-        foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
-            dict set registers [get_full_name $cell] $cell
-        }
-    }
-    foreach port [all_outputs] {
-        foreach cell [get_fanin -to $port -startpoints_only -flat -only_cells] {
-            if {[get_full_name $cell] ne ""} { dict set registers [get_full_name $cell] $cell }
-        }
-    }
-    sta::worst_slack_cmd max
-    set pins {}
-    dict for {name cell} $registers {
-        if {[get_property $cell ref_name] eq $::slice_name} { continue }
-        set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
-        if {[llength $pin] != 1} { continue }
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {[dict exists $arrivals core_clk ss]} { dict set pins $name $pin }
-    }
-    if {![dict size $pins]} { error "no core_clk register found on the ports" }
-    return $pins
-}
-
-proc report_ports {step} {
-    global port_clock_pins
-    foreach corner {ss ff} {
-        set values {}
-        dict for {name pin} $port_clock_pins {
-            lappend values [clock_latency $pin core_clk $corner]
-        }
-        set mean [mean $values]
-        puts [format "%s port registers %s: %d, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $step $corner \
-            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
-            [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]]
-    }
-}
+source $::env(FLOW_DIR)/top/eco_report.tcl
 
 set port_clock_pins [port_registers]
 report_eco before
@@ -390,6 +317,7 @@ set_placement_padding -instances [get_cells $moving] -left 0 -right 0
 puts "eco: [llength $moving] cells legalised with one site of padding"
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+report_eco repaired
 set new_cells 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { incr new_cells }
@@ -419,41 +347,4 @@ puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed net
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_${round}_congestion.rpt
 
-# Every round destroys the wires of all signal nets and routes the whole top
-# again from the kept guides. A route of the changed nets alone stopped on
-# DRT-1231, a pin of an untouched cell without an access point, in round 1
-# of run top_route_4 and in two trials of round 3 on the final top of run
-# top_route_6 (the SE pin of u_egress/g_queue[7].g_entry[3].data[80], also
-# with the wires within 3 um of the new cells destroyed). A second detailed
-# route in the same session after that stop ended with 27 and 893 markers.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    if {[llength [$net getGuides]] == 0} {
-        error "eco: net [$net getName] has wires but no global-route guide"
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-}
-puts "eco: wires of all $destroyed routed signal nets destroyed, guides kept"
-detailed_route -output_drc $reports/7_eco_${round}_drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
-
-# Written before the extraction, which drops the router's patches.
-write_db $build/$output.odb
-write_def $build/$output.def
-write_verilog $build/$output.v
-
-# ------------------------------------------------------------------------------
-# Result on extracted parasitics
-# ------------------------------------------------------------------------------
-
-set rules $platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-write_spef $build/$output.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/$output.spef
-}
-report_eco after
-report_slices after
-report_ports after
+source $::env(FLOW_DIR)/top/7_eco_route.tcl

@@ -142,7 +142,9 @@ $(TOP_BUILD)/7_route.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC
 # The ECO stage runs three times on the routed top. Its third round, a hold
 # repair alone, writes the final database, DEF, netlist and parasitics
 # together.
-TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/top/7_eco_route.tcl $(TOP_FLOW)/top/eco_report.tcl \
+                  $(TOP_FLOW)/top/eco_retry.sh \
+                  $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP_BUILD)/7_eco_1.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_route.odb
 	$(TOP_ENV) ECO_ROUND=1 ECO_INPUT=7_route ECO_OUTPUT=7_eco_1 \
@@ -152,9 +154,14 @@ $(TOP_BUILD)/7_eco_2.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco
 	$(TOP_ENV) ECO_ROUND=2 ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2 \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_2.log 2>&1
 
+# Round 3 routes only its changed nets. A stop on DRT-1231 leaves the
+# database before routing, which each retry routes again in a new session
+# with the wires around the named pin destroyed.
 $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_2.odb
 	$(TOP_ENV) ECO_ROUND=3 ECO_INPUT=7_eco_2 ECO_OUTPUT=final \
-	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_3.log 2>&1
+	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_3.log 2>&1 || \
+	$(TOP_ENV) ECO_ROUND=3 ECO_OUTPUT=final LOGS=$(TOP_BUILD)/logs OPENROAD="$(TOP_OPENROAD)" \
+	    sh $(TOP_FLOW)/top/eco_retry.sh
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@

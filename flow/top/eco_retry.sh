@@ -1,0 +1,28 @@
+#!/bin/sh
+# ==============================================================================
+# eco_retry.sh
+# Retries of ECO round 3 routing after DRT-1231
+# ==============================================================================
+
+retries=$(sed -n 's/^set eco_retries *//p' "$FLOW_DIR/top/settings.tcl")
+log=$LOGS/7_eco_3.log
+tried=""
+retry=1
+while [ "$retry" -le "$retries" ]; do
+    pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
+    if [ -z "$pin" ]; then
+        echo "eco: $log has no DRT-1231 stop to retry" >&2
+        exit 1
+    fi
+    case "$tried" in
+        *"|$pin|"*)
+            echo "eco: DRT-1231 again at $pin after its wires were destroyed" >&2
+            exit 1 ;;
+    esac
+    tried="$tried|$pin|"
+    log=$LOGS/7_eco_3_retry$retry.log
+    ECO_RETRY_PIN=$pin $OPENROAD "$FLOW_DIR/top/7_eco_route.tcl" > "$log" 2>&1 && exit 0
+    retry=$((retry + 1))
+done
+echo "eco: round 3 still stopped after $retries retries, see $log" >&2
+exit 1
