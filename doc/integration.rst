@@ -20,13 +20,11 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The slice figures come from the slice database that the clean-checkout run
-``top_route_6`` built and signed off (commit a42dcce, the flow and port
-budgets of ``slice_route_5``), read with its own extracted parasitics. These
-are in ``final.spef``, which differs from sign-off's SS, TT and FF files of
-the same database only in its date line. The top figures come from run
-``top_route_7`` after ECO round 2, read with the parasitics that the ECO
-extracted. That top has not been through sign-off.
+The figures come from the clean-checkout run ``top_route_8`` (``make
+signoff`` of b0285b7), whose slice layout equals that of ``top_route_6``
+and was signed off (SIGNOFF PASS). Each level is read with the parasitics
+that its flow extracted from its final database (``final.spef``). The
+top's sign-off of that run is given in section 11.
 
 2 Pins and placement
 ====================
@@ -35,7 +33,7 @@ The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
 for its power grid, and has no supply pins of its own (section 7). All 704
 signal pins sit on the south edge in a window centred on the spine, on M5 and
 M7, 0.5 um deep. From west to east they follow the data flow, as the following
-table gives (run ``top_route_7``, ``make integration-figures``).
+table gives (run ``top_route_8``, ``make integration-figures``).
 
 =============================================== ====== ========== ========== ====== ============
 Pins, west to east                              Count  x from     x to       Layers Clock
@@ -61,7 +59,7 @@ and hold buffers behind them have room in the foot. The order is set in
 ``flow/top/2_floorplan.tcl``.
 
 The slices stand in four rows of mirrored pairs beside the 60 um spine. The
-following table gives their placement (run ``top_route_7``, ``make
+following table gives their placement (run ``top_route_8``, ``make
 integration-figures``). The west copies are R0 and the east copies are the
 same layout placed MY, so one pin order serves both (section 10.1).
 
@@ -105,29 +103,29 @@ symmetric 5% derate of the SDC is the nominal delay. Spread is the latest
 sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
-to 5% of the period (53.3 ps for ``core_clk``). The figures are those of run
-``top_route_7`` after ECO round 2 on the parasitics that the ECO extracted
-(``make integration-figures``).
+to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
+final layout of run ``top_route_8`` on the parasitics that its report stage
+extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
                                                   (ps)              (ps)     (ps)
 ====== ========== ================ ===== ======== ======== ======== ======== ========
-SS     core_clk   Flip-flops       9992  703.8    769.6    871.0    167.2    101.3
-SS     core_clk   Port registers   749   742.6    758.8    808.8    66.2     50.0
-SS     core_clk   Slice clock pins 8     488.5    503.9    519.9    31.5     16.0
-SS     fabric_clk Flip-flops       417   182.8    198.7    238.6    55.8     39.9
-SS     fabric_clk Port registers   262   182.8    198.0    238.6    55.8     40.6
-TT     core_clk   Flip-flops       9992  538.9    588.2    675.5    136.6    87.2
-TT     core_clk   Port registers   749   568.3    583.2    624.9    56.6     41.7
-TT     core_clk   Slice clock pins 8     375.3    390.7    399.0    23.7     15.4
-TT     fabric_clk Flip-flops       417   138.4    151.7    185.7    47.3     34.0
-TT     fabric_clk Port registers   262   138.4    150.9    185.7    47.3     34.7
-FF     core_clk   Flip-flops       9992  446.5    486.3    564.7    118.2    78.4
-FF     core_clk   Port registers   749   470.1    484.7    522.1    52.0     37.4
-FF     core_clk   Slice clock pins 8     311.4    326.7    336.1    24.7     15.3
-FF     fabric_clk Flip-flops       417   112.9    125.0    155.1    42.3     30.2
-FF     fabric_clk Port registers   262   112.9    124.1    155.1    42.3     31.0
+SS     core_clk   Flip-flops       9992  705.3    777.6    919.4    214.2    141.8
+SS     core_clk   Port registers   749   758.5    781.3    845.6    87.1     64.3
+SS     core_clk   Slice clock pins 8     486.0    503.5    516.4    30.5     17.5
+SS     fabric_clk Flip-flops       417   179.4    195.3    235.1    55.7     39.8
+SS     fabric_clk Port registers   262   179.4    194.8    235.1    55.7     40.3
+TT     core_clk   Flip-flops       9992  540.6    594.9    717.7    177.1    122.8
+TT     core_clk   Port registers   749   581.3    601.7    656.8    75.5     55.1
+TT     core_clk   Slice clock pins 8     373.5    390.3    399.2    25.7     16.8
+TT     fabric_clk Flip-flops       417   135.9    149.2    183.0    47.1     33.9
+TT     fabric_clk Port registers   262   135.9    148.5    183.0    47.1     34.5
+FF     core_clk   Flip-flops       9992  447.8    492.1    603.6    155.8    111.5
+FF     core_clk   Port registers   749   481.6    500.8    550.5    68.9     49.7
+FF     core_clk   Slice clock pins 8     310.0    326.7    337.2    27.1     16.7
+FF     fabric_clk Flip-flops       417   110.9    122.9    152.9    42.1     30.1
+FF     fabric_clk Port registers   262   110.9    122.2    152.9    42.1     30.8
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 
 The external delays of the block's ports count from the mean clock arrival at
@@ -140,7 +138,8 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_7`` misses at SS (section 11).
+``top_route_8`` misses at SS (30.5 ps here, 30.2 ps on sign-off's
+parasitics, section 11).
 
 4 Resets
 ========
@@ -273,9 +272,9 @@ The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 10 each hold four slice chains and chains 11 to 14 five, each followed by a
 share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
 ``fabric_clk`` flops only. Each slice has eight chains, 947 flops each and 944
-in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_6``).
+in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_8``).
 The following table gives each chain as traced on the netlist of run
-``top_route_7`` after ECO round 2 (``make integration-figures``).
+``top_route_8`` (``make integration-figures``).
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
@@ -342,8 +341,8 @@ cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
 No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
 of extraction rules, so the three SPEF files of a level are the same file.
 ``build/views/MANIFEST`` gives each view's size and sha256. The views now in
-``build/views/`` were built from the databases of run ``top_route_6`` (19
-files, 808,631,638 bytes). Those of ``top_route_7`` have not been built.
+``build/views/`` were built from the databases of run ``top_route_8`` (19
+files, 773,265,950 bytes), and ``make views-check`` passed on them.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
@@ -362,7 +361,7 @@ The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
 signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
 west copies face the spine. The east copies are placed MY, which puts the same
 pins on their west edge at the same heights. The following table gives the
-pin order from south to north (slice of run ``top_route_6``, ``make
+pin order from south to north (slice of run ``top_route_8``, ``make
 integration-figures``).
 
 =========================================== ====== ========== ========== ======
@@ -387,7 +386,7 @@ Pins, south to north                        Count  y from     y to       Layers
 
 The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
 ``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
-(slice of run ``top_route_6``, ``make integration-figures``).
+(slice of run ``top_route_8``, ``make integration-figures``).
 
 10.3 Clock insertion
 --------------------
@@ -399,19 +398,19 @@ clock is taken at the pin without a driving cell, as the views are written.
 The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
 adds to the pin arrival when it balances the slices. The figures are those of
-the slice of run ``top_route_6`` (``make integration-figures``) and of its
-views.
+the slice of run ``top_route_8`` (``make integration-figures``) and of its
+views (``make views``).
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
                                       (ps)              (ps)     (ps)      (ps)
 ====== =============== ===== ======== ======== ======== ======== ========= =========
-SS     Flip-flops      7573  277.3    297.6    327.1    49.7     254.6     334.0
-SS     SRAM clock pins 6     257.3    284.9    329.6    72.3
-TT     Flip-flops      7573  209.3    225.9    245.6    36.3     192.6     250.8
-TT     SRAM clock pins 6     194.5    218.0    247.7    53.2
-FF     Flip-flops      7573  169.4    184.5    199.5    30.1     156.4     203.2
-FF     SRAM clock pins 6     158.0    179.7    200.7    42.7
+SS     Flip-flops      7573  277.6    297.6    326.6    49.0     254.8     334.1
+SS     SRAM clock pins 6     257.5    285.0    329.7    72.2
+TT     Flip-flops      7573  209.4    225.9    245.3    35.9     192.7     250.9
+TT     SRAM clock pins 6     194.7    218.1    247.8    53.1
+FF     Flip-flops      7573  169.3    184.5    199.3    30.1     156.5     203.3
+FF     SRAM clock pins 6     158.1    179.7    200.7    42.7
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 
 The view's clock-tree paths enclose the measured range by 1.6 to 4.4 ps at
@@ -447,7 +446,7 @@ the slice netlist, and the following are not in it.
 - Clock pulse checks. There is no minimum pulse width or period on
   ``core_clk``.
 - Outline. The ``area`` attribute (13,706.6 um2 in the views of the slice of
-  run ``top_route_6``) is the slice's cell and macro area, not its 25,710 um2
+  run ``top_route_8``) is the slice's cell and macro area, not its 25,710 um2
   outline, which is in the LEF.
 
 The views carry the operating points of the kit's libraries, 0.63 V and 100 C
