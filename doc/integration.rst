@@ -302,8 +302,8 @@ Total            70993  60
 
 One load or unload of the longest chain takes 54.0 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of run ``top_route_6`` and has not been run on
-``top_route_7``.
+passed on all 16 chains of run ``top_route_8`` (SCAN PASS, 70,993 flops,
+10,804 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
 latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_<chain>_<n>``), which is

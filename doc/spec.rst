@@ -989,7 +989,7 @@ the branches. The latch behind a slice chain is placed beside the slice and
 clocked from the net of the slice's clock pin.
 
 The following table gives the chains of the built design as traced and
-shifted by ``make scan`` in run ``top_route_6``. The top's figures include
+shifted by ``make scan`` in run ``top_route_8``. The top's figures include
 the flops of its eight slices. The longest chain is derived from the shift
 cycles, which the check sets to twice the longest chain.
 
@@ -997,16 +997,13 @@ cycles, which the check sets to twice the longest chain.
 Level     Chains  Flops    Shift cycles  Longest chain (flops) Result
 ========= ======= ======== ============= ===================== ============
 cc_slice  8       7,573    1,894         947                   SCAN PASS
-cc_top    16      70,777   10,774        5,387                 SCAN PASS
+cc_top    16      70,993   10,804        5,402                 SCAN PASS
 ========= ======= ======== ============= ===================== ============
 
 Slice chains 0 to 6 hold 947 flops each and chain 7 holds 944, and the top
-holds 10,193 flops outside its slices (derived). At 100 MHz one load or
-unload of the longest chain takes 53.9 us (derived). Run ``top_route_6``
-(a42dcce) was stitched before the lockup latches were added (8b20901), so its
-chains hold none. The chains of the current flow were built in runs
-``top_grt_3`` to ``top_grt_6`` and ``top_route_7``, and the scan shift
-simulation has not been run on them.
+holds 10,409 flops outside its slices (derived). The top's chains also
+pass through 60 lockup latches. At 100 MHz one load or unload of the longest chain
+takes 54.0 us (derived).
 
 10.4 Modes and case analysis
 ----------------------------
