@@ -72,6 +72,8 @@ top_grt_4      cc_top       GRT               -163.1    -20,329     -115.8    0 
 top_grt_5      cc_top       GRT               -159.0    -14,115     -113.2    0          n/a    n/a        8b20901
 top_grt_6      cc_top       GRT               -31.8     -1,263      -15.9     0          n/a    n/a        737fba8
 top_route_7    cc_top       ECO round 2       -8.8      -47         +2.4      0          0      n/a        94b6452
+top_route_8    cc_top       GDS, sign-off     -15.2     -61         +0.0      0          0      n/a       b0285b7
+eco3_trial_1   cc_top       ECO round 3 trial -9.2      -42         -0.1      n/a        0      n/a        db8c657
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -111,4 +113,11 @@ two of the three ECO rounds; its row gives the flow's figures on extracted
 parasitics after round 2 (hold at FF, record ``cc_top/top_route_7.rst``).
 The record ``cc_top/repeat.rst`` compares two builds of one commit stage by
 stage.
+Run ``top_route_8`` is ``make signoff`` from a clean checkout of b0285b7,
+through every step, with the closure changes of 88b3211, 8b20901 and
+737fba8; its row gives sign-off's figures (record ``cc_top/top_route_8.rst``,
+which also compares a second build of its top stages). Run ``eco3_trial_1``
+ran the ECO's round 3 with a route of the changed nets alone on the
+database of ``top_route_7`` after round 2; its row gives the flow's figures
+on extracted parasitics (hold at FF, record ``cc_top/eco3_trial_1.rst``).
 

@@ -22,11 +22,11 @@ cc_top,core_area_um2,272806
 cc_top,die_area_um2,275234
 cc_top,excepted_endpoints,1201
 cc_top,exceptions,13
-cc_top,hold_slack_ns,-0.006388
+cc_top,hold_slack_ns,2.9e-05
 cc_top,max_delays_ns,33.2
 cc_top,period_ns,1.06667
-cc_top,power_mw,371.437
-cc_top,setup_slack_ns,-0.018381
-cc_top,synth_cells,35813
+cc_top,power_mw,370.893
+cc_top,setup_slack_ns,-0.015247
+cc_top,synth_cells,36253
 cc_top,timed_endpoints,46470
-cc_top,wire_length_um,952379
+cc_top,wire_length_um,942177

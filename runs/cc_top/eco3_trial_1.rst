@@ -183,3 +183,31 @@ the target checks and the scan simulation were not run on any of these
 databases. ``make`` was not used, so the recipes in ``top.mk`` ran only as
 the same commands by hand. Rounds 1 and 2 were not run with the changed
 scripts, and no clean-checkout run has used them.
+
+7 Second trial on top_route_8
+=============================
+
+Run ``eco3_trial_2`` ran round 3 of db8c657, unchanged but for a thread
+count of 4, on the database of ``top_route_8`` after ECO round 2, in a
+clone of its own (21:18 to 21:55). It needed no retry. Its route of 276 nets
+went from 3,518 markers to 0 in 4 passes. The following table sets it
+against round 3 of ``top_route_8`` itself, which routed the whole top again
+(ps, extracted parasitics).
+
+============================ ================ ================ ================
+Figure                       Round 2, after   top_route_8      eco3_trial_2
+                                              round 3, full    round 3, changed
+                                              reroute          nets
+============================ ================ ================ ================
+Setup WNS (TNS), SS          -11.9 (-167.2)   -15.2 (-61.1)    -12.5 (-166.8)
+Hold WNS, SS                 +10.0            +17.1            +14.3
+Hold WNS, FF                 -1.8             +2.0             +0.1
+Slice clock spread, SS       29.5             30.5             29.6
+Port registers, spread SS    63.3             64.3             63.3
+============================ ================ ================ ================
+
+The repair itself read -11.9 ps of setup and 0.0 ps of hold at FF, and the
+route of the changed nets kept both within 0.6 ps. The full reroute of
+``top_route_8`` ended 3.3 ps worse in setup WNS and better in setup TNS and
+FF hold, so it moved the result by several ps each way. Sign-off was not
+run on ``eco3_trial_2``.
