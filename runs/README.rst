@@ -72,7 +72,7 @@ top_grt_4      cc_top       GRT               -163.1    -20,329     -115.8    0 
 top_grt_5      cc_top       GRT               -159.0    -14,115     -113.2    0          n/a    n/a        8b20901
 top_grt_6      cc_top       GRT               -31.8     -1,263      -15.9     0          n/a    n/a        737fba8
 top_route_7    cc_top       ECO round 2       -8.8      -47         +2.4      0          0      n/a        94b6452
-top_route_8    cc_top       GDS, sign-off     -15.2     -61         +0.0      0          0      n/a       b0285b7
+top_route_8    cc_top       GDS, sign-off     -15.2     -61         +0.0      0          0      8,725      b0285b7
 eco3_trial_1   cc_top       ECO round 3 trial -9.2      -42         -0.1      n/a        0      n/a        db8c657
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 

@@ -27,11 +27,11 @@ Step              Result                                              Time
 slice             slice flow to GDS, views                            16:18 to 16:54
 signoff-slice     SIGNOFF PASS, 28 passed (beside the top flow)       16:54 to 17:15
 top               top flow to GDS                                     16:54 to 19:58
-signoff-top       section 6                                           from 19:58
+signoff-top       SIGNOFF FAIL, 26 passed (section 6)                 19:58 to 22:15
 scan              SCAN PASS on both levels (beside the top's          from 19:58
                   sign-off)
-targets-signoff   after the top's sign-off                            @TARGETSTIME@
-flat-timing       after the top's sign-off                            @FLATTIME@
+targets-signoff   after the top's sign-off                            from 22:15     
+flat-timing       after the top's sign-off                            after it       
 ================= =================================================== ==============
 
 Beside the run, ``signoff run signoff/cc_slice.toml --release`` was run on
@@ -159,11 +159,13 @@ The slice repeats: its DEF equals that of the slice of ``top_route_6``
 6 Sign-off
 ==========
 
-The top's sign-off started at 19:58. Before its ``drc`` check ended, 22
-checks had passed, ``slack`` and ``clocks`` were open on their pending rows,
-and ``electrical`` had failed on its pending row alone, which ``top_route_6``
-had left and under which nothing failed any more (no pin over the slew
-limit)::
+The top's sign-off ran from 19:58 to about 22:15 and gave::
+
+    SIGNOFF FAIL cc_top (not signed off): 26 passed; failed: electrical, record; open: slack, clocks
+
+``electrical`` failed only on its pending row, which ``top_route_6`` had
+left and under which nothing failed any more (no pin over the slew limit),
+and ``record`` on two figures recorded for ``top_route_6``::
 
     FAIL  electrical   13 of 14 items passed, 612 s
             fail pending/*: nothing fails under the pending row cc_top:electrical: remove the row
@@ -175,6 +177,15 @@ limit)::
             u_egress/out_entry[25]$_DFFE_PP_/CLK at 0.8456, mean 0.7777; 38 of 748 port registers over
             fail port_skew/func/TT/core_clk: 0.061956 ns (at most 0.053334), 25 of 748 over
             fail port_skew/func/FF/core_clk: 0.058505 ns (at most 0.053334), 14 of 748 over
+    PASS  drc          3 of 3 items passed, 7975 s
+            note: the deck ran on 555 of the die's 2772 windows; --seed draws others
+            note: 250121 markers lie in 17 rules that stock blocks break too, and are not judged
+    FAIL  record       16 of 18 items passed, 0 s
+            fail cell_area_um2: 8725.5, recorded as 9152.1 (within 183)
+            fail timed_endpoints: 47454, recorded as 46470 (within 929)
+
+IR drop read 1.845% on VDD and 1.501% on VSS (at most 2% each), and power
+370.89 mW at TT.
 
 Hold met in every mode and corner (+0.03 ps at the worst, the figure that
 ``--record`` wrote), as did every slew, capacitance, LVS, IR-drop, power,
@@ -186,8 +197,11 @@ signoff/cc_top.toml --only size,bench,slack,power,routing,exceptions,sdc,record
 mW, setup -15.2 ps, hold +0.03 ps, 36,253 cells synthesised, 942,177 um of
 wire).
 
-The ``drc`` check had not ended when this record was first written, and the
-steps of ``make signoff`` after the top's sign-off had not run.
+The pending row of ``electrical`` is removed. The two figures of
+``record`` were renewed with a second ``--record`` run of the checks that
+make them (``--only placement,constrained,record``). The whole top sign-off
+has not been run again on the renewed files, so the verdict SIGNOFF OPEN
+that they should give is not measured.
 
 7 Target checks, scan and flat timing
 =====================================

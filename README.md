@@ -64,8 +64,8 @@ db8c657 with an empty HOME.
 | Top hold, every mode and corner | not negative | pass | top_route_8, top sign-off | b0285b7 |
 | Top slew | Liberty's 0.32 ns | pass | top_route_8, top sign-off | b0285b7 |
 | Top port skew of `core_clk` | at most 53.3 ps | 67.9 ps SS, 62.0 ps TT, 58.5 ps FF | top_route_8, top sign-off | b0285b7 |
-| Top DRC and LVS | no class beyond a stock block's | running when this README was written, pass | top_route_8, top sign-off | b0285b7 |
-| Top IR drop, VDD / VSS | at most 2% each | pass | top_route_8, top sign-off | b0285b7 |
+| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 250,121 markers in 17 rules that stock blocks break too, 555 of 2,772 windows), pass | top_route_8, top sign-off | b0285b7 |
+| Top IR drop, VDD / VSS | at most 2% each | 1.845% / 1.501% | top_route_8, top sign-off | b0285b7 |
 | Top power, TT workload | recorded | 370.9 mW | top_route_8, top sign-off | b0285b7 |
 | Clock spread at the eight slices | at most 30 ps | 30.2 ps at SS, insertion 881.3 ps | top_route_8, `make targets-signoff` | b0285b7 |
 | Flat timing, both levels | no violation | func setup -28.85 ps at SS (input `ack0_valid` into `u_ingress/ready[0]`), hold -0.23 ps at FF (into `u_slice5/u_issue.port_desc[80]`) | top_route_8, `make flat-timing` | b0285b7 |
@@ -73,7 +73,7 @@ db8c657 with an empty HOME.
 | Top row channels | at most 10 um | 4.05 um | top_route_8, `make targets-signoff` | b0285b7 |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_8, `make targets-signoff` | b0285b7 |
 | Top scan shift | every chain | 16 chains, 70,993 flops, 60 lockup latches, SCAN PASS (Verilator) | top_route_8, `make scan` | b0285b7 |
-| Top sign-off | SIGNOFF PASS | not signed off: 22 passed, `slack` and `clocks` open, `electrical` failed on a stale pending row only, `drc` still running | top_route_8 | b0285b7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; open: `slack`, `clocks`; failed: `electrical` on a stale pending row only and `record` on two figures recorded from `top_route_6` (both renewed since) | top_route_8 | b0285b7 |
 | `make test` | passes | 7 passed, 0 failed, 25m43s | CI trial | db8c657 |
 
 ## Test command
@@ -146,7 +146,7 @@ integration notes.
 The design is not signed off. The slice is: its whole sign-off in run
 `top_route_8` gave SIGNOFF PASS with 28 checks passed, and so did a
 `signoff run --release` of the same layout. The top's sign-off in that run
-had, before its `drc` check ended, 22 checks passed, `slack` (setup) and `clocks` (port skew) open, and `electrical` failed on a pending row of `top_route_6` under which nothing failed any more. Its misses stand in `signoff/pending` with their figures,
+gave SIGNOFF FAIL with 26 checks passed. `slack` (setup) and `clocks` (port skew) are open on their pending rows. `electrical` failed only on the pending row of `top_route_6`, under which nothing failed any more, and `record` failed because the cell area and the timed endpoints had moved from the figures recorded for `top_route_6`. The pending row is removed and the cc_top rows of `runs/signoff.csv` renewed from this layout with `signoff run ... --record` (run record top_route_8, section 6), but the whole top sign-off has not been run again with them, so a verdict of SIGNOFF OPEN is not measured. Its misses stand in `signoff/pending` with their figures,
 and the causes found so far are given in run record top_route_8, section 4.
 
 Against the last clean-checkout run before it (`top_route_6`, a42dcce), run
@@ -256,7 +256,7 @@ given in the following table.
 |---|---|
 | `cc_slice` sign-off | SIGNOFF PASS, 28 passed |
 | `cc_slice` `signoff run --release` | SIGNOFF PASS, 28 passed |
-| `cc_top` sign-off | 22 passed, `slack` and `clocks` open, `electrical` failed on a stale pending row, `drc` still running |
+| `cc_top` sign-off | SIGNOFF FAIL, 26 passed; open: `slack`, `clocks`; failed: `electrical`, `record` (project files, renewed since) |
 | `cc_top` `signoff run --release` | not run: a release run allows no open item, and the top's sign-off has three |
 | `make targets-signoff` | failed on the slice clock spread (30.2 ps against 30 ps), every other target passed |
 | `make scan` | SCAN PASS on both levels |
