@@ -228,8 +228,8 @@ gives the shares and the last sign-off results.
 ====== ====== ================================ ================ ================ ==============================
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
-Top    2%     bumps to the slices' M6 pins     1.844%           1.889%           ``top_route_6``, sign-off ``ir``
-Slice  1%     slice M6 pins to its cells       0.489%           0.474%           slice of ``top_route_6``,
+Top    2%     bumps to the slices' M6 pins     1.845%           1.501%           ``top_route_8``, sign-off ``ir``
+Slice  1%     slice M6 pins to its cells       0.489%           0.474%           slice of ``top_route_8``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
@@ -481,26 +481,27 @@ scan data out out    ``scan_out``                        503.7      4970.4
 ============= ====== =================================== ========== ===========
 
 The budgets bind only the slice's own implementation. At the top every slice
-port path is timed whole, through the Liberty view, and flat timing of run
-``top_route_6`` (``make flat-timing``) met every slice port.
+port path is timed whole, through the Liberty view. Flat timing of run
+``top_route_8`` (``make flat-timing``) met every slice port in setup and
+missed hold by 0.23 ps at FF on one pin register of ``u_slice5``
+(``ack_desc``), the 4 to 6 ps that flat timing reads worse than the slice
+alone. The rebudget stands.
 
 11 Open items
 =============
 
-- The top is not signed off. Its last sign-off (``top_route_6``) missed setup
-  (-18.4 ps at func/SS), hold (-6.4 ps at FF), port skew (61.6 ps against
-  53.3 ps) and slew (one pin at 0.361 ns against 0.32 ns). After ECO round 2
-  of ``top_route_7`` the flow reads -8.8 ps of setup at SS and +2.4 ps of hold
-  at FF. That top has not been through sign-off, flat timing, the target
-  checks or the shift simulation.
-- The slice clock pins of ``top_route_7`` spread 31.5 ps at SS (section 3.1),
-  over the 30 ps of the specification, section 10.1.
-- The port register skew of ``top_route_7`` is 50.0 ps at SS on the ECO's
-  parasitics (section 3.1), within 53.3 ps. Sign-off's figure is not measured.
-- Flat timing of ``top_route_6`` fails on top paths (setup -17.7 ps at SS,
-  hold -6.4 ps at FF).
-- The views of the current flow have not been built, and no LEF or Liberty
-  view of ``cc_top`` is written.
+- The top is not signed off. Its sign-off in run ``top_route_8`` misses
+  setup by 15.2 ps at func/SS on 15 endpoints (TNS -61.4 ps), from the
+  ingress skid at the foot to the north spine stage, and the port skew of
+  ``core_clk`` (67.9 ps at SS, 62.0 ps at TT and 58.5 ps at FF against
+  53.3 ps) on the flops of the egress output buffer. Hold, slew, DRC, LVS
+  and IR drop pass.
+- The slice clock pins of ``top_route_8`` spread 30.2 ps at SS on sign-off's
+  parasitics, over the 30 ps of the specification, section 10.1.
+- Flat timing of ``top_route_8`` fails with setup -28.85 ps at SS on the
+  input ``ack0_valid`` into ``u_ingress/ready[0]`` and hold -0.23 ps at FF
+  into ``u_slice5``.
+- No LEF or Liberty view of ``cc_top`` is written.
 - The VDD bumps of the east edge column share pads with their neighbours in
   the IR analysis (section 7).
 - The SRAM timing and power are estimates (section 9).
