@@ -18,6 +18,10 @@ top's sign-off. The ECO's round 3 with a route of its changed nets alone
 (db8c657, run record eco3_trial_1) came after this commit and is not in
 this run.
 
+The run ended at 22:37:19 after 379m06s with its own last line::
+
+    make signoff: failed: signoff-top targets-signoff flat-timing
+
 The steps are given in the following table, with the times read off their
 outputs.
 
@@ -30,8 +34,8 @@ top               top flow to GDS                                     16:54 to 1
 signoff-top       SIGNOFF FAIL, 26 passed (section 6)                 19:58 to 22:15
 scan              SCAN PASS on both levels (beside the top's          from 19:58
                   sign-off)
-targets-signoff   after the top's sign-off                            from 22:15     
-flat-timing       after the top's sign-off                            after it       
+targets-signoff   failed on the slice clock spread (section 7)        22:15 to 22:20
+flat-timing       failed: setup -28.85 ps at SS, hold -0.23 ps at FF  22:20 to 22:37
 ================= =================================================== ==============
 
 Beside the run, ``signoff run signoff/cc_slice.toml --release`` was run on
@@ -206,11 +210,10 @@ that they should give is not measured.
 7 Target checks, scan and flat timing
 =====================================
 
-The target checks, the scan simulation and flat timing also ran by hand in
-the same clone while the top's sign-off ran, once its parasitics were
+The target checks and flat timing also ran by hand in the same clone while the top's sign-off ran, once its parasitics were
 written (``make targets-signoff`` with ``-k``, and ``make flat-timing`` into
-a folder of its own). The steps that ``make signoff`` ran itself are given
-in section 1. Every target check passed except the spread of the slice
+a folder of its own), with the same results as the steps of ``make
+signoff`` (section 1). Every target check passed except the spread of the slice
 clock pins::
 
     FAIL slice clock spread 30.2 ps is above 30.0 ps

@@ -108,7 +108,7 @@ checks: the target checks on the parasitics that sign-off extracted (`make
 targets-signoff`; alone, `make targets` estimates them from the placement),
 the scan shift simulation (`make scan`) and flat timing (`make
 flat-timing`). The slice's sign-off runs beside the top flow and the scan
-simulation beside the top's sign-off. It runs outside CI. Run `top_route_8` reached the top's sign-off after 3 h 40 min. `build/` is a working folder and is not
+simulation beside the top's sign-off. It runs outside CI. Run `top_route_8` took 379 minutes, of which the top's sign-off took 137 (its `drc` check 133). `build/` is a working folder and is not
 committed.
 
 Other targets read the databases that a run leaves in `build/`, and each
@@ -163,7 +163,6 @@ Against the last clean-checkout run before it (`top_route_6`, a42dcce), run
 - Hold cells before the ECO fell from 17,138 to 2,953 (scan chains by clock
   branch with lockup latches, delay cells off the budgeted pins, the tree's
   clustering ratio).
-- `make signoff` reached the top's sign-off after 220 minutes, where `top_route_6` took 328 minutes to the same point (its whole run took 357).
 
 The following stay open:
 
@@ -205,6 +204,7 @@ The following stay open:
   detailed placement on the databases differ in 64 to 66 bytes of one table
   that DEF does not show, which was not traced, and the ECO rounds were not
   built twice (run record top_route_8, section 5).
+- Run time: `make signoff` reached the top's sign-off after 220 minutes, where `top_route_6` took 328 minutes to the same point. The whole run still took 379 minutes against 357, because its three ECO rounds each routed the whole top again (32 to 35 minutes each) and the top's `drc` check took 133 minutes.
 - The VDD bumps of the east edge column share feed points with their
   neighbours in `signoff/cc_top_power.toml` (112 distinct VDD pads against
   128 for VSS), written so by `flow/top/3_pdn.tcl`.
@@ -244,8 +244,8 @@ the top built on it is 358.56 x 767.61 um (the specification, section 9).
 
 Release 1.0 has not been made, because the top is not signed off. The
 release candidate is commit b0285b7, built and judged by run
-`top_route_8` (`make signoff` from a clean checkout, started at 16:18 and
-not ended when this README was written). The commits after it (up to this README's) change
+`top_route_8` (`make signoff` from a clean checkout, 16:18 to 22:37, ending with
+`make signoff: failed: signoff-top targets-signoff flat-timing`). The commits after it (up to this README's) change
 documents, records, `signoff/pending`, `runs/signoff.csv`, the tools that
 read a finished run (`make unit-cells`, `make unit-pictures`, `make
 integration-figures`, `make flat-ports`) and the ECO's round 3 (db8c657),
