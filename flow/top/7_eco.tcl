@@ -4,13 +4,16 @@
 # ==============================================================================
 
 # Round 1 balances the slice clock pins and repairs slew, setup and hold.
-# Round 2 repairs what the routing of round 1 left. Round 3 repairs hold
-# alone on the routed and extracted result of round 2.
+# Round 2 repairs what the routing of round 1 left. Round 3 repairs setup and
+# hold on the routed and extracted result of round 2 and routes only the nets
+# it changed. Every round moves late leaves of port registers and delays the
+# clocks of registers that miss setup.
 set round  $::env(ECO_ROUND)
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
 source $::env(FLOW_DIR)/top/load.tcl
+source $::env(FLOW_DIR)/top/eco_settings.tcl
 read_physical_views
 load_stage $build/$input.odb
 set_dont_use $top_dont_use
@@ -148,6 +151,108 @@ if {$round == 1} {
 }
 
 # ------------------------------------------------------------------------------
+# Late leaves of port registers
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period
+# (53.3 ps) of the mean clock arrival of all registers, at every corner. In
+# run top_route_8 the tree left five leaf buffers of the egress output buffer
+# 50 to 68 ps after that mean at SS (clkbuf_leaf_304_core_clk_regs: 14 flops
+# of u_egress/out_entry at 845.6 ps against 777.7), while leaves 1 to 3 um
+# away drove their registers at 791 ps. Each of those leaves took its input
+# from a branch far off, and the leaf alone took 103 ps. A leaf buffer whose
+# port registers arrive more than eco_port_late after the mean is moved to the
+# input net of the nearest leaf buffer within eco_port_radius um whose
+# registers arrive within eco_port_window of the mean; each such net takes at
+# most eco_port_moves of them. A branch buffer left without load is removed.
+proc leaf_driver {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"} { return $inst }
+    }
+    return ""
+}
+
+proc balance_port_leaves {} {
+    global block dbu port_clock_pins eco_port_late eco_port_window eco_port_radius eco_port_moves
+    set mean [register_mean ss]
+    # Leaf buffers of every register, with the latest arrival of their registers
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        set vertex_arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $vertex_arrivals core_clk ss]} { continue }
+        set arrival [sta::time_sta_ui [dict get $vertex_arrivals core_clk ss]]
+        set leaf [leaf_driver $pin]
+        if {$leaf eq ""} { continue }
+        set name [$leaf getName]
+        if {![dict exists $leaves $name] || [dict get $leaves $name] < $arrival} { dict set leaves $name $arrival }
+    }
+    set late {}
+    dict for {name pin} $port_clock_pins {
+        set arrival [clock_latency $pin core_clk ss]
+        if {$arrival <= $mean + $eco_port_late} { continue }
+        set leaf [leaf_driver $pin]
+        if {$leaf eq ""} { error "eco: port register $name at [format %.1f $arrival] ps has no leaf buffer" }
+        dict set late [$leaf getName] [dict get $leaves [$leaf getName]]
+    }
+    set moves {}
+    set moved 0
+    dict for {name arrival} $late {
+        set leaf [$block findInst $name]
+        lassign [$leaf getLocation] x y
+        set best ""
+        set best_distance 1e9
+        dict for {other other_arrival} $leaves {
+            if {[dict exists $late $other] || abs($other_arrival - $mean) > $eco_port_window} { continue }
+            set candidate [$block findInst $other]
+            set parent [[$candidate findITerm A] getNet]
+            if {$parent eq "NULL" || ([dict exists $moves [$parent getName]]
+                                      && [dict get $moves [$parent getName]] >= $eco_port_moves)} { continue }
+            lassign [$candidate getLocation] cx cy
+            set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq "" || $best_distance > $eco_port_radius} {
+            puts [format "eco: leaf %s at %.1f ps has no leaf within %.1f um to move to" $name $arrival $eco_port_radius]
+            continue
+        }
+        set input [$leaf findITerm A]
+        set old [$input getNet]
+        set parent [[$best findITerm A] getNet]
+        $input disconnect
+        $input connect $parent
+        dict incr moves [$parent getName]
+        incr moved
+        puts [format "eco: leaf %s (%.1f ps) moved to the input net of %s (%.1f ps), %.1f um away" \
+            $name $arrival [$best getName] [dict get $leaves [$best getName]] $best_distance]
+        # A branch buffer that drove only the moved leaf goes, and so on up.
+        while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            set driver ""
+            set loads 0
+            foreach iterm [$old getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+            }
+            if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+            set next [[$driver findITerm A] getNet]
+            puts "eco: branch buffer [$driver getName] left without load, removed"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+            set old $next
+        }
+    }
+    puts [format "eco: %d of %d late port register leaves moved (register mean %.1f ps at SS)" \
+        $moved [dict size $late] $mean]
+}
+
+balance_port_leaves
+
+# ------------------------------------------------------------------------------
 # Clock delay ahead of late registers
 # ------------------------------------------------------------------------------
 
@@ -157,19 +262,13 @@ if {$round == 1} {
 # of its clock pin, one for each whole step of delay, as long as its own paths
 # out keep the margin and its clock arrives at most eco_port_skew after the
 # mean register arrival, which the SDC's port budgets count from. Registers on
-# the ports keep their clocks: sign-off holds them within 53.3 ps of their own
-# mean, and run top_route_6 broke that with 20 of them delayed.
+# the ports keep their clocks: sign-off holds them within 53.3 ps of the
+# mean of all registers, and run top_route_6 broke that with 20 of them
+# delayed.
 proc delay_late_registers {step} {
     global block dbu slice_delay_buffer eco_delay_step eco_skew_margin eco_port_skew eco_skew_steps
     global port_clock_pins
-    set arrivals {}
-    foreach pin [all_registers -clock_pins] {
-        set vertex_arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {[dict exists $vertex_arrivals core_clk ss]} {
-            lappend arrivals [sta::time_sta_ui [dict get $vertex_arrivals core_clk ss]]
-        }
-    }
-    set mean [mean $arrivals]
+    set mean [register_mean ss]
     # Path objects do not survive the next search, so the endpoints are read first.
     set misses {}
     foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
@@ -190,8 +289,12 @@ proc delay_late_registers {step} {
         foreach path [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1] {
             set out [get_property $path slack]
         }
-        set delay [expr {min(-$slack + $eco_skew_margin, $out - $eco_skew_margin, $mean + $eco_port_skew - $arrival)}]
-        set count [expr {min(int($delay / $eco_delay_step), $eco_skew_steps)}]
+        # Whole steps: as many as the miss needs, as far as the room allows.
+        # Rounding the need down left misses under one step untouched (run
+        # top_route_8: -15.2 ps into u_spine_north, with 675 ps to spare after).
+        set need [expr {int(ceil(-$slack / double($eco_delay_step)))}]
+        set room [expr {min($out - $eco_skew_margin, $mean + $eco_port_skew - $arrival)}]
+        set count [expr {min($need, int(floor($room / $eco_delay_step)), $eco_skew_steps)}]
         if {$count < 1} { continue }
         lassign [[sta::sta_to_db_inst $cell] getLocation] x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -205,9 +308,7 @@ proc delay_late_registers {step} {
         $delayed [llength $misses] $buffers $mean]
 }
 
-if {$round < 3} {
-    delay_late_registers $round
-}
+delay_late_registers $round
 
 # ------------------------------------------------------------------------------
 # Electrical and setup repair
@@ -223,6 +324,11 @@ if {$round == 1} {
 } elseif {$round == 2} {
     repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin
 } else {
+    # Round 3 keeps the wires of every net it leaves alone, so a setup repair
+    # here holds after routing, where the full reroutes of rounds 1 and 2
+    # moved setup by up to 37 ps (run top_route_8: -11.9 ps after round 2,
+    # -15.2 after a round 3 that rerouted the whole top).
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns
     set slew_drivers {}
     set clock_sinks {}
 }

@@ -64,6 +64,23 @@ proc port_registers {} {
     return $pins
 }
 
+# Mean clock arrival of every core_clk register at one corner, in ps: the
+# reference of the SDC's port budgets and of sign-off's port skew
+proc register_mean {corner} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set vertex_arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $vertex_arrivals core_clk $corner]} {
+            lappend arrivals [sta::time_sta_ui [dict get $vertex_arrivals core_clk $corner]]
+        }
+    }
+    if {![llength $arrivals]} { error "no core_clk register at corner $corner" }
+    return [mean $arrivals]
+}
+
+# Port register arrivals against the mean of all registers, as sign-off
+# takes them
 proc report_ports {step} {
     global port_clock_pins
     foreach corner {ss ff} {
@@ -71,8 +88,8 @@ proc report_ports {step} {
         dict for {name pin} $port_clock_pins {
             lappend values [clock_latency $pin core_clk $corner]
         }
-        set mean [mean $values]
-        puts [format "%s port registers %s: %d, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $step $corner \
+        set mean [register_mean $corner]
+        puts [format "%s port registers %s: %d, %.1f to %.1f ps, register mean %.1f ps, skew %.1f ps" $step $corner \
             [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
             [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]]
     }

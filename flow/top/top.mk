@@ -139,10 +139,11 @@ $(TOP_BUILD)/7_route.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC
     $(TOP_BUILD)/7_grt.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
 
-# The ECO stage runs three times on the routed top. Its third round, a hold
-# repair alone, writes the final database, DEF, netlist and parasitics
-# together.
+# The ECO stage runs three times on the routed top. Its third round, which
+# routes only the nets it changed, writes the final database, DEF, netlist
+# and parasitics together.
 TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/top/7_eco_route.tcl $(TOP_FLOW)/top/eco_report.tcl \
+                  $(TOP_FLOW)/top/eco_settings.tcl \
                   $(TOP_FLOW)/top/eco_retry.sh \
                   $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)
 
