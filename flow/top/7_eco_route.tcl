@@ -10,6 +10,7 @@ if {[info exists ::env(ECO_RETRY_PIN)]} {
     set output $::env(ECO_OUTPUT)
 
     source $::env(FLOW_DIR)/top/load.tcl
+    source $::env(FLOW_DIR)/top/eco_settings.tcl
     read_physical_views
     load_stage $build/${output}_unrouted.odb
     set_dont_use $top_dont_use

@@ -4,7 +4,8 @@
 # Retries of ECO round 3 routing after DRT-1231
 # ==============================================================================
 
-retries=$(sed -n 's/^set eco_retries *//p' "$FLOW_DIR/top/settings.tcl")
+retries=$(sed -n 's/^set eco_retries *//p' "$FLOW_DIR/top/eco_settings.tcl")
+[ -n "$retries" ] || { echo "eco: no eco_retries in $FLOW_DIR/top/eco_settings.tcl" >&2; exit 1; }
 log=$LOGS/7_eco_3.log
 tried=""
 retry=1

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_settings.tcl
-# cc_top settings of the routed ECO added after run top_route_8
+# cc_top settings of the routed ECO added after run top_route_6
 # ==============================================================================
 # Plain 'set NAME VALUE' lines only. They stand apart from settings.tcl, which
 # every stage reads, so that a change here starts the ECO rounds and nothing
@@ -14,3 +14,9 @@ set eco_port_late        30
 set eco_port_window      15
 set eco_port_radius      40
 set eco_port_moves       2
+
+# Cells within this distance in um of a pin that stopped detailed routing on
+# DRT-1231 lose their nets' wires before a retry, of which round 3 runs at most
+# eco_retries.
+set eco_retry_radius     5.0
+set eco_retries          3

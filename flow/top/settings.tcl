@@ -158,8 +158,3 @@ set eco_skew_steps       5
 # the setup slack in ps that such an endpoint must keep
 set eco_mend_cell        HB2xp67_ASAP7_75t_L
 set eco_mend_setup       40
-# Cells within this distance in um of a pin that stopped detailed routing on
-# DRT-1231 lose their nets' wires before a retry, of which round 3 runs at most
-# eco_retries.
-set eco_retry_radius     5.0
-set eco_retries          3
