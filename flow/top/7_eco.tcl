@@ -3,11 +3,10 @@
 # cc_top slice clock balance and timing repair on the routed top
 # ==============================================================================
 
-# Round 1 balances the slice clock pins and repairs slew, setup and hold.
-# Round 2 repairs what the routing of round 1 left. Round 3 repairs setup and
-# hold on the routed and extracted result of round 2 and routes only the nets
-# it changed. Every round moves late leaves of port registers and delays the
-# clocks of registers that miss setup.
+# Round 1 repairs slew, setup and hold. Round 2 repairs what the routing of
+# round 1 left. Round 3 repairs setup and hold on the routed and extracted
+# result of round 2 and routes only the nets it changed. Every round balances the slice clock pins, moves late leaves of
+# port registers and delays the clocks of registers that miss setup.
 set round  $::env(ECO_ROUND)
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -132,22 +131,23 @@ global_route -start_incremental
 
 # Each pin more than the tolerance before the latest one at SS gets a chain
 # of delay buffers beside it, one buffer for each step of delay it lacks.
+# Every round balances them again: in run top_route_8 the full reroutes left
+# them 29.5 to 30.5 ps apart after a balance in round 1 alone, against a
+# target of 30 ps.
 set added 0
-if {$round == 1} {
-    set arrivals [slice_arrivals ss]
-    set goal [tcl::mathfunc::max {*}[dict values $arrivals]]
-    dict for {pin arrival} $arrivals {
-        set count [expr {int(($goal - $arrival) / $eco_delay_step + 0.5)}]
-        if {$goal - $arrival <= $slice_pin_tolerance || $count == 0} { continue }
-        lassign [split $pin /] inst term
-        set box [[[$block findInst $inst] findITerm $term] getBBox]
-        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-        for {set step 0} {$step < $count} {incr step} {
-            insert_buffer -buffer_cell $slice_delay_buffer -load_pins [get_pins $pin] -location $location \
-                -buffer_name core_clk_eco_delay_[incr added]
-        }
-        puts [format "%s: %.1f ps before the latest pin, %d delay buffers" $pin [expr {$goal - $arrival}] $count]
+set arrivals [slice_arrivals ss]
+set goal [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {pin arrival} $arrivals {
+    set count [expr {int(($goal - $arrival) / $eco_delay_step + 0.5)}]
+    if {$goal - $arrival <= $slice_pin_tolerance || $count == 0} { continue }
+    lassign [split $pin /] inst term
+    set box [[[$block findInst $inst] findITerm $term] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $slice_delay_buffer -load_pins [get_pins $pin] -location $location \
+            -buffer_name core_clk_eco_delay_${round}_[incr added]
     }
+    puts [format "%s: %.1f ps before the latest pin, %d delay buffers" $pin [expr {$goal - $arrival}] $count]
 }
 
 # ------------------------------------------------------------------------------
