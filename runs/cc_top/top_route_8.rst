@@ -119,11 +119,13 @@ take that path into account.
 
 Port skew. The earliest and the latest port registers after round 2 are
 all flops of the egress output buffer (``u_egress/out_entry``), from
-758.9 to 844.9 ps at SS. Their entries sit behind clock gates, and the
-tree leaves the gated branches up to 86 ps apart. The ECO leaves port
-registers out of its clock delays, so nothing brings them back within 5%
-of the period of the mean clock arrival, which sign-off takes over every
-register (777.7 ps at SS).
+758.9 to 844.9 ps at SS. This record first said that they sit behind clock
+gates; they do not. The latest of them hang on five leaf buffers that the
+tree fed from a branch far off, while leaves 1 to 3 um away drove their
+registers at 790 ps (record ``cc_top/eco3_trial_3.rst``, section 2). The
+ECO leaves port registers out of its clock delays, so nothing brings them
+back within 5% of the period of the mean clock arrival, which sign-off
+takes over every register (777.7 ps at SS).
 
 Hold at FF. The last misses of rounds 1 and 2 are the ingress pin
 registers (``u_ingress/ready[0]`` at -7.0 ps after round 1), on budgeted
