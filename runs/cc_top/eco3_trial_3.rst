@@ -82,3 +82,33 @@ register, which the flow never delayed. The flow of 210d992 lets a port
 register take delay up to 30 ps past the mean (``eco_port_late``) and any
 other register up to 80 ps (``eco_late_cap``), and balances the slice
 clock pins in every round (1e194f9).
+
+5 eco3_trial_4
+==============
+
+Run ``eco3_trial_4`` ran round 3 of 210d992 in the same way on the same
+database (2,534 s at 4 threads). Against ``eco3_trial_3`` it balances the
+slice clock pins in round 3 too, lets port registers take clock delay up
+to 30 ps past the mean and other registers up to 80 ps.
+
+==================== ============ ======== ======== ============ ============ ==========
+Point                Setup SS     Hold SS  Hold FF  Slice pins   Port skew    Port skew
+                     (TNS)                          SS spread    SS           FF
+==================== ============ ======== ======== ============ ============ ==========
+Before (round 2)     -11.9 (-157) +10.0    -0.6     29.5         67.8         58.0
+After                -1.7 (-3.1)  +14.1    +1.2     22.2         31.1         24.3
+==================== ============ ======== ======== ============ ============ ==========
+
+The round put one delay buffer ahead of four slice clock pins, moved the
+same five leaves, delayed 26 of the 40 registers that missed setup,
+inserted 92 hold buffers and routed 276 nets from 3,676 markers to 0 in 6
+passes. Its setup repair found no endpoint to repair on its own estimates.
+
+The misses left are six input-pin registers of ``u_ingress`` (-1.9 ps at
+``ready[0]`` from ``ack0_valid``, -0.8 to -0.1 ps at ``pin_desc``). A query
+of the routed result read their paths: the input budget of 693 ps counts
+from the reference register's late clock (828.7 ps) while the capture clock
+is taken early (737.5 ps), and the rest of the cycle goes to up to ten
+``BUFx2`` hold buffers that the flow put on the pin for hold at FF. Their
+clocks arrive 11 ps after the mean, so the bound of 30 ps left less than
+one 20 ps step of room.
