@@ -75,6 +75,7 @@ top_route_7    cc_top       ECO round 2       -8.8      -47         +2.4      0 
 top_route_8    cc_top       GDS, sign-off     -15.2     -61         +0.0      0          0      8,725      b0285b7
 eco3_trial_1   cc_top       ECO round 3 trial -9.2      -42         -0.1      n/a        0      n/a        db8c657
 eco3_trial_3   cc_top       ECO round 3 trial -10.3     -65         +1.1      n/a        0      n/a        5982ed0
+eco3_trial_4   cc_top       ECO round 3 trial -1.7      -3.1        +1.2      n/a        0      n/a        210d992
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -125,4 +126,6 @@ Run ``eco3_trial_3`` ran round 3 of 5982ed0, which moves late leaves of
 port registers, on the database of ``top_route_8`` after round 2; its row
 gives the flow's figures on extracted parasitics (hold at FF), and its port
 skew fell from 67.8 to 31.0 ps at SS (record ``cc_top/eco3_trial_3.rst``).
+Run ``eco3_trial_4`` ran round 3 of 210d992 on the same database (same
+record, section 5).
 
