@@ -260,14 +260,16 @@ balance_port_leaves
 # setup by up to 60 ps, while the paths that leave them have 100 ps and more
 # to spare. Each core_clk register that misses setup gets delay buffers ahead
 # of its clock pin, one for each whole step of delay it lacks, as long as its
-# own paths out keep the margin. A register on the ports stays within
-# eco_port_late of the mean register arrival, against sign-off's 53.3 ps (run
-# top_route_6 broke that limit with 20 of them delayed without a bound), and
-# any other within eco_late_cap: in run top_route_8 a bound of 40 ps left the
-# row 1 station's slice_ack_desc registers at -10.3 ps with 650 ps to spare
-# after them.
+# own paths out keep the margin and its clock stays within eco_late_cap of
+# the mean register arrival: in run top_route_8 a bound of 40 ps left the row
+# 1 station's slice_ack_desc registers at -10.3 ps with 650 ps to spare after
+# them. Registers on the ports keep their clocks. Run top_route_6 broke
+# sign-off's port skew with 20 of them delayed, and run top_route_9, which let
+# them take delay up to 30 ps past the mean, took the input-pin registers of
+# u_ingress to -17.2 ps of hold at FF, where the budgeted pins leave a narrow
+# window, and their skew to 50.9 ps.
 proc delay_late_registers {step} {
-    global block dbu slice_delay_buffer eco_delay_step eco_skew_margin eco_port_late eco_late_cap eco_skew_steps
+    global block dbu slice_delay_buffer eco_delay_step eco_skew_margin eco_late_cap eco_skew_steps
     global port_clock_pins
     set mean [register_mean ss]
     # Path objects do not survive the next search, so the endpoints are read first.
@@ -282,7 +284,7 @@ proc delay_late_registers {step} {
         set cell [get_cells -of_objects $pin]
         set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
         if {[llength $clock_pin] != 1 || [get_property $cell ref_name] eq $::slice_name} { continue }
-        set cap [expr {[dict exists $port_clock_pins [get_full_name $cell]] ? $eco_port_late : $eco_late_cap}]
+        if {[dict exists $port_clock_pins [get_full_name $cell]]} { continue }
         set vertex_arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
         if {![dict exists $vertex_arrivals core_clk ss]} { continue }
         set arrival [sta::time_sta_ui [dict get $vertex_arrivals core_clk ss]]
@@ -294,7 +296,7 @@ proc delay_late_registers {step} {
         # Rounding the need down left misses under one step untouched (run
         # top_route_8: -15.2 ps into u_spine_north, with 675 ps to spare after).
         set need [expr {int(ceil(-$slack / double($eco_delay_step)))}]
-        set room [expr {min($out - $eco_skew_margin, $mean + $cap - $arrival)}]
+        set room [expr {min($out - $eco_skew_margin, $mean + $eco_late_cap - $arrival)}]
         set count [expr {min($need, int(floor($room / $eco_delay_step)), $eco_skew_steps)}]
         if {$count < 1} { continue }
         lassign [[sta::sta_to_db_inst $cell] getLocation] x y

@@ -15,9 +15,9 @@ set eco_port_window      15
 set eco_port_radius      40
 set eco_port_moves       2
 # Latest clock arrival past the mean register arrival at SS for a register
-# off the ports that gets delay buffers for setup; registers on the ports
-# keep within eco_port_late. This replaces eco_port_skew of settings.tcl,
-# which stays there unread until the stages before the ECO are rebuilt.
+# that gets delay buffers for setup (registers on the ports get none). This
+# replaces eco_port_skew of settings.tcl, which stays there unread until the
+# stages before the ECO are rebuilt.
 set eco_late_cap         80
 
 # Cells within this distance in um of a pin that stopped detailed routing on
