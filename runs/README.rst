@@ -76,6 +76,7 @@ top_route_8    cc_top       GDS, sign-off     -15.2     -61         +0.0      0 
 eco3_trial_1   cc_top       ECO round 3 trial -9.2      -42         -0.1      n/a        0      n/a        db8c657
 eco3_trial_3   cc_top       ECO round 3 trial -10.3     -65         +1.1      n/a        0      n/a        5982ed0
 eco3_trial_4   cc_top       ECO round 3 trial -1.7      -3.1        +1.2      n/a        0      n/a        210d992
+top_route_9    cc_top       ECO; sign-off cut -3.7      -7.0        -17.2     n/a        0      n/a        210d992
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -128,4 +129,9 @@ gives the flow's figures on extracted parasitics (hold at FF), and its port
 skew fell from 67.8 to 31.0 ps at SS (record ``cc_top/eco3_trial_3.rst``).
 Run ``eco3_trial_4`` ran round 3 of 210d992 on the same database (same
 record, section 5).
+Run ``top_route_9`` is ``make signoff`` of 210d992 in a build folder that
+held the slice and the top stages up to routing of ``top_route_8``, so make
+reran the ECO rounds and the sign-off steps alone; it was stopped in the
+top's sign-off, and its row gives the flow's figures after round 3 (hold at
+FF, record ``cc_top/top_route_9.rst``).
 
