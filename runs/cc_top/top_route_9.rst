@@ -31,7 +31,7 @@ The ECO of 210d992, against that of ``top_route_8``, in every round:
   and the scan-enable nets.
 
 The slice's sign-off gave SIGNOFF PASS with 28 checks passed (00:20), the
-same figures as in ``top_route_8``. The run was stopped at 01:57, during the
+same figures as in ``top_route_8``. The run was stopped at about 01:53, during the
 top's sign-off, once the ECO's own figures (section 2) showed hold at FF
 17.2 ps short: sign-off had passed ``size``, ``placement``, ``structure``,
 ``design``, ``grid``, ``parasitics`` and ``electrical`` by then.
