@@ -112,3 +112,64 @@ is taken early (737.5 ps), and the rest of the cycle goes to up to ten
 ``BUFx2`` hold buffers that the flow put on the pin for hold at FF. Their
 clocks arrive 11 ps after the mean, so the bound of 30 ps left less than
 one 20 ps step of room.
+
+6 Sign-off of eco3_trial_4
+==========================
+
+The final database of ``eco3_trial_4`` was signed off by hand in a clone of
+5a40383 whose build folder held the slice and the top of ``top_route_8``
+with the final database, DEF, netlist and parasitics of ``eco3_trial_4``
+in place of its own: ``make top-gds`` streamed its GDS (with the ECO
+databases marked old, so that make did not rebuild them), then
+``signoff run signoff/cc_top.toml -j 4`` from 01:56:40, and ``make
+targets-signoff`` and ``make flat-timing`` on that run's parasitics beside
+it, with the slice's sign-off folder of ``top_route_8``. The database comes
+from rounds 1 and 2 of b0285b7 and round 3 of 210d992, so no one commit
+builds it; it shows where the flow stands, and no clean-checkout result
+stands behind it.
+
+Verdicts of the sign-off checks (drc in section 7):
+
+- ``slack`` OPEN, 27 of 30 items: setup -0.62 ps at func/SS on one endpoint
+  (``ack0_valid`` into ``u_ingress/ready[0]``), hold -2.14 ps at FF in func
+  and shift on two endpoints (``ready[0]`` and ``pin_valid[0]`` at -0.7 ps,
+  TNS -2.85 ps).
+- ``clocks`` FAIL on one item only: nothing fails any more under the
+  pending row ``cc_top:clocks``, which sign-off then asks to remove. Port
+  skew, clock slew and the tree pass at every corner.
+- Every other check run so far passed: size, placement, structure, design,
+  grid, equiv, macros, crossings, power, parasitics, electrical, corners,
+  lvs, coverage, routing, rtl, exceptions, constrained, sdc, bench, ir,
+  gatesim and mutants.
+
+``make targets-signoff`` passed every target: slice clock spread 23.2 ps
+at SS (limit 30), insertion 895.6 ps, top clock slew 207.3 ps, SLVT 2.44%
+(top) and 0.56% (slice), row channels 4.05 um, pin window 115.8 um.
+
+``make flat-timing`` failed:
+
+============= ============= ============
+Mode, corner  Setup WNS     Hold WNS
+============= ============= ============
+func SS       -38.95        +14.14
+func FF       +102.49       -1.05
+shift SS      +4,035.19     +14.14
+shift FF      +4,311.03     -1.05
+============= ============= ============
+
+The setup misses are the input-pin registers of ``u_ingress``
+(``ready[0]``, ``pin_desc``), whose input delays flat timing counts from
+the mean clock arrival of every register, the 60,584 inside the slices
+included; the top's own SDC counts them from the mean of the top's
+registers, since the slices are hardened blocks there. The hold miss is
+``u_slice5/u_issue.port_desc[43]`` (-1.05 ps), a pin register of the
+slice on ``ack_desc``.
+
+The endpoint that misses both setup and hold at the top's sign-off,
+``u_ingress/ready[0]``, has a single data path from ``ack0_valid``
+(input buffer, ``AND2``, ``AND3``, an ``HB4xp67`` and a ``BUFx2`` hold cell,
+``AOI211``). Its setup at SS and its hold at FF are set by the same path
+against the port budget, so more delay on it or on its clock moves one
+miss into the other: between the budget's minimum and maximum and the
+derates on the reference register's clock and on its own, the window is
+about 2.8 ps short.
