@@ -31,8 +31,12 @@ Each figure names the run that made it. Run `top_route_8` is `make signoff`
 from a clean checkout of b0285b7 (run record top_route_8): the sign-off of
 each level (extracted parasitics, propagated clocks, every mode at SS, TT
 and FF), the target checks on sign-off's parasitics, the scan shift
-simulation and flat timing. The CI trial is `.ci/run` on a clean clone of
-db8c657 with an empty HOME.
+simulation and flat timing. Rows that name `eco3_trial_4` give the sign-off,
+target checks and flat timing of that run's final database, which rounds 1
+and 2 of b0285b7 and round 3 of 210d992 built by hand on the routed top of
+`top_route_8`, signed off at 5a40383 (run record eco3_trial_3, section 6);
+no one commit builds that database. The CI trial is `.ci/run` on a clean
+clone of fb29bb5 with an empty HOME.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -60,21 +64,21 @@ db8c657 with an empty HOME.
 | Top global routing overflow | none | 0 | top_route_8 | b0285b7 |
 | Top detailed routing | no marker | 0 after 7 passes, 0 after each ECO round, no DRT-1231 | top_route_8 | b0285b7 |
 | Top setup before the ECO, SS | within about 20 ps | -33.2 ps (flow's figure) | top_route_8 | b0285b7 |
-| Top setup, extracted, SS | not negative | -15.2 ps at func/SS, 15 endpoints, TNS -61.4 ps | top_route_8, top sign-off | b0285b7 |
-| Top hold, every mode and corner | not negative | pass | top_route_8, top sign-off | b0285b7 |
+| Top setup, extracted, SS | not negative | -0.62 ps at func/SS, 1 endpoint (`u_ingress/ready[0]`); top_route_8: -15.2 ps, 15 endpoints | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
+| Top hold, every mode and corner | not negative | -2.14 ps at FF, 2 endpoints (`u_ingress/ready[0]`, `pin_valid[0]`); top_route_8: pass | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
 | Top slew | Liberty's 0.32 ns | pass | top_route_8, top sign-off | b0285b7 |
-| Top port skew of `core_clk` | at most 53.3 ps | 67.9 ps SS, 62.0 ps TT, 58.5 ps FF | top_route_8, top sign-off | b0285b7 |
+| Top port skew of `core_clk` | at most 53.3 ps | pass at SS, TT and FF (flow: 31.1 ps SS, 24.3 ps FF); top_route_8: 67.9 ps SS | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
 | Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 250,121 markers in 17 rules that stock blocks break too, 555 of 2,772 windows), pass | top_route_8, top sign-off | b0285b7 |
 | Top IR drop, VDD / VSS | at most 2% each | 1.845% / 1.501% | top_route_8, top sign-off | b0285b7 |
 | Top power, TT workload | recorded | 370.9 mW | top_route_8, top sign-off | b0285b7 |
-| Clock spread at the eight slices | at most 30 ps | 30.2 ps at SS, insertion 881.3 ps | top_route_8, `make targets-signoff` | b0285b7 |
-| Flat timing, both levels | no violation | func setup -28.85 ps at SS (input `ack0_valid` into `u_ingress/ready[0]`), hold -0.23 ps at FF (into `u_slice5/u_issue.port_desc[80]`) | top_route_8, `make flat-timing` | b0285b7 |
+| Clock spread at the eight slices | at most 30 ps | 23.2 ps at SS, insertion 895.6 ps; top_route_8: 30.2 ps | eco3_trial_4, `make targets-signoff`; top_route_8 | 5a40383 (layout by hand); b0285b7 |
+| Flat timing, both levels | no violation | func setup -38.95 ps at SS (input-pin registers of `u_ingress`), hold -1.05 ps at FF (into `u_slice5/u_issue.port_desc[43]`); top_route_8: -28.85 ps, -0.23 ps | eco3_trial_4, `make flat-timing`; top_route_8 | 5a40383 (layout by hand); b0285b7 |
 | Top SLVT share | at most 32% | 2.44% | top_route_8, `make targets-signoff` | b0285b7 |
 | Top row channels | at most 10 um | 4.05 um | top_route_8, `make targets-signoff` | b0285b7 |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_8, `make targets-signoff` | b0285b7 |
 | Top scan shift | every chain | 16 chains, 70,993 flops, 60 lockup latches, SCAN PASS (Verilator) | top_route_8, `make scan` | b0285b7 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; open: `slack`, `clocks`; failed: `electrical` on a stale pending row only and `record` on two figures recorded from `top_route_6` (both renewed since) | top_route_8 | b0285b7 |
-| `make test` | passes | 7 passed, 0 failed, 25m43s | CI trial | db8c657 |
+| `make test` | passes | 7 passed, 0 failed, 29m07s | CI trial | fb29bb5 |
 
 ## Test command
 
@@ -143,60 +147,71 @@ integration notes.
 
 ## Status
 
-The design is not signed off. The slice is: its whole sign-off in run
-`top_route_8` gave SIGNOFF PASS with 28 checks passed, and so did a
-`signoff run --release` of the same layout. The top's sign-off in that run
-gave SIGNOFF FAIL with 26 checks passed. `slack` (setup) and `clocks` (port skew) are open on their pending rows. `electrical` failed only on the pending row of `top_route_6`, under which nothing failed any more, and `record` failed because the cell area and the timed endpoints had moved from the figures recorded for `top_route_6`. The pending row is removed and the cc_top rows of `runs/signoff.csv` renewed from this layout with `signoff run ... --record` (run record top_route_8, section 6), but the whole top sign-off has not been run again with them, so a verdict of SIGNOFF OPEN is not measured. Its misses stand in `signoff/pending` with their figures,
-and the causes found so far are given in run record top_route_8, section 4.
+The design is not signed off. The slice is: its whole sign-off gave SIGNOFF
+PASS with 28 checks passed in runs `top_route_8` and `top_route_9`, and
+`signoff run --release` of that layout passed too in `top_route_8`. The last
+clean-checkout run of the top, `top_route_8` (b0285b7), gave SIGNOFF FAIL
+with 26 checks passed (run record top_route_8).
 
-Against the last clean-checkout run before it (`top_route_6`, a42dcce), run
-`top_route_8` closed the following:
+The ECO was changed since (5982ed0 to 5a40383, flow notes section 10): every
+round balances the slice clock pins, moves leaf buffers whose port
+registers arrive more than 30 ps after the mean register arrival to a leaf
+net near the mean, and delays the clocks of late registers off the ports in
+whole steps rounded up, to at most 80 ps past the mean; round 3 also
+repairs setup. These runs judged the changes, none of them from a clean
+checkout (runs table and records):
 
-- Hold: met in every mode and corner at sign-off, where `top_route_6` missed
-  by 6.4 ps at FF.
-- Slew: no pin over the limit, where `top_route_6` had one at 0.361 ns.
-  Repair at placement keeps a 20% slew and capacitance margin.
-- The egress output buffer (88b3211) took `upd*_ready` off the 192-bit data
-  select, which set the worst setup path of `top_route_6` (-18.4 ps on 135
-  endpoints, TNS -709 ps). Setup now misses by 15.2 ps on 15 endpoints (TNS
-  -61.4 ps) on another path.
-- Hold cells before the ECO fell from 17,138 to 2,953 (scan chains by clock
-  branch with lockup latches, delay cells off the budgeted pins, the tree's
-  clustering ratio).
+- `eco3_trial_3` and `eco3_trial_4`: round 3 of 5982ed0 and of 210d992 by
+  hand on the database of `top_route_8` after round 2. Port skew fell from
+  67.8 to 31.1 ps at SS and the slice clock spread from 29.5 to 22.2 ps,
+  setup from -11.9 to -1.7 ps, with FF hold at +1.2 ps (flow's figures).
+- Sign-off of the final database of `eco3_trial_4`, which rounds 1 and 2 of
+  b0285b7 and round 3 of 210d992 built, signed off at 5a40383 by hand:
+  `slack` open only on `u_ingress/ready[0]` (setup -0.62 ps at SS, hold
+  -2.14 ps at FF), `clocks` failing only because nothing fails under its
+  pending row any more, every other check passed but `drc`, which is in
+  record eco3_trial_3, section 7; every target passed; flat timing failed
+  (record eco3_trial_3, section 6).
+- `top_route_9`: `make signoff` of 210d992 on the stages of `top_route_8` up
+  to routing. 210d992 let port registers take clock delay, which took the
+  input-pin registers to -17.2 ps of hold at FF, so the run was stopped in
+  the top's sign-off and 5a40383 leaves port registers out again.
+- `top_route_10`: the ECO rounds of 5a40383 on the same stages (`make
+  top`). Port skew stayed near 20 ps at both corners and the slice clock
+  pins ended 17.7 ps apart, but after round 3, whose route stopped twice on
+  DRT-1231 and passed on the second retry, FF hold read -15.9 ps (TNS
+  -1,676 ps) on the input-pin registers and setup -6.7 ps, on the flow's
+  own figures. Their capture clocks and the mean register arrival did not
+  move; the reference register that the SDC picks nearest the mean is the
+  suspect, not traced. No sign-off ran on it.
 
 The following stay open:
 
-- Top setup, -15.2 ps at func/SS. The worst paths run from the ingress skid
-  at the foot to the north spine stage beside row 2, whose clock the tree
-  delivers 120 to 150 ps before the foot registers', and into the row 1
-  station's `slice_ack_desc` inputs. The routed top read -33.2 ps before the
-  ECO, 13 ps beyond the goal of about 20 ps.
-- Port skew of `core_clk`, 67.9 ps at SS, 62.0 ps at TT and 58.5 ps at FF
-  against 53.3 ps. Every port register over the limit is a flop of the egress
-  output buffer, whose entries sit behind clock gates that the tree leaves up
-  to 86 ps apart. The ECO leaves port registers out of its clock delays and
-  does not balance them either.
-- Flat timing: func setup -28.85 ps at SS on the input `ack0_valid` into
-  `u_ingress/ready[0]`, where flat timing counts the input delay from the
-  mean of every register including the slices' (854.5 ps against 777.7 ps
-  for the top alone), and hold -0.23 ps at FF into a pin register of
-  `u_slice5`, the 4 to 6 ps that flat timing reads worse than the slice
-  alone. Each slice port's flat slacks are in run record top_route_8 beside
-  the rebudget, which stands.
-- The slice clock pins spread 30.2 ps at SS on sign-off's parasitics, over
-  the 30 ps of the specification (`make targets-signoff`).
-- Hold cells: 7,419 in the routed top, 4,466 of them from the three ECO
-  rounds. At global routing of run `top_grt_6`, 3,085 of 6,412 hold cells
-  were buffer chains on the budgeted input pins, where the SDC's input
-  delays count from a reference register whose clock path gets no
-  reconvergence credit, so the 5% derate on both clock paths must be made
-  up with delay on each pin (run record top_grt). The cells of
-  `top_route_8` were not split so.
-- The ECO's round 3 now routes only its changed nets and the scan-enable
-  nets (db8c657, run record eco3_trial_1). On the database of `top_route_7`
-  after round 2 this kept FF hold at -0.1 ps, where a full reroute left
-  -2.5 ps. `top_route_8` ran before that change, with a full reroute in every
-  round, and no clean-checkout run has used it.
+- `u_ingress/ready[0]` (`cc_top:slack`): its one data path from
+  `ack0_valid` runs through three gates and two hold cells, and its setup
+  at SS and hold at FF are set by that path against the port budget, so
+  delay on the path or on its clock only trades one miss for the other; the
+  window is about 2.8 ps short. A register of `ack0_valid` at the pin, or
+  a shorter path into `ready[0]`, would widen it: an RTL change.
+- Flat timing: setup -38.95 ps at SS on the input-pin registers, because
+  flat timing counts their input delays from the mean of every register,
+  the 60,584 inside the slices included, where the top's own SDC counts
+  them from the mean of the top's registers; and hold -1.05 ps at FF into
+  a pin register of `u_slice5`, more than the 4 to 6 ps by which flat
+  timing has read slice hold worse than the slice alone. Each slice port's
+  flat slacks on `top_route_8` are in its record beside the rebudget, which
+  stands.
+- No clean-checkout `make signoff` of 5a40383 has run. The causes fixed by
+  the ECO (port leaves fed from far branches, the slice pins' spread) sit
+  in the tree stage, which the ECO repairs after routing.
+- Hold cells: 7,419 in the routed top of `top_route_8`, 4,466 of them from
+  the three ECO rounds. At global routing of run `top_grt_6`, 3,085 of
+  6,412 hold cells were buffer chains on the budgeted input pins, where the
+  SDC's input delays count from a reference register whose clock path gets
+  no reconvergence credit, so the 5% derate on both clock paths must be
+  made up with delay on each pin (run record top_grt).
+- The routed top read -33.2 ps of setup before the ECO in `top_route_8`,
+  13 ps beyond the goal of about 20 ps.
 - Repeatability: the top stages of b0285b7 built a second time from the
   same synthesis gave byte-equal databases up to placement, and equal DEF
   (routed wires included), guides and instance and pin order through
@@ -204,7 +219,10 @@ The following stay open:
   detailed placement on the databases differ in 64 to 66 bytes of one table
   that DEF does not show, which was not traced, and the ECO rounds were not
   built twice (run record top_route_8, section 5).
-- Run time: `make signoff` reached the top's sign-off after 220 minutes, where `top_route_6` took 328 minutes to the same point. The whole run still took 379 minutes against 357, because its three ECO rounds each routed the whole top again (32 to 35 minutes each) and the top's `drc` check took 133 minutes.
+- Run time: `top_route_8` took 379 minutes, its three ECO rounds each
+  routing the whole top (32 to 35 minutes each) and the top's `drc` check
+  133 minutes. Round 3 now routes only its changed nets (24 minutes in
+  `top_route_9`); rounds 1 and 2 still route the whole top.
 - The VDD bumps of the east edge column share feed points with their
   neighbours in `signoff/cc_top_power.toml` (112 distinct VDD pads against
   128 for VSS), written so by `flow/top/3_pdn.tcl`.
@@ -242,33 +260,29 @@ the top built on it is 358.56 x 767.61 um (the specification, section 9).
 
 ## Release 1.0
 
-Release 1.0 has not been made, because the top is not signed off. The
-release candidate is commit b0285b7, built and judged by run
-`top_route_8` (`make signoff` from a clean checkout, 16:18 to 22:37, ending with
-`make signoff: failed: signoff-top targets-signoff flat-timing`). The commits after it (up to this README's) change
-documents, records, `signoff/pending`, `runs/signoff.csv`, the tools that
-read a finished run (`make unit-cells`, `make unit-pictures`, `make
-integration-figures`, `make flat-ports`) and the ECO's round 3 (db8c657),
-which no clean-checkout run has used. The verdicts of the candidate are
-given in the following table.
+Release 1.0 has not been made, because the top is not signed off. No
+commit is a release candidate: the last clean-checkout run, `top_route_8`
+of b0285b7, left the top at SIGNOFF FAIL, and the ECO of 5a40383 that
+comes closest has been judged only on databases built partly by hand or
+from the stages of that run (Status). Its verdicts:
 
 | Item | Result |
 |---|---|
-| `cc_slice` sign-off | SIGNOFF PASS, 28 passed |
-| `cc_slice` `signoff run --release` | SIGNOFF PASS, 28 passed |
-| `cc_top` sign-off | SIGNOFF FAIL, 26 passed; open: `slack`, `clocks`; failed: `electrical`, `record` (project files, renewed since) |
-| `cc_top` `signoff run --release` | not run: a release run allows no open item, and the top's sign-off has three |
-| `make targets-signoff` | failed on the slice clock spread (30.2 ps against 30 ps), every other target passed |
-| `make scan` | SCAN PASS on both levels |
-| `make flat-timing` | failed: func setup -28.85 ps at SS, hold -0.23 ps at FF |
-| `make views`, `make views-check` | 19 views, 773,265,950 bytes, check passed |
-| `make test` (CI trial, db8c657) | 7 passed, 0 failed |
+| `cc_slice` sign-off | SIGNOFF PASS, 28 passed (top_route_8, top_route_9) |
+| `cc_slice` `signoff run --release` | SIGNOFF PASS, 28 passed (top_route_8) |
+| `cc_top` sign-off | top_route_8: SIGNOFF FAIL, 26 passed; database of eco3_trial_4: `slack` open on one path, `clocks` failed on its stale pending row only (record eco3_trial_3) |
+| `cc_top` `signoff run --release` | not run: a release run allows no open item |
+| `make targets-signoff` | top_route_8: failed on the slice clock spread (30.2 ps); database of eco3_trial_4: every target passed |
+| `make scan` | SCAN PASS on both levels (top_route_8) |
+| `make flat-timing` | failed on both (record eco3_trial_3, section 6) |
+| `make views`, `make views-check` | 19 views, 773,265,950 bytes, check passed (top_route_8) |
+| `make test` (CI trial, fb29bb5) | 7 passed, 0 failed, 29m07s |
 
-The following stay open at the candidate:
+The following stay open:
 
-- Top setup (`cc_top:slack`), port skew (`cc_top:clocks`), flat timing and
-  the slice clock spread, each with its figure in `signoff/pending` and its
-  cause under Status.
+- Top setup and hold on one path (`cc_top:slack`) and flat timing, each
+  with its figure in `signoff/pending` and its cause under Status, and a
+  clean-checkout run of the ECO of 5a40383.
 - The top's `--release` run, which was not started.
 - Surviving mutants argued unobservable instead of tested, listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
