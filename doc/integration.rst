@@ -495,7 +495,14 @@ alone. The rebudget stands.
   ingress skid at the foot to the north spine stage, and the port skew of
   ``core_clk`` (67.9 ps at SS, 62.0 ps at TT and 58.5 ps at FF against
   53.3 ps) on the flops of the egress output buffer. Hold, slew, DRC, LVS
-  and IR drop pass.
+  and IR drop pass. The views of this document are those of that run.
+- The ECO was changed since. A sign-off by hand of a database that it
+  built in part (run record eco3_trial_3, section 6) left only the input
+  ``ack0_valid`` into ``u_ingress/ready[0]`` open (setup -0.62 ps at SS,
+  hold -2.14 ps at FF), with port skew, the slice clock spread (23.2 ps)
+  and every target met; flat timing failed there with setup -38.95 ps at
+  SS on the input-pin registers and hold -1.05 ps at FF into ``u_slice5``.
+  No clean-checkout run of that ECO has been made.
 - The slice clock pins of ``top_route_8`` spread 30.2 ps at SS on sign-off's
   parasitics, over the 30 ps of the specification, section 10.1.
 - Flat timing of ``top_route_8`` fails with setup -28.85 ps at SS on the
