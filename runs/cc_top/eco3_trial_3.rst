@@ -173,3 +173,20 @@ against the port budget, so more delay on it or on its clock moves one
 miss into the other: between the budget's minimum and maximum and the
 derates on the reference register's clock and on its own, the window is
 about 2.8 ps short.
+
+7 Verdict of that sign-off
+==========================
+
+The sign-off ended at 04:30 after 9,046 s of ``drc`` with its own last
+lines::
+
+    PASS  drc          3 of 3 items passed, 9046 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL cc_top (not signed off): 28 passed; failed: clocks; open: slack
+
+``drc`` judged 0 markers (249,926 in 17 rules that stock blocks break too,
+555 of 2,772 windows), ``ir`` read 1.845% on VDD and 1.501% on VSS,
+``power`` 370.96 mW, and ``record`` passed against ``runs/signoff.csv``.
+``clocks`` failed only on the pending row ``cc_top:clocks``, under which
+nothing failed; that row has been removed since, so the same layout would
+now read SIGNOFF OPEN with ``slack`` alone open. That was not run again.

@@ -77,7 +77,7 @@ clone of fb29bb5 with an empty HOME.
 | Top row channels | at most 10 um | 4.05 um | top_route_8, `make targets-signoff` | b0285b7 |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_8, `make targets-signoff` | b0285b7 |
 | Top scan shift | every chain | 16 chains, 70,993 flops, 60 lockup latches, SCAN PASS (Verilator) | top_route_8, `make scan` | b0285b7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; open: `slack`, `clocks`; failed: `electrical` on a stale pending row only and `record` on two figures recorded from `top_route_6` (both renewed since) | top_route_8 | b0285b7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; open: `slack` (one path); failed: `clocks`, only on its stale pending row (removed since); top_route_8: SIGNOFF FAIL, 26 passed | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
 | `make test` | passes | 7 passed, 0 failed, 29m07s | CI trial | fb29bb5 |
 
 ## Test command
@@ -169,9 +169,10 @@ checkout (runs table and records):
   b0285b7 and round 3 of 210d992 built, signed off at 5a40383 by hand:
   `slack` open only on `u_ingress/ready[0]` (setup -0.62 ps at SS, hold
   -2.14 ps at FF), `clocks` failing only because nothing fails under its
-  pending row any more, every other check passed but `drc`, which is in
-  record eco3_trial_3, section 7; every target passed; flat timing failed
-  (record eco3_trial_3, section 6).
+  pending row any more (removed since), and every other check passed,
+  `drc` and `ir` (1.845% / 1.501%) included: SIGNOFF FAIL with 28 passed.
+  Every target passed; flat timing failed (record eco3_trial_3, sections 6
+  and 7).
 - `top_route_9`: `make signoff` of 210d992 on the stages of `top_route_8` up
   to routing. 210d992 let port registers take clock delay, which took the
   input-pin registers to -17.2 ps of hold at FF, so the run was stopped in
