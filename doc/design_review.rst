@@ -77,6 +77,15 @@ C7   serious  ``upd0_ready``, 480 ps after the clock,  Two-entry output buffer p
               run top_route_6 missed setup by 18.4 ps  ``upd*_ready`` loads only the read
               into ``u_egress/out_data[185]``.         pointer, occupancy and valid flip-flops.
                                                        The lock of M5 covers both entries.
+C8   serious  ``ack0_valid`` went through AND gates    ``ack*_valid`` loads one pin register    cc_top_tb runs (the ordering, credit
+              into ``ready``, ``pin_valid`` and the    with no logic or reset ahead of it, as   and skid assertions of cc_ingress in
+              age of port 1's pin entry. Sign-off of   ``ack*_desc`` does. The acceptance is    each) and the bench rows for rate,
+              the final database of run eco3_trial_4   formed after the edge from that register latency and row 3.
+              missed setup by 0.62 ps and hold by      and a copy of the ready shown; ready
+              2.14 ps on ``u_ingress/ready[0]``: the   counts every cycle in which it is high
+              logic left the path no window between    as an acceptance; port 0's pin entry is
+              the port budget and the clock derates.   added to the age of port 1's after the
+                                                       edge.
 ==== ======== ======================================== ======================================== ========================================
 
 2 Checked and found to hold
@@ -90,6 +99,12 @@ credit loop and the split of the IR-drop limit, and found that they hold.
 The cell estimates did not hold. The slice synthesised to 37,868 cells
 against the 26,000 of the plan, so its logic region and outline grew by
 22.8 um in width before RTL freeze (the specification, section 9.1).
+
+The ready count of C8 was worked through for a skid of zero, one and two
+entries with the source sending or not in each cycle, and for a reset: the skid
+never holds more than two entries with the pin entry, and ready differs from
+an exact count only in a cycle in which one entry waits and the source sends
+nothing while ready is high.
 
 The output buffer of C7 was worked through for a stall of one stream with both
 entries full, both streams stalled, ``upd*_ready`` toggling every cycle, a core

@@ -419,6 +419,13 @@ The cells and area of each unit are given in section 9.4.
 ------------------------
 
 ``ack*_ready`` is a flip-flop output and is high when the port's skid has room.
+``ack*_valid`` and ``ack*_desc`` go straight into pin registers with no logic
+ahead of them (section 11.2), so the ingress learns whether a descriptor was
+sent only a cycle later. ``ack*_ready`` therefore counts every cycle in which
+it is high as a sent descriptor: it stays high only while the skid would still
+have room after that. It drops for one cycle when a descriptor waits in the
+skid and the source sends nothing while ready is high, which an exact count
+would not do; at full load the two agree.
 The ingress sends each port's head to its slice on that port's broadcast
 stream when it holds a credit of that slice. At most one descriptor enters a
 slice in a cycle. Descriptors of one connection reach their slice in arrival

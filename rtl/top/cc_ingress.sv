@@ -31,9 +31,15 @@ module cc_ingress (
   // Pin registers
   // --------------------------------------------------------------------------
 
-  // The descriptor pin registers load every cycle. An unsent descriptor is
-  // moved into the skid at the next edge, so no enable is needed at the pins.
+  // The descriptor and valid pin registers load every cycle, with no logic
+  // and no reset ahead of them, since the input budget leaves room for the
+  // pin's wire and hold delay only (specification section 11.2). An unsent
+  // descriptor is moved into the skid at the next edge, so no enable is
+  // needed at the pins. pin_valid is the registered valid qualified by the
+  // ready that was shown in the same cycle, which ready_shown keeps.
   logic [1:0]         ready;
+  logic [1:0]         ready_shown;
+  logic [1:0]         valid_seen;
   logic [1:0]         pin_valid;
   logic [1:0][159:0]  pin_desc;
   logic [1:0][1:0]    pin_older;
@@ -44,8 +50,11 @@ module cc_ingress (
   assign port_desc  = {ack1_desc, ack0_desc};
 
   always_ff @(posedge clk) begin
-    pin_desc <= port_desc;
+    pin_desc   <= port_desc;
+    valid_seen <= port_valid;
   end
+
+  assign pin_valid = valid_seen & ready_shown;
 
   assign ack0_ready = ready[0] && core_rst_n;
   assign ack1_ready = ready[1] && core_rst_n;
@@ -191,20 +200,25 @@ module cc_ingress (
   logic [1:0]      skid_wr;
   logic [1:0][1:0] count_next;
   logic [1:0]      accept;
-  logic [1:0][1:0] arrival_older;
+  logic [1:0][1:0] pin_older_skid;
 
   for (genvar p = 0; p < 2; p++) begin : g_move
     assign pin_move[p]   = pin_valid[p] && !(stream_valid[p] && !head_from_skid[p]);
     assign skid_pop[p]   = stream_valid[p] && head_from_skid[p];
     assign skid_wr[p]    = skid_rd[p] ^ skid_count[p][0];
     assign count_next[p] = skid_count[p] + 2'(pin_move[p]) - 2'(skid_pop[p]);
+    // Used by the ordering assertions only: the logic sees an acceptance a
+    // cycle later, as pin_valid.
     assign accept[p]     = port_valid[p] && ready[p];
   end
 
   // Port 0 wins ties, so a same-cycle arrival on port 0 is older than one on
-  // port 1.
-  assign arrival_older[0] = count_next[1];
-  assign arrival_older[1] = count_next[0] + 2'(accept[0]);
+  // port 1. A port's pin entry is younger than every entry of the other
+  // port's skid, and port 1's pin entry is also younger than port 0's pin
+  // entry of the same cycle. That last term is added after the edge from
+  // pin_valid, so that no logic stands between a valid pin and its register.
+  assign pin_older[0] = pin_older_skid[0];
+  assign pin_older[1] = pin_older_skid[1] + 2'(pin_valid[0]);
 
   for (genvar p = 0; p < 2; p++) begin : g_skid
     localparam int Q = 1 - p;
@@ -213,22 +227,26 @@ module cc_ingress (
 
     assign pin_older_aged = pin_older[p] - 2'(pin_older[p] != 2'd0 && stream_valid[Q]);
 
+    // ready counts the cycle's pin entry as taken whenever ready is high,
+    // since whether the source sends is known only after the edge. It
+    // differs from an exact count only in a cycle in which the source sends
+    // nothing while one entry waits, and then drops ready for one cycle.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pin_valid[p]  <= 1'b0;
-        skid_rd[p]    <= 1'b0;
-        skid_count[p] <= 2'd0;
-        ready[p]      <= 1'b0;
+        ready_shown[p] <= 1'b0;
+        skid_rd[p]     <= 1'b0;
+        skid_count[p]  <= 2'd0;
+        ready[p]       <= 1'b0;
       end else begin
-        pin_valid[p]  <= accept[p];
-        skid_rd[p]    <= skid_rd[p] ^ skid_pop[p];
-        skid_count[p] <= count_next[p];
-        ready[p]      <= enable && (count_next[p] + 2'(accept[p]) <= 2'd1);
+        ready_shown[p] <= ready[p];
+        skid_rd[p]     <= skid_rd[p] ^ skid_pop[p];
+        skid_count[p]  <= count_next[p];
+        ready[p]       <= enable && (count_next[p] + 2'(ready[p]) <= 2'd1);
       end
     end
 
     always_ff @(posedge clk) begin
-      pin_older[p] <= arrival_older[p];
+      pin_older_skid[p] <= count_next[Q];
     end
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
