@@ -31,7 +31,8 @@ GATED_FALL = ('timing_type : combinational_fall;', 'when : "(ENA) + (!ENA * SE)"
 
 PORT_KEYS = ("direction", "bits", "timed", "fed_by", "setup", "hold", "pin_time", "slack_plus_pin_time")
 RESULT_KEYS = ("mode", "corner", "propagated_clocks", "period_ps", "slices", "setup", "hold",
-               "clock_reference_ps", "ports", "problems")
+               "top_ports", "clock_reference_ps", "ports", "problems")
+TOP_PORT_KEYS = ("inputs", "outputs", "names", "setup", "hold")
 
 # A placed database stands in for a final one while none exists. The wire
 # estimate comes from placement, and one file serves both corners.
@@ -145,6 +146,9 @@ def check_result(result, path):
     for key in RESULT_KEYS:
         if key not in result:
             fail(f"{path}: no '{key}'")
+    for key in TOP_PORT_KEYS:
+        if key not in result["top_ports"]:
+            fail(f"{path}: top_ports has no '{key}'")
     for name, record in result["ports"].items():
         for key in PORT_KEYS:
             if key not in record:
@@ -195,6 +199,11 @@ def judge(args):
 
     print(f"{args.mode} {args.corner}: setup WNS {format_ps(result['setup']['wns'])}, "
           f"hold WNS {format_ps(result['hold']['wns'])}, {len(result['ports'])} slice ports, {log}")
+    top = result["top_ports"]
+    worst = {key: "none" if top[key] is None else f"{top[key]['value']:.2f} ps at {top[key]['endpoint']}"
+             for key in ("setup", "hold")}
+    print(f"  top-only port paths ({top['inputs']} inputs, {top['outputs']} outputs; judged by the top's "
+          f"sign-off, not here): setup {worst['setup']}, hold {worst['hold']}")
     for line in failures:
         print(f"  {line}")
     return 1 if failures else 0

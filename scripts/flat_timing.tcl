@@ -218,6 +218,80 @@ set core_clock [sta::find_clock core_clk]
 if {$core_clock eq "NULL"} { fail "no core_clk after $top_sdc" }
 
 # ------------------------------------------------------------------------------
+# Top ports whose paths stay in the top
+# ------------------------------------------------------------------------------
+
+# The top's SDC counts each port's delays from the register nearest the mean
+# clock arrival of the block's registers. At the top's own sign-off the slices
+# are macros and their registers are not counted; flat, their registers are
+# most of the design and their later clocks move the mean and the reference
+# register with it (sign-off of eco3_trial_4's database: -38.95 ps of setup
+# on the input-pin registers here, met at the top). A port whose paths start
+# or end only at top registers runs through top cells and the top's
+# parasitics alone, which the top's sign-off times against the top's own
+# reference. Those paths are reported here and do not judge the flat run;
+# every port path that reaches into a slice stays judged.
+set slice_names {}
+foreach inst $slices { dict set slice_names [get_full_name $inst] 1 }
+
+proc in_slice {pin} {
+    global slice_names
+    return [dict exists $slice_names [lindex [split [get_full_name $pin] /] 0]]
+}
+
+set top_inputs {}
+foreach port [all_inputs -no_clocks] {
+    set inside 0
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[in_slice $pin]} { set inside 1; break }
+    }
+    if {!$inside} { lappend top_inputs $port }
+}
+set top_outputs {}
+foreach port [all_outputs] {
+    set inside 0
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[in_slice $pin]} { set inside 1; break }
+    }
+    if {!$inside} { lappend top_outputs $port }
+}
+if {![llength $top_inputs] || ![llength $top_outputs]} {
+    fail "no top-only port found ([llength $top_inputs] inputs, [llength $top_outputs] outputs)"
+}
+
+# The worst path of one kind: {slack endpoint}, or {} without a constrained path.
+proc worst_path {args} {
+    set worst {}
+    foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {![usable $slack]} continue
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    return $worst
+}
+
+# Paths from the ports of both clocks ask the timer for a common period of
+# core_clk and fabric_clk, which have none (STA-1010); the SDC keeps the two
+# clocks apart.
+sta::suppress_msg 1010
+set top_port_worst {}
+foreach {key delay} {setup max hold min} {
+    set worst {}
+    foreach found [list [worst_path -path_delay $delay -from $top_inputs] \
+                        [worst_path -path_delay $delay -to $top_outputs]] {
+        if {[llength $found] && (![llength $worst] || [lindex $found 0] < [lindex $worst 0])} { set worst $found }
+    }
+    dict set top_port_worst $key $worst
+}
+sta::unsuppress_msg 1010
+set_false_path -from $top_inputs
+set_false_path -to $top_outputs
+puts [format "top-only ports: %d inputs, %d outputs, setup %s, hold %s (judged by the top's sign-off)" \
+    [llength $top_inputs] [llength $top_outputs] [dict get $top_port_worst setup] [dict get $top_port_worst hold]]
+
+# ------------------------------------------------------------------------------
 # Whole-design slack
 # ------------------------------------------------------------------------------
 
@@ -439,6 +513,13 @@ foreach port [lsort [dict keys $ports]] {
     lappend port_lines "    [json_string $port]: \{[join $fields {, }]\}"
 }
 
+proc json_top_worst {entry} {
+    if {![llength $entry]} { return null }
+    return "\{\"value\": [json_number [lindex $entry 0]], \"endpoint\": [json_string [lindex $entry 1]]\}"
+}
+set top_port_names [lsort [lmap port [concat $top_inputs $top_outputs] {regsub {\[\d+\]$} [get_full_name $port] ""}]]
+set top_port_line "\{\"inputs\": [llength $top_inputs], \"outputs\": [llength $top_outputs], \"names\": \[[join [lmap name [lsort -unique $top_port_names] {json_string $name}] {, }]\], \"setup\": [json_top_worst [dict get $top_port_worst setup]], \"hold\": [json_top_worst [dict get $top_port_worst hold]]\}"
+
 set reference_lines [lmap owner [dict keys $reference] {
     format "    %s: %s" [json_string $owner] [json_number [dict get $reference $owner]]
 }]
@@ -458,6 +539,7 @@ puts $stream "  \"physical_only_cells\": $physical,"
 puts $stream "  \"drivers_without_load\": $unloaded,"
 puts $stream "  \"setup\": \{\"wns\": [json_number $setup_wns], \"tns\": [json_number $setup_tns]\},"
 puts $stream "  \"hold\": \{\"wns\": [json_number $hold_wns], \"tns\": [json_number $hold_tns]\},"
+puts $stream "  \"top_ports\": $top_port_line,"
 puts $stream "  \"clock_reference_ps\": \{\n[join $reference_lines ",\n"]\n  \},"
 puts $stream "  \"ports\": \{\n[join $port_lines ",\n"]\n  \},"
 puts $stream "  \"problems\": \[[join [lmap problem $problems {json_string $problem}] {, }]\],"

@@ -35,7 +35,12 @@ Routed, before the ECO -33.2 (-1230) -30.5    -31.1 (-2175) 61.9       66.4     
 After round 1          -45.3 (-72)   +16.4    -5.7 (-8.0)   37.4       22.0       20.2
 After round 2          -7.3 (-59)    +14.8    -4.9 (-5.6)   33.0       20.1       18.8
 After round 3           -6.7 (-7.3)   +14.9    -15.9 (-1676) 17.7       20.4       19.0
+Final report            -0.6 (-0.6)   +14.9    +0.5 (0.0)    -          -          -
 ====================== ============= ======== ============= ========== ========== ==========
+
+The "after" rows are read in the ECO round's own session, on the SDC that
+the round read at its start; the final report (``8_report``) reads the SDC
+afresh on the final database, as sign-off does (section 4).
 
 Round 1 moved six late port leaves, put 14 delay buffers ahead of seven
 slice clock pins, delayed 71 of the 124 registers that missed setup with
@@ -75,6 +80,34 @@ derates without reconvergence credit, set the hold window of every
 budgeted input. Which register it took in each database, and why round 3
 changed it, was not traced in this session. No sign-off ran on this
 layout.
+
+4 The final report, read later
+==============================
+
+The run's own final report, ``reports/8_figures.json`` and
+``8_hold_ff.rpt`` of the build folder, was read in the next session (it had
+not been read when section 3 was written). It reads the SDC afresh on the
+final database and its parasitics: setup -0.6 ps at SS (TNS -0.6 ps) on
+``u_spine_north/q[450]``, hold +14.9 ps at SS and +0.5 ps at FF, the
+worst on ``u_ingress/ready[0]``; ``pin_desc[45]`` reads +4.0 ps at FF
+there, against -12.4 ps in round 3's after report. An OpenSTA session on
+the final database and SPEF with the top SDC read once (script in the
+analysis folder, not committed) gave the same +4.0 ps and +0.5 ps, and
+named the reference that the SDC picked on the final layout:
+``g_row[3].u_station/cfg_out[66]``, whose early clock arrival at FF is
+461.0 ps, with no reconvergence credit against the input-pin registers.
+
+So the -15.9 ps of section 3 is a figure of the round's session and not of
+the layout: the round read the SDC, and with it picked its reference
+register, before its clock edits and before its new route was extracted,
+and its after report times the new parasitics against that register.
+Which register that was is still not traced. The hold repair inside a
+round works on the same early pick. Commit 6ec3501 therefore gives the
+input-pin registers 15 ps of extra hold margin during each hold repair
+(the 16 ps seen here), and the slice clock pins 5 ps, as clock uncertainty
+on their clock pins, removed after the repair.
+
+The setup miss of -0.6 ps is on the north spine stage, not on a port.
 
 ``top_route_10.png`` is the final layout of this run (``make top`` writes
 it as ``runs/cc_top/layout.png``).

@@ -179,21 +179,20 @@ checkout (runs table and records):
   the top's sign-off and 5a40383 leaves port registers out again.
 - `top_route_10`: the ECO rounds of 5a40383 on the same stages (`make
   top`). Port skew stayed near 20 ps at both corners and the slice clock
-  pins ended 17.7 ps apart, but after round 3, whose route stopped twice on
-  DRT-1231 and passed on the second retry, FF hold read -15.9 ps (TNS
-  -1,676 ps) on the input-pin registers and setup -6.7 ps, on the flow's
-  own figures. Their capture clocks and the mean register arrival did not
-  move; the reference register that the SDC picks nearest the mean is the
-  suspect, not traced. No sign-off ran on it.
+  pins ended 17.7 ps apart. The run's final report, which reads the SDC
+  afresh as sign-off does, gave setup -0.6 ps at SS (`u_spine_north/q[450]`)
+  and hold +0.5 ps at FF (`u_ingress/ready[0]`). The -15.9 ps of FF hold
+  first recorded for it came from round 3's own session, which times its
+  new route against the reference register that it picked when it read the
+  SDC at its start (record top_route_10, section 4). No sign-off ran on it.
 
 The following stay open:
 
 - `u_ingress/ready[0]` (`cc_top:slack`): its one data path from
-  `ack0_valid` runs through three gates and two hold cells, and its setup
-  at SS and hold at FF are set by that path against the port budget, so
-  delay on the path or on its clock only trades one miss for the other; the
-  window is about 2.8 ps short. A register of `ack0_valid` at the pin, or
-  a shorter path into `ready[0]`, would widen it: an RTL change.
+  `ack0_valid` ran through three gates and two hold cells, and the window
+  between the port budget and the clock derates was about 2.8 ps short.
+  6ec3501 registers `ack*_valid` at the pin with no logic ahead (design
+  review C8); no sign-off has run on a layout of it yet.
 - Flat timing: setup -38.95 ps at SS on the input-pin registers, because
   flat timing counts their input delays from the mean of every register,
   the 60,584 inside the slices included, where the top's own SDC counts
@@ -248,13 +247,19 @@ The following stay open:
 ### RTL freeze
 
 The RTL was frozen at commit 48c9188. From there an RTL change needs a
-reason from a report, a review or a failing test. Two have been made since,
-and the slice RTL is unchanged. 0a4d6d8 gates the core chains' `scan_out`
+reason from a report, a review or a failing test. Three have been made
+since, and the slice RTL is unchanged. 0a4d6d8 gates the core chains' `scan_out`
 pins by `scan_en`, because the functional-mode false path to those pins had
 no proof or bench assertion behind it. 88b3211 gives each egress stream a
 two-entry output buffer whose write side does not read `upd*_ready`,
 because the top's sign-off of `top_route_6` missed setup by 18.4 ps on
-`upd0_ready` into the 192-bit output-data select (design review C7). The
+`upd0_ready` into the 192-bit output-data select (design review C7).
+6ec3501 takes `ack*_valid` into a pin register with no logic ahead and lets
+`ack*_ready` count every high cycle as an acceptance, because the sign-off
+of `eco3_trial_4`'s database missed setup by 0.62 ps and hold by 2.14 ps on
+`u_ingress/ready[0]` behind `ack0_valid` (design review C8); the bench rows
+gave 1,846.1 M/s, 22 cycles and 468.7 M/s on it, as before (`signoff run
+--only lock,design,bench` at 6ec3501). The
 slice outline is fixed at a core of 142.78 x 175.23 um inside a die of
 144.94 x 177.39 um (`frozen_core_width` in `flow/slice/settings.tcl`), and
 the top built on it is 358.56 x 767.61 um (the specification, section 9).
