@@ -77,7 +77,7 @@ eco3_trial_1   cc_top       ECO round 3 trial -9.2      -42         -0.1      n/
 eco3_trial_3   cc_top       ECO round 3 trial -10.3     -65         +1.1      n/a        0      n/a        5982ed0
 eco3_trial_4   cc_top       ECO round 3 trial -1.7      -3.1        +1.2      n/a        0      n/a        210d992
 top_route_9    cc_top       ECO; sign-off cut -3.7      -7.0        -17.2     n/a        0      n/a        210d992
-top_route_10   cc_top       ECO, GDS          -6.7      -7.3        -15.9     n/a        0      n/a        5a40383
+top_route_10   cc_top       ECO, GDS          -0.6      -0.6        +0.5      n/a        0      n/a        5a40383
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -136,6 +136,8 @@ reran the ECO rounds and the sign-off steps alone; it was stopped in the
 top's sign-off, and its row gives the flow's figures after round 3 (hold at
 FF, record ``cc_top/top_route_9.rst``).
 Run ``top_route_10`` reran the ECO rounds of 5a40383 on the same stages
-with ``make top``; its row gives the flow's figures after round 3 (hold at
-FF, record ``cc_top/top_route_10.rst``).
+with ``make top``; its row gives the figures of its final report, which
+reads the SDC afresh on the final database (hold at FF, record
+``cc_top/top_route_10.rst``, section 4). Round 3's own session had read
+-6.7 ps and -15.9 ps against the reference register picked at its start.
 
