@@ -88,19 +88,22 @@ proc scan_enable_net {net} {
     return 0
 }
 
-# Round 3 keeps every other wire, so that routing leaves the hold that its
-# repair saw. Rounds 1 and 2 route the whole top again from the kept guides.
+# Every round keeps every other wire, so that routing leaves the timing that
+# its repairs saw. Rounds 1 and 2 routed the whole top again until run
+# top_route_11; a route of round 1's changed nets alone (trial incr1, on the
+# routed top of top_route_8 with 4 threads) reached 0 markers in 7 passes and
+# 16 minutes.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
     if {[llength [$net getGuides]] == 0} {
         error "eco: net [$net getName] has wires but no global-route guide"
     }
-    if {$round == 3 && ![scan_enable_net $net]} { continue }
+    if {![scan_enable_net $net]} { continue }
     odb::dbWire_destroy [$net getWire]
     incr destroyed
 }
-puts "eco: wires of $destroyed routed signal nets destroyed, guides kept"
+puts "eco: wires of $destroyed routed scan-enable nets destroyed, guides kept"
 
 # The database before routing is what a retry starts from.
 write_db $build/${output}_unrouted.odb

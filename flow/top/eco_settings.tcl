@@ -21,7 +21,7 @@ set eco_port_moves       2
 set eco_late_cap         80
 
 # Cells within this distance in um of a pin that stopped detailed routing on
-# DRT-1231 lose their nets' wires before a retry, of which round 3 runs at most
+# DRT-1231 lose their nets' wires before a retry, of which each round runs at most
 # eco_retries.
 set eco_retry_radius     5.0
 set eco_retries          3

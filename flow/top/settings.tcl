@@ -87,16 +87,16 @@ set cap_margin           20
 # placement, -60 ps after the tree, -73 ps at global route, -110 ps routed).
 set setup_margin         40
 set hold_margin          10
-# Extra hold margin in ps, on top of hold_margin, at the registers behind the
-# budgeted inputs and at the slice clock pins, set as clock uncertainty on
-# their clock pins for the length of each hold repair. The input delays count
-# from the register that the SDC picks nearest the mean arrival as it is read,
-# and sign-off picks again on the final layout: run top_route_10's last ECO
-# round read the input-pin registers 16 ps worse on the register it picked at
-# the round's start than its final report did on the one picked afresh.
-# Flat timing reads hold inside a slice a few ps worse than the slice view
-# does at the top (run sign10, -1.05 ps into u_slice5).
-set input_hold_extra     15
+# Extra hold margin in ps, on top of hold_margin, at the slice clock pins
+# (slice_hold_extra) and at the registers behind the budgeted inputs
+# (input_hold_extra), set as clock uncertainty on their clock pins for the
+# length of each hold repair. Flat timing reads hold inside a slice a few ps
+# worse than the slice view does at the top (run sign10, -1.05 ps into
+# u_slice5). The input-pin registers get none: their hold and setup windows
+# are narrow, and 15 ps there (6ec3501) took them to -44.6 ps of setup at SS
+# after the tree stage, with 3,861 hold cells against 1,761 (run
+# top_route_11, stopped there).
+set input_hold_extra     0
 set slice_hold_extra     5
 # The kit's delay cells, barred with the weak *xp* cells by the platform's
 # dont-use list, are freed for hold repair alone.

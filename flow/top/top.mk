@@ -147,22 +147,24 @@ TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/top/7_eco_route.tcl $(TO
                   $(TOP_FLOW)/top/eco_retry.sh \
                   $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)
 
-$(TOP_BUILD)/7_eco_1.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_route.odb
-	$(TOP_ENV) ECO_ROUND=1 ECO_INPUT=7_route ECO_OUTPUT=7_eco_1 \
-	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_1.log 2>&1
-
-$(TOP_BUILD)/7_eco_2.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_1.odb
-	$(TOP_ENV) ECO_ROUND=2 ECO_INPUT=7_eco_1 ECO_OUTPUT=7_eco_2 \
-	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_2.log 2>&1
-
-# Round 3 routes only its changed nets. A stop on DRT-1231 leaves the
+# Each round routes only its changed nets. A stop on DRT-1231 leaves the
 # database before routing, which each retry routes again in a new session
 # with the wires around the named pin destroyed.
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_2.odb
-	$(TOP_ENV) ECO_ROUND=3 ECO_INPUT=7_eco_2 ECO_OUTPUT=final \
-	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_3.log 2>&1 || \
-	$(TOP_ENV) ECO_ROUND=3 ECO_OUTPUT=final LOGS=$(TOP_BUILD)/logs OPENROAD="$(TOP_OPENROAD)" \
+define top_eco_round
+	$(TOP_ENV) ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_eco.tcl > $(TOP_BUILD)/logs/7_eco_$(1).log 2>&1 || \
+	$(TOP_ENV) ECO_ROUND=$(1) ECO_OUTPUT=$(3) LOGS=$(TOP_BUILD)/logs OPENROAD="$(TOP_OPENROAD)" \
 	    sh $(TOP_FLOW)/top/eco_retry.sh
+endef
+
+$(TOP_BUILD)/7_eco_1.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_route.odb
+	$(call top_eco_round,1,7_route,7_eco_1)
+
+$(TOP_BUILD)/7_eco_2.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_1.odb
+	$(call top_eco_round,2,7_eco_1,7_eco_2)
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_2.odb
+	$(call top_eco_round,3,7_eco_2,final)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@
