@@ -78,6 +78,8 @@ eco3_trial_3   cc_top       ECO round 3 trial -10.3     -65         +1.1      n/
 eco3_trial_4   cc_top       ECO round 3 trial -1.7      -3.1        +1.2      n/a        0      n/a        210d992
 top_route_9    cc_top       ECO; sign-off cut -3.7      -7.0        -17.2     n/a        0      n/a        210d992
 top_route_10   cc_top       ECO, GDS          -0.6      -0.6        +0.5      n/a        0      n/a        5a40383
+top_route_11   cc_top       tree; stopped     -44.6     -6,605      +9.6      n/a        n/a    n/a        6ec3501
+incr1          cc_top       ECO round 1 trial -36.9     -6,224      +3.1      n/a        0      n/a        fa4884c
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -140,4 +142,11 @@ with ``make top``; its row gives the figures of its final report, which
 reads the SDC afresh on the final database (hold at FF, record
 ``cc_top/top_route_10.rst``, section 4). Round 3's own session had read
 -6.7 ps and -15.9 ps against the reference register picked at its start.
+Run ``top_route_11`` is ``make signoff`` of 6ec3501 on the slice stages of
+``top_route_8``, stopped after the tree stage; its row gives the tree
+stage's figures after hold repair on placement estimates (record
+``cc_top/top_route_11.rst``). Run ``incr1`` ran round 1 of fa4884c with a
+route of its changed nets alone on the routed top of ``top_route_10``; its
+row gives the figures of a session that read the SDC afresh on its result
+(same record, section 3).
 

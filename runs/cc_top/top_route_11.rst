@@ -1,0 +1,76 @@
+.. ============================================================================
+.. top_route_11.rst
+.. make signoff of 6ec3501, stopped after the tree stage; trial incr1
+.. ============================================================================
+
+============
+top_route_11
+============
+
+1 Run
+=====
+
+The run is ``make signoff`` of 6ec3501 in a new clone whose build folder
+held the slice stages of ``top_route_8`` (b0285b7; the slice's inputs are
+equal in content at 6ec3501, and make reran none of them). It started at
+05:12 and was stopped at 06:10, while the top was in global routing.
+This is no clean-checkout run.
+
+Against ``top_route_10`` (5a40383), 6ec3501 takes ``ack*_valid`` into a pin
+register with no logic ahead (design review C8) and gives each hold repair
+of the top 15 ps of extra margin at the registers behind the budgeted
+inputs and 5 ps at the slice clock pins, as clock uncertainty on their clock
+pins.
+
+2 What it showed
+================
+
+The slice's sign-off, which ``make signoff`` runs beside the top flow, ended
+``SIGNOFF PASS cc_slice: 28 passed`` (setup +12.4 ps, hold +12.0 ps).
+
+The top's tree stage (``logs/6_cts.log`` and ``reports/6_hold_setup.rpt``
+of the build folder; ps, placement estimates):
+
+=========================== ================ ================
+Point                       top_route_8      top_route_11
+=========================== ================ ================
+After the tree, setup (TNS) -                -48.7 (-4,196)
+After setup repair          -                0.0 (0.0)
+Hold cells inserted         93 + 1,668       1,305 + 2,556
+After hold repair, setup    -11.1 (-158)     -44.6 (-6,605)
+After hold repair, hold     -7.4             +9.6
+=========================== ================ ================
+
+Every one of the worst 20 setup endpoints after the hold repair was an
+input-pin register of ``u_ingress`` (``pin_desc[289]`` -44.6 ps to
+``pin_desc[1]`` -32.8 ps). The hold window of those registers is narrow:
+their input delays count from a reference register whose clock gets no
+reconvergence credit against theirs, so the 5% derates of both clock paths
+fall on the data path, and the delay cells that buy hold at FF cost about
+two to three times as much at SS. The 15 ps of extra margin took the whole
+window and more. The run was stopped, and 32e27a0 sets the input margin to
+0 and keeps the 5 ps at the slice clock pins.
+
+3 Trial incr1: round 1 routing only its changed nets
+=====================================================
+
+Round 1 of the ECO of fa4884c (the margins of 6ec3501) with
+``7_eco_route.tcl`` changed to keep every wire but those of the changed
+nets and of the scan-enable nets, as round 3 does, ran by hand with 4
+threads on the routed top of ``top_route_10`` (``7_route``, the stages of
+``top_route_8``). Its edits: 6 late port leaves moved, 14 slice delay
+buffers, 71 late registers delayed with 87 buffers, 68 drivers upsized, 13
+clock buffers, 928 hold buffers (697 in round 1 of ``top_route_10``);
+1,729 changed nets and 276 scan-enable nets lost their wires.
+
+Detailed routing started at 8,781 markers after its first pass and reached
+0 after the seventh (537, 288, 9, 3, 3, 0), in 15 min 46 s; the whole round
+took 1,789 s, against 2,392 s with 8 threads for round 1 of
+``top_route_10``, which routed the whole top. No DRT-1231 stop.
+
+Setup after the round read -38.3 ps (TNS -6,658 ps) in the round's own
+session and -36.9 ps (TNS -6,224 ps) in a session that read the SDC afresh
+on its database and SPEF (script in the analysis folder, not committed);
+the worst endpoints are the input-pin registers of ``u_ingress`` again,
+from the 15 ps margin. FF hold read +3.1 ps in both. 32e27a0 routes every
+round this way, with ``eco_retry.sh`` behind each round.
