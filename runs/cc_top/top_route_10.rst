@@ -109,5 +109,33 @@ on their clock pins, removed after the repair.
 
 The setup miss of -0.6 ps is on the north spine stage, not on a port.
 
+5 Hold cells by what they feed
+==============================
+
+The final database holds 7,789 cells named by the hold repair (``hold*``
+and ``hold_mend*``). A script in the analysis folder (not committed)
+followed each one's output through buffers and delay cells to its first
+other load. The following table gives the count by that load.
+
+================================================ =======
+First load after the chain                       Cells
+================================================ =======
+Input-pin registers of ``u_ingress``             2,772
+``ts_now`` pin registers of ``u_timestamp``      321
+Scan inputs (SI) of scan flops                   1,548
+Row station registers (from the slices)          961
+Other registers                                  28
+Logic gates                                      1,671
+Nets with more than one load                     488
+Slice input pins                                 2
+================================================ =======
+
+The budgeted input pins take 3,093 of them, about nine a pin. Their input
+delays count from a reference register near the mean clock arrival whose
+clock gets no reconvergence credit against the pin registers', so the 5%
+derates of both clock paths (about 50 ps at FF) and the hold uncertainty
+must be made up on each pin's data path, and the pin registers are clocked
+about 25 ps after the mean as well.
+
 ``top_route_10.png`` is the final layout of this run (``make top`` writes
 it as ``runs/cc_top/layout.png``).
