@@ -1,6 +1,6 @@
 .. ============================================================================
 .. top_route_11.rst
-.. make signoff of 6ec3501, stopped after the tree stage; trial incr1
+.. Runs top_route_11 and top_route_12, stopped after the tree stage; incr1
 .. ============================================================================
 
 ============
@@ -74,3 +74,40 @@ on its database and SPEF (script in the analysis folder, not committed);
 the worst endpoints are the input-pin registers of ``u_ingress`` again,
 from the 15 ps margin. FF hold read +3.1 ps in both. 32e27a0 routes every
 round this way, with ``eco_retry.sh`` behind each round.
+
+4 Run top_route_12
+==================
+
+``make signoff SIGNOFF_JOBS=7`` of 32e27a0 in a new clone whose build folder
+held the slice stages of ``top_route_11``, started at 06:11. 32e27a0 sets
+the input margin to 0, keeps 5 ps at the slice clock pins and routes every
+ECO round's changed nets alone. The slice's sign-off beside the top flow
+ended ``SIGNOFF PASS cc_slice: 28 passed`` again. The clone was pulled to
+97dd807 at 06:55, which changed the top bench and documents only.
+
+The tree stage (ps, placement estimates) was again far from
+``top_route_8``:
+
+=========================== ================ ================ ================
+Point                       top_route_8      top_route_11     top_route_12
+=========================== ================ ================ ================
+After the tree, setup (TNS) -                -48.7 (-4,196)   -53.5 (-4,291)
+Hold cells inserted         93 + 1,668       1,305 + 2,556    1,292 + 3,090
+After hold repair, setup    -11.1 (-158)     -44.6 (-6,605)   -32.8 (-2,998)
+After hold repair, hold     -7.4             +9.6             +9.5
+=========================== ================ ================ ================
+
+The worst setup endpoints were the input-pin registers of ``u_ingress``
+again (``pin_desc[107]`` -32.7 ps). The 5 ps at the slice clock pins alone
+added about 2,600 hold cells on the paths into the slices and took the
+setup of the input-pin registers with it, since the repair spends its
+buffer budget and then places the pins' cells late. The run was stopped
+at 07:20, and 7581ba7 gives the slice clock pins no extra margin from the
+tree stage on (``settings.tcl`` keeps 5 ps for the placement stage, whose
+hold repair times ideal clocks and whose output was kept, so that make
+started again at the tree stage).
+
+Neither margin was judged at the tree stage before a full run. Each was
+reasoned from a later figure (the reference register's move in
+``top_route_10``, the flat hold miss into ``u_slice5``), and each cost
+more than it could gain.
