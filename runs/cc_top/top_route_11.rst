@@ -99,9 +99,9 @@ After hold repair, hold     -7.4             +9.6             +9.5
 
 The worst setup endpoints were the input-pin registers of ``u_ingress``
 again (``pin_desc[107]`` -32.7 ps). The 5 ps at the slice clock pins alone
-added about 2,600 hold cells on the paths into the slices and took the
-setup of the input-pin registers with it, since the repair spends its
-buffer budget and then places the pins' cells late. The run was stopped
+added about 2,600 hold cells, and the input-pin registers ended 21 ps
+worse in setup than in ``top_route_8``; why those registers moved with it
+was not traced. The run was stopped
 at 07:20, and 7581ba7 gives the slice clock pins no extra margin from the
 tree stage on (``settings.tcl`` keeps 5 ps for the placement stage, whose
 hold repair times ideal clocks and whose output was kept, so that make
