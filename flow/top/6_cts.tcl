@@ -176,12 +176,14 @@ report_step setup
 # the row stations. The budget stays above the default 20% of the instances
 # as a bound, since before the chains were ordered by clock branch the stage
 # needed 14,207 (run top_route_6).
-# The slice clock pins get no extra hold margin from here on. The 5 ps of
-# slice_hold_extra took this repair from 1,761 to 4,382 hold cells and its
-# setup from -11.1 to -32.8 ps (run top_route_12, stopped after this stage);
-# settings.tcl keeps the value for the placement stage, which times ideal
-# clocks.
-set slice_hold_extra 0
+# No extra hold margin from here on. hold_extra_set (load.tcl) gives the
+# pins a hold uncertainty of their own, which also replaces the clock's setup
+# uncertainty there by none, so this repair saw 32 ps more setup slack at the
+# input-pin registers and the slice pins than there is, and left the first
+# at -32.8 ps of setup with 4,382 hold cells, against -11.1 ps and 1,761 in
+# top_route_8 (runs top_route_11 and top_route_12).
+proc hold_extra_set {} { return {} }
+proc hold_extra_unset {pins} {}
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $displacement
 check_placement -verbose

@@ -14,6 +14,10 @@ set output $::env(ECO_OUTPUT)
 source $::env(FLOW_DIR)/top/load.tcl
 source $::env(FLOW_DIR)/top/eco_settings.tcl
 read_physical_views
+
+# No extra hold margin, as in 6_cts.tcl
+proc hold_extra_set {} { return {} }
+proc hold_extra_unset {pins} {}
 load_stage $build/$input.odb
 set_dont_use $top_dont_use
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \

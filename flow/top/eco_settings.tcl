@@ -25,7 +25,3 @@ set eco_late_cap         80
 # eco_retries.
 set eco_retry_radius     5.0
 set eco_retries          3
-
-# No extra hold margin at the slice clock pins in the ECO rounds either (see
-# 6_cts.tcl).
-set slice_hold_extra     0
