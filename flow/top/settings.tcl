@@ -89,13 +89,10 @@ set setup_margin         40
 set hold_margin          10
 # Extra hold margin in ps, on top of hold_margin, at the slice clock pins
 # (slice_hold_extra) and at the registers behind the budgeted inputs
-# (input_hold_extra), set as clock uncertainty on their clock pins for the
-# length of each hold repair. Flat timing reads hold inside a slice a few ps
-# worse than the slice view does at the top (run sign10, -1.05 ps into
-# u_slice5). The input-pin registers get none: their hold and setup windows
-# are narrow, and 15 ps there (6ec3501) took them to -44.6 ps of setup at SS
-# after the tree stage, with 3,861 hold cells against 1,761 (run
-# top_route_11, stopped there).
+# (input_hold_extra), set as hold uncertainty on their clock pins for the
+# length of each hold repair of the placement stage. A pin's own uncertainty
+# replaces the clock's setup uncertainty there by none, so the tree stage
+# and the ECO rounds set none (runs top_route_11 and top_route_12, 6_cts.tcl).
 set input_hold_extra     0
 set slice_hold_extra     5
 # The kit's delay cells, barred with the weak *xp* cells by the platform's

@@ -43,13 +43,16 @@ After hold repair, hold     -7.4             +9.6
 
 Every one of the worst 20 setup endpoints after the hold repair was an
 input-pin register of ``u_ingress`` (``pin_desc[289]`` -44.6 ps to
-``pin_desc[1]`` -32.8 ps). The hold window of those registers is narrow:
-their input delays count from a reference register whose clock gets no
-reconvergence credit against theirs, so the 5% derates of both clock paths
-fall on the data path, and the delay cells that buy hold at FF cost about
-two to three times as much at SS. The 15 ps of extra margin took the whole
-window and more. The run was stopped, and 32e27a0 sets the input margin to
-0 and keeps the 5 ps at the slice clock pins.
+``pin_desc[1]`` -32.8 ps). The cause is in how the margin was set, and was
+found only after run ``top_route_12`` (section 4): a clock pin given a hold
+uncertainty of its own loses the clock's setup uncertainty. On the final
+database of ``top_route_10``, ``pin_desc[45]`` read 22.7 ps of setup at SS;
+with ``set_clock_uncertainty -hold 8`` on its clock pin it read 54.7 ps,
+and 22.7 ps again once ``-setup 32`` was set there too. The hold repair
+therefore saw 32 ps more setup slack at every input-pin register and slice
+clock pin than there is, and spent it on hold cells. The run was stopped.
+32e27a0 set the input margin to 0 on the belief that the margin's size was
+the cause, which section 4 disproved.
 
 3 Trial incr1: round 1 routing only its changed nets
 =====================================================
@@ -72,8 +75,10 @@ Setup after the round read -38.3 ps (TNS -6,658 ps) in the round's own
 session and -36.9 ps (TNS -6,224 ps) in a session that read the SDC afresh
 on its database and SPEF (script in the analysis folder, not committed);
 the worst endpoints are the input-pin registers of ``u_ingress`` again,
-from the 15 ps margin. FF hold read +3.1 ps in both. 32e27a0 routes every
-round this way, with ``eco_retry.sh`` behind each round.
+whose hold repair ran with no setup uncertainty, as in section 2. FF hold
+read +3.1 ps in both. The trial says nothing about the slack of a route of
+the changed nets alone, only about its markers and time. 32e27a0 routes
+every round this way, with ``eco_retry.sh`` behind each round.
 
 4 Run top_route_12
 ==================
@@ -98,16 +103,16 @@ After hold repair, hold     -7.4             +9.6             +9.5
 =========================== ================ ================ ================
 
 The worst setup endpoints were the input-pin registers of ``u_ingress``
-again (``pin_desc[107]`` -32.7 ps). The 5 ps at the slice clock pins alone
-added about 2,600 hold cells, and the input-pin registers ended 21 ps
-worse in setup than in ``top_route_8``; why those registers moved with it
-was not traced. The run was stopped
-at 07:20, and 7581ba7 gives the slice clock pins no extra margin from the
-tree stage on (``settings.tcl`` keeps 5 ps for the placement stage, whose
-hold repair times ideal clocks and whose output was kept, so that make
-started again at the tree stage).
+again (``pin_desc[107]`` -32.7 ps). The run was stopped at 07:20, and
+7581ba7 gave the slice clock pins no extra margin from the tree stage on.
+Started again from the tree stage, it gave the same figures to the last
+digit (1,292 and 3,090 hold cells, -32.75 ps), with no margin left at
+either kind of pin but the pin uncertainties still set to the clock's hold
+value. That pointed at the uncertainties themselves (section 2), and
+8bffab6 sets none in the tree stage and the ECO rounds. The placement
+stage, whose output was kept, still sets them; its hold repair times ideal
+clocks, and it gave 859 and 352 hold cells and +38.7 ps of setup, against
+842, 350 and +28.9 ps in ``top_route_8``.
 
-Neither margin was judged at the tree stage before a full run. Each was
-reasoned from a later figure (the reference register's move in
-``top_route_10``, the flat hold miss into ``u_slice5``), and each cost
-more than it could gain.
+Neither margin was judged at the tree stage before a full run, and the
+first explanation of top_route_11 (the margin's size) was wrong.
