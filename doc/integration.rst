@@ -502,7 +502,15 @@ alone. The rebudget stands.
   hold -2.14 ps at FF), with port skew, the slice clock spread (23.2 ps)
   and every target met; flat timing failed there with setup -38.95 ps at
   SS on the input-pin registers and hold -1.05 ps at FF into ``u_slice5``.
-  No clean-checkout run of that ECO has been made.
+  The RTL now takes ``ack*_valid`` into a pin register with no logic ahead,
+  and flat timing reports the paths between top ports and top registers
+  apart. No sign-off has run on a layout of that RTL yet (runs
+  ``top_route_11`` to ``top_route_13``).
+- The hold window of the budgeted input pins is about 20 to 25 ps wide at
+  the pin registers, and where it sits depends on the reference register
+  that the SDC picks nearest the mean clock arrival of the final layout
+  (run record top_route_10, sections 4 and 5). Chip integration that moves
+  the top's clock arrival should time these pins again.
 - The slice clock pins of ``top_route_8`` spread 30.2 ps at SS on sign-off's
   parasitics, over the 30 ps of the specification, section 10.1.
 - Flat timing of ``top_route_8`` fails with setup -28.85 ps at SS on the

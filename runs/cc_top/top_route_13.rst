@@ -1,0 +1,93 @@
+.. ============================================================================
+.. top_route_13.rst
+.. make signoff of 8bffab6 on the placement stage of top_route_12
+.. ============================================================================
+
+============
+top_route_13
+============
+
+1 Run
+=====
+
+The run is ``make signoff SIGNOFF_JOBS=7`` of 8bffab6 in the clone and build
+folder of ``top_route_12``. The slice stages are those of ``top_route_8``
+and the top stages up to detailed placement those of ``top_route_12``
+(32e27a0, whose inputs to them are equal in content at 8bffab6), so make
+started the top at the tree stage, at 07:46. This is no clean-checkout run.
+
+Against ``top_route_10`` (5a40383), 8bffab6 holds:
+
+- ``ack*_valid`` in a pin register with no logic ahead (design review C8),
+- an ECO that routes only each round's changed nets and retries every round
+  after DRT-1231,
+- a placement stage whose hold repair sets the clock pins of the input-pin
+  registers and the slices to the clock's hold uncertainty and 5 ps more at
+  the slices, with no setup uncertainty there (record top_route_11, section
+  4).
+
+2 Top stages
+============
+
+The flow's own figures are given in the following table (ps). The tree and
+global-route rows are on placement and global-route estimates, and the
+routed row on extracted parasitics.
+
+=========================== ================ ================
+Point                       top_route_8      top_route_13
+=========================== ================ ================
+Tree, after hold repair     -11.1 (-158)     -4.7 (-13)
+Tree, hold                  -7.4             -2.1
+Tree, hold cells            93 + 1,668       1,292 + 2,851
+Global route, setup (TNS)   -35.6 (-1,280)   -18.7 (-560)
+Global route, hold          -8.8             -12.2
+Routed, setup (TNS)         -33.2 (-1,230)   -34.2 (-3,206)
+Routed, hold at FF          -31.1            -26.9
+Routed, slice pin spread SS 61.9             57.4
+Routed, port skew SS / FF   66.4 / 57.5      58.3 / 52.2
+=========================== ================ ================
+
+The tree stage ended 6 ps better in setup than ``top_route_8`` with 2,382
+more hold cells, most of them from the first pass of the repair, which
+uses the delay cells (1,292 against 93). Routing took back what global
+routing had gained.
+
+3 ECO rounds
+============
+
+Each round's figures are given in the following table (ps, extracted
+parasitics). The "before" rows are read at the start of each round's
+session on the SDC read there, and so count the port delays from the
+reference register picked on that round's input.
+
+=============================== ================ ======== ================ ========== ==========
+Point                           Setup SS (TNS)   Hold SS  Hold FF (TNS)    Slice pins Port skew
+                                                                           SS spread  SS / FF
+=============================== ================ ======== ================ ========== ==========
+Before round 1 (routed)         -34.2 (-3,206)   -45.5    -26.9 (-835)     57.4       58.3 / 52.2
+Round 1, repaired (estimates)   -0.1 (-0.1)      +13.8    +10.0            -          -
+Round 1, after, own session     -44.2 (-12,240)  +9.1     -10.4 (-13.6)    25.5       37.1 / 32.4
+Before round 2 (fresh SDC)      -4.6 (-97.6)     +9.1     -10.4 (-13.6)    25.5       37.1 / 32.4
+=============================== ================ ======== ================ ========== ==========
+
+Round 1 moved six late port leaves, put 16 delay buffers ahead of slice
+clock pins, upsized 71 drivers, buffered 11 slow clock pins and inserted
+384 hold cells; ``delay_late_registers`` delayed none of the 304 registers
+that missed setup, since each of them either sits on a port or has too
+little room on its own paths out. Its after row and the before row of
+round 2 time the same database and parasitics: the first against the
+reference register picked before round 1 moved six leaves and the slice
+clocks, the second against one picked afresh. The 40 ps between them,
+nearly all on the input-pin registers, is the size of the reference
+register's effect in a round's own figures.
+
+The route of the changed nets alone stopped on DRT-1231 in both rounds
+that ran here, three times in all, each time on a kept flop of the egress
+(``u_egress/g_queue[1].g_entry[2].data[70]`` D, ``u_egress/
+out_entry[233]`` SI, ``u_egress/g_queue[2].g_entry[1].data[5]`` D), and
+``eco_retry.sh`` routed it again around the named pin. Round 1 took 59
+minutes with two retries (08:40 to 09:39), against 35 to 40 minutes for a
+full route of the top in ``top_route_8``: every start of the router,
+retries included, spends 10 to 15 minutes on its first pass over the whole
+die. Trial ``incr1`` had no such stop, and one trial was too few to judge
+the change by.

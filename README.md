@@ -113,7 +113,17 @@ targets-signoff`; alone, `make targets` estimates them from the placement),
 the scan shift simulation (`make scan`) and flat timing (`make
 flat-timing`). The slice's sign-off runs beside the top flow and the scan
 simulation beside the top's sign-off. It runs outside CI. Run `top_route_8` took 379 minutes, of which the top's sign-off took 137 (its `drc` check 133). `build/` is a working folder and is not
-committed.
+committed. Each ECO round routes only the nets it changed, and a round
+that stops on DRT-1231 is routed again with the wires around the named pin
+destroyed (flow notes, section 10).
+
+Flat timing (`make flat-timing`) links every slice's netlist and SPEF into
+the top's and times both modes at SS and FF. The paths between top ports
+and top registers are reported apart and do not judge it: flat, the SDC
+counts the port delays from the mean clock arrival of every register, the
+slices' included, where the top's sign-off times the same cells and
+parasitics against the top's own registers. Every other path, those
+through the slice ports included, is judged.
 
 Other targets read the databases that a run leaves in `build/`, and each
 has a case that must fail on a bad input:
