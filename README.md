@@ -36,7 +36,7 @@ target checks and flat timing of that run's final database, which rounds 1
 and 2 of b0285b7 and round 3 of 210d992 built by hand on the routed top of
 `top_route_8`, signed off at 5a40383 (run record eco3_trial_3, section 6);
 no one commit builds that database. The CI trial is `.ci/run` on a clean
-clone of fb29bb5 with an empty HOME.
+clone of b66ee62 with an empty HOME.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -47,7 +47,7 @@ clone of fb29bb5 with an empty HOME.
 | Ingress pin to egress pin latency | at most 27 cycles | 22 | top_route_8, top sign-off | b0285b7 |
 | One row 3 slice alone (design review R2) | at least 468 M/s | 468.7 | top_route_8, top sign-off | b0285b7 |
 | Mutants caught, slice (all / control) | 85% / 70% | 96.7% / 95% | top_route_8, slice sign-off | b0285b7 |
-| Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | top_route_8, top sign-off | b0285b7 |
+| Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100%; top_route_8: 93.3% / 100% | `signoff run --only lock,design,bench,coverage,mutants` on the RTL of 6ec3501 with the bench of 97dd807; top_route_8, top sign-off | 97dd807; b0285b7 |
 | Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.8% | top_route_8, slice sign-off | b0285b7 |
 | Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | top_route_8, top sign-off | b0285b7 |
 | Slice cells | planned 26,000 | 37,868 synthesised, 47,312 routed | top_route_8, `make unit-cells` | b0285b7 |
@@ -78,7 +78,7 @@ clone of fb29bb5 with an empty HOME.
 | Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_8, `make targets-signoff` | b0285b7 |
 | Top scan shift | every chain | 16 chains, 70,993 flops, 60 lockup latches, SCAN PASS (Verilator) | top_route_8, `make scan` | b0285b7 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; open: `slack` (one path); failed: `clocks`, only on its stale pending row (removed since); top_route_8: SIGNOFF FAIL, 26 passed | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
-| `make test` | passes | 7 passed, 0 failed, 29m07s | CI trial | fb29bb5 |
+| `make test` | passes | 7 passed, 0 failed, 31m06s | CI trial | b66ee62 |
 
 ## Test command
 
@@ -196,26 +196,62 @@ checkout (runs table and records):
   new route against the reference register that it picked when it read the
   SDC at its start (record top_route_10, section 4). No sign-off ran on it.
 
+Since then 6ec3501 takes `ack*_valid` into a pin register with no logic
+ahead (design review C8), and 32e27a0 routes only each ECO round's changed
+nets. These runs followed, none from a clean checkout (record
+top_route_11, which also holds top_route_12, and record top_route_13):
+
+- `top_route_11` and `top_route_12`: `make signoff` of 6ec3501 and 32e27a0,
+  each stopped after the tree stage at -44.6 and -32.8 ps of setup on the
+  input-pin registers with 3,861 and 4,382 hold cells. The hold repair had
+  set a hold uncertainty of its own on the clock pins of those registers
+  and of the slices, for an extra margin, and a pin's own uncertainty
+  replaces the clock's setup uncertainty there by none. 8bffab6 sets none
+  from the tree stage on. Each slice's sign-off in these runs gave SIGNOFF
+  PASS with 28 checks passed.
+- `incr1`: round 1 with a route of the changed nets alone on the routed top
+  of `top_route_10`: 0 markers after 16 minutes of routing at 4 threads.
+- `top_route_13`: `make signoff` of 8bffab6 from the tree stage, on the
+  placement stage of `top_route_12`. The tree stage ended at -4.7 ps of
+  setup (-11.1 ps in `top_route_8`), global routing at -18.7 ps, the routed
+  top at -34.2 ps before the ECO. After round 1, on an SDC read afresh,
+  setup was -4.6 ps and FF hold -10.4 ps, port skew 37.1 ps and the slice
+  clock spread 25.5 ps at SS. The route of the changed nets stopped on
+  DRT-1231 three times in rounds 1 and 2, each retried, and round 1 took
+  59 minutes against 35 to 40 for a full route. The run was left in its
+  ECO rounds when this was written, with no sign-off of the top.
+
 The following stay open:
 
-- `u_ingress/ready[0]` (`cc_top:slack`): its one data path from
-  `ack0_valid` ran through three gates and two hold cells, and the window
-  between the port budget and the clock derates was about 2.8 ps short.
-  6ec3501 registers `ack*_valid` at the pin with no logic ahead (design
-  review C8); no sign-off has run on a layout of it yet.
+- The top has no sign-off on a layout of the present RTL and flow. The
+  last one, of `eco3_trial_4`'s database, missed only `u_ingress/ready[0]`
+  (setup -0.62 ps, hold -2.14 ps), whose path 6ec3501 removes.
+- The ECO rounds time the budgeted ports against a reference register
+  picked before their clock edits, 40 ps off in round 1 of `top_route_13`,
+  so their repairs of the input-pin registers aim at a moving target, and
+  the input pins' hold window is only about 20 to 25 ps wide (record
+  top_route_10, sections 4 and 5).
+- The route of the changed nets alone stops on DRT-1231 at kept egress
+  flops often enough that it was slower than a full route in
+  `top_route_13`.
 - Flat timing: setup -38.95 ps at SS on the input-pin registers, because
   flat timing counts their input delays from the mean of every register,
   the 60,584 inside the slices included, where the top's own SDC counts
-  them from the mean of the top's registers; and hold -1.05 ps at FF into
-  a pin register of `u_slice5`, more than the 4 to 6 ps by which flat
-  timing has read slice hold worse than the slice alone. Each slice port's
+  them from the mean of the top's registers (fa4884c now reports those
+  paths apart and judges the rest); and hold -1.05 ps at FF into a pin
+  register of `u_slice5`, more than the 4 to 6 ps by which flat timing has
+  read slice hold worse than the slice alone. Each slice port's
   flat slacks on `top_route_8` are in its record beside the rebudget, which
   stands.
-- No clean-checkout `make signoff` of 5a40383 has run. The causes fixed by
-  the ECO (port leaves fed from far branches, the slice pins' spread) sit
-  in the tree stage, which the ECO repairs after routing.
+- No clean-checkout `make signoff` of the present ECO has run. The causes
+  fixed by the ECO (port leaves fed from far branches, the slice pins'
+  spread) sit in the tree stage, which the ECO repairs after routing.
 - Hold cells: 7,419 in the routed top of `top_route_8`, 4,466 of them from
-  the three ECO rounds. At global routing of run `top_grt_6`, 3,085 of
+  the three ECO rounds, and 7,789 in `top_route_10`, 3,093 of them on the
+  budgeted input pins, 1,548 on scan inputs and 961 into the row station
+  registers behind the slices (record top_route_10, section 5). The tree
+  stage of `top_route_13` inserted 4,143, against 1,761 in `top_route_8`;
+  the cause was not traced. At global routing of run `top_grt_6`, 3,085 of
   6,412 hold cells were buffer chains on the budgeted input pins, where the
   SDC's input delays count from a reference register whose clock path gets
   no reconvergence credit, so the 5% derate on both clock paths must be
@@ -231,8 +267,8 @@ The following stay open:
   built twice (run record top_route_8, section 5).
 - Run time: `top_route_8` took 379 minutes, its three ECO rounds each
   routing the whole top (32 to 35 minutes each) and the top's `drc` check
-  133 minutes. Round 3 now routes only its changed nets (24 minutes in
-  `top_route_9`); rounds 1 and 2 still route the whole top.
+  133 minutes. Every round now routes only its changed nets, which took
+  longer in `top_route_13` (above).
 - The VDD bumps of the east edge column share feed points with their
   neighbours in `signoff/cc_top_power.toml` (112 distinct VDD pads against
   128 for VSS), written so by `flow/top/3_pdn.tcl`.
@@ -292,7 +328,7 @@ from the stages of that run (Status). Its verdicts:
 | `make scan` | SCAN PASS on both levels (top_route_8) |
 | `make flat-timing` | failed on both (record eco3_trial_3, section 6) |
 | `make views`, `make views-check` | 19 views, 773,265,950 bytes, check passed (top_route_8) |
-| `make test` (CI trial, fb29bb5) | 7 passed, 0 failed, 29m07s |
+| `make test` (CI trial, b66ee62) | 7 passed, 0 failed, 31m06s |
 
 The following stay open:
 
