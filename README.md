@@ -314,13 +314,12 @@ the top built on it is 358.56 x 767.61 um (the specification, section 9).
 
 Release 1.0 has not been made, because the top is not signed off. No
 commit is a release candidate: the last clean-checkout run, `top_route_8`
-of b0285b7, left the top at SIGNOFF FAIL, and the ECO of 5a40383 that
-comes closest has been judged only on databases built partly by hand or
-from the stages of that run (Status). Its verdicts:
+of b0285b7, left the top at SIGNOFF FAIL, and no layout of the present
+RTL and ECO has been signed off (Status). The verdicts so far:
 
 | Item | Result |
 |---|---|
-| `cc_slice` sign-off | SIGNOFF PASS, 28 passed (top_route_8, top_route_9) |
+| `cc_slice` sign-off | SIGNOFF PASS, 28 passed (top_route_8, top_route_9, top_route_11, top_route_12) |
 | `cc_slice` `signoff run --release` | SIGNOFF PASS, 28 passed (top_route_8) |
 | `cc_top` sign-off | top_route_8: SIGNOFF FAIL, 26 passed; database of eco3_trial_4: `slack` open on one path, `clocks` failed on its stale pending row only (record eco3_trial_3) |
 | `cc_top` `signoff run --release` | not run: a release run allows no open item |
@@ -332,9 +331,9 @@ from the stages of that run (Status). Its verdicts:
 
 The following stay open:
 
-- Top setup and hold on one path (`cc_top:slack`) and flat timing, each
-  with its figure in `signoff/pending` and its cause under Status, and a
-  clean-checkout run of the ECO of 5a40383.
+- A sign-off of the top on a layout of the present RTL and ECO, flat
+  timing on it (its last figures in `signoff/pending`), and a
+  clean-checkout run.
 - The top's `--release` run, which was not started.
 - Surviving mutants argued unobservable instead of tested, listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
