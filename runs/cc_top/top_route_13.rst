@@ -68,6 +68,9 @@ Before round 1 (routed)         -34.2 (-3,206)   -45.5    -26.9 (-835)     57.4 
 Round 1, repaired (estimates)   -0.1 (-0.1)      +13.8    +10.0            -          -
 Round 1, after, own session     -44.2 (-12,240)  +9.1     -10.4 (-13.6)    25.5       37.1 / 32.4
 Before round 2 (fresh SDC)      -4.6 (-97.6)     +9.1     -10.4 (-13.6)    25.5       37.1 / 32.4
+Round 2, after, own session     -44.2 (-12,209)  -9.4     -11.3 (-11.3)    21.5       32.6 / 21.0
+Before round 3 (fresh SDC)      -2.4 (-9.2)      -9.4     -11.3 (-11.3)    21.5       32.6 / 21.0
+Round 3, repaired (estimates)   0.0 (0.0)        -        -                -          -
 =============================== ================ ======== ================ ========== ==========
 
 Round 1 moved six late port leaves, put 16 delay buffers ahead of slice
@@ -81,12 +84,20 @@ clocks, the second against one picked afresh. The 40 ps between them,
 nearly all on the input-pin registers, is the size of the reference
 register's effect in a round's own figures.
 
-The route of the changed nets alone stopped on DRT-1231 in both rounds
-that ran here, three times in all, each time on a kept flop of the egress
+Round 2 moved one late port leaf and inserted 52 hold cells; its after
+row was read in its retry session, which read the SDC on the database
+before routing, with no parasitics, and it is off by 40 ps in the same
+way. Round 3 found nothing to move or delay (none of the 25 registers that
+missed setup had room), repaired setup to 0.0 ps on its estimates and
+inserted 89 hold cells.
+
+The route of the changed nets alone stopped on DRT-1231 in rounds 1 and 2,
+three times in all, each time on a kept flop of the egress
 (``u_egress/g_queue[1].g_entry[2].data[70]`` D, ``u_egress/
 out_entry[233]`` SI, ``u_egress/g_queue[2].g_entry[1].data[5]`` D), and
 ``eco_retry.sh`` routed it again around the named pin. Round 1 took 59
-minutes with two retries (08:40 to 09:39), against 35 to 40 minutes for a
+minutes with two retries (08:40 to 09:39) and round 2 47 minutes with one
+(09:39 to 10:26), against 35 to 40 minutes for a
 full route of the top in ``top_route_8``: every start of the router,
 retries included, spends 10 to 15 minutes on its first pass over the whole
 die. Trial ``incr1`` had no such stop, and one trial was too few to judge
