@@ -214,12 +214,13 @@ top_route_11, which also holds top_route_12, and record top_route_13):
 - `top_route_13`: `make signoff` of 8bffab6 from the tree stage, on the
   placement stage of `top_route_12`. The tree stage ended at -4.7 ps of
   setup (-11.1 ps in `top_route_8`), global routing at -18.7 ps, the routed
-  top at -34.2 ps before the ECO. After round 1, on an SDC read afresh,
-  setup was -4.6 ps and FF hold -10.4 ps, port skew 37.1 ps and the slice
-  clock spread 25.5 ps at SS. The route of the changed nets stopped on
-  DRT-1231 three times in rounds 1 and 2, each retried, and round 1 took
-  59 minutes against 35 to 40 for a full route. The run was left in its
-  ECO rounds when this was written, with no sign-off of the top.
+  top at -34.2 ps before the ECO. After round 2, on an SDC read afresh,
+  setup was -2.4 ps (TNS -9.2 ps) and hold -11.3 ps at FF and -9.4 ps at
+  SS on one endpoint each, port skew 32.6 ps at SS and 21.0 ps at FF and
+  the slice clock spread 21.5 ps at SS. The route of the changed nets
+  stopped on DRT-1231 three times in rounds 1 and 2, each retried, and
+  round 1 took 59 minutes against 35 to 40 for a full route. The run was
+  in round 3 when this was written, with no sign-off of the top.
 
 The following stay open:
 
