@@ -81,6 +81,7 @@ top_route_10   cc_top       ECO, GDS          -0.6      -0.6        +0.5      n/
 top_route_11   cc_top       tree; stopped     -44.6     -6,605      +9.6      n/a        n/a    n/a        6ec3501
 incr1          cc_top       ECO round 1 trial -36.9     -6,224      +3.1      n/a        0      n/a        fa4884c
 top_route_12   cc_top       tree; stopped     -32.8     -2,998      +9.5      n/a        n/a    n/a        32e27a0
+top_route_13   cc_top       ECO, GDS          0.0       0.0         +7.9      0          0      8,738      8bffab6
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -151,5 +152,8 @@ route of its changed nets alone on the routed top of ``top_route_10``; its
 row gives the figures of a session that read the SDC afresh on its result
 (same record, section 3). Run ``top_route_12`` is ``make signoff`` of
 32e27a0 on the slice stages of ``top_route_11``, stopped after the tree
-stage (same record, section 4).
+stage (same record, section 4). Run ``top_route_13`` is ``make signoff``
+of 8bffab6 from the tree stage on the placement stage of ``top_route_12``;
+its row gives the figures of its final report (hold at FF, record
+``cc_top/top_route_13.rst``), and its sign-off did not finish.
 

@@ -71,6 +71,8 @@ Before round 2 (fresh SDC)      -4.6 (-97.6)     +9.1     -10.4 (-13.6)    25.5 
 Round 2, after, own session     -44.2 (-12,209)  -9.4     -11.3 (-11.3)    21.5       32.6 / 21.0
 Before round 3 (fresh SDC)      -2.4 (-9.2)      -9.4     -11.3 (-11.3)    21.5       32.6 / 21.0
 Round 3, repaired (estimates)   0.0 (0.0)        -        -                -          -
+Round 3, after, own session     0.0 (0.0)        +11.1    +7.9 (0.0)       20.8       32.6 / 21.0
+Final report (fresh SDC)        0.0 (0.0)        +11.1    +7.9 (0.0)       -          -
 =============================== ================ ======== ================ ========== ==========
 
 Round 1 moved six late port leaves, put 16 delay buffers ahead of slice
@@ -102,3 +104,21 @@ full route of the top in ``top_route_8``: every start of the router,
 retries included, spends 10 to 15 minutes on its first pass over the whole
 die. Trial ``incr1`` had no such stop, and one trial was too few to judge
 the change by.
+
+Round 3 routed its changed nets to 0 markers with no stop. The run's
+final report (``reports/8_figures.json``), which reads the SDC afresh on
+the final database and SPEF, gave setup 0.0 ps at SS (TNS 0.0 ps, the
+worst on scan lockup latches), hold +11.1 ps at SS and +7.9 ps at FF (the
+worst into ``u_slice4``), 0 router markers, 53,583 top cells of 8,738.4
+um2, 936,003 um of wire and 3.6% SLVT cells. ``top_route_13.png`` is the
+final layout (``runs/cc_top/layout.png`` of the clone). The top flow ended
+at 10:45.
+
+4 Sign-off
+==========
+
+The top's sign-off was started at 10:47 by hand in place of ``make
+signoff``'s own step, with 12 jobs and ``--record`` (the cell count moved
+the recorded figures), beside ``make scan``. The session ended before it
+finished, which stopped it; no verdict of the top, target check or flat
+timing exists for this layout.

@@ -219,8 +219,12 @@ top_route_11, which also holds top_route_12, and record top_route_13):
   SS on one endpoint each, port skew 32.6 ps at SS and 21.0 ps at FF and
   the slice clock spread 21.5 ps at SS. The route of the changed nets
   stopped on DRT-1231 three times in rounds 1 and 2, each retried, and
-  round 1 took 59 minutes against 35 to 40 for a full route. The run was
-  in round 3 when this was written, with no sign-off of the top.
+  round 1 took 59 minutes against 35 to 40 for a full route. Round 3
+  routed with no stop, and the final report, which reads the SDC afresh as
+  sign-off does, gave setup 0.0 ps at SS (TNS 0.0 ps) and hold +11.1 ps at
+  SS and +7.9 ps at FF, with 0 router markers. Its sign-off was started and
+  stopped unfinished at the end of the session; the top has no sign-off
+  verdict on this layout.
 
 The following stay open:
 
