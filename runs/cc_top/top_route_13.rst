@@ -119,6 +119,29 @@ at 10:45.
 
 The top's sign-off was started at 10:47 by hand in place of ``make
 signoff``'s own step, with 12 jobs and ``--record`` (the cell count moved
-the recorded figures), beside ``make scan``. The session ended before it
-finished, which stopped it; no verdict of the top, target check or flat
-timing exists for this layout.
+the recorded figures), beside ``make scan``. It was stopped unfinished at
+10:56 to land the session's work, so there is no verdict of the top and no
+target check or flat timing on this layout. The checks that had finished
+by then, in the order the run printed them::
+
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  bench        16 of 16 items passed, 118 s
+    PASS  grid         7 of 7 items passed, 136 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    PASS  equiv        6 of 6 items passed, 173 s
+    PASS  crossings    9 of 9 items passed, 181 s
+    PASS  macros       7 of 7 items passed, 285 s
+    PASS  rtl          6 of 6 items passed, 288 s
+    PASS  parasitics   3 of 3 items passed, 293 s
+    PASS  electrical   13 of 13 items passed, 293 s
+    PASS  slack        30 of 30 items passed, 304 s
+    PASS  corners      11 of 11 items passed, 304 s
+    PASS  gatesim      24 of 24 items passed, 314 s
+
+``slack`` passed, so setup and hold met sign-off in every mode and corner
+on this layout. ``clocks`` (port skew), ``power``, ``ir``, ``drc``,
+``lvs``, ``routing``, ``mutants``, ``sdc``, ``constrained``,
+``exceptions``, ``goals`` and ``record`` had not finished.

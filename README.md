@@ -222,9 +222,11 @@ top_route_11, which also holds top_route_12, and record top_route_13):
   round 1 took 59 minutes against 35 to 40 for a full route. Round 3
   routed with no stop, and the final report, which reads the SDC afresh as
   sign-off does, gave setup 0.0 ps at SS (TNS 0.0 ps) and hold +11.1 ps at
-  SS and +7.9 ps at FF, with 0 router markers. Its sign-off was started and
-  stopped unfinished at the end of the session; the top has no sign-off
-  verdict on this layout.
+  SS and +7.9 ps at FF, with 0 router markers. Its sign-off was stopped
+  unfinished at the end of the session after 16 checks had passed,
+  `slack` (setup and hold in every mode and corner) among them, and before
+  `clocks`, `drc`, `lvs`, `ir`, `power` and `record` had ended; the top
+  has no sign-off verdict on this layout (record top_route_13, section 4).
 
 The following stay open:
 
