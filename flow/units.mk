@@ -21,7 +21,7 @@ UNITS_TOP_RUN       ?=
 
 UNITS_RUN            = $(UNITS_PYTHON) $(UNITS_ROOT)/scripts/unit_cells.py --threads $(UNITS_THREADS)
 
-.PHONY: unit-cells unit-cells-check-bad
+.PHONY: unit-cells unit-cells-check-bad hold-loads
 
 # ------------------------------------------------------------------------------
 # Tables
@@ -35,6 +35,21 @@ unit-cells:
 	    --out $(UNITS_OUT)/cc_slice.rst
 	$(UNITS_RUN) --run $(UNITS_TOP_RUN) --netlist $(UNITS_TOP_NETLIST) $(addprefix --odb ,$(UNITS_TOP_DB)) \
 	    --out $(UNITS_OUT)/cc_top.rst
+
+# ------------------------------------------------------------------------------
+# Hold cells by what they feed, at each top stage that has them
+# ------------------------------------------------------------------------------
+
+HOLD_STAGES ?= 5_detail 6_cts 7_route final
+HOLD_BUILD  ?= $(UNITS_ROOT)/build/cc_top
+
+hold-loads:
+	@mkdir -p $(UNITS_OUT)
+	@for stage in $(HOLD_STAGES); do \
+	    echo "== $$stage"; \
+	    HOLD_DB=$(HOLD_BUILD)/$$stage.odb HOLD_OUT=$(UNITS_OUT)/hold_loads_$$stage.txt \
+	        openroad -no_init -no_splash -threads 1 -exit $(UNITS_ROOT)/scripts/hold_loads.tcl || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Bad inputs

@@ -145,3 +145,47 @@ by then, in the order the run printed them::
 on this layout. ``clocks`` (port skew), ``power``, ``ir``, ``drc``,
 ``lvs``, ``routing``, ``mutants``, ``sdc``, ``constrained``,
 ``exceptions``, ``goals`` and ``record`` had not finished.
+
+5 Hold cells by what they feed
+==============================
+
+``make hold-loads`` (``scripts/hold_loads.tcl``, committed after this run)
+counts the cells that the resizer names as hold cells (``holdN``) in each
+top database and follows each through any further buffers or delay cells
+to its first other load. It was run on the build folders of this run and
+of ``top_route_8`` (``HOLD_BUILD`` set to each):
+
+=================================== ============= ============= ============= =============
+Load                                top_route_8   top_route_8   top_route_13  top_route_13
+                                    tree stage    final         tree stage    final
+=================================== ============= ============= ============= =============
+Input-pin registers of u_ingress    2,751         2,761         2,883         2,883
+Scan inputs                         1,113         1,513         1,204         1,543
+Logic inputs                        940           1,346         1,128         1,412
+Row station registers (three rows)  938           962           934           934
+Nets with several loads             430           490           429           473
+Registers of u_timestamp            321           321           320           320
+Other registers, lockup latches     19            26            52            53
+All                                 6,512         7,419         6,950         7,618
+=================================== ============= ============= ============= =============
+
+Detailed placement held 1,192 and 1,211 of them (810 and 825 into the
+station registers, 318 and 320 into the input-pin registers), and the
+routed database before the ECO held as many as the tree stage. The ECO
+rounds added 907 in ``top_route_8`` and 668 here.
+
+The counts in the tree stage's log (RSZ-0032: 93 and 1,668 in
+``top_route_8``, 1,292 and 2,851 here, used in sections 2 and 3 and in
+record top_route_8) are lower than the cells that the stage added (5,320
+and 5,739): the log counts fewer than one line per cell where a chain of
+several cells went in ahead of one pin. Counted as cells, this run's tree
+stage added 8% more than ``top_route_8``'s, not 2.4 times as many. The
+difference (132 more on the input-pin registers, 91 on scan inputs, 188 on
+logic inputs) was not traced to a cause.
+
+The goal of well under 2,000 hold cells is not met. Two thirds of the
+cells sit where the constraints put a hold window on a path and not where
+a clock branch arrives late: the input-pin registers, where the SDC's
+input delays count from a reference register whose clock path gets no
+reconvergence credit (record top_grt), and the scan inputs of flops one
+hop apart in a chain.

@@ -65,7 +65,9 @@ routing 1,874.7, ECO round 1 2,076.4, ECO round 2 1,898.5 and ECO round 3 2,021.
 Global routing had no overflow, at 14.88% of the resources and 1,043,813
 um, with setup at -35.6 ps (TNS -1,280 ps) and hold at -8.8 ps. Repair and
 detailed placement inserted 1,192 hold buffers and the tree stage 1,761
-(RSZ-0032 lines), against 2,931 and 14,207 in ``top_route_6``. Detailed
+(RSZ-0032 lines, which count fewer than the cells added: 5,320 by
+``make hold-loads``, record top_route_13, section 5), against 2,931 and
+14,207 in ``top_route_6``. Detailed
 routing went from 16,645 markers to 0 in 7 passes with no DRT-1231.
 
 The following table gives the ECO's own figures on its extracted

@@ -60,7 +60,7 @@ clone of b66ee62 with an empty HOME.
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 28 passed | top_route_8 | b0285b7 |
 | Slice scan shift | every chain | 8 chains, 7,573 flops, SCAN PASS (Verilator and Icarus) | top_route_8, `make scan` | b0285b7 |
 | Top cells, own logic | planned 17,000 | 36,253 synthesised, 53,426 routed | top_route_8, `make unit-cells` | b0285b7 |
-| Top hold cells | well under 2,000 | 7,419 routed (2,953 before the ECO) | top_route_8, `make unit-cells` | b0285b7 |
+| Top hold cells | well under 2,000 | 7,618 routed (6,950 before the ECO); top_route_8: 7,419 (6,512) | top_route_13, `make hold-loads`; top_route_8 | 8bffab6; b0285b7 |
 | Top global routing overflow | none | 0 | top_route_8 | b0285b7 |
 | Top detailed routing | no marker | 0 after 7 passes, 0 after each ECO round, no DRT-1231 | top_route_8 | b0285b7 |
 | Top setup before the ECO, SS | within about 20 ps | -33.2 ps (flow's figure) | top_route_8 | b0285b7 |
@@ -135,6 +135,7 @@ has a case that must fail on a bad input:
 | `make unit-pictures` | die pictures with the cells coloured by unit | `make unit-pictures-bad` |
 | `make integration-figures` | clock insertion by corner, pin map, chains | `make integration-bad` |
 | `make flat-ports` | each slice port's flat slacks beside the rebudget | a missing result folder |
+| `make hold-loads` | top hold cells at each stage, by what they feed | a missing database |
 
 ## Hand-off views
 
@@ -253,12 +254,14 @@ The following stay open:
 - No clean-checkout `make signoff` of the present ECO has run. The causes
   fixed by the ECO (port leaves fed from far branches, the slice pins'
   spread) sit in the tree stage, which the ECO repairs after routing.
-- Hold cells: 7,419 in the routed top of `top_route_8`, 4,466 of them from
-  the three ECO rounds, and 7,789 in `top_route_10`, 3,093 of them on the
-  budgeted input pins, 1,548 on scan inputs and 961 into the row station
-  registers behind the slices (record top_route_10, section 5). The tree
-  stage of `top_route_13` inserted 4,143, against 1,761 in `top_route_8`;
-  the cause was not traced. At global routing of run `top_grt_6`, 3,085 of
+- Hold cells (`make hold-loads`, record top_route_13, section 5): 7,419
+  in the routed top of `top_route_8` and 7,618 in that of `top_route_13`,
+  6,512 and 6,950 of them from placement and the tree stage and 907 and 668
+  from the three ECO rounds; in `top_route_13`, 2,883 on the budgeted input
+  pins, 1,543 on scan inputs and 934 into the row station registers behind
+  the slices. The goal of well under 2,000 is not met. The tree stage's
+  RSZ-0032 lines (1,761 and 4,143 in these runs) count fewer than the
+  cells it adds (5,320 and 5,739). At global routing of run `top_grt_6`, 3,085 of
   6,412 hold cells were buffer chains on the budgeted input pins, where the
   SDC's input delays count from a reference register whose clock path gets
   no reconvergence credit, so the 5% derate on both clock paths must be
