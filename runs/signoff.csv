@@ -17,16 +17,16 @@ cc_slice,wire_length_um,288665
 cc_top,bench_ack_rate_mps,1846.1
 cc_top,bench_latency_cycles,22
 cc_top,bench_row3_rate_mps,468.7
-cc_top,cell_area_um2,8725.47
+cc_top,cell_area_um2,8738.41
 cc_top,core_area_um2,272806
 cc_top,die_area_um2,275234
 cc_top,excepted_endpoints,1201
 cc_top,exceptions,13
-cc_top,hold_slack_ns,2.9e-05
+cc_top,hold_slack_ns,0.00788
 cc_top,max_delays_ns,33.2
 cc_top,period_ns,1.06667
-cc_top,power_mw,370.893
-cc_top,setup_slack_ns,-0.015247
-cc_top,synth_cells,36253
-cc_top,timed_endpoints,47454
-cc_top,wire_length_um,942177
+cc_top,power_mw,370.565
+cc_top,setup_slack_ns,0
+cc_top,synth_cells,36134
+cc_top,timed_endpoints,47462
+cc_top,wire_length_um,937591

@@ -117,34 +117,104 @@ at 10:45.
 4 Sign-off
 ==========
 
-The top's sign-off was started at 10:47 by hand in place of ``make
-signoff``'s own step, with 12 jobs and ``--record`` (the cell count moved
-the recorded figures), beside ``make scan``. It was stopped unfinished at
-10:56 to land the session's work, so there is no verdict of the top and no
-target check or flat timing on this layout. The checks that had finished
-by then, in the order the run printed them::
+The top's sign-off was first started at 10:47 by hand in place of ``make
+signoff``'s own step, with 12 jobs and ``--record``, beside ``make scan``,
+and stopped unfinished at 10:56 to land that session's work, after 16
+checks had passed, ``slack`` among them.
 
-    PASS  size         2 of 2 items passed, 37 s
-    PASS  placement    4 of 4 items passed, 48 s
-    PASS  structure    7 of 7 items passed, 80 s
-    PASS  design       14 of 14 items passed, 81 s
-    PASS  bench        16 of 16 items passed, 118 s
-    PASS  grid         7 of 7 items passed, 136 s
-    PASS  coverage     3 of 3 items passed, 159 s
-    PASS  equiv        6 of 6 items passed, 173 s
-    PASS  crossings    9 of 9 items passed, 181 s
-    PASS  macros       7 of 7 items passed, 285 s
-    PASS  rtl          6 of 6 items passed, 288 s
-    PASS  parasitics   3 of 3 items passed, 293 s
-    PASS  electrical   13 of 13 items passed, 293 s
-    PASS  slack        30 of 30 items passed, 304 s
-    PASS  corners      11 of 11 items passed, 304 s
-    PASS  gatesim      24 of 24 items passed, 314 s
+It was run again in the next session, on the same build folder and
+databases: ``signoff run signoff/cc_top.toml -j 6 --record`` from 11:21 to
+13:03, beside ``make scan``, then ``make targets-signoff`` and ``make
+flat-timing``'s four sessions (``scripts/flat_timing.py run`` for func and
+shift at SS and FF, two threads each). The clone's checkout (8bffab6) holds
+the same sign-off configuration as 5b50207 but for ``signoff/pending``,
+whose ``cc_top:slack`` row 5b50207 removed; nothing in this run failed
+under it. The verdict was **SIGNOFF PASS cc_top: 29 passed; not applicable:
+lock, frozen, antenna, rebuilt, record** (``lock`` has no locked copy to
+compare against outside the project's home, and ``record`` writes rather
+than compares under ``--record``). The checks in the order printed::
 
-``slack`` passed, so setup and hold met sign-off in every mode and corner
-on this layout. ``clocks`` (port skew), ``power``, ``ir``, ``drc``,
-``lvs``, ``routing``, ``mutants``, ``sdc``, ``constrained``,
-``exceptions``, ``goals`` and ``record`` had not finished.
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  grid         7 of 7 items passed, 133 s
+    PASS  equiv        6 of 6 items passed, 253 s
+    PASS  bench        16 of 16 items passed, 511 s
+    PASS  parasitics   3 of 3 items passed, 535 s
+    PASS  electrical   13 of 13 items passed, 575 s
+    PASS  slack        30 of 30 items passed, 581 s
+    PASS  corners      11 of 11 items passed, 584 s
+    PASS  crossings    9 of 9 items passed, 588 s
+    PASS  rtl          6 of 6 items passed, 628 s
+    PASS  macros       7 of 7 items passed, 664 s
+    PASS  coverage     3 of 3 items passed, 700 s
+    PASS  power        4 of 4 items passed, 700 s
+    PASS  lvs          7 of 7 items passed, 1152 s
+    PASS  clocks       16 of 16 items passed, 1345 s
+    PASS  exceptions   3 of 3 items passed, 1345 s
+    PASS  constrained  19 of 19 items passed, 1345 s
+    PASS  sdc          21 of 21 items passed, 1346 s
+    PASS  routing      6 of 6 items passed, 1526 s
+    PASS  ir           2 of 2 items passed, 1536 s
+    PASS  gatesim      24 of 24 items passed, 1571 s
+    PASS  mutants      2 of 2 items passed, 2937 s
+    PASS  drc          3 of 3 items passed, 6015 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 159 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+``drc`` took 6,015 s at 6 jobs (555 of the die's 2,772 windows; 249,670
+markers in the 16 rules that stock blocks break too, which it does not
+judge). Sign-off's figures (``runs/signoff.csv``, written by this run):
+
+=============================== ===================================================
+Figure                          Value
+=============================== ===================================================
+Setup, every mode and corner    0.0 ps at func/SS (``u_slice0/scan_out[3]`` to
+                                ``scan_lockup_0_1``), +21.3 ps on the output ports
+Hold, every mode and corner     +7.9 ps at func/FF (``g_row[2].u_station/cfg_out[6]``
+                                to ``u_slice4/cfg_mss[6]``), +11.1 ps at SS
+Port skew of ``core_clk``       24.6 ps SS, 21.5 ps TT, 20.7 ps FF (limit 53.3)
+IR drop VDD / VSS               1.844% / 1.388% (limit 2% each)
+Power, TT workload              370.6 mW
+Cell area, wire                 8,738.4 um2, 937,591 um
+=============================== ===================================================
+
+``make scan`` first failed in the clone: the Verilator build of the top
+stopped on a missing ``Vcc_top_scan_tb.mk`` in an object folder left by
+the first attempt's ``make scan``, which the landing had stopped during
+Verilator's run. With that folder removed, ``make scan`` gave SCAN PASS on
+both levels (the slice's 8 chains and 7,573 flops in Verilator and Icarus,
+the top's 16 chains and 70,995 flops in Verilator). ``make scan`` does not
+clear its object folder before building, which stays open.
+
+``make targets-signoff`` passed every target: slice clock spread 23.5 ps
+(at most 30) with 887.6 ps of insertion at SS, top SLVT 3.64%, slice SLVT
+0.56%, row channels 4.05 um, pin window 115.8 um, clock slew 205.3 ps top
+and 127.7 ps slice (reported only).
+
+Flat timing failed on hold alone: setup met in func at SS (0.0 ps on the
+judged paths) and in shift, and hold met at SS (+11.14 ps), but at FF hold
+read -4.50 ps (TNS -88.47 ps) in both modes, the worst into
+``u_slice5/u_issue.port_desc[68]`` from ``g_row[2].u_station/
+slice_ack_desc[228]``, next into ``u_slice4``. The top's sign-off, on the
+slice's FF view, times the same path at +7.96 ps at
+``u_slice5/ack_desc[68]``: flat reads it 12.5 ps worse, against the 4 to
+6 ps seen before (``flow/top/settings.tcl`` kept 5 ps at the slice pins
+for that, which 8bffab6 dropped from the tree stage and the ECO along with
+the pin uncertainty that carried it). In the top's own timing at FF, 146
+slice input pins have less than 18 ps of hold and 110 less than 16 ps.
+The paths between top ports and top registers, reported apart, read -58.41
+ps of setup at SS on ``u_ingress/pin_desc[58]`` flat, where the top's
+sign-off reads them against its own registers (fa4884c). Each slice input
+port has hundreds of ps of setup at SS in flat timing (``ack_desc`` 403.2
+ps), so delay at the slice pins costs no setup.
 
 5 Hold cells by what they feed
 ==============================
