@@ -43,7 +43,10 @@ endef
 
 # Two-state run of level $(1) in folder $(2), with random initial values;
 # $(3) adds compare options.
+# The object folder is built afresh: one left by a stopped build made
+# Verilator stop on a missing Vcc_top_scan_tb.mk (run top_route_13).
 define scan_verilator
+	rm -rf $(2)/obj
 	timeout $(SCAN_TIMEOUT) $(SCAN_VERILATOR) --top-module cc_$(1)_scan_tb -Mdir $(2)/obj \
 	    -f $(2)/verilator.f -f $(2)/sources.f > $(2)/verilate.log 2>&1 || { tail -20 $(2)/verilate.log; exit 1; }
 	timeout $(SCAN_TIMEOUT) $(2)/obj/Vcc_$(1)_scan_tb +stimulus=$(2)/stimulus.txt +response=$(2)/response_verilator.txt \

@@ -127,9 +127,8 @@ databases: ``signoff run signoff/cc_top.toml -j 6 --record`` from 11:21 to
 13:03, beside ``make scan``, then ``make targets-signoff`` and ``make
 flat-timing``'s four sessions (``scripts/flat_timing.py run`` for func and
 shift at SS and FF, two threads each). The clone's checkout (8bffab6) holds
-the same sign-off configuration as 5b50207 but for ``signoff/pending``,
-whose ``cc_top:slack`` row 5b50207 removed; nothing in this run failed
-under it. The verdict was **SIGNOFF PASS cc_top: 29 passed; not applicable:
+the same sign-off configuration as 5b50207; its ``signoff/pending`` differs
+only in the wording of the project's own ``flat_timing`` row. The verdict was **SIGNOFF PASS cc_top: 29 passed; not applicable:
 lock, frozen, antenna, rebuilt, record** (``lock`` has no locked copy to
 compare against outside the project's home, and ``record`` writes rather
 than compares under ``--record``). The checks in the order printed::
@@ -191,8 +190,8 @@ stopped on a missing ``Vcc_top_scan_tb.mk`` in an object folder left by
 the first attempt's ``make scan``, which the landing had stopped during
 Verilator's run. With that folder removed, ``make scan`` gave SCAN PASS on
 both levels (the slice's 8 chains and 7,573 flops in Verilator and Icarus,
-the top's 16 chains and 70,995 flops in Verilator). ``make scan`` does not
-clear its object folder before building, which stays open.
+the top's 16 chains and 70,995 flops in Verilator). ``make scan`` now
+clears its object folders before each build.
 
 ``make targets-signoff`` passed every target: slice clock spread 23.5 ps
 (at most 30) with 887.6 ps of insertion at SS, top SLVT 3.64%, slice SLVT

@@ -31,11 +31,12 @@ Each figure names the run that made it. Run `top_route_8` is `make signoff`
 from a clean checkout of b0285b7 (run record top_route_8): the sign-off of
 each level (extracted parasitics, propagated clocks, every mode at SS, TT
 and FF), the target checks on sign-off's parasitics, the scan shift
-simulation and flat timing. Rows that name `eco3_trial_4` give the sign-off,
-target checks and flat timing of that run's final database, which rounds 1
-and 2 of b0285b7 and round 3 of 210d992 built by hand on the routed top of
-`top_route_8`, signed off at 5a40383 (run record eco3_trial_3, section 6);
-no one commit builds that database. The CI trial is `.ci/run` on a clean
+simulation and flat timing. Rows that name `top_route_13` give the
+sign-off, target checks, scan simulation and flat timing of that run's final
+database: `make signoff` of 8bffab6 from the tree stage, on the slice
+stages of `top_route_8` and the top's placement stages of `top_route_12`
+(run record top_route_13), so no clean checkout; 8bffab6 to 5b50207 differ
+in comments and records only. The CI trial is `.ci/run` on a clean
 clone of b66ee62 with an empty HOME.
 
 | Target | Limit | Measured | Run | Commit |
@@ -63,21 +64,21 @@ clone of b66ee62 with an empty HOME.
 | Top hold cells | well under 2,000 | 7,618 routed (6,950 before the ECO); top_route_8: 7,419 (6,512) | top_route_13, `make hold-loads`; top_route_8 | 8bffab6; b0285b7 |
 | Top global routing overflow | none | 0 | top_route_8 | b0285b7 |
 | Top detailed routing | no marker | 0 after 7 passes, 0 after each ECO round, no DRT-1231 | top_route_8 | b0285b7 |
-| Top setup before the ECO, SS | within about 20 ps | -33.2 ps (flow's figure) | top_route_8 | b0285b7 |
-| Top setup, extracted, SS | not negative | -0.62 ps at func/SS, 1 endpoint (`u_ingress/ready[0]`); top_route_8: -15.2 ps, 15 endpoints | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
-| Top hold, every mode and corner | not negative | -2.14 ps at FF, 2 endpoints (`u_ingress/ready[0]`, `pin_valid[0]`); top_route_8: pass | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
-| Top slew | Liberty's 0.32 ns | pass | top_route_8, top sign-off | b0285b7 |
-| Top port skew of `core_clk` | at most 53.3 ps | pass at SS, TT and FF (flow: 31.1 ps SS, 24.3 ps FF); top_route_8: 67.9 ps SS | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
-| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 250,121 markers in 17 rules that stock blocks break too, 555 of 2,772 windows), pass | top_route_8, top sign-off | b0285b7 |
-| Top IR drop, VDD / VSS | at most 2% each | 1.845% / 1.501% | top_route_8, top sign-off | b0285b7 |
-| Top power, TT workload | recorded | 370.9 mW | top_route_8, top sign-off | b0285b7 |
-| Clock spread at the eight slices | at most 30 ps | 23.2 ps at SS, insertion 895.6 ps; top_route_8: 30.2 ps | eco3_trial_4, `make targets-signoff`; top_route_8 | 5a40383 (layout by hand); b0285b7 |
-| Flat timing, both levels | no violation | func setup -38.95 ps at SS (input-pin registers of `u_ingress`), hold -1.05 ps at FF (into `u_slice5/u_issue.port_desc[43]`); top_route_8: -28.85 ps, -0.23 ps | eco3_trial_4, `make flat-timing`; top_route_8 | 5a40383 (layout by hand); b0285b7 |
-| Top SLVT share | at most 32% | 2.44% | top_route_8, `make targets-signoff` | b0285b7 |
-| Top row channels | at most 10 um | 4.05 um | top_route_8, `make targets-signoff` | b0285b7 |
-| Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_8, `make targets-signoff` | b0285b7 |
-| Top scan shift | every chain | 16 chains, 70,993 flops, 60 lockup latches, SCAN PASS (Verilator) | top_route_8, `make scan` | b0285b7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; open: `slack` (one path); failed: `clocks`, only on its stale pending row (removed since); top_route_8: SIGNOFF FAIL, 26 passed | eco3_trial_4, top sign-off; top_route_8 | 5a40383 (sign-off; layout by hand); b0285b7 |
+| Top setup before the ECO, SS | within about 20 ps | -34.2 ps (flow's figure); top_route_8: -33.2 ps | top_route_13; top_route_8 | 8bffab6 (chained run); b0285b7 |
+| Top setup, extracted, every mode and corner | not negative | 0.0 ps at func/SS (`u_slice0/scan_out[3]` to `scan_lockup_0_1`); top_route_8: -15.2 ps, 15 endpoints | top_route_13, top sign-off; top_route_8 | 8bffab6 (chained run); b0285b7 |
+| Top hold, every mode and corner | not negative | +7.9 ps at func/FF (into `u_slice4/cfg_mss[6]`), +11.1 ps at SS | top_route_13, top sign-off | 8bffab6 (chained run) |
+| Top slew | Liberty's 0.32 ns | pass | top_route_13, top sign-off | 8bffab6 (chained run) |
+| Top port skew of `core_clk` | at most 53.3 ps | 24.6 ps SS, 21.5 ps TT, 20.7 ps FF; top_route_8: 67.9 ps SS | top_route_13, top sign-off; top_route_8 | 8bffab6 (chained run); b0285b7 |
+| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 249,670 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top_route_13, top sign-off | 8bffab6 (chained run) |
+| Top IR drop, VDD / VSS | at most 2% each | 1.844% / 1.388% | top_route_13, top sign-off | 8bffab6 (chained run) |
+| Top power, TT workload | recorded | 370.6 mW | top_route_13, top sign-off | 8bffab6 (chained run) |
+| Clock spread at the eight slices | at most 30 ps | 23.5 ps at SS, insertion 887.6 ps; top_route_8: 30.2 ps | top_route_13, `make targets-signoff`; top_route_8 | 8bffab6 (chained run); b0285b7 |
+| Flat timing, both levels | no violation | hold -4.50 ps at FF, func and shift (into `u_slice5/u_issue.port_desc[68]`, 12.5 ps worse than the top's sign-off reads it on the slice view); setup met (0.0 ps at func/SS); top-port paths, reported apart: -58.41 ps at SS | top_route_13, `make flat-timing` | 8bffab6 (chained run) |
+| Top SLVT share | at most 32% | 3.64% | top_route_13, `make targets-signoff` | 8bffab6 (chained run) |
+| Top row channels | at most 10 um | 4.05 um | top_route_13, `make targets-signoff` | 8bffab6 (chained run) |
+| Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_13, `make targets-signoff` | 8bffab6 (chained run) |
+| Top scan shift | every chain | 16 chains, 70,995 flops, SCAN PASS (Verilator) | top_route_13, `make scan` | 8bffab6 (chained run) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; top_route_8: SIGNOFF FAIL, 26 passed | top_route_13, top sign-off; top_route_8 | 8bffab6 (chained run); b0285b7 |
 | `make test` | passes | 7 passed, 0 failed, 31m06s | CI trial | b66ee62 |
 
 ## Test command
