@@ -50,7 +50,6 @@ report_tns -max
 global_connect
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

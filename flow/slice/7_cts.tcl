@@ -5,6 +5,11 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage 5_detail_place
+
+# Cells are mirrored here, in a session that has only read its inputs, and
+# not at the end of 5_detail_place: after a stage's repairs the command visits
+# the nets in the order of their memory addresses (see 8_grt.tcl).
+optimize_mirroring
 read_constraints
 release_scan_case
 
@@ -121,7 +126,6 @@ set_dont_use $dont_use_cells
 
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew
