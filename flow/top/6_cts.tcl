@@ -176,14 +176,12 @@ report_step setup
 # the row stations. The budget stays above the default 20% of the instances
 # as a bound, since before the chains were ordered by clock branch the stage
 # needed 14,207 (run top_route_6).
-# No extra hold margin from here on. hold_extra_set (load.tcl) gives the
-# pins a hold uncertainty of their own, which also replaces the clock's setup
-# uncertainty there by none, so this repair saw 32 ps more setup slack at the
-# input-pin registers and the slice pins than there is, and left the first
-# at -32.8 ps of setup with 4,382 hold cells, against -11.1 ps and 1,761 in
-# top_route_8 (runs top_route_11 and top_route_12).
-proc hold_extra_set {} { return {} }
-proc hold_extra_unset {pins} {}
+# The slice clock pins get slice_hold_extra more hold uncertainty for the
+# repair (hold_extra_set in load.tcl, which keeps their setup uncertainty):
+# flat timing read hold at the slice pins 12.5 ps worse than the top does on
+# the slice's views (run top_route_13: -4.50 ps flat at FF into
+# u_slice5/u_issue.port_desc[68], +7.96 ps at u_slice5/ack_desc[68] in the
+# top's sign-off).
 repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $displacement
 check_placement -verbose

@@ -15,9 +15,8 @@ source $::env(FLOW_DIR)/top/load.tcl
 source $::env(FLOW_DIR)/top/eco_settings.tcl
 read_physical_views
 
-# No extra hold margin, as in 6_cts.tcl
-proc hold_extra_set {} { return {} }
-proc hold_extra_unset {pins} {}
+# Each hold repair gives the slice clock pins their extra hold margin, as in
+# 6_cts.tcl (hold_extra_set in load.tcl).
 load_stage $build/$input.odb
 set_dont_use $top_dont_use
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \

@@ -135,41 +135,53 @@ proc repair_hold {args} {
     if {$failed} { return -options $options $message }
 }
 
-# The SDC's hold uncertainty, which a clock pin's own uncertainty replaces.
-proc sdc_hold_uncertainty {} {
+# The SDC's uncertainty of one kind (setup or hold) for all clocks.
+proc sdc_uncertainty {kind} {
     set stream [open $::env(ROOT_DIR)/sdc/cc_top.sdc]
     set text [read $stream]
     close $stream
-    if {![regexp -line {^set_clock_uncertainty -hold\s+([0-9.]+)\s+\[all_clocks\]$} $text -> value]} {
-        error "no hold uncertainty for all clocks in cc_top.sdc"
+    if {![regexp -line "^set_clock_uncertainty -$kind\\s+(\[0-9.\]+)\\s+\\\[all_clocks\\\]\$" $text -> value]} {
+        error "no $kind uncertainty for all clocks in cc_top.sdc"
     }
     return $value
 }
 
 # Clock pins of the registers behind the budgeted inputs and of the slices get
-# input_hold_extra and slice_hold_extra more hold uncertainty (settings.tcl).
-# Returns the pins, for hold_extra_unset.
+# input_hold_extra and slice_hold_extra more hold uncertainty (settings.tcl),
+# where that is more than none. A pin's own uncertainty replaces the clock's
+# for both kinds, so the pin gets the SDC's setup uncertainty as well: with
+# hold alone, its setup uncertainty was none, and the tree stage's hold repair
+# saw 32 ps more setup slack there than there is (runs top_route_11 and
+# top_route_12). Returns the pins, for hold_extra_unset.
 proc hold_extra_set {} {
     global pin_inputs input_hold_extra slice_hold_extra slice_name
-    set base [sdc_hold_uncertainty]
+    set setup [sdc_uncertainty setup]
+    set base  [sdc_uncertainty hold]
     set registers {}
-    foreach port [pin_ports $pin_inputs] {
-        foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
-            if {[get_property $cell ref_name] eq $slice_name} { continue }
-            set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
-            if {[llength $pin] == 1} { dict set registers [get_full_name $pin] $pin }
+    if {$input_hold_extra > 0} {
+        foreach port [pin_ports $pin_inputs] {
+            foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
+                if {[get_property $cell ref_name] eq $slice_name} { continue }
+                set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+                if {[llength $pin] == 1} { dict set registers [get_full_name $pin] $pin }
+            }
         }
+        if {![dict size $registers]} { error "no register found behind the budgeted inputs" }
+        set_clock_uncertainty -setup $setup [dict values $registers]
+        set_clock_uncertainty -hold [expr {$base + $input_hold_extra}] [dict values $registers]
     }
-    if {![dict size $registers]} { error "no register found behind the budgeted inputs" }
-    set slices [get_pins -of_objects [get_cells -filter "ref_name==$slice_name"] -filter "name==core_clk"]
-    if {![llength $slices]} { error "no $slice_name clock pin found" }
-    set_clock_uncertainty -hold [expr {$base + $input_hold_extra}] [dict values $registers]
-    set_clock_uncertainty -hold [expr {$base + $slice_hold_extra}] $slices
-    puts [format "hold repair: %d input registers at %.1f ps, %d slice clock pins at %.1f ps of hold uncertainty" \
-        [dict size $registers] [expr {$base + $input_hold_extra}] [llength $slices] [expr {$base + $slice_hold_extra}]]
+    set slices {}
+    if {$slice_hold_extra > 0} {
+        set slices [get_pins -of_objects [get_cells -filter "ref_name==$slice_name"] -filter "name==core_clk"]
+        if {![llength $slices]} { error "no $slice_name clock pin found" }
+        set_clock_uncertainty -setup $setup $slices
+        set_clock_uncertainty -hold [expr {$base + $slice_hold_extra}] $slices
+    }
+    puts [format "hold repair: %d input registers at %.1f ps, %d slice clock pins at %.1f ps of hold uncertainty, %.1f ps of setup" \
+        [dict size $registers] [expr {$base + $input_hold_extra}] [llength $slices] [expr {$base + $slice_hold_extra}] $setup]
     return [concat [dict values $registers] $slices]
 }
 
 proc hold_extra_unset {pins} {
-    unset_clock_uncertainty -hold $pins
+    if {[llength $pins]} { unset_clock_uncertainty -setup -hold $pins }
 }

@@ -90,11 +90,12 @@ set hold_margin          10
 # Extra hold margin in ps, on top of hold_margin, at the slice clock pins
 # (slice_hold_extra) and at the registers behind the budgeted inputs
 # (input_hold_extra), set as hold uncertainty on their clock pins for the
-# length of each hold repair of the placement stage. A pin's own uncertainty
-# replaces the clock's setup uncertainty there by none, so the tree stage
-# and the ECO rounds set none (runs top_route_11 and top_route_12, 6_cts.tcl).
+# length of each hold repair, with the SDC's setup uncertainty kept there
+# (hold_extra_set in load.tcl). Flat timing read hold into the slices 12.5
+# ps worse than the top on the slice's views (run top_route_13), and the
+# routed top ended 2 ps under the repair's margin at those pins.
 set input_hold_extra     0
-set slice_hold_extra     5
+set slice_hold_extra     10
 # The kit's delay cells, barred with the weak *xp* cells by the platform's
 # dont-use list, are freed for hold repair alone.
 set hold_delay_cells     "HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L"
