@@ -63,8 +63,8 @@ detailed routing 1,134 s.
 
 Two builds that agree show no more than that these two did: the old
 placement of the command gave the same result in several builds too. Clone
-``b`` was also routed to the end; its comparison with ``a`` is in section 4
-where it finished.
+``b`` was started on detailed routing too and stopped there at 14:41 to
+free memory for other runs, so the routed slice was built once.
 
 4 Not done
 ==========
