@@ -490,32 +490,28 @@ alone. The rebudget stands.
 11 Open items
 =============
 
-- The top is not signed off. Its sign-off in run ``top_route_8`` misses
-  setup by 15.2 ps at func/SS on 15 endpoints (TNS -61.4 ps), from the
-  ingress skid at the foot to the north spine stage, and the port skew of
-  ``core_clk`` (67.9 ps at SS, 62.0 ps at TT and 58.5 ps at FF against
-  53.3 ps) on the flops of the egress output buffer. Hold, slew, DRC, LVS
-  and IR drop pass. The views of this document are those of that run.
-- The ECO was changed since. A sign-off by hand of a database that it
-  built in part (run record eco3_trial_3, section 6) left only the input
-  ``ack0_valid`` into ``u_ingress/ready[0]`` open (setup -0.62 ps at SS,
-  hold -2.14 ps at FF), with port skew, the slice clock spread (23.2 ps)
-  and every target met; flat timing failed there with setup -38.95 ps at
-  SS on the input-pin registers and hold -1.05 ps at FF into ``u_slice5``.
-  The RTL now takes ``ack*_valid`` into a pin register with no logic ahead,
-  and flat timing reports the paths between top ports and top registers
-  apart. No sign-off has run on a layout of that RTL yet (runs
-  ``top_route_11`` to ``top_route_13``).
+- The views and figures of this document are those of run ``top_route_8``.
+  A later layout, the final database of run ``top_route_13`` (built in a
+  chain of runs, not from one clean checkout), gave SIGNOFF PASS for the
+  top with 29 checks passed: setup 0.0 ps at func/SS, hold +7.9 ps at FF,
+  port skew of ``core_clk`` 24.6 ps at SS, slice clock spread 23.5 ps, IR
+  drop 1.844% / 1.388%, every target and the scan simulation met. Its flat
+  timing missed hold by 4.50 ps at FF into ``u_slice5``, 12.5 ps worse than
+  the top reads the same path on the slice's FF view (run record
+  top_route_13, section 4). The flow now repairs hold at the slice pins
+  with 10 ps more margin (72ab499); no clean-checkout run of it has
+  finished, so the top is not signed off.
+- Chip integration that times a slice port path on the slice's Liberty
+  view should keep 12.5 ps more hold margin at the slice pins than the view
+  gives, or time the path flat with the slice's netlist and SPEF.
 - The hold window of the budgeted input pins is about 20 to 25 ps wide at
   the pin registers, and where it sits depends on the reference register
   that the SDC picks nearest the mean clock arrival of the final layout
   (run record top_route_10, sections 4 and 5). Chip integration that moves
   the top's clock arrival should time these pins again.
 - The slice clock pins of ``top_route_8`` spread 30.2 ps at SS on sign-off's
-  parasitics, over the 30 ps of the specification, section 10.1.
-- Flat timing of ``top_route_8`` fails with setup -28.85 ps at SS on the
-  input ``ack0_valid`` into ``u_ingress/ready[0]`` and hold -0.23 ps at FF
-  into ``u_slice5``.
+  parasitics, over the 30 ps of the specification, section 10.1
+  (``top_route_13``: 23.5 ps).
 - No LEF or Liberty view of ``cc_top`` is written.
 - The VDD bumps of the east edge column share pads with their neighbours in
   the IR analysis (section 7).

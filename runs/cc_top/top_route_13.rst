@@ -215,7 +215,66 @@ sign-off reads them against its own registers (fa4884c). Each slice input
 port has hundreds of ps of setup at SS in flat timing (``ack_desc`` 403.2
 ps), so delay at the slice pins costs no setup.
 
-5 Hold cells by what they feed
+5 Slice ports in flat timing
+============================
+
+Each slice port's worst flat slack and instance on this layout, beside
+its budget and the rebudget (``scripts/flat_ports.py``, which ``make
+flat-ports`` runs, on the flat results of
+section 4; slacks in ps, hold at FF):
+
+    .. Written by scripts/flat_ports.py from the flat results of top_route_13, make flat-timing on its sign-off.
+
+    ================= ===== ====== ============= ========== ======== ======== ========== ======= =============
+    Port              Mode  Budget Rebudget flat Final flat Instance Top side Slice side Hold FF Hold instance
+    ================= ===== ====== ============= ========== ======== ======== ========== ======= =============
+    rst_n             func  496.2  504.5         531.2      u_slice3 254.0    251.0      48.2    u_slice4
+    ack_valid         func  541.5  557.7         469.0      u_slice7 280.9    178.3      20.7    u_slice5
+    ack_desc          func  541.5  440.5         403.2      u_slice7 167.2    187.7      -4.5    u_slice5
+    ack_credit        func  710.4  207.3         419.8      u_slice7 269.4    144.4      61.8    u_slice0
+    upd_valid         func  620.1  363.3         443.1      u_slice6 216.6    221.2      74.6    u_slice3
+    upd_data          func  620.1  548.2         502.4      u_slice1 269.7    171.3      39.7    u_slice1
+    upd_credit        func  618.6  451.2         456.3      u_slice7 253.8    202.5      16.1    u_slice0
+    cfg_mss           func  508.6  554.6         573.2      u_slice0 292.9    280.3      6.0     u_slice4
+    cfg_mss_recip     func  508.6  544.8         526.5      u_slice1 277.6    247.3      9.7     u_slice6
+    cfg_mss_sq        func  508.6  545.7         560.0      u_slice0 306.6    246.1      10.7    u_slice6
+    cfg_init_cwnd     func  508.6  491.1         540.8      u_slice0 292.0    226.3      17.7    u_slice6
+    cfg_init_ssthresh func  508.6  505.0         556.9      u_slice0 315.5    222.3      6.9     u_slice4
+    cfg_rto_init      func  508.6  540.0         563.0      u_slice0 311.6    248.5      15.6    u_slice4
+    cfg_rto_min       func  508.6  559.8         597.2      u_slice0 324.7    265.6      14.0    u_slice6
+    cfg_rto_max       func  508.6  543.5         599.5      u_slice0 325.0    263.7      6.4     u_slice6
+    evt_ack           func  526.6  605.6         578.7      u_slice0 254.3    306.7      55.3    u_slice2
+    evt_rxt           func  526.6  627.1         550.4      u_slice1 222.9    288.3      59.8    u_slice5
+    evt_timeout       func  526.6  594.2         438.8      u_slice2 102.9    283.2      31.6    u_slice3
+    scan_en           func  640.0  none          none       none     none     none       none    none
+    test_mode         func  640.0  none          none       none     none     none       none    none
+    scan_in           func  634.0  373.9         364.3      u_slice6 122.1    116.1      91.2    u_slice0
+    scan_out          func  503.7  373.9         0.0        u_slice0 -335.1   196.0      146.0   u_slice5
+    rst_n             shift 4962.9 9437.8        9464.5     u_slice3 4720.7   4717.6     48.2    u_slice4
+    ack_valid         shift 5008.1 9491.0        9402.3     u_slice7 4747.5   4645.0     20.7    u_slice5
+    ack_desc          shift 5008.1 9373.8        9336.5     u_slice7 4633.8   4654.4     -4.5    u_slice5
+    ack_credit        shift 5177.0 9140.6        9353.2     u_slice7 4736.0   4611.1     61.8    u_slice0
+    upd_valid         shift 5086.8 9296.6        9376.4     u_slice6 4683.3   4687.8     74.6    u_slice3
+    upd_data          shift 5086.8 9481.5        9435.8     u_slice1 4736.4   4637.9     39.7    u_slice1
+    upd_credit        shift 5085.2 9384.5        9389.6     u_slice7 4720.4   4669.3     16.1    u_slice0
+    cfg_mss           shift 4975.2 9487.9        9506.5     u_slice0 4759.4   4747.1     6.0     u_slice4
+    cfg_mss_recip     shift 4975.2 9478.1        9459.8     u_slice1 4744.2   4714.0     9.7     u_slice6
+    cfg_mss_sq        shift 4975.2 9479.0        9493.3     u_slice0 4773.2   4712.9     10.7    u_slice6
+    cfg_init_cwnd     shift 4975.2 9424.4        9474.1     u_slice0 4758.6   4693.0     17.7    u_slice6
+    cfg_init_ssthresh shift 4975.2 9438.3        9490.2     u_slice0 4782.1   4689.0     6.9     u_slice4
+    cfg_rto_init      shift 4975.2 9473.3        9496.3     u_slice0 4778.2   4715.2     15.6    u_slice4
+    cfg_rto_min       shift 4975.2 9493.1        9530.5     u_slice0 4791.3   4732.4     14.0    u_slice6
+    cfg_rto_max       shift 4975.2 9476.9        9532.9     u_slice0 4791.6   4730.5     6.4     u_slice6
+    evt_ack           shift 4993.2 9539.0        9512.0     u_slice0 4720.9   4773.5     55.3    u_slice2
+    evt_rxt           shift 4993.2 9560.5        9483.7     u_slice1 4689.5   4755.0     59.8    u_slice5
+    evt_timeout       shift 4993.2 9527.5        9372.1     u_slice2 4569.5   4749.9     31.6    u_slice3
+    scan_en           shift 6000.0 none          none       none     none     none       none    none
+    test_mode         shift 6000.0 none          none       none     none     none       none    none
+    scan_in           shift 7588.2 4059.8        3993.6     u_slice6 1948.6   2018.8     91.2    u_slice0
+    scan_out          shift 4970.4 9307.2        4296.3     u_slice4 -394.7   4662.6     146.0   u_slice5
+    ================= ===== ====== ============= ========== ======== ======== ========== ======= =============
+
+6 Hold cells by what they feed
 ==============================
 
 ``make hold-loads`` (``scripts/hold_loads.tcl``, committed after this run)

@@ -66,7 +66,7 @@ Global routing had no overflow, at 14.88% of the resources and 1,043,813
 um, with setup at -35.6 ps (TNS -1,280 ps) and hold at -8.8 ps. Repair and
 detailed placement inserted 1,192 hold buffers and the tree stage 1,761
 (RSZ-0032 lines, which count fewer than the cells added: 5,320 by
-``make hold-loads``, record top_route_13, section 5), against 2,931 and
+``make hold-loads``, record top_route_13, section 6), against 2,931 and
 14,207 in ``top_route_6``. Detailed
 routing went from 16,645 markers to 0 in 7 passes with no DRT-1231.
 

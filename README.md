@@ -255,7 +255,7 @@ The following stay open:
 - No clean-checkout `make signoff` of the present ECO has run. The causes
   fixed by the ECO (port leaves fed from far branches, the slice pins'
   spread) sit in the tree stage, which the ECO repairs after routing.
-- Hold cells (`make hold-loads`, record top_route_13, section 5): 7,419
+- Hold cells (`make hold-loads`, record top_route_13, section 6): 7,419
   in the routed top of `top_route_8` and 7,618 in that of `top_route_13`,
   6,512 and 6,950 of them from placement and the tree stage and 907 and 668
   from the three ECO rounds; in `top_route_13`, 2,883 on the budgeted input
