@@ -31,13 +31,14 @@ slice_route_2    GDS, sign-off     +11.2     0          +27.3 / +9.0  0        0
 slice_route_3    GDS, sign-off     +10.0     0          +10.0 (all)   0        0     6,857      0.559   c4f789d
 slice_route_4    GDS, sign-off     +13.8     0          +12.9 (all)   0        0     6,817      n/a     fa4a47b
 slice_route_5    GDS, sign-off     +12.4     0          +12.0 (all)   0        0     6,822      0.558   c6a38d1
+slice_mirror_1   GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     2034018
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
 divider and repair over every endpoint but still mapped the carry-save trees
 alone. Records: ``slice_place_rtl1.rst``, ``slice_scoreboard_size.rst``,
 ``slice_place_2.rst``, ``slice_route_1.rst``, ``slice_route_2.rst``,
-``slice_route_3.rst``, ``slice_route_4.rst``, ``slice_route_5.rst``.
+``slice_route_3.rst``, ``slice_route_4.rst``, ``slice_route_5.rst``, ``slice_mirror_1.rst``.
 Run ``slice_route_4`` is the first slice on the rebudgeted ports (clean
 checkout); its sign-off failed ``sdc`` and ``clocks``. Run
 ``slice_route_5`` is the slice after both fixes (SIGNOFF PASS). From slice_route_1 on, timing is sign-off's on
@@ -82,6 +83,8 @@ top_route_11   cc_top       tree; stopped     -44.6     -6,605      +9.6      n/
 incr1          cc_top       ECO round 1 trial -36.9     -6,224      +3.1      n/a        0      n/a        fa4884c
 top_route_12   cc_top       tree; stopped     -32.8     -2,998      +9.5      n/a        n/a    n/a        32e27a0
 top_route_13   cc_top       ECO, GDS          0.0       0.0         +7.9      0          0      8,738      8bffab6
+top_route_14   cc_top       routed; ECO stop  -32.6     -2,013      -18.4     0          0      n/a        5b50207
+eco3_margin_1  cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/a        0      8,753      72ab499
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -155,5 +158,13 @@ row gives the figures of a session that read the SDC afresh on its result
 stage (same record, section 4). Run ``top_route_13`` is ``make signoff``
 of 8bffab6 from the tree stage on the placement stage of ``top_route_12``;
 its row gives the figures of its final report (hold at FF, record
-``cc_top/top_route_13.rst``), and its sign-off did not finish.
+``cc_top/top_route_13.rst``); its sign-off gave SIGNOFF PASS, and flat
+timing missed FF hold into the slices by 4.50 ps. Run ``top_route_14`` is
+``make signoff`` from a clean checkout of 5b50207; its row gives the flow's
+figures on the routed top before the ECO (hold at FF), and it was stopped
+in ECO round 1 after the kernel killed a retry for memory (record
+``cc_top/top_route_14.rst``). Run ``eco3_margin_1`` ran round 3 of the
+flow of 72ab499 on ``top_route_13``'s round-2 database; its row gives
+sign-off's figures (hold at FF): SIGNOFF PASS, and flat timing met (record
+``cc_top/eco3_margin_1.rst``).
 

@@ -66,8 +66,20 @@ placement of the command gave the same result in several builds too. Clone
 ``b`` was started on detailed routing too and stopped there at 14:41 to
 free memory for other runs, so the routed slice was built once.
 
-4 Not done
+4 Third build
+=============
+
+Run ``top_route_15``, ``make signoff`` from a clean checkout of d2bbb9a
+(the same flow with the comments of 2034018), built the slice a third time
+from synthesis at 14:43. Its databases equal those of clone ``a`` through
+the GDS stage: ``5_detail_place.odb`` d4b7bab3, ``7_cts.odb`` d4564840,
+``8_grt.odb`` 2b610439, ``9_route.odb`` 6c4ebb52 and ``final.odb``
+b0847a9d, and its slice sign-off gave the same figures (SIGNOFF PASS, 28
+passed, setup +10.0 ps, hold +10.9 ps). Synthesis, floorplan, power grid
+and global placement were its own, not copies, so the slice repeated from
+the RTL to the GDS in two builds and through global routing in three.
+
+5 Not done
 ==========
 
-The top was not built on this slice. The change takes effect at the next
-clean-checkout run.
+The top was built on this slice only in ``top_route_15``.

@@ -36,8 +36,10 @@ sign-off, target checks, scan simulation and flat timing of that run's final
 database: `make signoff` of 8bffab6 from the tree stage, on the slice
 stages of `top_route_8` and the top's placement stages of `top_route_12`
 (run record top_route_13), so no clean checkout; 8bffab6 to 5b50207 differ
-in comments and records only. The CI trial is `.ci/run` on a clean
-clone of b66ee62 with an empty HOME.
+in comments and records only. Rows that name `eco3_margin_1` give the
+sign-off and flat timing of round 3 of the flow of 72ab499 run by hand on
+`top_route_13`'s round-2 database (run record eco3_margin_1). The CI trial
+is `.ci/run` on a clean clone of 25efd0d with an empty HOME.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -66,20 +68,20 @@ clone of b66ee62 with an empty HOME.
 | Top detailed routing | no marker | 0 after 7 passes, 0 after each ECO round, no DRT-1231 | top_route_8 | b0285b7 |
 | Top setup before the ECO, SS | within about 20 ps | -34.2 ps (flow's figure); top_route_8: -33.2 ps | top_route_13; top_route_8 | 8bffab6 (chained run); b0285b7 |
 | Top setup, extracted, every mode and corner | not negative | 0.0 ps at func/SS (`u_slice0/scan_out[3]` to `scan_lockup_0_1`); top_route_8: -15.2 ps, 15 endpoints | top_route_13, top sign-off; top_route_8 | 8bffab6 (chained run); b0285b7 |
-| Top hold, every mode and corner | not negative | +7.9 ps at func/FF (into `u_slice4/cfg_mss[6]`), +11.1 ps at SS | top_route_13, top sign-off | 8bffab6 (chained run) |
+| Top hold, every mode and corner | not negative | +10.0 ps at FF, +11.2 ps at SS; top_route_13: +7.9 ps at FF (into `u_slice4/cfg_mss[6]`) | eco3_margin_1, top sign-off; top_route_13 | 72ab499 (round 3 by hand); 8bffab6 (chained run) |
 | Top slew | Liberty's 0.32 ns | pass | top_route_13, top sign-off | 8bffab6 (chained run) |
 | Top port skew of `core_clk` | at most 53.3 ps | 24.6 ps SS, 21.5 ps TT, 20.7 ps FF; top_route_8: 67.9 ps SS | top_route_13, top sign-off; top_route_8 | 8bffab6 (chained run); b0285b7 |
 | Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 249,670 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top_route_13, top sign-off | 8bffab6 (chained run) |
 | Top IR drop, VDD / VSS | at most 2% each | 1.844% / 1.388% | top_route_13, top sign-off | 8bffab6 (chained run) |
 | Top power, TT workload | recorded | 370.6 mW | top_route_13, top sign-off | 8bffab6 (chained run) |
 | Clock spread at the eight slices | at most 30 ps | 23.5 ps at SS, insertion 887.6 ps; top_route_8: 30.2 ps | top_route_13, `make targets-signoff`; top_route_8 | 8bffab6 (chained run); b0285b7 |
-| Flat timing, both levels | no violation | hold -4.50 ps at FF, func and shift (into `u_slice5/u_issue.port_desc[68]`, 12.5 ps worse than the top's sign-off reads it on the slice view); setup met (0.0 ps at func/SS); top-port paths, reported apart: -58.41 ps at SS | top_route_13, `make flat-timing` | 8bffab6 (chained run) |
+| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.0 ps at func/SS, hold +6.13 ps at FF; top_route_13: hold -4.50 ps at FF (into `u_slice5/u_issue.port_desc[68]`); top-port paths, reported apart: -56.02 ps at SS | eco3_margin_1, `make flat-timing`'s sessions; top_route_13 | 72ab499 (round 3 by hand); 8bffab6 (chained run) |
 | Top SLVT share | at most 32% | 3.64% | top_route_13, `make targets-signoff` | 8bffab6 (chained run) |
 | Top row channels | at most 10 um | 4.05 um | top_route_13, `make targets-signoff` | 8bffab6 (chained run) |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | top_route_13, `make targets-signoff` | 8bffab6 (chained run) |
 | Top scan shift | every chain | 16 chains, 70,995 flops, SCAN PASS (Verilator) | top_route_13, `make scan` | 8bffab6 (chained run) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; top_route_8: SIGNOFF FAIL, 26 passed | top_route_13, top sign-off; top_route_8 | 8bffab6 (chained run); b0285b7 |
-| `make test` | passes | 7 passed, 0 failed, 31m06s | CI trial | b66ee62 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; top_route_13: SIGNOFF PASS, 29 passed; top_route_8: SIGNOFF FAIL, 26 passed | eco3_margin_1; top_route_13; top_route_8 | 72ab499 (round 3 by hand); 8bffab6 (chained run); b0285b7 |
+| `make test` | passes | 7 passed, 0 failed, 24m04s | CI trial | 25efd0d |
 
 ## Test command
 
@@ -159,127 +161,81 @@ integration notes.
 
 ## Status
 
-The design is not signed off. The slice is: its whole sign-off gave SIGNOFF
-PASS with 28 checks passed in runs `top_route_8` and `top_route_9`, and
-`signoff run --release` of that layout passed too in `top_route_8`. The last
-clean-checkout run of the top, `top_route_8` (b0285b7), gave SIGNOFF FAIL
-with 26 checks passed (run record top_route_8).
+The design is not signed off: no one clean-checkout `make signoff` has
+passed every step. What stands (runs table in `runs/README.rst` and the
+records named):
 
-The ECO was changed since (5982ed0 to 5a40383, flow notes section 10): every
-round balances the slice clock pins, moves leaf buffers whose port
-registers arrive more than 30 ps after the mean register arrival to a leaf
-net near the mean, and delays the clocks of late registers off the ports in
-whole steps rounded up, to at most 80 ps past the mean; round 3 also
-repairs setup. These runs judged the changes, none of them from a clean
-checkout (runs table and records):
-
-- `eco3_trial_3` and `eco3_trial_4`: round 3 of 5982ed0 and of 210d992 by
-  hand on the database of `top_route_8` after round 2. Port skew fell from
-  67.8 to 31.1 ps at SS and the slice clock spread from 29.5 to 22.2 ps,
-  setup from -11.9 to -1.7 ps, with FF hold at +1.2 ps (flow's figures).
-- Sign-off of the final database of `eco3_trial_4`, which rounds 1 and 2 of
-  b0285b7 and round 3 of 210d992 built, signed off at 5a40383 by hand:
-  `slack` open only on `u_ingress/ready[0]` (setup -0.62 ps at SS, hold
-  -2.14 ps at FF), `clocks` failing only because nothing fails under its
-  pending row any more (removed since), and every other check passed,
-  `drc` and `ir` (1.845% / 1.501%) included: SIGNOFF FAIL with 28 passed.
-  Every target passed; flat timing failed (record eco3_trial_3, sections 6
-  and 7).
-- `top_route_9`: `make signoff` of 210d992 on the stages of `top_route_8` up
-  to routing. 210d992 let port registers take clock delay, which took the
-  input-pin registers to -17.2 ps of hold at FF, so the run was stopped in
-  the top's sign-off and 5a40383 leaves port registers out again.
-- `top_route_10`: the ECO rounds of 5a40383 on the same stages (`make
-  top`). Port skew stayed near 20 ps at both corners and the slice clock
-  pins ended 17.7 ps apart. The run's final report, which reads the SDC
-  afresh as sign-off does, gave setup -0.6 ps at SS (`u_spine_north/q[450]`)
-  and hold +0.5 ps at FF (`u_ingress/ready[0]`). The -15.9 ps of FF hold
-  first recorded for it came from round 3's own session, which times its
-  new route against the reference register that it picked when it read the
-  SDC at its start (record top_route_10, section 4). No sign-off ran on it.
-
-Since then 6ec3501 takes `ack*_valid` into a pin register with no logic
-ahead (design review C8), and 32e27a0 routes only each ECO round's changed
-nets. These runs followed, none from a clean checkout (record
-top_route_11, which also holds top_route_12, and record top_route_13):
-
-- `top_route_11` and `top_route_12`: `make signoff` of 6ec3501 and 32e27a0,
-  each stopped after the tree stage at -44.6 and -32.8 ps of setup on the
-  input-pin registers with 3,861 and 4,382 hold cells. The hold repair had
-  set a hold uncertainty of its own on the clock pins of those registers
-  and of the slices, for an extra margin, and a pin's own uncertainty
-  replaces the clock's setup uncertainty there by none. 8bffab6 sets none
-  from the tree stage on. Each slice's sign-off in these runs gave SIGNOFF
-  PASS with 28 checks passed.
-- `incr1`: round 1 with a route of the changed nets alone on the routed top
-  of `top_route_10`: 0 markers after 16 minutes of routing at 4 threads.
-- `top_route_13`: `make signoff` of 8bffab6 from the tree stage, on the
-  placement stage of `top_route_12`. The tree stage ended at -4.7 ps of
-  setup (-11.1 ps in `top_route_8`), global routing at -18.7 ps, the routed
-  top at -34.2 ps before the ECO. After round 2, on an SDC read afresh,
-  setup was -2.4 ps (TNS -9.2 ps) and hold -11.3 ps at FF and -9.4 ps at
-  SS on one endpoint each, port skew 32.6 ps at SS and 21.0 ps at FF and
-  the slice clock spread 21.5 ps at SS. The route of the changed nets
-  stopped on DRT-1231 three times in rounds 1 and 2, each retried, and
-  round 1 took 59 minutes against 35 to 40 for a full route. Round 3
-  routed with no stop, and the final report, which reads the SDC afresh as
-  sign-off does, gave setup 0.0 ps at SS (TNS 0.0 ps) and hold +11.1 ps at
-  SS and +7.9 ps at FF, with 0 router markers. Its sign-off was stopped
-  unfinished at the end of the session after 16 checks had passed,
-  `slack` (setup and hold in every mode and corner) among them, and before
-  `clocks`, `drc`, `lvs`, `ir`, `power` and `record` had ended; the top
-  has no sign-off verdict on this layout (record top_route_13, section 4).
+- The slice is signed off. Its whole sign-off gave SIGNOFF PASS with 28
+  checks passed in every run since `top_route_8`, from clean checkouts in
+  `top_route_8` (b0285b7) and `top_route_14` (5b50207), and `signoff run
+  --release` passed on both (28 passed; the project's own `flat_timing`
+  row in `signoff/pending` does not hold a release back).
+- `top_route_13`: the layout built by `make signoff` of 8bffab6 from the
+  tree stage (slice of `top_route_8`, placement of `top_route_12`). Its top
+  sign-off gave **SIGNOFF PASS, 29 passed** (setup 0.0 ps, hold +7.9 ps at
+  FF, port skew 24.6 ps at SS, IR drop 1.844% / 1.388%); `make
+  targets-signoff` and `make scan` passed. Flat timing missed hold by 4.50
+  ps at FF into `u_slice5`, a path that the top reads 12.5 ps better on the
+  slice's FF view, since the flow kept no hold margin at the slice pins
+  after the tree stage (record top_route_13, sections 4 and 5).
+- 72ab499 repairs hold at the slice pins with 10 ps more margin in the tree
+  stage and every ECO round, with the setup uncertainty kept on those pins.
+  `eco3_margin_1` ran round 3 of it on `top_route_13`'s round-2 database:
+  **SIGNOFF PASS, 30 passed** (setup 0.0 ps, hold +10.0 ps at FF), flat
+  timing met in both modes at SS and FF (FF hold +6.13 ps) and every
+  target passed (record eco3_margin_1). That layout meets every check, but
+  no single commit builds it.
+- `top_route_14`, `make signoff` from a clean checkout of 5b50207, built
+  the slice (SIGNOFF PASS, `--release` PASS) and routed the top (-32.6 ps
+  of setup before the ECO); a retry of ECO round 1 was killed for memory
+  while four runs shared the machine, and the run was stopped (record
+  top_route_14). Its slice differed from `top_route_8`'s by one mirrored
+  flop from the tree stage on: 2034018 moves the mirroring to the start of
+  the next stage, and the slice then built the same databases in three
+  builds through global routing and in two through the GDS (record
+  slice_mirror_1, run `top_route_15`).
+- `top_route_15`, `make signoff` from a clean checkout of d2bbb9a (the flow
+  of 72ab499 and 2034018), started at 14:43 and had not finished when this
+  was written (record top_route_15).
 
 The following stay open:
 
-- The top has no sign-off on a layout of the present RTL and flow. The
-  last one, of `eco3_trial_4`'s database, missed only `u_ingress/ready[0]`
-  (setup -0.62 ps, hold -2.14 ps), whose path 6ec3501 removes.
+- A clean-checkout `make signoff` that passes every step, `make
+  flat-timing` included, on the flow of 72ab499; then the release.
+- Hold cells (`make hold-loads`, record top_route_13, section 6): 7,419
+  in the routed top of `top_route_8`, 7,618 in `top_route_13` and 7,765 in
+  `eco3_margin_1`; of `top_route_13`'s, 6,950 came from placement and the
+  tree stage and 668 from the three ECO rounds, 2,883 sit on the budgeted
+  input pins, 1,543 on scan inputs and 934 into the row station registers
+  behind the slices. The goal of well under 2,000 is not met. The tree
+  stage's RSZ-0032 lines (1,761 and 4,143 in `top_route_8` and
+  `top_route_13`) count fewer than the cells it adds (5,320 and 5,739). On
+  the input pins the SDC's input delays count from a reference register
+  whose clock path gets no reconvergence credit, so the 5% derate on both
+  clock paths is made up with delay on each pin (run record top_grt).
+- The routed top reads -32 to -34 ps of setup before the ECO
+  (`top_route_8`, `top_route_13`, `top_route_14`), beyond the goal of about
+  20 ps; the ECO closes it.
 - The ECO rounds time the budgeted ports against a reference register
   picked before their clock edits, 40 ps off in round 1 of `top_route_13`,
-  so their repairs of the input-pin registers aim at a moving target, and
-  the input pins' hold window is only about 20 to 25 ps wide (record
+  and the input pins' hold window is only about 20 to 25 ps wide (record
   top_route_10, sections 4 and 5).
 - The route of the changed nets alone stops on DRT-1231 at kept egress
-  flops often enough that it was slower than a full route in
-  `top_route_13`.
-- Flat timing: setup -38.95 ps at SS on the input-pin registers, because
-  flat timing counts their input delays from the mean of every register,
-  the 60,584 inside the slices included, where the top's own SDC counts
-  them from the mean of the top's registers (fa4884c now reports those
-  paths apart and judges the rest); and hold -1.05 ps at FF into a pin
-  register of `u_slice5`, more than the 4 to 6 ps by which flat timing has
-  read slice hold worse than the slice alone. Each slice port's
-  flat slacks on `top_route_8` are in its record beside the rebudget, which
-  stands.
-- No clean-checkout `make signoff` of the present ECO has run. The causes
-  fixed by the ECO (port leaves fed from far branches, the slice pins'
-  spread) sit in the tree stage, which the ECO repairs after routing.
-- Hold cells (`make hold-loads`, record top_route_13, section 6): 7,419
-  in the routed top of `top_route_8` and 7,618 in that of `top_route_13`,
-  6,512 and 6,950 of them from placement and the tree stage and 907 and 668
-  from the three ECO rounds; in `top_route_13`, 2,883 on the budgeted input
-  pins, 1,543 on scan inputs and 934 into the row station registers behind
-  the slices. The goal of well under 2,000 is not met. The tree stage's
-  RSZ-0032 lines (1,761 and 4,143 in these runs) count fewer than the
-  cells it adds (5,320 and 5,739). At global routing of run `top_grt_6`, 3,085 of
-  6,412 hold cells were buffer chains on the budgeted input pins, where the
-  SDC's input delays count from a reference register whose clock path gets
-  no reconvergence credit, so the 5% derate on both clock paths must be
-  made up with delay on each pin (run record top_grt).
-- The routed top read -33.2 ps of setup before the ECO in `top_route_8`,
-  13 ps beyond the goal of about 20 ps.
-- Repeatability: the top stages of b0285b7 built a second time from the
-  same synthesis gave byte-equal databases up to placement, and equal DEF
-  (routed wires included), guides and instance and pin order through
-  detailed routing, with the same markers in every routing pass. From
-  detailed placement on the databases differ in 64 to 66 bytes of one table
-  that DEF does not show, which was not traced, and the ECO rounds were not
-  built twice (run record top_route_8, section 5).
-- Run time: `top_route_8` took 379 minutes, its three ECO rounds each
-  routing the whole top (32 to 35 minutes each) and the top's `drc` check
-  133 minutes. Every round now routes only its changed nets, which took
-  longer in `top_route_13` (above).
+  flops in most rounds (three times in `top_route_13`, once in
+  `top_route_14`), and each retry starts the router again.
+- Flat timing reports the paths between top ports and top registers apart
+  (setup -56.02 ps at SS in `eco3_margin_1`), because it counts their input
+  delays from the mean clock arrival of every register, the slices'
+  included, where the top's sign-off counts them from the top's own
+  registers and passes them.
+- Repeatability: the slice now repeats (above); the top stages of b0285b7
+  built twice gave equal DEF through detailed routing, with databases that
+  differ in 64 to 66 bytes of one table from detailed placement on (run
+  record top_route_8, section 5). The top's ECO rounds were not built
+  twice.
+- Run time: `top_route_8` took 379 minutes. A top sign-off took 102
+  minutes at 6 jobs and 85 at 7 (`drc` 100 and 83 minutes of it) in this
+  session's runs.
 - The VDD bumps of the east edge column share feed points with their
   neighbours in `signoff/cc_top_power.toml` (112 distinct VDD pads against
   128 for VSS), written so by `flow/top/3_pdn.tcl`.
@@ -293,11 +249,11 @@ The following stay open:
   gated by `scan_en`, and the top bench fails if one is not 0 in functional
   mode (planted fault `tests/faults/scan_out_nand.patch`).
 - Sizes are over plan: the slice synthesises to 37,868 cells (planned
-  26,000) and the top to 36,253 (planned 17,000), within the sign-off size
+  26,000) and the top to 36,134 (planned 17,000), within the sign-off size
   limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
-  ports. `make targets` reports it only (881.3 ps at SS in `top_route_8`).
+  ports. `make targets` reports it only (887.6 ps at SS in `top_route_13`).
 - Surviving mutants with an argument instead of a test are listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
 
@@ -323,29 +279,27 @@ the top built on it is 358.56 x 767.61 um (the specification, section 9).
 
 ## Release 1.0
 
-Release 1.0 has not been made, because the top is not signed off. No
-commit is a release candidate: the last clean-checkout run, `top_route_8`
-of b0285b7, left the top at SIGNOFF FAIL, and no layout of the present
-RTL and ECO has been signed off (Status). The verdicts so far:
+Release 1.0 has not been made. No commit is a release candidate: the one
+layout that meets every check (`eco3_margin_1`) is built by no single
+commit, and the clean-checkout run of the flow that should build it
+(`top_route_15`, d2bbb9a) had not finished. The verdicts so far:
 
 | Item | Result |
 |---|---|
-| `cc_slice` sign-off | SIGNOFF PASS, 28 passed (top_route_8, top_route_9, top_route_11, top_route_12) |
-| `cc_slice` `signoff run --release` | SIGNOFF PASS, 28 passed (top_route_8) |
-| `cc_top` sign-off | top_route_8: SIGNOFF FAIL, 26 passed; database of eco3_trial_4: `slack` open on one path, `clocks` failed on its stale pending row only (record eco3_trial_3) |
-| `cc_top` `signoff run --release` | not run: a release run allows no open item |
-| `make targets-signoff` | top_route_8: failed on the slice clock spread (30.2 ps); database of eco3_trial_4: every target passed |
-| `make scan` | SCAN PASS on both levels (top_route_8) |
-| `make flat-timing` | failed on both (record eco3_trial_3, section 6) |
+| `cc_slice` sign-off | SIGNOFF PASS, 28 passed (top_route_8 and top_route_14 from clean checkouts; slice_mirror_1) |
+| `cc_slice` `signoff run --release` | SIGNOFF PASS, 28 passed (top_route_8; top_route_14) |
+| `cc_top` sign-off | SIGNOFF PASS, 29 passed (top_route_13); SIGNOFF PASS, 30 passed (eco3_margin_1); top_route_8: SIGNOFF FAIL, 26 passed |
+| `cc_top` `signoff run --release` | not run: no release candidate |
+| `make targets-signoff` | every target passed (top_route_13; eco3_margin_1) |
+| `make scan` | SCAN PASS on both levels (top_route_13) |
+| `make flat-timing` | failed on FF hold into the slices, -4.50 ps (top_route_13); passed in both modes at SS and FF (eco3_margin_1) |
 | `make views`, `make views-check` | 19 views, 773,265,950 bytes, check passed (top_route_8) |
-| `make test` (CI trial, b66ee62) | 7 passed, 0 failed, 31m06s |
+| `make test` (CI trial, 25efd0d) | 7 passed, 0 failed, 24m04s |
 
 The following stay open:
 
-- A sign-off of the top on a layout of the present RTL and ECO, flat
-  timing on it (its last figures in `signoff/pending`), and a
-  clean-checkout run.
-- The top's `--release` run, which was not started.
+- A clean-checkout `make signoff` of one commit that passes every step,
+  then `make views` and `signoff run --release` of both levels on it.
 - Surviving mutants argued unobservable instead of tested, listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
 - The egress bench run `egress_stall`, which sign-off does not count at a
