@@ -198,4 +198,6 @@ them.
 7 Top scan
 ==========
 
-Not finished when this record was written.
+``make scan`` gave SCAN PASS on the top too: 16 chains, 70,995 flops
+(Verilator), finished at about 15:49. With it, every check that ``make
+signoff`` runs after the top flow passed on this layout.

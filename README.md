@@ -182,8 +182,8 @@ records named):
   stage and every ECO round, with the setup uncertainty kept on those pins.
   `eco3_margin_1` ran round 3 of it on `top_route_13`'s round-2 database:
   **SIGNOFF PASS, 30 passed** (setup 0.0 ps, hold +10.0 ps at FF), flat
-  timing met in both modes at SS and FF (FF hold +6.13 ps) and every
-  target passed (record eco3_margin_1). That layout meets every check, but
+  timing met in both modes at SS and FF (FF hold +6.13 ps), every target
+  and the scan simulation passed (record eco3_margin_1). That layout meets every check, but
   no single commit builds it.
 - `top_route_14`, `make signoff` from a clean checkout of 5b50207, built
   the slice (SIGNOFF PASS, `--release` PASS) and routed the top (-32.6 ps
@@ -291,7 +291,7 @@ commit, and the clean-checkout run of the flow that should build it
 | `cc_top` sign-off | SIGNOFF PASS, 29 passed (top_route_13); SIGNOFF PASS, 30 passed (eco3_margin_1); top_route_8: SIGNOFF FAIL, 26 passed |
 | `cc_top` `signoff run --release` | not run: no release candidate |
 | `make targets-signoff` | every target passed (top_route_13; eco3_margin_1) |
-| `make scan` | SCAN PASS on both levels (top_route_13) |
+| `make scan` | SCAN PASS on both levels (top_route_13; eco3_margin_1) |
 | `make flat-timing` | failed on FF hold into the slices, -4.50 ps (top_route_13); passed in both modes at SS and FF (eco3_margin_1) |
 | `make views`, `make views-check` | 19 views, 773,265,950 bytes, check passed (top_route_8) |
 | `make test` (CI trial, 25efd0d) | 7 passed, 0 failed, 24m04s |
