@@ -1,0 +1,65 @@
+.. ============================================================================
+.. top_route_15.rst
+.. make signoff from a clean checkout of d2bbb9a
+.. ============================================================================
+
+============
+top_route_15
+============
+
+1 Run
+=====
+
+``make signoff SIGNOFF_JOBS=8`` from a clean clone of d2bbb9a in an empty
+build folder, started at 14:43. d2bbb9a holds the slice's mirroring at
+stage starts (2034018) and the hold margin at the slice pins with their
+setup uncertainty kept (72ab499), on the flow of ``top_route_13``.
+
+2 Slice
+=======
+
+Stage times (s): synthesis 74, floorplan 9, power grid 10, global
+placement 290, detailed placement 47, tree 252, global routing 147,
+detailed routing 941, finish 15, report 62 (final database at 15:12). Its
+databases from detailed placement to the GDS equal those of clone ``a`` of
+trial ``slice_mirror_1`` (record slice_mirror_1, section 4). The slice's
+sign-off beside the top flow gave SIGNOFF PASS cc_slice, 28 passed, at
+15:25 (setup +10.0 ps, hold +10.9 ps, 288,640 um of wire, 42.92 mW).
+
+3 Top stages
+============
+
+The flow's figures (ps), tree and global-route rows on estimates:
+
+=========================== ================ ================ ================
+Point                       top_route_13     top_route_14     top_route_15
+=========================== ================ ================ ================
+Tree, setup (TNS)           -4.7 (-13)       -3.7 (-9.8)      -3.4 (-17)
+Tree, hold                  -2.1             -5.1             -3.9
+Hold cells, placement       1,211            1,199            1,184
+Hold cells, tree stage      6,950            6,884            6,872
+Global route, setup (TNS)   -18.7 (-560)     -7.3 (-88)       -12.4 (-308)
+Global route, hold          -12.2            -7.7             -7.9
+Routed, setup (TNS)         -34.2 (-3,206)   -32.6 (-2,013)   -32.6 (-3,565)
+Routed, hold SS / FF        -45.5 / -26.9    -26.2 / -18.4    -35.3 / -22.7
+Routed, slice pin spread SS 57.4             54.0             47.1
+Routed, port skew SS / FF   58.3 / 52.2      69.4 / 61.2      59.8 / 52.9
+=========================== ================ ================ ================
+
+Hold cells are ``make hold-loads`` on each database. Each hold repair of
+the placement and tree stages reported 8 slice clock pins at 18.0 ps of
+hold uncertainty and 32.0 ps of setup. The margin at the slice pins did
+not raise the count of hold cells at the tree stage. Stage times (s):
+synthesis 37, floorplan 8, power grid 11, placement 236, repair and
+detailed placement 884, tree 716, global routing 80, detailed routing
+1,329 (17,206 markers to 0 in 9 passes, routed at 16:12). The routed row
+is read at the start of ECO round 1 on the extracted parasitics, before
+its edits.
+
+4 State at the time of writing
+==============================
+
+ECO round 1 started at about 16:13. The rounds, the report, the GDS, the
+top's sign-off, ``make scan``, ``make targets-signoff`` and ``make
+flat-timing`` had not run when this record was written, so this run gives
+no top verdict yet.
