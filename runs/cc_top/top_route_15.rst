@@ -56,10 +56,22 @@ detailed placement 884, tree 716, global routing 80, detailed routing
 is read at the start of ECO round 1 on the extracted parasitics, before
 its edits.
 
-4 State at the time of writing
-==============================
+4 ECO
+=====
 
-ECO round 1 started at about 16:13. The rounds, the report, the GDS, the
-top's sign-off, ``make scan``, ``make targets-signoff`` and ``make
-flat-timing`` had not run when this record was written, so this run gives
-no top verdict yet.
+Round 1 moved 6 late port leaves, upsized 69 drivers, buffered 12 slow
+clock pins and put 9 delay buffers ahead of slice clock pins; it routed its
+2,314 changed nets (and the 272 scan-enable nets) to 0 markers with no
+DRT-1231, in 1,177 s for the whole round (to 16:28). Its own session read
+setup -10.3 ps, FF hold -12.2 ps, slice pin spread 15.2 ps at SS and port
+skew 37.0 / 32.7 ps at SS / FF after routing. Round 2's session, reading
+the SDC afresh on that database, began at setup -5.6 ps (TNS -54.1 ps) at
+SS and FF hold -12.2 ps, and its route of 75 changed nets had started at
+16:32.
+
+5 State at landing
+==================
+
+Round 2 was routing when this record was written. Round 3, the report, the
+GDS, the top's sign-off, ``make scan``, ``make targets-signoff`` and ``make
+flat-timing`` had not run, so this run gives no top verdict yet.
