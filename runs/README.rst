@@ -85,7 +85,7 @@ top_route_12   cc_top       tree; stopped     -32.8     -2,998      +9.5      n/
 top_route_13   cc_top       ECO, GDS          0.0       0.0         +7.9      0          0      8,738      8bffab6
 top_route_14   cc_top       routed; ECO stop  -32.6     -2,013      -18.4     0          0      n/a        5b50207
 eco3_margin_1  cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/a        0      8,753      72ab499
-top_route_15   cc_top       routed; ECO       -32.6     -3,565      -22.7     0          0      n/a        d2bbb9a
+top_route_15   cc_top       ECO, GDS          -0.7      -1.4        +10.0     0          0      8,743      d2bbb9a
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -168,7 +168,7 @@ in ECO round 1 after the kernel killed a retry for memory (record
 flow of 72ab499 on ``top_route_13``'s round-2 database; its row gives
 sign-off's figures (hold at FF): SIGNOFF PASS, and flat timing met (record
 ``cc_top/eco3_margin_1.rst``). Run ``top_route_15`` is ``make signoff``
-from a clean checkout of d2bbb9a; its row gives the flow's figures on the
-routed top before the ECO (hold at FF), read when its ECO was running
-(record ``cc_top/top_route_15.rst``).
+from a clean checkout of d2bbb9a; its row gives the figures of its final
+report (hold at FF), before its sign-off (record
+``cc_top/top_route_15.rst``).
 

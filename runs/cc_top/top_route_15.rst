@@ -69,9 +69,29 @@ the SDC afresh on that database, began at setup -5.6 ps (TNS -54.1 ps) at
 SS and FF hold -12.2 ps, and its route of 75 changed nets had started at
 16:32.
 
-5 State at landing
+Round 2 moved no leaf, put 2 delay buffers at slice clock pins, and routed
+its 75 changed nets to 0 markers in a round of 1,082 s. Round 3 began at
+setup -5.6 ps (TNS -53.8 ps) at SS and FF hold -2.1 ps, delayed none of the
+63 registers that missed setup (none had room), repaired setup to 0.0 ps on
+its estimates, inserted 136 hold cells with the slice pins at 18.0 ps of
+hold uncertainty, and routed its 258 changed nets to 0 markers with no
+DRT-1231 (final database at 17:05). No round stopped on DRT-1231 in this
+run.
+
+The final report (fresh SDC, as sign-off reads it): setup -0.7 ps at SS
+(TNS -1.4 ps) on four input-pin registers of ``u_ingress``
+(``pin_desc[50]`` -0.7 ps, ``pin_desc[268]`` -0.3 ps, ``pin_desc[260]`` and
+``pin_desc[282]`` -0.2 ps), hold +11.3 ps at SS and +10.0 ps at FF, 0
+router markers, 53,587 top cells of 8,742.5 um2, 3.9% SLVT; round 3's own
+session read slice clock pins 15.5 ps apart at SS and port skew 36.8 /
+22.3 ps at SS / FF. ``make hold-loads``: 7,626 hold cells. The input-pin
+registers are the paths whose window the ECO aims at against a reference
+register picked before its edits (README, Status).
+
+6 State at landing
 ==================
 
-Round 2 was routing when this record was written. Round 3, the report, the
-GDS, the top's sign-off, ``make scan``, ``make targets-signoff`` and ``make
-flat-timing`` had not run, so this run gives no top verdict yet.
+The report and GDS had run and the top's sign-off was starting when this
+record was written (17:10). Flat timing on a separate extraction
+(``signoff run --only parasitics``) was started beside it. Neither had a
+result then, so this run gives no top verdict yet.

@@ -195,8 +195,11 @@ records named):
   builds through global routing and in two through the GDS (record
   slice_mirror_1, run `top_route_15`).
 - `top_route_15`, `make signoff` from a clean checkout of d2bbb9a (the flow
-  of 72ab499 and 2034018), started at 14:43 and had not finished when this
-  was written (record top_route_15).
+  of 72ab499 and 2034018), started at 14:43. The top routed at -32.6 ps
+  before the ECO, its three rounds routed with no DRT-1231 stop, and its
+  final report read setup -0.7 ps at SS (TNS -1.4 ps) on four input-pin
+  registers of `u_ingress` and hold +10.0 ps at FF. Its sign-off and flat
+  timing had no result when this was written (record top_route_15).
 
 The following stay open:
 
