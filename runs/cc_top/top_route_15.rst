@@ -88,10 +88,49 @@ session read slice clock pins 15.5 ps apart at SS and port skew 36.8 /
 registers are the paths whose window the ECO aims at against a reference
 register picked before its edits (README, Status).
 
-6 State at landing
-==================
+6 Sign-off, scan and flat timing
+================================
 
-The report and GDS had run and the top's sign-off was starting when this
-record was written (17:10). Flat timing on a separate extraction
-(``signoff run --only parasitics``) was started beside it. Neither had a
-result then, so this run gives no top verdict yet.
+``make signoff``'s top sign-off (8 jobs) started at about 17:10, with
+``make scan`` beside it. By 17:23 it had printed::
+
+    PASS  size, placement, structure, design, grid, equiv, crossings, bench,
+          macros, parasitics, electrical, corners, coverage, gatesim, power,
+          rtl, ir, lvs, constrained, clocks, exceptions, sdc
+    FAIL  slack        29 of 30 items passed, 439 s
+            fail setup/func/SS: -0.000733 ns (at least 0), ack0_desc[50] to
+            u_ingress/pin_desc[50]$_DFF_P_/D; 4 of 23485 endpoints miss, by
+            0.001366 ns in all
+
+so the verdict will be SIGNOFF FAIL on the four input-pin registers that
+the final report showed (``drc``, ``mutants``, ``routing``, ``goals``,
+``faults`` and ``record`` were still running). ``make scan`` gave SCAN
+PASS on both levels (the top's 16 chains and 70,995 flops).
+
+Flat timing, run beside it on a separate extraction of the same final
+database (``signoff run signoff/cc_top.toml --only parasitics --out
+build/signoff/cc_top_px``, then ``scripts/flat_timing.py run`` for each
+mode and corner, two threads each), met every session:
+
+=========== ============ ============
+Session     Setup (ps)   Hold (ps)
+=========== ============ ============
+func SS     0.00         +11.33
+func FF     +113.48      +7.26
+shift SS    +3,936.81    +11.33
+shift FF    +4,225.63    +7.26
+=========== ============ ============
+
+The slice-pin hold margin of 72ab499 holds in a clean build: FF hold into
+the slices +7.26 ps flat.
+
+7 What is left
+==============
+
+The run misses sign-off by 0.73 ps of setup at SS on four input-pin
+registers behind ``ack0_desc``, the budgeted pins whose window is about 20
+to 25 ps wide and which the ECO rounds time against a reference register
+picked before their clock edits. A last scripted step that reads the SDC
+afresh on the routed result and repairs those few endpoints was not
+written or tried. ``make targets-signoff`` and ``make flat-timing``
+themselves run after the sign-off and had not run at landing.

@@ -198,13 +198,18 @@ records named):
   of 72ab499 and 2034018), started at 14:43. The top routed at -32.6 ps
   before the ECO, its three rounds routed with no DRT-1231 stop, and its
   final report read setup -0.7 ps at SS (TNS -1.4 ps) on four input-pin
-  registers of `u_ingress` and hold +10.0 ps at FF. Its sign-off and flat
-  timing had no result when this was written (record top_route_15).
+  registers of `u_ingress` and hold +10.0 ps at FF. Its top sign-off failed
+  `slack` on those four endpoints (setup -0.73 ps at func/SS, 4 of 23,485
+  endpoints), with every check that had finished by 17:23 passing and
+  `drc`, `mutants` and `record` still running; `make scan` passed on both
+  levels, and flat timing on a separate extraction of its final database
+  met both modes at SS and FF (FF hold +7.26 ps) (record top_route_15).
 
 The following stay open:
 
-- A clean-checkout `make signoff` that passes every step, `make
-  flat-timing` included, on the flow of 72ab499; then the release.
+- A clean-checkout `make signoff` that passes every step: `top_route_15`
+  (d2bbb9a) misses only setup, by 0.73 ps at SS on four input-pin
+  registers; then the release.
 - Hold cells (`make hold-loads`, record top_route_13, section 6): 7,419
   in the routed top of `top_route_8`, 7,618 in `top_route_13` and 7,765 in
   `eco3_margin_1`; of `top_route_13`'s, 6,950 came from placement and the
