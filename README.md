@@ -290,17 +290,18 @@ the top built on it is 358.56 x 767.61 um (the specification, section 9).
 Release 1.0 has not been made. No commit is a release candidate: the one
 layout that meets every check (`eco3_margin_1`) is built by no single
 commit, and the clean-checkout run of the flow that should build it
-(`top_route_15`, d2bbb9a) had not finished. The verdicts so far:
+(`top_route_15`, d2bbb9a) missed the top's sign-off by 0.73 ps of setup on
+four input-pin registers. The verdicts so far:
 
 | Item | Result |
 |---|---|
 | `cc_slice` sign-off | SIGNOFF PASS, 28 passed (top_route_8 and top_route_14 from clean checkouts; slice_mirror_1) |
 | `cc_slice` `signoff run --release` | SIGNOFF PASS, 28 passed (top_route_8; top_route_14) |
-| `cc_top` sign-off | SIGNOFF PASS, 29 passed (top_route_13); SIGNOFF PASS, 30 passed (eco3_margin_1); top_route_8: SIGNOFF FAIL, 26 passed |
+| `cc_top` sign-off | SIGNOFF PASS, 29 passed (top_route_13); SIGNOFF PASS, 30 passed (eco3_margin_1); top_route_15 (clean checkout): `slack` failed, setup -0.73 ps, the rest unfinished at landing; top_route_8: SIGNOFF FAIL, 26 passed |
 | `cc_top` `signoff run --release` | not run: no release candidate |
 | `make targets-signoff` | every target passed (top_route_13; eco3_margin_1) |
 | `make scan` | SCAN PASS on both levels (top_route_13; eco3_margin_1) |
-| `make flat-timing` | failed on FF hold into the slices, -4.50 ps (top_route_13); passed in both modes at SS and FF (eco3_margin_1) |
+| `make flat-timing` | failed on FF hold into the slices, -4.50 ps (top_route_13); passed in both modes at SS and FF (eco3_margin_1; top_route_15 on a separate extraction) |
 | `make views`, `make views-check` | 19 views, 773,265,950 bytes, check passed (top_route_8) |
 | `make test` (CI trial, 25efd0d) | 7 passed, 0 failed, 24m04s |
 
