@@ -217,6 +217,8 @@ include flow/units.mk
 SIGNOFF      ?= signoff
 SIGNOFF_OUT  := $(ROOT)/build/signoff
 SIGNOFF_JOBS ?= 4
+# --release for a release run of make signoff: the release bars at both levels
+SIGNOFF_FLAGS ?=
 
 .PHONY: test print-test-steps test-model test-xcheck test-bench test-bench-slice test-bench-top test-early
 
@@ -307,8 +309,8 @@ targets-signoff:
 
 signoff-slice: slice
 	$(MAKE) top-views
-	$(SIGNOFF) run signoff/cc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_slice
+	$(SIGNOFF) run signoff/cc_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_slice
 
 signoff-top: top
 	$(MAKE) top-views
-	$(SIGNOFF) run signoff/cc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_top
+	$(SIGNOFF) run signoff/cc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cc_top

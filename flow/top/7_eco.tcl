@@ -334,7 +334,7 @@ if {$round == 1} {
     # here holds after routing, where the full reroutes of rounds 1 and 2
     # moved setup by up to 37 ps (run top_route_8: -11.9 ps after round 2,
     # -15.2 after a round 3 that rerouted the whole top).
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns
+    repair_timing -setup -setup_margin $eco_final_setup_margin -repair_tns $eco_setup_tns
     set slew_drivers {}
     set clock_sinks {}
 }
@@ -365,7 +365,11 @@ puts "eco: $upsized drivers upsized for slew, $clock_buffers clock buffers for s
 
 # The repair stops with RSZ-0060 once it has used its buffer budget. The
 # buffers placed up to then are kept, and the endpoints left are reported.
-if {[catch {repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent} message]} {
+# Round 3's hold buffers keep its setup margin, since no round follows to
+# repair what they take.
+set hold_setup_margin [expr {$round == 3 ? $eco_final_setup_margin : 0}]
+if {[catch {repair_hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin \
+                -max_buffer_percent $eco_buffer_percent} message]} {
     if {![string match *RSZ-0060* $message]} { error $message }
     puts "hold repair stopped at its buffer budget: $message"
 }

@@ -146,6 +146,12 @@ set eco_hold_margin      10
 set eco_buffer_percent   10
 set eco_setup_tns        100
 set eco_setup_margin     0
+# Round 3's setup margin, for its setup repair and for the setup slack that
+# its hold repair keeps. In run top_route_15 round 3 repaired setup to 0.0 ps
+# on the extracted round-2 result, and after its hold buffers and the routing
+# of the changed nets the flow read -1.2 ps and sign-off -0.73 ps at SS, on
+# four input-pin registers of u_ingress.
+set eco_final_setup_margin 5
 set eco_slew_margin      20
 # The kit's Liberty limit on signal slew, which sign-off applies at SS
 set eco_max_slew         320
