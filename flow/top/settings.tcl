@@ -152,6 +152,9 @@ set eco_setup_margin     0
 # of the changed nets the flow read -1.2 ps and sign-off -0.73 ps at SS, on
 # four input-pin registers of u_ingress.
 set eco_final_setup_margin 5
+# Hold slack above eco_hold_margin that an endpoint must keep for round 3 to
+# take a hold buffer off its path (a BUFx2 reads about 10 ps at FF)
+set eco_unbuffer_hold    15
 set eco_slew_margin      20
 # The kit's Liberty limit on signal slew, which sign-off applies at SS
 set eco_max_slew         320
