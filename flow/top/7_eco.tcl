@@ -317,6 +317,73 @@ proc delay_late_registers {step} {
 delay_late_registers $round
 
 # ------------------------------------------------------------------------------
+# Hold buffers ahead of late input registers
+# ------------------------------------------------------------------------------
+
+# The setup repair neither removes nor shrinks hold buffers, so a budgeted
+# input pin behind a chain of them can stay inside the margin while its hold
+# has room to spare. In run top_route_15 with the margin (trial
+# eco3_setup_1), ack1_desc[108] into u_ingress/pin_desc[268] ended at -0.9
+# ps of setup after routing, behind nine hold buffers, with +33.3 ps of hold
+# at FF. In the last round, before its repairs and so on the extracted
+# parasitics alone, each endpoint inside the margin loses the plain hold
+# buffer nearest to it, where its hold slack keeps eco_unbuffer_hold ps above
+# the hold margin. Delay cells stay, since one reads up to 40 ps at FF. A
+# choice made after the repairs missed this endpoint, since the nets that
+# they edit are timed without wires until routing.
+proc hold_buffer_ahead {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return "" }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return "" }
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { incr loads }
+        }
+        if {$loads == 1 && [string match hold* [$driver getName]]
+            && [string match BUF* [[$driver getMaster] getName]]} { return $driver }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+}
+
+proc unbuffer_setup_endpoints {margin} {
+    global eco_hold_margin eco_unbuffer_hold
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        dict set endpoints [get_full_name $pin] [list $pin [get_property $path slack]]
+    }
+    set unbuffered {}
+    dict for {name record} $endpoints {
+        lassign $record pin setup
+        if {[get_property $pin direction] ne "input"} { continue }
+        # Lockup latches read no slack while they borrow
+        if {[regexp {^D[HL]L} [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+        set hold 1e9
+        foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            set hold [get_property $path slack]
+        }
+        if {$hold < $eco_hold_margin + $eco_unbuffer_hold} { continue }
+        set buffer [hold_buffer_ahead $pin]
+        if {$buffer eq "" || [$buffer getName] in $unbuffered} { continue }
+        lappend unbuffered [$buffer getName]
+        puts [format "eco: %s at %.1f ps of setup and %.1f ps of hold loses %s" \
+                  $name $setup $hold [$buffer getName]]
+    }
+    if {[llength $unbuffered]} { remove_buffers {*}$unbuffered }
+    puts "eco: [llength $unbuffered] of [dict size $endpoints] setup endpoints inside the margin lose a hold buffer"
+}
+
+if {$round == 3} { unbuffer_setup_endpoints $eco_final_setup_margin }
+
+# ------------------------------------------------------------------------------
 # Electrical and setup repair
 # ------------------------------------------------------------------------------
 
@@ -402,62 +469,6 @@ if {$round == 3} {
     puts "eco: $mended of [dict size $endpoints] hold endpoints inside the margin mended with $eco_mend_cell"
 }
 
-# The setup repair neither removes nor shrinks hold buffers, so a budgeted
-# input pin behind a chain of them can stay inside the margin while its hold
-# has room to spare. In run top_route_15 with the margin (trial
-# eco3_setup_1), ack1_desc[108] into u_ingress/pin_desc[268] ended at -0.9
-# ps of setup after routing, behind nine hold buffers, with +33.3 ps of hold
-# at FF. In the last round each such endpoint loses the plain hold buffer
-# nearest to it, where its hold slack keeps eco_unbuffer_hold ps above the
-# margin. Delay cells stay, since one reads up to 40 ps at FF.
-proc hold_buffer_ahead {pin} {
-    set iterm [sta::sta_to_db_pin $pin]
-    while {1} {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return "" }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return "" }
-        set loads 0
-        foreach other [$net getITerms] {
-            if {[$other isInputSignal]} { incr loads }
-        }
-        if {$loads == 1 && [string match hold* [$driver getName]]
-            && [string match BUF* [[$driver getMaster] getName]]} { return $driver }
-        set iterm [$driver findITerm A]
-        if {$iterm eq "NULL"} { return "" }
-    }
-}
-
-if {$round == 3} {
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $eco_final_setup_margin] {
-        set pin [get_property $path endpoint]
-        dict set endpoints [get_full_name $pin] [list $pin [get_property $path slack]]
-    }
-    set unbuffered {}
-    dict for {name record} $endpoints {
-        lassign $record pin setup
-        if {[get_property $pin direction] ne "input"} { continue }
-        # Lockup latches read no slack while they borrow
-        if {[regexp {^D[HL]L} [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
-        set hold 1e9
-        foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
-            set hold [get_property $path slack]
-        }
-        if {$hold < $eco_hold_margin + $eco_unbuffer_hold} { continue }
-        set buffer [hold_buffer_ahead $pin]
-        if {$buffer eq "" || [$buffer getName] in $unbuffered} { continue }
-        lappend unbuffered [$buffer getName]
-        puts [format "eco: %s at %.1f ps of setup and %.1f ps of hold loses %s" \
-                  $name $setup $hold [$buffer getName]]
-    }
-    if {[llength $unbuffered]} { remove_buffers {*}$unbuffered }
-    puts "eco: [llength $unbuffered] of [dict size $endpoints] setup endpoints inside the margin lose a hold buffer"
-}
 
 # ------------------------------------------------------------------------------
 # Placement of the new cells
