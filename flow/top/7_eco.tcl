@@ -376,8 +376,19 @@ proc unbuffer_setup_endpoints {margin} {
         lappend unbuffered [$buffer getName]
         puts [format "eco: %s at %.1f ps of setup and %.1f ps of hold loses %s" \
                   $name $setup $hold [$buffer getName]]
+
+        # Bypassed by hand, as balance_port_leaves moves leaves: remove_buffers
+        # inside the incremental global route stopped on GRT-0703.
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $buffer} { continue }
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
     }
-    if {[llength $unbuffered]} { remove_buffers {*}$unbuffered }
     puts "eco: [llength $unbuffered] of [dict size $endpoints] setup endpoints inside the margin lose a hold buffer"
 }
 
