@@ -20,11 +20,13 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The figures come from the clean-checkout run ``top_route_8`` (``make
-signoff`` of b0285b7), whose slice layout equals that of ``top_route_6``
-and was signed off (SIGNOFF PASS). Each level is read with the parasitics
-that its flow extracted from its final database (``final.spef``). The
-top's sign-off of that run is given in section 11.
+The figures come from the clean-checkout run ``top_route_15`` (``make
+signoff`` of d2bbb9a), whose slice was signed off (SIGNOFF PASS, 28
+passed). Each level is read with the parasitics that its flow extracted from
+its final database (``final.spef``). The top's sign-off of that run did not
+finish, so the top's IR drop (section 7), the delivered views (sections 9,
+10.3 and 10.4) and the flat timing (section 10.5) are still those of the
+clean-checkout run ``top_route_8`` (``make signoff`` of b0285b7).
 
 2 Pins and placement
 ====================
@@ -33,7 +35,7 @@ The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
 for its power grid, and has no supply pins of its own (section 7). All 704
 signal pins sit on the south edge in a window centred on the spine, on M5 and
 M7, 0.5 um deep. From west to east they follow the data flow, as the following
-table gives (run ``top_route_8``, ``make integration-figures``).
+table gives (run ``top_route_15``, ``make integration-figures``).
 
 =============================================== ====== ========== ========== ====== ============
 Pins, west to east                              Count  x from     x to       Layers Clock
@@ -59,7 +61,7 @@ and hold buffers behind them have room in the foot. The order is set in
 ``flow/top/2_floorplan.tcl``.
 
 The slices stand in four rows of mirrored pairs beside the 60 um spine. The
-following table gives their placement (run ``top_route_8``, ``make
+following table gives their placement (run ``top_route_15``, ``make
 integration-figures``). The west copies are R0 and the east copies are the
 same layout placed MY, so one pin order serves both (section 10.1).
 
@@ -104,28 +106,28 @@ sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
 to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
-final layout of run ``top_route_8`` on the parasitics that its report stage
+final layout of run ``top_route_15`` on the parasitics that its report stage
 extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
                                                   (ps)              (ps)     (ps)
 ====== ========== ================ ===== ======== ======== ======== ======== ========
-SS     core_clk   Flip-flops       9992  705.3    777.6    919.4    214.2    141.8
-SS     core_clk   Port registers   749   758.5    781.3    845.6    87.1     64.3
-SS     core_clk   Slice clock pins 8     486.0    503.5    516.4    30.5     17.5
-SS     fabric_clk Flip-flops       417   179.4    195.3    235.1    55.7     39.8
-SS     fabric_clk Port registers   262   179.4    194.8    235.1    55.7     40.3
-TT     core_clk   Flip-flops       9992  540.6    594.9    717.7    177.1    122.8
-TT     core_clk   Port registers   749   581.3    601.7    656.8    75.5     55.1
-TT     core_clk   Slice clock pins 8     373.5    390.3    399.2    25.7     16.8
-TT     fabric_clk Flip-flops       417   135.9    149.2    183.0    47.1     33.9
-TT     fabric_clk Port registers   262   135.9    148.5    183.0    47.1     34.5
-FF     core_clk   Flip-flops       9992  447.8    492.1    603.6    155.8    111.5
-FF     core_clk   Port registers   749   481.6    500.8    550.5    68.9     49.7
-FF     core_clk   Slice clock pins 8     310.0    326.7    337.2    27.1     16.7
-FF     fabric_clk Flip-flops       417   110.9    122.9    152.9    42.1     30.1
-FF     fabric_clk Port registers   262   110.9    122.2    152.9    42.1     30.8
+SS     core_clk   Flip-flops       9994  714.5    773.6    896.6    182.1    122.9
+SS     core_clk   Port registers   747   736.3    764.0    795.1    58.8     31.1
+SS     core_clk   Slice clock pins 8     506.7    516.2    522.2    15.5     9.5
+SS     fabric_clk Flip-flops       417   180.3    195.1    238.1    57.9     43.0
+SS     fabric_clk Port registers   262   180.3    194.9    238.1    57.9     43.3
+TT     core_clk   Flip-flops       9994  549.6    593.4    706.8    157.2    113.4
+TT     core_clk   Port registers   747   565.6    588.6    613.0    47.4     24.4
+TT     core_clk   Slice clock pins 8     392.5    400.7    410.8    18.4     10.2
+TT     fabric_clk Flip-flops       417   135.9    148.9    184.7    48.7     35.8
+TT     fabric_clk Port registers   262   135.9    148.5    184.7    48.7     36.2
+FF     core_clk   Flip-flops       9994  457.2    492.0    599.5    142.3    107.4
+FF     core_clk   Port registers   747   469.4    490.1    511.0    41.7     20.9
+FF     core_clk   Slice clock pins 8     324.0    335.8    348.3    24.3     12.5
+FF     fabric_clk Flip-flops       417   110.9    123.0    154.5    43.6     31.5
+FF     fabric_clk Port registers   262   110.9    122.5    154.5    43.6     32.0
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 
 The external delays of the block's ports count from the mean clock arrival at
@@ -138,8 +140,8 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_8`` misses at SS (30.5 ps here, 30.2 ps on sign-off's
-parasitics, section 11).
+``top_route_15`` meets at every corner on these parasitics, with 24.3 ps at FF
+the largest.
 
 4 Resets
 ========
@@ -229,7 +231,7 @@ gives the shares and the last sign-off results.
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
 Top    2%     bumps to the slices' M6 pins     1.845%           1.501%           ``top_route_8``, sign-off ``ir``
-Slice  1%     slice M6 pins to its cells       0.489%           0.474%           slice of ``top_route_8``,
+Slice  1%     slice M6 pins to its cells       0.488%           0.473%           slice of ``top_route_15``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
@@ -272,37 +274,37 @@ The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 10 each hold four slice chains and chains 11 to 14 five, each followed by a
 share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
 ``fabric_clk`` flops only. Each slice has eight chains, 947 flops each and 944
-in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_8``).
+in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_15``).
 The following table gives each chain as traced on the netlist of run
-``top_route_8`` (``make integration-figures``).
+``top_route_15`` (``make integration-figures``).
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
 ===== ========== ====== ======= ============================
 0     core_clk   4455   2       u_slice0 chains 0 to 3
-1     core_clk   4452   5       u_slice0 chains 4 to 7
-2     core_clk   4455   4       u_slice1 chains 0 to 3
+1     core_clk   4452   4       u_slice0 chains 4 to 7
+2     core_clk   4455   5       u_slice1 chains 0 to 3
 3     core_clk   4452   5       u_slice1 chains 4 to 7
 4     core_clk   4455   1       u_slice2 chains 0 to 3
 5     core_clk   4452   2       u_slice2 chains 4 to 7
 6     core_clk   4455   7       u_slice3 chains 0 to 3
 7     core_clk   4452   7       u_slice3 chains 4 to 7
-8     core_clk   4455   6       u_slice4 chains 0 to 3
+8     core_clk   4455   7       u_slice4 chains 0 to 3
 9     core_clk   4452   7       u_slice4 chains 4 to 7
-10    core_clk   4455   6       u_slice5 chains 0 to 3
+10    core_clk   4455   5       u_slice5 chains 0 to 3
 11    core_clk   5399   5       u_slice5 chains 4 to 7,
                                 u_slice6 chain 0
 12    core_clk   5402   1       u_slice6 chains 1 to 5
 13    core_clk   5399   1       u_slice6 chains 6 and 7,
                                 u_slice7 chains 0 to 2
-14    core_clk   5386   1       u_slice7 chains 3 to 7
+14    core_clk   5388   1       u_slice7 chains 3 to 7
 15    fabric_clk 417    0       none
-Total            70993  60
+Total            70995  60
 ===== ========== ====== ======= ============================
 
 One load or unload of the longest chain takes 54.0 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of run ``top_route_8`` (SCAN PASS, 70,993 flops,
+passed on all 16 chains of run ``top_route_15`` (SCAN PASS, 70,995 flops,
 10,804 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
@@ -361,7 +363,7 @@ The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
 signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
 west copies face the spine. The east copies are placed MY, which puts the same
 pins on their west edge at the same heights. The following table gives the
-pin order from south to north (slice of run ``top_route_8``, ``make
+pin order from south to north (slice of run ``top_route_15``, ``make
 integration-figures``).
 
 =========================================== ====== ========== ========== ======
@@ -386,7 +388,7 @@ Pins, south to north                        Count  y from     y to       Layers
 
 The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
 ``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
-(slice of run ``top_route_8``, ``make integration-figures``).
+(slice of run ``top_route_15``, ``make integration-figures``).
 
 10.3 Clock insertion
 --------------------
@@ -397,24 +399,28 @@ on the routed slice with its extracted parasitics, one corner a session. The
 clock is taken at the pin without a driving cell, as the views are written.
 The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
-adds to the pin arrival when it balances the slices. The figures are those of
-the slice of run ``top_route_8`` (``make integration-figures``) and of its
-views (``make views``).
+adds to the pin arrival when it balances the slices. The measured figures
+are those of the slice of run ``top_route_15`` (``make integration-figures``).
+The view columns are those of the views of run ``top_route_8`` (``make
+views``), because ``make views`` has not been run on ``top_route_15``. The
+slice of ``top_route_8`` has 7,986 hold cells and that of ``top_route_15``
+7,990 (``make unit-cells``), so the view columns do not describe the measured
+layout.
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
                                       (ps)              (ps)     (ps)      (ps)
 ====== =============== ===== ======== ======== ======== ======== ========= =========
-SS     Flip-flops      7573  277.6    297.6    326.6    49.0     254.8     334.1
-SS     SRAM clock pins 6     257.5    285.0    329.7    72.2
-TT     Flip-flops      7573  209.4    225.9    245.3    35.9     192.7     250.9
-TT     SRAM clock pins 6     194.7    218.1    247.8    53.1
-FF     Flip-flops      7573  169.3    184.5    199.3    30.1     156.5     203.3
-FF     SRAM clock pins 6     158.1    179.7    200.7    42.7
+SS     Flip-flops      7573  279.1    298.9    326.5    47.5     254.8     334.1
+SS     SRAM clock pins 6     257.8    284.7    327.0    69.2
+TT     Flip-flops      7573  211.0    227.0    245.1    34.1     192.7     250.9
+TT     SRAM clock pins 6     195.4    218.5    245.9    50.5
+FF     Flip-flops      7573  171.2    185.5    199.7    28.5     156.5     203.3
+FF     SRAM clock pins 6     158.9    180.3    199.3    40.3
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 
-The view's clock-tree paths enclose the measured range by 1.6 to 4.4 ps at
-each end.
+On the slice of run ``top_route_8`` the view's clock-tree paths enclosed the
+measured range by 1.6 to 4.4 ps at each end.
 
 10.4 What the Liberty abstract leaves out
 -----------------------------------------
@@ -490,17 +496,20 @@ alone. The rebudget stands.
 11 Open items
 =============
 
-- The views and figures of this document are those of run ``top_route_8``.
-  A later layout, the final database of run ``top_route_13`` (built in a
-  chain of runs, not from one clean checkout), gave SIGNOFF PASS for the
+- The figures of this document are those of run ``top_route_15``, except
+  the top's IR drop, the views and the flat timing, which are those of run
+  ``top_route_8``. ``make views`` has not been run on ``top_route_15``.
+  The final database of run ``top_route_13`` (built in a chain of runs,
+  not from one clean checkout) gave SIGNOFF PASS for the
   top with 29 checks passed: setup 0.0 ps at func/SS, hold +7.9 ps at FF,
   port skew of ``core_clk`` 24.6 ps at SS, slice clock spread 23.5 ps, IR
   drop 1.844% / 1.388%, every target and the scan simulation met. Its flat
   timing missed hold by 4.50 ps at FF into ``u_slice5``, 12.5 ps worse than
   the top reads the same path on the slice's FF view (run record
   top_route_13, section 4). The flow now repairs hold at the slice pins
-  with 10 ps more margin (72ab499); no clean-checkout run of it has
-  finished, so the top is not signed off.
+  with 10 ps more margin (72ab499). Run ``top_route_15`` built the layout
+  from a clean checkout of that flow (d2bbb9a), and its top sign-off did not
+  finish, so the top is not signed off.
 - Chip integration that times a slice port path on the slice's Liberty
   view should keep 12.5 ps more hold margin at the slice pins than the view
   gives, or time the path flat with the slice's netlist and SPEF.
@@ -511,7 +520,8 @@ alone. The rebudget stands.
   the top's clock arrival should time these pins again.
 - The slice clock pins of ``top_route_8`` spread 30.2 ps at SS on sign-off's
   parasitics, over the 30 ps of the specification, section 10.1
-  (``top_route_13``: 23.5 ps).
+  (``top_route_13``: 23.5 ps). Those of ``top_route_15`` spread 15.5 ps at
+  SS on the parasitics of its report stage (section 3.1).
 - No LEF or Liberty view of ``cc_top`` is written.
 - The VDD bumps of the east edge column share pads with their neighbours in
   the IR analysis (section 7).

@@ -40,10 +40,10 @@ Slice rate                     468.75 M/s           one descriptor every two cyc
 Slice port to port             16 cycles            without contention, see section 4.6
 Same-connection re-read        12 cycles            limit 16
 Ingress pin to egress pin      22 cycles            worst row, limit 27
-Slice die                      144.94 x 177.39 um   run top_route_8, section 9.1
-Slice standard cells           47,312               routed, run top_route_8, section 9.1
-Top die                        358.56 x 767.61 um   run top_route_8, section 9.4
-Top standard cells             53,426               routed, run top_route_8, section 9.4
+Slice die                      144.94 x 177.39 um   run top_route_15, section 9.1
+Slice standard cells           47,316               routed, run top_route_15, section 9.1
+Top die                        358.56 x 767.61 um   run top_route_15, section 9.4
+Top standard cells             53,587               routed, run top_route_15, section 9.4
 ============================== ==================== =======================================
 
 2 Formats
@@ -589,7 +589,7 @@ partner is the same layout placed with an MY mirror, so one pin order serves
 both orientations. The slice routes signals on M1 to M6 and takes its supply
 from M6 pins.
 
-The built slice die is 144.94 x 177.39 um (run ``top_route_8``). Its core
+The built slice die is 144.94 x 177.39 um (run ``top_route_15``). Its core
 is 142.776 x 175.23 um and sits 1.08 um (four rows, 20 sites) inside the die
 on every side. ``make unit-cells`` gives the outline, cell and area figures
 of this section from the database of that run, and the macro positions are
@@ -621,11 +621,11 @@ as the synthesised cell and macro area divided by 51% of the core height (the
 starting utilisation of 53% less a tap share of 2%), rounded up to the
 0.054 um site grid. The outline was fixed at RTL freeze by that calculation,
 and the core width stays at 142.776 um. On the synthesis of run
-``top_route_8`` the flow derived 142.884 um, two sites wider than the
+``top_route_15`` the flow derived 142.884 um, two sites wider than the
 frozen width, and the synthesised cells, taps and macros fill 51.5% of the
 frozen core.
 
-The following table gives the area of the built slice (run ``top_route_8``,
+The following table gives the area of the built slice (run ``top_route_15``,
 ``make unit-cells``). The utilisation counts standard cells, taps, row ends
 and macros over the core.
 
@@ -635,7 +635,7 @@ Item                        Count    Area (um2)   Basis
 fakeram_256x128             4        5,617.9      16.72 x 84.0 um each
 fakeram_256x64              2        1,404.5      16.72 x 42.0 um each
 Standard cells, synthesised 37,868   5,746.0      0.152 um2 average
-Standard cells, routed      47,312   6,822.1      after repair, clock tree and hold cells
+Standard cells, routed      47,316   6,822.5      after repair, clock tree and hold cells
 Taps and row ends           4,042    117.9        one tap every 25 um, one cell at each row end
 Core                                 25,018.6     142.776 x 175.23 um
 Utilisation, routed                  55.8%        derived
@@ -643,7 +643,7 @@ Utilisation, routed                  55.8%        derived
 
 The built slice is larger than the plan at every step, and the outline was
 not cut back to the planned width. The following table sets the built
-figures (run ``top_route_8``) against the plan, which assumed 26,000 cells
+figures (run ``top_route_15``) against the plan, which assumed 26,000 cells
 of 0.15 um2 and a core of 120 x 175 um.
 
 =========================== ============ =========== ===================================
@@ -651,8 +651,8 @@ Item                        Plan         Built       Difference
 =========================== ============ =========== ===================================
 Standard cells, synthesised 26,000       37,868      +46%
 Standard-cell area, synth.  3,900 um2    5,746.0 um2 +47%
-Standard cells, routed                   47,312      +9,444 on the synthesis
-Standard-cell area, routed               6,822.1 um2 +1,076.1 um2 on the synthesis
+Standard cells, routed                   47,316      +9,448 on the synthesis
+Standard-cell area, routed               6,822.5 um2 +1,076.5 um2 on the synthesis
 Core width                  120 um       142.776 um  +22.776 um, all in the logic region
 Core height                 175 um       175.23 um   row grid
 Utilisation, synthesised    53% at start 51.5%       standard cells, taps and macros
@@ -661,10 +661,10 @@ Utilisation, routed                      55.8%       over the core
 
 The scoreboard is built at 64 segments (``SCOREBOARD_SEGMENTS``). The divider
 and the scoreboard hold 19,809 of the synthesised cells. Hold cells make up
-7,986 of the routed cells (815.1 um2), which the plan did not count.
+7,990 of the routed cells (815.5 um2), which the plan did not count.
 
 The following table gives the cells of each unit, synthesised
-(``1_synth.v``) and routed (``final.odb``), from run ``top_route_8``
+(``1_synth.v``) and routed (``final.odb``), from run ``top_route_15``
 (``make unit-cells``). The row ``cc_slice module`` counts the cells of the
 slice module outside its units, which are the capture, configuration, tag
 and write-back registers and the clock gates of the compute stages. A resized
@@ -684,16 +684,16 @@ u_recovery             4,369        699.7        4,283        694.3
 u_output               2,080        433.1        1,948        423.8
 cc_slice module        3,437        603.4        3,242        590.4
 Clock tree                                         933        189.0
-Hold cells                                       7,986        815.1
+Hold cells                                       7,990        815.5
 Port buffers                                       416         30.4
 Repair buffers                                   1,621        154.8
 Scan stitching                                      16          1.6
 Tie cells                  1          0.0          222          9.7
-Logic cells           37,868      5,746.0       47,312      6,822.1
+Logic cells           37,868      5,746.0       47,316      6,822.5
 Taps                                               838         24.4
 Row ends                                         3,204         93.4
-Fill                                           359,252     10,221.3
-Physical cells                                 363,294     10,339.2
+Fill                                           359,238     10,220.9
+Physical cells                                 363,280     10,338.8
 fakeram_256x128            4      5,617.9            4      5,617.9
 fakeram_256x64             2      1,404.5            2      1,404.5
 Macros                     6      7,022.4            6      7,022.4
@@ -712,12 +712,12 @@ The two RTT macros (2 x 42.0 um) are stacked in the middle of their column
 with a gap of 1.104 um, which is the 1.0 um macro halo of the settings rounded
 up to whole rows and moved onto the next M4 track. The stack takes 85.10 um
 of the column and leaves 90.13 um of it to standard cells, 45.10 um below
-and 45.03 um above (run ``top_route_8``).
+and 45.03 um above (run ``top_route_15``).
 
 The capture registers sit between the RTT column and the port-side logic,
 together with the compute stages. The issue and output units sit along the
 port edge. The following table adds up the built width from the far edge,
-from the database of run ``top_route_8`` (``make unit-cells`` gives the die
+from the database of run ``top_route_15`` (``make unit-cells`` gives the die
 and core). The plan had the same columns and channels and a logic region of
 39.84 um, so the whole 22.776 um of extra core width went to the logic
 region.
@@ -748,7 +748,7 @@ interfaces*, section 2). The descriptor (160), update (96), configuration
 (152) and scan (16) buses make 424 of them, and eleven single-bit ports make
 the rest. They are placed on M4 and M6 along the spine-facing edge. The pins
 stand on the die edge, so the tracks are counted over the die height of
-177.39 um (run ``top_route_8``, section 9.1) and not over the core height
+177.39 um (run ``top_route_15``, section 9.1) and not over the core height
 of 175.23 um. The following table gives the tracks of that edge from the
 platform's track offsets and pitches (derived).
 
@@ -773,12 +773,12 @@ start there. The row stations stand in the spine beside their rows. The top
 routes signals on M1 to M7 and carries its power grid on M8 and M9.
 
 The built top die is 358.56 x 767.61 um and its core 356.40 x 765.45 um, 1.08
-um inside the die (run ``top_route_8``, ``make unit-cells``). The slice rows
+um inside the die (run ``top_route_15``, ``make unit-cells``). The slice rows
 start on a 1.728 um grid, a common multiple of the M4 and M6 track pitches,
 so the pins of both slice orientations land on the top's tracks. The
 following table derives the outline from the frozen slice
 outline (section 9.1) and the floorplan settings of the top, and every size
-in it matches the database of run ``top_route_8``.
+in it matches the database of run ``top_route_15``.
 
 ========================== ========== ===================================================
 Dimension                  Size (um)  Basis
@@ -821,7 +821,7 @@ every third of those slots, so that the input and hold buffers behind them
 have room in the foot.
 
 Standard cells stand only in the foot and the spine. The following table
-gives the area of the built top (run ``top_route_8``, ``make unit-cells``),
+gives the area of the built top (run ``top_route_15``, ``make unit-cells``),
 placed (``5_detail.odb``) and routed after the third ECO round
 (``final.odb``). The utilisation counts standard cells, taps, row ends and
 the slices over the core, and the density counts standard cells, taps and row
@@ -833,51 +833,51 @@ Item                                Placed       Routed       Basis
 Core area (um2)                     272,806.4    272,806.4    356.40 x 765.45 um
 Slices (um2)                        205,681.6    205,681.6    8 x 144.936 x 177.39 um
 Free area (um2)                     57,899.2     57,899.2     foot 14,395.7, spine 43,503.5
-Standard cells                      44,981       53,426
-Standard-cell area (um2)            7,756.4      8,725.5
+Standard cells                      44,980       53,587
+Standard-cell area (um2)            7,756.3      8,742.5
 Taps and row ends                   9,413        9,413
 Tap and row-end area (um2)          274.5        274.5
 Utilisation                         78.3%        78.7%        derived
-Density in the foot and spine       13.9%        15.5%        derived
+Density in the foot and spine       13.9%        15.6%        derived
 =================================== ============ ============ ==================================
 
 The following table gives the cells of each unit of the top, synthesised
 (``1_synth.v``), placed (``5_detail.odb``) and routed (``final.odb``), from
-run ``top_route_8`` (``make unit-cells``). The row ``cc_top module`` counts
+run ``top_route_15`` (``make unit-cells``). The row ``cc_top module`` counts
 the cells of the top module outside its units. Synthesis leaves 324 buffers
 and the 15 scan-out gates there, and the placement stage removes the
 buffers. The slices are counted as macros. They are the views of run
-``top_route_8``, whose cells are given in section 9.1. The routed top adds the clock tree and more hold cells, and its
+``top_route_15``, whose cells are given in section 9.1. The routed top adds the clock tree and more hold cells, and its
 free rows are filled with decap and filler cells.
 
 ================== ============ ============ ============ ============ ============ ============
 Unit               Synth. cells Synth. (um2) Placed cells Placed (um2) Routed cells Routed (um2)
 ================== ============ ============ ============ ============ ============ ============
-u_ingress                 3,736        632.8        3,534        621.5        3,534        622.4
+u_ingress                 3,744        633.3        3,549        622.1        3,549        622.5
 u_timestamp                  64         13.1           64         13.1           64         13.1
 u_core_reset_sync             6          1.0            6          1.0            6          1.0
-u_spine_north               970        198.0          970        213.8          970        213.6
-u_spine_south               808        164.9          808        167.1          808        167.2
+u_spine_north               970        198.0          970        212.5          970        212.3
+u_spine_south               808        164.9          808        167.5          808        167.6
 g_row[0].u_station        2,157        349.2        2,015        338.9        2,015        338.9
-g_row[1].u_station        2,194        356.4        2,017        343.8        2,017        343.9
-g_row[2].u_station        2,121        341.9        2,017        334.4        2,017        334.5
-g_row[3].u_station        2,103        340.6        2,015        345.3        2,015        346.0
-u_egress                 14,345      2,548.7       13,207      2,472.3       13,207      2,472.7
-u_counters                4,914        682.3        4,604        660.1        4,604        660.2
-u_ahb_regs                2,495        374.4        2,355        369.4        2,355        369.7
+g_row[1].u_station        2,194        356.4        2,017        343.7        2,017        343.8
+g_row[2].u_station        2,121        341.9        2,017        334.4        2,017        334.4
+g_row[3].u_station        2,103        340.6        2,015        345.0        2,015        345.6
+u_egress                 14,210      2,542.5       13,064      2,464.7       13,064      2,466.0
+u_counters                4,922        681.5        4,624        660.3        4,624        660.3
+u_ahb_regs                2,495        374.4        2,355        369.2        2,355        369.5
 cc_top module               339         24.9           15          1.3           15          1.3
-Clock tree                                                                    2,131        400.0
-Hold cells                                          1,192        111.4        7,419        667.5
+Clock tree                                                                    2,061        382.9
+Hold cells                                          1,184        110.6        7,626        695.4
 Port buffers                                          669         49.8          669         49.8
-Repair buffers                                      9,410      1,698.9        9,497      1,709.5
+Repair buffers                                      9,525      1,708.2        9,629      1,724.0
 Scan stitching                                         62         13.3           62         13.3
 Tie cells                     1          0.0           21          0.9           21          0.9
-Logic cells              36,253      6,028.2       44,981      7,756.4       53,426      8,725.5
+Logic cells              36,134      6,021.7       44,980      7,756.3       53,587      8,742.5
 Taps                                                3,727        108.7        3,727        108.7
 Row ends                                            5,686        165.8        5,686        165.8
-Decap                                                                       162,630     46,280.7
-Fill                                                                         33,932        697.0
-Physical cells                                      9,413        274.5      205,975     47,252.2
+Decap                                                                       162,766     46,252.6
+Fill                                                                         34,303        708.1
+Physical cells                                      9,413        274.5      206,482     47,235.2
 cc_slice                      8    205,681.6            8    205,681.6            8    205,681.6
 Macros                        8    205,681.6            8    205,681.6            8    205,681.6
 ================== ============ ============ ============ ============ ============ ============
@@ -996,7 +996,7 @@ the branches. The latch behind a slice chain is placed beside the slice and
 clocked from the net of the slice's clock pin.
 
 The following table gives the chains of the built design as traced and
-shifted by ``make scan`` in run ``top_route_8``. The top's figures include
+shifted by ``make scan`` in run ``top_route_15``. The top's figures include
 the flops of its eight slices. The longest chain is derived from the shift
 cycles, which the check sets to twice the longest chain.
 
@@ -1004,11 +1004,11 @@ cycles, which the check sets to twice the longest chain.
 Level     Chains  Flops    Shift cycles  Longest chain (flops) Result
 ========= ======= ======== ============= ===================== ============
 cc_slice  8       7,573    1,894         947                   SCAN PASS
-cc_top    16      70,993   10,804        5,402                 SCAN PASS
+cc_top    16      70,995   10,804        5,402                 SCAN PASS
 ========= ======= ======== ============= ===================== ============
 
 Slice chains 0 to 6 hold 947 flops each and chain 7 holds 944, and the top
-holds 10,409 flops outside its slices (derived). The top's chains also
+holds 10,411 flops outside its slices (derived). The top's chains also
 pass through 60 lockup latches. At 100 MHz one load or unload of the longest chain
 takes 54.0 us (derived).
 

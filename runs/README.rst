@@ -86,6 +86,8 @@ top_route_13   cc_top       ECO, GDS          0.0       0.0         +7.9      0 
 top_route_14   cc_top       routed; ECO stop  -32.6     -2,013      -18.4     0          0      n/a        5b50207
 eco3_margin_1  cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/a        0      8,753      72ab499
 top_route_15   cc_top       ECO, GDS          -0.7      -1.4        +10.0     0          0      8,743      d2bbb9a
+eco3_setup_1   cc_top       ECO round 3 trial -0.9      -0.9        +10.0     n/a        0      8,748      ccb0a43
+eco3_setup_4   cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/a        0      8,725      139b6f1
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -170,5 +172,10 @@ sign-off's figures (hold at FF): SIGNOFF PASS, and flat timing met (record
 ``cc_top/eco3_margin_1.rst``). Run ``top_route_15`` is ``make signoff``
 from a clean checkout of d2bbb9a; its row gives the figures of its final
 report (hold at FF), before its sign-off (record
-``cc_top/top_route_15.rst``).
+``cc_top/top_route_15.rst``). Runs ``eco3_setup_1`` and ``eco3_setup_4``
+ran round 3 of ccb0a43 and 139b6f1 on ``top_route_15``'s round-2
+database; their rows give the figures of their final reports (hold at FF).
+Sign-off's timing group missed setup by 0.195 ps on the first and passed on
+the second, whose round takes a hold buffer off each input pin left inside
+the setup margin (record ``cc_top/eco3_setup.rst``).
 
