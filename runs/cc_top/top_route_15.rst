@@ -103,8 +103,17 @@ register picked before its edits (README, Status).
             0.001366 ns in all
 
 so the verdict will be SIGNOFF FAIL on the four input-pin registers that
-the final report showed (``drc``, ``mutants``, ``routing``, ``goals``,
-``faults`` and ``record`` were still running). ``make scan`` gave SCAN
+the final report showed (``drc``, ``mutants``, ``goals``, ``faults`` and
+``record`` were still running). Its log, read in the next session, also
+gives::
+
+    ERROR routing      5 of 6 items passed, 479 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID
+            Y 0 DO 316 STEP 2428 ;; see build/signoff/cc_top/routing/tile17-1.log
+
+The kernel had killed that step (11.0 GB resident) for memory, while the
+separate extraction and the four flat timing sessions below ran beside the
+sign-off. ``make scan`` gave SCAN
 PASS on both levels (the top's 16 chains and 70,995 flops).
 
 Flat timing, run beside it on a separate extraction of the same final
