@@ -40,10 +40,10 @@ Slice rate                     468.75 M/s           one descriptor every two cyc
 Slice port to port             16 cycles            without contention, see section 4.6
 Same-connection re-read        12 cycles            limit 16
 Ingress pin to egress pin      22 cycles            worst row, limit 27
-Slice die                      144.94 x 177.39 um   run top_route_15, section 9.1
-Slice standard cells           47,316               routed, run top_route_15, section 9.1
-Top die                        358.56 x 767.61 um   run top_route_15, section 9.4
-Top standard cells             53,587               routed, run top_route_15, section 9.4
+Slice die                      144.94 x 177.39 um   run top_route_16, section 9.1
+Slice standard cells           47,316               routed, run top_route_16, section 9.1
+Top die                        358.56 x 767.61 um   run top_route_16, section 9.4
+Top standard cells             53,362               routed, run top_route_16, section 9.4
 ============================== ==================== =======================================
 
 2 Formats
@@ -589,7 +589,7 @@ partner is the same layout placed with an MY mirror, so one pin order serves
 both orientations. The slice routes signals on M1 to M6 and takes its supply
 from M6 pins.
 
-The built slice die is 144.94 x 177.39 um (run ``top_route_15``). Its core
+The built slice die is 144.94 x 177.39 um (run ``top_route_16``). Its core
 is 142.776 x 175.23 um and sits 1.08 um (four rows, 20 sites) inside the die
 on every side. ``make unit-cells`` gives the outline, cell and area figures
 of this section from the database of that run, and the macro positions are
@@ -621,11 +621,11 @@ as the synthesised cell and macro area divided by 51% of the core height (the
 starting utilisation of 53% less a tap share of 2%), rounded up to the
 0.054 um site grid. The outline was fixed at RTL freeze by that calculation,
 and the core width stays at 142.776 um. On the synthesis of run
-``top_route_15`` the flow derived 142.884 um, two sites wider than the
+``top_route_16`` the flow derived 142.884 um, two sites wider than the
 frozen width, and the synthesised cells, taps and macros fill 51.5% of the
 frozen core.
 
-The following table gives the area of the built slice (run ``top_route_15``,
+The following table gives the area of the built slice (run ``top_route_16``,
 ``make unit-cells``). The utilisation counts standard cells, taps, row ends
 and macros over the core.
 
@@ -643,7 +643,7 @@ Utilisation, routed                  55.8%        derived
 
 The built slice is larger than the plan at every step, and the outline was
 not cut back to the planned width. The following table sets the built
-figures (run ``top_route_15``) against the plan, which assumed 26,000 cells
+figures (run ``top_route_16``) against the plan, which assumed 26,000 cells
 of 0.15 um2 and a core of 120 x 175 um.
 
 =========================== ============ =========== ===================================
@@ -664,7 +664,7 @@ and the scoreboard hold 19,809 of the synthesised cells. Hold cells make up
 7,990 of the routed cells (815.5 um2), which the plan did not count.
 
 The following table gives the cells of each unit, synthesised
-(``1_synth.v``) and routed (``final.odb``), from run ``top_route_15``
+(``1_synth.v``) and routed (``final.odb``), from run ``top_route_16``
 (``make unit-cells``). The row ``cc_slice module`` counts the cells of the
 slice module outside its units, which are the capture, configuration, tag
 and write-back registers and the clock gates of the compute stages. A resized
@@ -712,12 +712,12 @@ The two RTT macros (2 x 42.0 um) are stacked in the middle of their column
 with a gap of 1.104 um, which is the 1.0 um macro halo of the settings rounded
 up to whole rows and moved onto the next M4 track. The stack takes 85.10 um
 of the column and leaves 90.13 um of it to standard cells, 45.10 um below
-and 45.03 um above (run ``top_route_15``).
+and 45.03 um above (run ``top_route_16``).
 
 The capture registers sit between the RTT column and the port-side logic,
 together with the compute stages. The issue and output units sit along the
 port edge. The following table adds up the built width from the far edge,
-from the database of run ``top_route_15`` (``make unit-cells`` gives the die
+from the database of run ``top_route_16`` (``make unit-cells`` gives the die
 and core). The plan had the same columns and channels and a logic region of
 39.84 um, so the whole 22.776 um of extra core width went to the logic
 region.
@@ -748,7 +748,7 @@ interfaces*, section 2). The descriptor (160), update (96), configuration
 (152) and scan (16) buses make 424 of them, and eleven single-bit ports make
 the rest. They are placed on M4 and M6 along the spine-facing edge. The pins
 stand on the die edge, so the tracks are counted over the die height of
-177.39 um (run ``top_route_15``, section 9.1) and not over the core height
+177.39 um (run ``top_route_16``, section 9.1) and not over the core height
 of 175.23 um. The following table gives the tracks of that edge from the
 platform's track offsets and pitches (derived).
 
@@ -773,12 +773,12 @@ start there. The row stations stand in the spine beside their rows. The top
 routes signals on M1 to M7 and carries its power grid on M8 and M9.
 
 The built top die is 358.56 x 767.61 um and its core 356.40 x 765.45 um, 1.08
-um inside the die (run ``top_route_15``, ``make unit-cells``). The slice rows
+um inside the die (run ``top_route_16``, ``make unit-cells``). The slice rows
 start on a 1.728 um grid, a common multiple of the M4 and M6 track pitches,
 so the pins of both slice orientations land on the top's tracks. The
 following table derives the outline from the frozen slice
 outline (section 9.1) and the floorplan settings of the top, and every size
-in it matches the database of run ``top_route_15``.
+in it matches the database of run ``top_route_16``.
 
 ========================== ========== ===================================================
 Dimension                  Size (um)  Basis
@@ -821,7 +821,7 @@ every third of those slots, so that the input and hold buffers behind them
 have room in the foot.
 
 Standard cells stand only in the foot and the spine. The following table
-gives the area of the built top (run ``top_route_15``, ``make unit-cells``),
+gives the area of the built top (run ``top_route_16``, ``make unit-cells``),
 placed (``5_detail.odb``) and routed after the third ECO round
 (``final.odb``). The utilisation counts standard cells, taps, row ends and
 the slices over the core, and the density counts standard cells, taps and row
@@ -833,21 +833,21 @@ Item                                Placed       Routed       Basis
 Core area (um2)                     272,806.4    272,806.4    356.40 x 765.45 um
 Slices (um2)                        205,681.6    205,681.6    8 x 144.936 x 177.39 um
 Free area (um2)                     57,899.2     57,899.2     foot 14,395.7, spine 43,503.5
-Standard cells                      44,980       53,587
-Standard-cell area (um2)            7,756.3      8,742.5
+Standard cells                      44,980       53,362
+Standard-cell area (um2)            7,756.3      8,724.8
 Taps and row ends                   9,413        9,413
 Tap and row-end area (um2)          274.5        274.5
 Utilisation                         78.3%        78.7%        derived
-Density in the foot and spine       13.9%        15.6%        derived
+Density in the foot and spine       13.9%        15.5%        derived
 =================================== ============ ============ ==================================
 
 The following table gives the cells of each unit of the top, synthesised
 (``1_synth.v``), placed (``5_detail.odb``) and routed (``final.odb``), from
-run ``top_route_15`` (``make unit-cells``). The row ``cc_top module`` counts
+run ``top_route_16`` (``make unit-cells``). The row ``cc_top module`` counts
 the cells of the top module outside its units. Synthesis leaves 324 buffers
 and the 15 scan-out gates there, and the placement stage removes the
 buffers. The slices are counted as macros. They are the views of run
-``top_route_15``, whose cells are given in section 9.1. The routed top adds the clock tree and more hold cells, and its
+``top_route_16``, whose cells are given in section 9.1. The routed top adds the clock tree and more hold cells, and its
 free rows are filled with decap and filler cells.
 
 ================== ============ ============ ============ ============ ============ ============
@@ -867,17 +867,17 @@ u_counters                4,922        681.5        4,624        660.3        4,
 u_ahb_regs                2,495        374.4        2,355        369.2        2,355        369.5
 cc_top module               339         24.9           15          1.3           15          1.3
 Clock tree                                                                    2,061        382.9
-Hold cells                                          1,184        110.6        7,626        695.4
+Hold cells                                          1,184        110.6        7,401        677.7
 Port buffers                                          669         49.8          669         49.8
 Repair buffers                                      9,525      1,708.2        9,629      1,724.0
 Scan stitching                                         62         13.3           62         13.3
 Tie cells                     1          0.0           21          0.9           21          0.9
-Logic cells              36,134      6,021.7       44,980      7,756.3       53,587      8,742.5
+Logic cells              36,134      6,021.7       44,980      7,756.3       53,362      8,724.8
 Taps                                                3,727        108.7        3,727        108.7
 Row ends                                            5,686        165.8        5,686        165.8
-Decap                                                                       162,766     46,252.6
-Fill                                                                         34,303        708.1
-Physical cells                                      9,413        274.5      206,482     47,235.2
+Decap                                                                       162,791     46,272.9
+Fill                                                                         34,175        705.5
+Physical cells                                      9,413        274.5      206,379     47,252.9
 cc_slice                      8    205,681.6            8    205,681.6            8    205,681.6
 Macros                        8    205,681.6            8    205,681.6            8    205,681.6
 ================== ============ ============ ============ ============ ============ ============
@@ -996,7 +996,7 @@ the branches. The latch behind a slice chain is placed beside the slice and
 clocked from the net of the slice's clock pin.
 
 The following table gives the chains of the built design as traced and
-shifted by ``make scan`` in run ``top_route_15``. The top's figures include
+shifted by ``make scan`` in run ``top_route_16``. The top's figures include
 the flops of its eight slices. The longest chain is derived from the shift
 cycles, which the check sets to twice the longest chain.
 

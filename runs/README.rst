@@ -32,6 +32,7 @@ slice_route_3    GDS, sign-off     +10.0     0          +10.0 (all)   0        0
 slice_route_4    GDS, sign-off     +13.8     0          +12.9 (all)   0        0     6,817      n/a     fa4a47b
 slice_route_5    GDS, sign-off     +12.4     0          +12.0 (all)   0        0     6,822      0.558   c6a38d1
 slice_mirror_1   GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     2034018
+top_route_16     GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     139b6f1
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
@@ -88,6 +89,7 @@ eco3_margin_1  cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/
 top_route_15   cc_top       ECO, GDS          -0.7      -1.4        +10.0     0          0      8,743      d2bbb9a
 eco3_setup_1   cc_top       ECO round 3 trial -0.9      -0.9        +10.0     n/a        0      8,748      ccb0a43
 eco3_setup_4   cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/a        0      8,725      139b6f1
+top_route_16   cc_top       GDS, sign-off     0.0       0.0         +10.0     0          0      8,725      139b6f1
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -177,5 +179,9 @@ ran round 3 of ccb0a43 and 139b6f1 on ``top_route_15``'s round-2
 database; their rows give the figures of their final reports (hold at FF).
 Sign-off's timing group missed setup by 0.195 ps on the first and passed on
 the second, whose round takes a hold buffer off each input pin left inside
-the setup margin (record ``cc_top/eco3_setup.rst``).
+the setup margin (record ``cc_top/eco3_setup.rst``). Run ``top_route_16``
+is ``make signoff`` from a clean checkout of 139b6f1 with ``signoff run
+--release`` at both levels; its row gives sign-off's figures (hold at FF):
+SIGNOFF PASS at both levels and every other step passed (record
+``cc_top/top_route_16.rst``).
 
