@@ -20,13 +20,11 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The figures come from the clean-checkout run ``top_route_15`` (``make
-signoff`` of d2bbb9a), whose slice was signed off (SIGNOFF PASS, 28
-passed). Each level is read with the parasitics that its flow extracted from
-its final database (``final.spef``). The top's sign-off of that run did not
-finish, so the top's IR drop (section 7), the delivered views (sections 9,
-10.3 and 10.4) and the flat timing (section 10.5) are still those of the
-clean-checkout run ``top_route_8`` (``make signoff`` of b0285b7).
+The figures come from the release run ``top_route_16`` (``make signoff`` of
+139b6f1 from a clean checkout), whose slice and top were signed off
+(SIGNOFF PASS under ``signoff run --release``, 28 and 30 checks passed).
+Each level is read with the parasitics that its flow extracted from its
+final database (``final.spef``).
 
 2 Pins and placement
 ====================
@@ -35,7 +33,7 @@ The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
 for its power grid, and has no supply pins of its own (section 7). All 704
 signal pins sit on the south edge in a window centred on the spine, on M5 and
 M7, 0.5 um deep. From west to east they follow the data flow, as the following
-table gives (run ``top_route_15``, ``make integration-figures``).
+table gives (run ``top_route_16``, ``make integration-figures``).
 
 =============================================== ====== ========== ========== ====== ============
 Pins, west to east                              Count  x from     x to       Layers Clock
@@ -61,7 +59,7 @@ and hold buffers behind them have room in the foot. The order is set in
 ``flow/top/2_floorplan.tcl``.
 
 The slices stand in four rows of mirrored pairs beside the 60 um spine. The
-following table gives their placement (run ``top_route_15``, ``make
+following table gives their placement (run ``top_route_16``, ``make
 integration-figures``). The west copies are R0 and the east copies are the
 same layout placed MY, so one pin order serves both (section 10.1).
 
@@ -106,28 +104,28 @@ sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
 to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
-final layout of run ``top_route_15`` on the parasitics that its report stage
+final layout of run ``top_route_16`` on the parasitics that its report stage
 extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
                                                   (ps)              (ps)     (ps)
 ====== ========== ================ ===== ======== ======== ======== ======== ========
-SS     core_clk   Flip-flops       9994  714.5    773.6    896.6    182.1    122.9
+SS     core_clk   Flip-flops       9994  714.5    773.6    896.6    182.1    123.0
 SS     core_clk   Port registers   747   736.3    764.0    795.1    58.8     31.1
-SS     core_clk   Slice clock pins 8     506.7    516.2    522.2    15.5     9.5
-SS     fabric_clk Flip-flops       417   180.3    195.1    238.1    57.9     43.0
-SS     fabric_clk Port registers   262   180.3    194.9    238.1    57.9     43.3
+SS     core_clk   Slice clock pins 8     506.7    516.3    522.3    15.5     9.5
+SS     fabric_clk Flip-flops       417   180.3    195.1    238.1    57.8     43.0
+SS     fabric_clk Port registers   262   180.3    194.9    238.1    57.8     43.2
 TT     core_clk   Flip-flops       9994  549.6    593.4    706.8    157.2    113.4
-TT     core_clk   Port registers   747   565.6    588.6    613.0    47.4     24.4
+TT     core_clk   Port registers   747   565.6    588.6    613.1    47.4     24.5
 TT     core_clk   Slice clock pins 8     392.5    400.7    410.8    18.4     10.2
-TT     fabric_clk Flip-flops       417   135.9    148.9    184.7    48.7     35.8
-TT     fabric_clk Port registers   262   135.9    148.5    184.7    48.7     36.2
+TT     fabric_clk Flip-flops       417   135.9    148.9    184.6    48.7     35.7
+TT     fabric_clk Port registers   262   135.9    148.5    184.6    48.7     36.2
 FF     core_clk   Flip-flops       9994  457.2    492.0    599.5    142.3    107.4
-FF     core_clk   Port registers   747   469.4    490.1    511.0    41.7     20.9
+FF     core_clk   Port registers   747   469.4    490.1    511.1    41.7     20.9
 FF     core_clk   Slice clock pins 8     324.0    335.8    348.3    24.3     12.5
-FF     fabric_clk Flip-flops       417   110.9    123.0    154.5    43.6     31.5
-FF     fabric_clk Port registers   262   110.9    122.5    154.5    43.6     32.0
+FF     fabric_clk Flip-flops       417   110.9    123.0    154.5    43.6     31.4
+FF     fabric_clk Port registers   262   110.9    122.5    154.5    43.6     31.9
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 
 The external delays of the block's ports count from the mean clock arrival at
@@ -140,7 +138,7 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_15`` meets at every corner on these parasitics, with 24.3 ps at FF
+``top_route_16`` meets at every corner on these parasitics, with 24.3 ps at FF
 the largest.
 
 4 Resets
@@ -230,8 +228,8 @@ gives the shares and the last sign-off results.
 ====== ====== ================================ ================ ================ ==============================
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
-Top    2%     bumps to the slices' M6 pins     1.845%           1.501%           ``top_route_8``, sign-off ``ir``
-Slice  1%     slice M6 pins to its cells       0.488%           0.473%           slice of ``top_route_15``,
+Top    2%     bumps to the slices' M6 pins     1.844%           1.395%           ``top_route_16``, sign-off ``ir``
+Slice  1%     slice M6 pins to its cells       0.488%           0.473%           slice of ``top_route_16``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
@@ -274,9 +272,9 @@ The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 10 each hold four slice chains and chains 11 to 14 five, each followed by a
 share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
 ``fabric_clk`` flops only. Each slice has eight chains, 947 flops each and 944
-in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_15``).
+in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_16``).
 The following table gives each chain as traced on the netlist of run
-``top_route_15`` (``make integration-figures``).
+``top_route_16`` (``make integration-figures``).
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
@@ -304,7 +302,7 @@ Total            70995  60
 
 One load or unload of the longest chain takes 54.0 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of run ``top_route_15`` (SCAN PASS, 70,995 flops,
+passed on all 16 chains of run ``top_route_16`` (SCAN PASS, 70,995 flops,
 10,804 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
@@ -343,8 +341,8 @@ cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
 No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
 of extraction rules, so the three SPEF files of a level are the same file.
 ``build/views/MANIFEST`` gives each view's size and sha256. The views now in
-``build/views/`` were built from the databases of run ``top_route_8`` (19
-files, 773,265,950 bytes), and ``make views-check`` passed on them.
+``build/views/`` were built from the databases of run ``top_route_16`` (19
+files, 771,917,974 bytes), and ``make views-check`` passed on them.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
@@ -363,7 +361,7 @@ The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
 signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
 west copies face the spine. The east copies are placed MY, which puts the same
 pins on their west edge at the same heights. The following table gives the
-pin order from south to north (slice of run ``top_route_15``, ``make
+pin order from south to north (slice of run ``top_route_16``, ``make
 integration-figures``).
 
 =========================================== ====== ========== ========== ======
@@ -388,7 +386,7 @@ Pins, south to north                        Count  y from     y to       Layers
 
 The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
 ``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
-(slice of run ``top_route_15``, ``make integration-figures``).
+(slice of run ``top_route_16``, ``make integration-figures``).
 
 10.3 Clock insertion
 --------------------
@@ -400,27 +398,23 @@ clock is taken at the pin without a driving cell, as the views are written.
 The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
 adds to the pin arrival when it balances the slices. The measured figures
-are those of the slice of run ``top_route_15`` (``make integration-figures``).
-The view columns are those of the views of run ``top_route_8`` (``make
-views``), because ``make views`` has not been run on ``top_route_15``. The
-slice of ``top_route_8`` has 7,986 hold cells and that of ``top_route_15``
-7,990 (``make unit-cells``), so the view columns do not describe the measured
-layout.
+are those of the slice of run ``top_route_16`` (``make integration-figures``),
+and the view columns those of its views (``make views``).
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
                                       (ps)              (ps)     (ps)      (ps)
 ====== =============== ===== ======== ======== ======== ======== ========= =========
-SS     Flip-flops      7573  279.1    298.9    326.5    47.5     254.8     334.1
+SS     Flip-flops      7573  279.1    298.9    326.5    47.5     255.2     331.3
 SS     SRAM clock pins 6     257.8    284.7    327.0    69.2
-TT     Flip-flops      7573  211.0    227.0    245.1    34.1     192.7     250.9
+TT     Flip-flops      7573  211.0    227.0    245.1    34.1     193.4     249.0
 TT     SRAM clock pins 6     195.4    218.5    245.9    50.5
-FF     Flip-flops      7573  171.2    185.5    199.7    28.5     156.5     203.3
+FF     Flip-flops      7573  171.2    185.5    199.7    28.5     157.4     204.2
 FF     SRAM clock pins 6     158.9    180.3    199.3    40.3
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 
-On the slice of run ``top_route_8`` the view's clock-tree paths enclosed the
-measured range by 1.6 to 4.4 ps at each end.
+The view's clock-tree paths enclose the measured range of flip-flops and
+SRAM clock pins by 1.5 to 4.5 ps at each end.
 
 10.4 What the Liberty abstract leaves out
 -----------------------------------------
@@ -451,8 +445,8 @@ the slice netlist, and the following are not in it.
   reads the slice netlist.
 - Clock pulse checks. There is no minimum pulse width or period on
   ``core_clk``.
-- Outline. The ``area`` attribute (13,706.6 um2 in the views of the slice of
-  run ``top_route_8``) is the slice's cell and macro area, not its 25,710 um2
+- Outline. The ``area`` attribute (13,707.0 um2 in the views of run
+  ``top_route_16``) is the slice's cell and macro area, not its 25,710 um2
   outline, which is in the LEF.
 
 The views carry the operating points of the kit's libraries, 0.63 V and 100 C
@@ -488,28 +482,20 @@ scan data out out    ``scan_out``                        503.7      4970.4
 
 The budgets bind only the slice's own implementation. At the top every slice
 port path is timed whole, through the Liberty view. Flat timing of run
-``top_route_8`` (``make flat-timing``) met every slice port in setup and
-missed hold by 0.23 ps at FF on one pin register of ``u_slice5``
-(``ack_desc``), the 4 to 6 ps that flat timing reads worse than the slice
-alone. The rebudget stands.
+``top_route_16`` (``make flat-timing``) met every slice port in setup and
+hold, in both modes at SS and FF, with FF hold +7.26 ps the worst. Flat
+hold inside a slice reads 4 to 6 ps worse than the slice alone, which the
+top's 10 ps of extra hold margin at the slice pins covers. The rebudget
+stands.
 
 11 Open items
 =============
 
-- The figures of this document are those of run ``top_route_15``, except
-  the top's IR drop, the views and the flat timing, which are those of run
-  ``top_route_8``. ``make views`` has not been run on ``top_route_15``.
-  The final database of run ``top_route_13`` (built in a chain of runs,
-  not from one clean checkout) gave SIGNOFF PASS for the
-  top with 29 checks passed: setup 0.0 ps at func/SS, hold +7.9 ps at FF,
-  port skew of ``core_clk`` 24.6 ps at SS, slice clock spread 23.5 ps, IR
-  drop 1.844% / 1.388%, every target and the scan simulation met. Its flat
-  timing missed hold by 4.50 ps at FF into ``u_slice5``, 12.5 ps worse than
-  the top reads the same path on the slice's FF view (run record
-  top_route_13, section 4). The flow now repairs hold at the slice pins
-  with 10 ps more margin (72ab499). Run ``top_route_15`` built the layout
-  from a clean checkout of that flow (d2bbb9a), and its top sign-off did not
-  finish, so the top is not signed off.
+- The top reads hold at the slice ports on the slice's Liberty view up to
+  12.5 ps better than flat timing does (run record top_route_13, section 4).
+  The top's hold repairs give the slice clock pins 10 ps more hold margin
+  for that reason (72ab499), and flat timing of ``top_route_16`` met every
+  slice port.
 - Chip integration that times a slice port path on the slice's Liberty
   view should keep 12.5 ps more hold margin at the slice pins than the view
   gives, or time the path flat with the slice's netlist and SPEF.
@@ -518,10 +504,10 @@ alone. The rebudget stands.
   that the SDC picks nearest the mean clock arrival of the final layout
   (run record top_route_10, sections 4 and 5). Chip integration that moves
   the top's clock arrival should time these pins again.
-- The slice clock pins of ``top_route_8`` spread 30.2 ps at SS on sign-off's
-  parasitics, over the 30 ps of the specification, section 10.1
-  (``top_route_13``: 23.5 ps). Those of ``top_route_15`` spread 15.5 ps at
-  SS on the parasitics of its report stage (section 3.1).
+- The slice clock pins of ``top_route_16`` spread 16.3 ps at SS and 26.1 ps
+  at FF on sign-off's parasitics (``make targets-signoff``), within the 30
+  ps of the specification, section 10.1, and 15.5 ps at SS on the
+  parasitics of its report stage (section 3.1).
 - No LEF or Liberty view of ``cc_top`` is written.
 - The VDD bumps of the east edge column share pads with their neighbours in
   the IR analysis (section 7).

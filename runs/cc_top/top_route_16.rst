@@ -185,4 +185,20 @@ The ``scan_out`` row reads 0.0 ps at the lockup latch behind
 =============
 
 The top's sign-off drew 555 of the die's 2,772 DRC windows, as every run
-does. The runs of ``make views`` and its checks are in section 7.
+does.
+
+7 Views
+=======
+
+``make views`` (22:32 to 22:37) wrote 19 views, 771,917,974 bytes
+(``build/views/MANIFEST``). ``make views-check`` passed (``views-check:
+every view is listed, matches its checksum and loads``), and ``make
+views-check-bad`` failed the copy without ``cc_top_ss.spef`` as it must::
+
+    FAIL cc_top/cc_top_ss.spef missing
+    FAIL timing cc_top: session ended with status 1
+    views-check failed the bad copy as expected
+
+The slice's Liberty views give clock-tree paths of 255.2 / 331.3 ps at SS,
+193.4 / 249.0 ps at TT and 157.4 / 204.2 ps at FF (min / max), and an area
+of 13,707.0 um2.
