@@ -191,7 +191,7 @@ The following stay open, and none holds the release back:
   `top_route_16` (6,872 of them before the ECO), against the goal of well
   under 2,000: 2,657 feed input-pin registers, 1,509 scan inputs, 1,528
   logic inputs and 924 the row station registers behind the slices. Round
-  3 took 225 of them off the input pins. On the input pins the SDC's
+  3 took 225 of them off paths inside its setup margin. On the input pins the SDC's
   input delays count from a reference register whose clock path gets no
   reconvergence credit, so the 5% derate on both clock paths is made up
   with delay on each pin (run record top_grt). The tree stage's RSZ-0032
@@ -266,7 +266,8 @@ the top built on it is 358.56 x 767.61 um (the specification, section 9).
 Release 1.0 is commit 139b6f1. Run `top_route_16` built it from a clean
 checkout with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`, then
 `make views` (run record top_route_16). Later commits change records and
-documents only. Every figure below comes from that run.
+documents and remove the last row of `signoff/pending`, which that run
+closed. Every figure below comes from that run.
 
 | Item | Result |
 |---|---|
