@@ -278,7 +278,7 @@ closed. Every figure below comes from that run.
 | `make flat-timing` | met in func and shift at SS and FF (setup 0.00 ps at func/SS, hold +7.26 ps at FF) |
 | `make views`, `make views-check` | 19 views, 771,917,974 bytes; every view listed, matching its checksum and loading |
 | `make views-check-bad` | failed the copy without `cc_top_ss.spef`, as it must |
-| `make test` (CI trial of 139b6f1, empty HOME) | 7 passed, 0 failed, 19m54s |
+| `make test` (CI trials with an empty HOME) | 7 passed, 0 failed: 19m54s on 139b6f1, 22m16s on c0c2165 |
 
 The release leaves these open, each with its reason in Status above:
 
