@@ -10,7 +10,7 @@ __all__ = [
     "Config", "Connection", "Slice", "Top",
     "encode_desc", "decode_desc", "to_slice_desc",
     "encode_slice_desc", "decode_slice_desc",
-    "encode_update", "decode_update", "lost_bound",
+    "encode_update", "decode_update", "initial_window", "lost_bound",
 ]
 
 # -----------------------------------------------------------------------------
@@ -91,6 +91,9 @@ RTT_FIELDS = (
     ("rtt_valid",     38,  1),
     ("rxt_next",      39,  8),
     ("dup_count",     47,  2),
+    ("in_recovery",   49,  1),
+    ("rto_hold",      50,  1),
+    ("rwnd_high",     51,  8),
 )
 
 SCOREBOARD_WIDTH = 128
@@ -123,6 +126,15 @@ def _check_word(value, width, what):
         raise ValueError(f"{what} = {value:#x} does not fit {width} bits")
 
 
+def initial_window(mss):
+    """RFC 5681 section 3.1: four segments up to 1095 bytes, three up to 2190."""
+    if mss <= 1095:
+        return 4 * mss
+    if mss <= 2190:
+        return 3 * mss
+    return 2 * mss
+
+
 def lost_bound(bits):
     """Index of the third-highest set bit, or 0 with fewer than three set."""
     for _ in range(DUP_THRESH - 1):
@@ -151,7 +163,7 @@ class Config:
         self.mss           = min(max(mss, MSS_MIN), MSS_MAX)
         self.mss_recip     = -(-SEQ_MOD // self.mss)
         self.mss_sq        = self.mss * self.mss
-        self.init_cwnd     = min(4 * self.mss, max(2 * self.mss, 4380))
+        self.init_cwnd     = initial_window(self.mss)
         self.init_ssthresh = init_ssthresh
         self.rto_init      = rto_init
         self.rto_min       = rto_min
@@ -256,7 +268,19 @@ class Connection:
     rtt_valid:   int = 0
     rxt_next:    int = 0
     dup_count:   int = 0
+    in_recovery: int = 0
+    rto_hold:    int = 0
+    rwnd_high:   int = 0
     scoreboard:  int = 0
+
+    def last_rwnd(self):
+        """The last ACK's window, held in recover_off outside recovery and hold."""
+        return self.rwnd_high << 24 | self.recover_off
+
+    def keep_rwnd(self, rwnd):
+        self.rwnd_high = rwnd >> 24
+        if not self.in_recovery and not self.rto_hold:
+            self.recover_off = rwnd & BYTES_MAX
 
     def words(self):
         values = {field.name: getattr(self, field.name) for field in fields(self)}
@@ -293,13 +317,15 @@ def _build_update(config, state, desc, rxt_offset=None, closed=0, stale=0):
     board = state.scoreboard & _mask(config.segments)
 
     # send limit
-    if state.recover_off == 0:
+    if not state.in_recovery:
         allowance = min(state.cwnd, desc["rwnd"])
     else:
         bound = lost_bound(board)
         pending = sum(1 for k in range(state.rxt_next, bound)
                       if not (board >> k) & 1)
-        pipe = max(state.high_off - mss * (board.bit_count() + pending), 0)
+        resent = sum(1 for k in range(bound, state.rxt_next)
+                     if not (board >> k) & 1)
+        pipe = max(state.high_off - mss * (board.bit_count() + pending - resent), 0)
         room = max(state.cwnd - pipe, 0)
         allowance = min(desc["rwnd"], state.high_off + room)
     send_limit = (state.snd_una + allowance) % SEQ_MOD
@@ -318,7 +344,7 @@ def _build_update(config, state, desc, rxt_offset=None, closed=0, stale=0):
                 rxt_offset=0 if rxt_offset is None else rxt_offset,
                 rxt_valid=int(rxt_offset is not None),
                 rto=rto,
-                recovery=int(state.recover_off != 0),
+                recovery=state.in_recovery,
                 closed=closed,
                 stale=stale)
 
@@ -356,27 +382,32 @@ def _process_ack(config, old, desc, delta):
     new.scoreboard = board
 
     # 4 duplicate count
+    in_recovery = old.in_recovery
+    settled = not old.in_recovery and not old.rto_hold
     if delta > 0:
         new.dup_count = 0
-    elif old.high_off != 0:
+    elif old.high_off != 0 and settled and desc["rwnd"] == old.last_rwnd():
         new.dup_count = min(old.dup_count + 1, DUP_THRESH)
 
-    # 5 recovery exit
-    in_recovery = old.recover_off != 0
-    if in_recovery:
+    # 5 recovery exit and end of the hold after an RTO
+    if in_recovery or old.rto_hold:
         if delta >= old.recover_off:
             new.recover_off = 0
-            new.rxt_next = 0
-            new.cwnd = old.ssthresh
+            new.in_recovery = 0
+            new.rto_hold = 0
+            if in_recovery:
+                new.rxt_next = 0
+                new.cwnd = old.ssthresh
         else:
             new.recover_off = old.recover_off - delta
 
     # 6 recovery entry
     bound = lost_bound(board)
-    entered = (not in_recovery and new.high_off != 0
+    entered = (settled and new.high_off != 0
                and (new.dup_count == DUP_THRESH
                     or (bound > 0 and not board & 1)))
     if entered:
+        new.in_recovery = 1
         new.recover_off = new.high_off
         new.ssthresh = max(new.high_off >> 1, 2 * mss)
         new.cwnd = new.ssthresh
@@ -392,7 +423,7 @@ def _process_ack(config, old, desc, delta):
 
     # 8 retransmission
     rxt_offset = None
-    if new.recover_off != 0:
+    if new.in_recovery:
         limit = max(bound, 1) if entered else bound
         for k in range(new.rxt_next, limit):
             if not (board >> k) & 1:
@@ -400,6 +431,7 @@ def _process_ack(config, old, desc, delta):
                 new.rxt_next = k + 1
                 break
 
+    new.keep_rwnd(desc["rwnd"])
     return new, _build_update(config, new, desc, rxt_offset)
 
 
@@ -410,6 +442,7 @@ def _process(config, old, desc):
     if kind == OPEN:
         new = Connection(snd_una=desc["ack_num"], cwnd=config.init_cwnd,
                          ssthresh=config.init_ssthresh)
+        new.keep_rwnd(desc["rwnd"])
         return new, _build_update(config, new, desc)
 
     if old.cwnd == 0:
@@ -428,7 +461,9 @@ def _process(config, old, desc):
         new = replace(old,
                       ssthresh=max(old.high_off >> 1, 2 * mss),
                       cwnd=mss,
-                      recover_off=0,
+                      in_recovery=0,
+                      rto_hold=int(old.in_recovery or old.rto_hold),
+                      recover_off=old.high_off if old.in_recovery else old.recover_off,
                       backoff=min(old.backoff + 1, BACKOFF_MAX),
                       dup_count=0,
                       scoreboard=0,

@@ -74,11 +74,21 @@ def test_config_mss_clamp():
     assert (low.mss, low.mss_recip, low.mss_sq, low.init_cwnd) == (536, 8012999, 287296, 2144)
     high = Config(mss=20000)
     assert (high.mss, high.mss_recip, high.mss_sq, high.init_cwnd) == (9216, 466034, 84934656, 18432)
-    assert Config(mss=2000).init_cwnd == 4380
+    assert Config(mss=2000).init_cwnd == 6000
     with pytest.raises(ValueError):
         Config(segments=63)
     with pytest.raises(ValueError):
         Config(rto_max=65536)
+
+
+def test_initial_window_rfc5681():
+    windows = {536: 2144, 1095: 4380, 1096: 3288, 1448: 4344, 1459: 4377,
+               1460: 4380, 2190: 6570, 2191: 4382, 9216: 18432}
+    for mss, window in windows.items():
+        assert Config(mss=mss).init_cwnd == window
+    for mss in range(536, 9217):
+        segments = 4 if mss <= 1095 else 3 if mss <= 2190 else 2
+        assert Config(mss=mss).init_cwnd == segments * mss
 
 
 def test_descriptor_layout():
@@ -126,12 +136,14 @@ def test_connection_words_roundtrip():
     state = Connection(snd_una=0xFFFFFFFF, cwnd=0xFFFFFF, ssthresh=0xABCDEF,
                        high_off=0x123456, recover_off=0xFEDCBA, srtt_x8=0x3FFFF,
                        rttvar_x4=0x1FFFF, backoff=7, rtt_valid=1, rxt_next=128,
-                       dup_count=3, scoreboard=(1 << 128) - 1)
+                       dup_count=3, in_recovery=1, rto_hold=0, rwnd_high=0xA5,
+                       scoreboard=(1 << 128) - 1)
     context, rtt, board = state.words()
     assert context == 0xFEDCBA_123456_ABCDEF_FFFFFF_FFFFFFFF
-    assert rtt == 0x1_C07F_FFFF_FFFF
+    assert rtt == 0x52B_C07F_FFFF_FFFF
     assert board == (1 << 128) - 1
-    assert Connection.from_words(context, rtt | (0x7FFF << 49), board) == state
+    assert Connection.from_words(context, rtt | (0x1F << 59), board) == state
+    assert Connection(rto_hold=1).words()[1] == 1 << 50
     assert Connection().words() == (0, 0, 0)
 
 
@@ -151,14 +163,15 @@ def test_lost_bound():
 def test_open():
     target = Slice(Config())
     assert step(target, OPEN, 1000, 65535) == update(send_limit=5380, cwnd=4380)
-    assert target.connection(CONN).words() == (0xFFFFFF_00111C_000003E8, 0, 0)
+    assert target.connection(CONN).words() == (0x00FFFF_000000_FFFFFF_00111C_000003E8, 0, 0)
     assert target.events() == (0, 0, 0)
 
     target.connection(CONN).scoreboard = 0xFF
     target.connection(CONN).srtt_x8 = 400
     target.connection(CONN).recover_off = 5000
-    assert step(target, OPEN, 7, 2000) == update(send_limit=2007, cwnd=4380)
-    assert target.connection(CONN).words() == (0xFFFFFF_00111C_00000007, 0, 0)
+    assert step(target, OPEN, 7, 0x12345678) == update(send_limit=4387, cwnd=4380)
+    assert target.connection(CONN).words() == (0x345678_000000_FFFFFF_00111C_00000007,
+                                               0x12 << 51, 0)
 
 
 def test_closed_connection():
@@ -248,7 +261,8 @@ def test_three_duplicate_acks():
 
     assert step(target, ACK, 15600) == update(send_limit=22900, cwnd=7300)
     state = target.connection(CONN)
-    assert (state.recover_off, state.high_off, state.rxt_next) == (0, 0, 0)
+    assert (state.in_recovery, state.high_off, state.rxt_next) == (0, 0, 0)
+    assert state.last_rwnd() == RWND
 
 
 def test_sack_holes_retransmitted_in_order():
@@ -303,7 +317,8 @@ def test_timeout_during_recovery():
     assert step(target, TIMEOUT) == update(
         send_limit=2460, cwnd=1460, rxt_offset=0, rxt_valid=1, rto=2000)
     state = target.connection(CONN)
-    assert (state.ssthresh, state.recover_off, state.scoreboard, state.dup_count) == (14600, 0, 0, 0)
+    assert (state.ssthresh, state.scoreboard, state.dup_count) == (14600, 0, 0)
+    assert (state.in_recovery, state.rto_hold, state.recover_off) == (0, 1, 29200)
 
 
 def test_timeout_after_reneged_sack():
@@ -412,3 +427,84 @@ def test_top_steering_and_counters():
     top.reset()
     assert top.counters[3] == dict(ack=0, rxt=0, timeout=0)
     assert top.slices[3].connections[1].words() == (0, 0, 0)
+
+
+# -----------------------------------------------------------------------------
+# RFC 6675 section 5.1, SetPipe rule (b) and RFC 5681 duplicate ACKs
+# -----------------------------------------------------------------------------
+
+def test_no_new_recovery_before_kept_recovery_point():
+    target = opened(high_data=1000 + 20 * 1460)
+    for _ in range(3):
+        last = step(target, ACK, 1000)
+    assert (last["recovery"], last["rxt_valid"]) == (1, 1)
+
+    assert step(target, TIMEOUT) == update(
+        send_limit=2460, cwnd=1460, rxt_offset=0, rxt_valid=1, rto=2000)
+    for _ in range(3):
+        assert step(target, ACK, 1000) == update(send_limit=2460, cwnd=1460, rto=2000)
+    assert step(target, ACK, 1000, sacks=((1, 5),)) == update(
+        send_limit=2460, cwnd=1460, rto=2000)
+    state = target.connection(CONN)
+    assert (state.rto_hold, state.recover_off, state.dup_count) == (1, 29200, 0)
+
+    # Slow start goes on during the hold, which ends at the kept point
+    assert step(target, ACK, 2460) == update(send_limit=5380, cwnd=2920, rto=2000)
+    assert target.connection(CONN).recover_off == 27740
+    assert step(target, ACK, 30200) == update(send_limit=34580, cwnd=4380, rto=2000)
+    state = target.connection(CONN)
+    assert (state.rto_hold, state.in_recovery, state.last_rwnd()) == (0, 0, RWND)
+
+
+def test_timeout_outside_recovery_sets_no_hold():
+    target = opened(high_data=15600)
+    step(target, TIMEOUT)
+    state = target.connection(CONN)
+    assert (state.rto_hold, state.last_rwnd()) == (0, RWND)
+
+
+def test_resent_segment_not_lost_counts_twice():
+    target = opened(high_data=2460)
+    step(target, ACK, 1000)
+    step(target, ACK, 1000)
+    assert step(target, ACK, 1000) == update(
+        send_limit=2460, cwnd=2920, rxt_offset=0, rxt_valid=1, recovery=1)
+    assert step(target, ACK, 1000) == update(send_limit=2460, cwnd=2920, recovery=1)
+
+    # Three SACKed segments make segment 0 lost, so it counts once again
+    target = opened(high_data=1000 + 6 * 1460)
+    for _ in range(3):
+        step(target, ACK, 1000)
+    assert step(target, ACK, 1000, sacks=((1, 4),)) == update(
+        send_limit=1000 + 6 * 1460, cwnd=4380, recovery=1)
+    assert step(target, ACK, 1000, sacks=((5, 6),)) == update(
+        send_limit=1000 + 7 * 1460, cwnd=4380, recovery=1)
+
+
+def test_window_update_is_no_duplicate():
+    target = opened(high_data=15600)
+    target.connection(CONN).recover_off = 0
+    step(target, OPEN, 1000, 100000)
+    step(target, SENT, 15600, 100000)
+    for rwnd in (105000, 110000, 115000):
+        assert step(target, ACK, 1000, rwnd) == update(send_limit=5380, cwnd=4380)
+    assert target.connection(CONN).dup_count == 0
+
+    step(target, ACK, 1000, 115000)
+    step(target, ACK, 1000, 115000)
+    assert step(target, ACK, 1000, 115000) == update(
+        send_limit=15600, cwnd=7300, rxt_offset=0, rxt_valid=1, recovery=1)
+
+
+def test_duplicate_after_recovery_compares_exit_window():
+    target = opened(high_data=15600)
+    for _ in range(3):
+        step(target, ACK, 1000)
+    step(target, SENT, 30200)
+    step(target, ACK, 15600, 200000)
+    state = target.connection(CONN)
+    assert (state.in_recovery, state.last_rwnd()) == (0, 200000)
+    step(target, ACK, 15600, 300000)
+    assert target.connection(CONN).dup_count == 0
+    step(target, ACK, 15600, 300000)
+    assert target.connection(CONN).dup_count == 1
