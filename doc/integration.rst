@@ -166,8 +166,9 @@ order or together.
 After a core reset every connection is closed, because the slices clear their
 contexts, and each connection must be opened again with OPEN. The block
 fetches its configuration again, and ``ack0_ready`` and ``ack1_ready`` stay
-low for at least 512 ``core_clk`` cycles (546 ns, the specification, section
-13.2).
+low for at least 512 ``core_clk`` cycles (546 ns). While ``fabric_rst_n`` is
+high they rise at most 530 cycles (565 ns) after the release (the
+specification, section 13.2).
 
 A fabric reset alone returns the AHB registers to their reset values, while
 the core keeps running on the configuration it holds. Software must write the
@@ -197,8 +198,8 @@ reports. Descriptors of different connections may be merged in any order.
 
 The slice is chosen by ``conn_id[2:0]``, so spreading the active connections
 over consecutive numbers spreads the load over the slices. A load on at least
-three slices is needed for the rate of 1,190 M/s (the specification, section
-11.5).
+three slices, taken in turn or at random, is needed for the rate of 1,190 M/s
+(the specification, section 11.5).
 
 The port budgets are listed in the specification, section 11.2. The ACK
 ingress gives 65% of the period to the outside because the receive parsers are

@@ -101,13 +101,15 @@ Port                                Bits   Specification
 =================================== ====== ==================================
 
 At the top, a descriptor is accepted at a rising edge of ``core_clk`` at which
-``ack*_valid`` and ``ack*_ready`` are both high. Each port can accept one
-descriptor a cycle. An update leaves at an edge at which ``upd*_valid`` and
-``upd*_ready`` are both high. While ``upd*_valid`` is high and ``upd*_ready``
-low, ``upd*_valid`` and ``upd*_data`` hold, and the update stays in its
-stream's output buffer. With ``upd*_ready`` high each stream can carry one
-update a cycle. The ready and valid outputs come from flip-flops, except that
-a core reset forces them low at once (specification section 6.1).
+``ack*_valid`` and ``ack*_ready`` are both high. A descriptor offered while
+``ack*_ready`` is low is not accepted, and the source may change or withdraw
+it. Each port can accept one descriptor a cycle. An update leaves at an edge
+at which ``upd*_valid`` and ``upd*_ready`` are both high. While ``upd*_valid``
+is high and ``upd*_ready`` low, ``upd*_valid`` and ``upd*_data`` hold, and the
+update stays in its stream's output buffer. With ``upd*_ready`` high each
+stream can carry one update a cycle. The ready and valid outputs come from
+flip-flops, except that a core reset forces them low at once (specification
+section 6.1).
 
 The slice ports have no ready and use credits instead. The top drives
 ``ack_valid`` only against a credit of the slice's ingress queue, and each
@@ -130,11 +132,16 @@ Access                 Condition                        Response Data phase
 ====================== ================================ ======== =====================================
 Fabric-domain register                                  OKAY     no wait state, except that an access
                                                                  may wait while the derived values of
-                                                                 a new MSS are computed
+                                                                 a new MSS are computed in the 32
+                                                                 ``fabric_clk`` cycles after the
+                                                                 write, at most 32 wait states
 Counter read           count captured, valid flag set   OKAY     wait states until the acknowledge
                                                                  returns from ``core_clk``
-Counter read           core in reset or not ready, or   ERROR    wait states until the acknowledge
-                       valid flag 0 at the acknowledge           returns, then two ERROR cycles
+Counter read           core in reset, not ready or      ERROR    two ERROR cycles, no wait state
+                       without configuration at the
+                       address phase
+Counter read           valid flag 0, or core in reset   ERROR    wait states until the acknowledge
+                       or not ready, at the acknowledge          returns, then two ERROR cycles
 Error access           listed in section 7              ERROR    two ERROR cycles
 Any access             ``fabric_rst_n`` low             none     ``ahb_hreadyout`` high,
                                                                  ``ahb_hresp`` low

@@ -90,9 +90,9 @@ that it knows.
 
 The slice port ``ack_desc`` carries the same format with two changes made by
 ``cc_ingress``: bit 14 is ``sample_valid`` (set when ``tsecr`` is not zero) and
-bits [111:80] hold the RTT sample ``ts_now - tsecr`` (modulo 2^32), taken in
-the cycle after the descriptor's pin register. The slice has no timestamp
-counter of its own.
+bits [111:80] hold the RTT sample ``ts_now - tsecr`` (modulo 2^32), with
+``ts_now`` as sampled at the edge that loads the descriptor's pin register.
+The slice has no timestamp counter of its own.
 
 2.3 Update
 ----------
@@ -175,7 +175,8 @@ cfg_rto_min         16     1000             lower RTO bound, ticks
 cfg_rto_max         16     60000            upper RTO bound, ticks
 =================== ====== ================ =========================================
 
-A value written to MSS outside 536 to 9216 is clamped to that range.
+The whole 32-bit value written to MSS is clamped to 536 to 9216, so a value
+with any bit above bit 13 set gives 9216.
 
 The configuration is quasi-static. Software changes it only while no
 descriptor is in flight; a descriptor in flight during a change may see old
@@ -222,13 +223,15 @@ update has ``rxt_valid = 0``.
 ---------------------------------------
 
 ACK, TIMEOUT and SENT for a connection whose cwnd is 0 change nothing. The
-update is built from the unchanged state with ``closed = 1``.
+update is built from the unchanged state with ``closed = 1``, ``stale = 0`` and
+``rxt_valid = 0``.
 
 3.4 SENT
 --------
 
 When ``delta < 2^31``: ``high_off' = max(high_off, dbytes)``. Nothing else
-changes. The update has ``rxt_valid = 0``.
+changes. Otherwise nothing changes and ``stale`` is 0. The update has
+``rxt_valid = 0``.
 
 3.5 TIMEOUT
 -----------
@@ -236,11 +239,11 @@ changes. The update has ``rxt_valid = 0``.
 TIMEOUT follows RFC 6298 section 5.5 and RFC 5681 section 3.1:
 ``ssthresh' = max(high_off >> 1, 2*MSS)``, ``cwnd' = MSS``,
 ``recover_off' = 0``, ``backoff' = min(backoff + 1, 7)``, ``dup_count' = 0``,
-scoreboard cleared, ``rxt_next' = 1``. The update always has
-``rxt_valid = 1`` and ``rxt_offset = 0``, so the segment at snd_una is resent;
-the scheduler then sends onward from there within the send limit. Clearing the
-scoreboard discards SACK information that the receiver may have reneged on
-(RFC 2018).
+scoreboard cleared, ``rxt_next' = 1``. For an open connection the update
+always has ``rxt_valid = 1`` and ``rxt_offset = 0``, so the segment at snd_una
+is resent; the scheduler then sends onward from there within the send limit.
+Clearing the scoreboard discards SACK information that the receiver may have
+reneged on (RFC 2018).
 
 3.6 ACK
 -------
@@ -384,7 +387,7 @@ reset the slice clears its 512 contexts (one write slot writes the same
 address in both banks, 256 write slots) and then returns 8 credits, one per
 cycle. ``upd_credit`` gives the slice one credit of the top's egress queue for
 that slice. The slice sends an update only against a credit; its credit count
-is 0 after reset.
+is 0 after reset. The slice can hold at most 7 egress credits.
 
 4.6 Latency
 -----------
@@ -569,13 +572,20 @@ Offset      Register                Access Content
 0x108+16s   TIMEOUT_COUNT slice s   RO     core domain
 =========== ======================= ====== ====================================
 
+STATUS bit 2 is set by a configuration write and by the fetch that follows a
+core reset, and stays set until the core's acknowledge of the transfer that
+carries the configuration has returned. While bit 0 is 1 and bit 2 is 0, the
+core holds what software reads back, except after a fabric reset alone that no
+configuration write has followed (section 6.2).
+
 8 Timestamp input
 =================
 
 ``ts_now[31:0]`` is the transmit scheduler's current TSval count, in the
 ``core_clk`` domain. It advances by 0 or 1 a cycle. The RTT sample of an ACK is
-``ts_now - tsecr`` in the cycle after its pin register, so TSval and the sample
-come from one clock whatever the reset history of either side.
+``ts_now - tsecr``, with ``ts_now`` as sampled at the edge that loads the
+descriptor's pin register, so TSval and the sample come from one clock whatever
+the reset history of either side.
 
 9 Floorplan
 ===========
@@ -1134,8 +1144,10 @@ Subsystem, one slice loaded     468.75       one slice
 =============================== ============ ========================================
 
 The requirement of 1,190 M/s (both ports, minimum frames) is met when the load
-covers at least three slices (1,190 / 468.75 = 2.54). Consecutive connection
-numbers go to different slices because the slice is ``conn_id[2:0]``.
+covers at least three slices (1,190 / 468.75 = 2.54), taken in turn or at
+random. Three slices in turn give about 1,400 M/s, and a random choice among
+three slices gives about 1,220 to 1,260 M/s. Consecutive connection numbers go
+to different slices because the slice is ``conn_id[2:0]``.
 
 12 Latency budget
 =================
@@ -1208,7 +1220,9 @@ The minimum of 64 ns is 60 ``core_clk`` cycles and 16 ``fabric_clk`` cycles,
 After a core reset each slice clears its 512 contexts in 256 write slots, which
 takes 512 cycles, before it returns its first ingress credit (section 4.5).
 ``ack0_ready`` and ``ack1_ready`` therefore stay low for at least 512
-``core_clk`` cycles (546 ns) after the release (derived).
+``core_clk`` cycles (546 ns) after the release (derived). While
+``fabric_rst_n`` is high they rise at most 530 cycles (565 ns) after the
+release (522 in this design).
 
 14 Power and IR drop
 ====================
