@@ -32,8 +32,9 @@ GROUPS = [
      "the channel. The top spends its clock-to-output time and the channel "
      "wire, and the slice registers both ports at the pin."),
     ("egress credit", "input", ["upd_credit"], 0.64,
-     "Driven by the egress credit register of the row station. Same path "
-     "shape as the descriptor ports."),
+     "Driven on rows 0 and 1 by the egress credit flip-flop at the foot, "
+     "across the spine, and on rows 2 and 3 by the north spine stage. No "
+     "row-station register stands between."),
     ("reset", "input", ["rst_n"], 0.60,
      "Last stage of the reset pipeline at the row station. The slice takes "
      "it into one pin register before the fan-out, so the in-slice part is "
@@ -54,8 +55,8 @@ GROUPS = [
      "Static while a mode is in force. They carry a budget so that no path "
      "from them is left unconstrained where a mode lets them switch."),
     ("scan data in", "input", ["scan_in[*]"], 0.60,
-     "Chain heads, fed by the previous partition's chain tail through the "
-     "top."),
+     "Chain heads, fed by a scan_in port of the top or by the scan_out pin "
+     "of the slice chain ahead, with no flip-flop between."),
     ("scan data out", "output", ["scan_out[*]"], 0.60,
      "Chain tails, captured by the next chain head through the top."),
 ]
@@ -360,15 +361,20 @@ def rst_text(delays, record):
         "1 Basis",
         "=======",
         "",
-        "Every input of ``cc_slice`` is driven by a row-station flip-flop of",
-        "``cc_top``, and every output is captured by one. Both sides register",
-        "within a few micrometres of the pin, so a port path is the top's",
+        "Every input of ``cc_slice`` other than ``upd_credit`` and the scan and",
+        "test ports is driven by a row-station flip-flop of ``cc_top``, and every",
+        "output other than ``scan_out`` is captured by one. Both sides register",
+        "within a few micrometres of the pin, so such a port path is the top's",
         "clock-to-output time, at most a few tens of micrometres of wire in the",
-        "10 um channel, and the slice's own pin register. The budget is the part",
-        "of the period given to the top, counted from the mean ``core_clk``",
-        "arrival at the slice's registers (``at_mean_arrival``). The top is given",
-        "60 to 64% of the period, which leaves the slice's port-register paths",
-        "at least a third of it.",
+        "10 um channel, and the slice's own pin register. ``upd_credit`` is",
+        "driven on rows 0 and 1 by the egress credit flip-flop at the foot,",
+        "across the spine, and on rows 2 and 3 by the north spine stage.",
+        "``scan_in`` comes from a ``scan_in`` port of the top or from the",
+        "``scan_out`` pin of the slice chain ahead, with no flip-flop between.",
+        "The budget is the part of the period given to the top, counted from the",
+        "mean ``core_clk`` arrival at the slice's registers (``at_mean_arrival``).",
+        "The top is given 60 to 64% of the period, which leaves the slice's",
+        "port-register paths at least a third of it.",
         "",
         "The slice keeps the remainder less the setup uncertainty of 32 ps. In",
         f"functional mode (period {func} ps) that is {func * 0.36 - 32:.0f} ps at a",
