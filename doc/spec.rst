@@ -132,7 +132,8 @@ Bits        Field         Meaning
 [55:32]     cwnd          congestion window, bytes, 0 when closed
 [79:56]     ssthresh      slow-start threshold, bytes
 [103:80]    high_off      HighData - snd_una, bytes
-[127:104]   recover_off   recovery point - snd_una, bytes; 0 outside recovery
+[127:104]   recover_off   recovery point - snd_una, bytes, in recovery and in the
+                          hold after an RTO; otherwise bits [23:0] of the last window
 =========== ============= ==========================================================
 
 The RTT word (``fakeram_256x64``) is laid out as follows.
@@ -146,8 +147,16 @@ Bits        Field         Meaning
 [38]        rtt_valid     a sample has been taken
 [46:39]     rxt_next      HighRxt + 1 as a segment offset; 0 when nothing resent
 [48:47]     dup_count     duplicate ACK count, saturating at 3
-[63:49]     reserved      written as 0
+[49]        in_recovery   loss recovery in progress
+[50]        rto_hold      an RTO ended recovery, and no new recovery may start yet
+[58:51]     rwnd_high     bits [31:24] of the last window
+[63:59]     reserved      written as 0
 =========== ============= ==========================================================
+
+The last window is the ``rwnd`` of the last OPEN or ACK that changed the
+state. It is held in ``rwnd_high`` and, outside recovery and the hold, in
+``recover_off``, because no SRAM word has 32 spare bits. It is needed only
+outside recovery and the hold, and the ACK that leaves either writes it.
 
 The scoreboard word (``fakeram_256x128``) holds the SACK bitmap in bits
 [S-1:0]. Bit k is set when segment k above snd_una (bytes
@@ -168,7 +177,7 @@ Port                Bits   Reset value      Definition
 cfg_mss             14     1460             MSS, bytes, 536 to 9216
 cfg_mss_recip       23     2941759          ceil(2^32 / MSS)
 cfg_mss_sq          27     2131600          MSS * MSS
-cfg_init_cwnd       16     4380             min(4*MSS, max(2*MSS, 4380))
+cfg_init_cwnd       16     4380             4*MSS, 3*MSS or 2*MSS, see below
 cfg_init_ssthresh   24     16777215         initial ssthresh, bytes
 cfg_rto_init        16     1000             RTO before the first sample, ticks
 cfg_rto_min         16     1000             lower RTO bound, ticks
@@ -177,6 +186,9 @@ cfg_rto_max         16     60000            upper RTO bound, ticks
 
 The whole 32-bit value written to MSS is clamped to 536 to 9216, so a value
 with any bit above bit 13 set gives 9216.
+
+``cfg_init_cwnd`` is the initial window of RFC 5681 section 3.1: 4*MSS for an
+MSS up to 1095 bytes, 3*MSS up to 2190 bytes and 2*MSS above.
 
 The configuration is quasi-static. Software changes it only while no
 descriptor is in flight; a descriptor in flight during a change may see old
@@ -216,8 +228,8 @@ The following terms are used by every rule.
 
 OPEN initialises the connection whatever its state: ``snd_una = ack_num``,
 ``cwnd = cfg_init_cwnd``, ``ssthresh = cfg_init_ssthresh``, ``high_off = 0``,
-``recover_off = 0``, the RTT word all zero and the scoreboard all zero. The
-update has ``rxt_valid = 0``.
+the RTT word all zero apart from the last window, which is ``d.rwnd``, and the
+scoreboard all zero. The update has ``rxt_valid = 0``.
 
 3.3 Descriptors for a closed connection
 ---------------------------------------
@@ -238,8 +250,11 @@ changes. Otherwise nothing changes and ``stale`` is 0. The update has
 
 TIMEOUT follows RFC 6298 section 5.5 and RFC 5681 section 3.1:
 ``ssthresh' = max(high_off >> 1, 2*MSS)``, ``cwnd' = MSS``,
-``recover_off' = 0``, ``backoff' = min(backoff + 1, 7)``, ``dup_count' = 0``,
-scoreboard cleared, ``rxt_next' = 1``. For an open connection the update
+``in_recovery' = 0``, ``backoff' = min(backoff + 1, 7)``, ``dup_count' = 0``,
+scoreboard cleared, ``rxt_next' = 1``. A TIMEOUT in recovery ends it and
+keeps RecoveryPoint = HighData (RFC 6675 section 5.1), with
+``recover_off' = high_off`` and ``rto_hold' = 1``. A TIMEOUT in the hold
+keeps ``recover_off`` and the hold. For an open connection the update
 always has ``rxt_valid = 1`` and ``rxt_offset = 0``, so the segment at snd_una
 is resent; the scheduler then sends onward from there within the send limit.
 Clearing the scoreboard discards SACK information that the receiver may have
@@ -265,30 +280,36 @@ Otherwise the steps below are applied in order.
    ``high_off' = max(high_off, dbytes) - dbytes``,
    ``rxt_next' = max(rxt_next - seg_adv, 0)``.
 3. Scoreboard. ``b' = (b >> shift)`` on S bits, then each SACK range is set.
-4. Duplicate count. ``dup_count' = 0`` when ``delta > 0``; when ``delta = 0``
-   and ``high_off != 0``, ``dup_count' = min(dup_count + 1, 3)``; otherwise
-   unchanged.
-5. Recovery exit. When ``recover_off != 0`` and ``delta >= recover_off``:
-   ``recover_off' = 0``, ``rxt_next' = 0``, ``cwnd' = ssthresh``. When
-   ``recover_off != 0`` and ``delta < recover_off``:
+4. Duplicate count (RFC 5681 section 2). ``dup_count' = 0`` when
+   ``delta > 0``. When ``delta = 0``, ``high_off != 0``, neither
+   ``in_recovery`` nor ``rto_hold`` is set and ``d.rwnd`` equals the last
+   window, ``dup_count' = min(dup_count + 1, 3)``. Otherwise it is
+   unchanged, so an ACK that only changes the window is no duplicate
+   (condition (e)).
+5. Recovery exit and end of the hold. When ``in_recovery`` or ``rto_hold`` is
+   set and ``delta >= recover_off``: ``in_recovery' = 0`` and
+   ``rto_hold' = 0``, and on leaving recovery also ``rxt_next' = 0`` and
+   ``cwnd' = ssthresh``. When either is set and ``delta < recover_off``:
    ``recover_off' = recover_off - delta``.
-6. Recovery entry (RFC 6675 section 5). When ``recover_off = 0`` before this
-   ACK, ``high_off' != 0``, and ``dup_count' = 3`` or
-   (``lost_bound(b') > 0`` and ``b'[0] = 0``): ``recover_off' = high_off'``
+6. Recovery entry (RFC 6675 section 5). When neither ``in_recovery`` nor
+   ``rto_hold`` is set before this ACK, ``high_off' != 0``, and
+   ``dup_count' = 3`` or (``lost_bound(b') > 0`` and ``b'[0] = 0``):
+   ``in_recovery' = 1``, ``recover_off' = high_off'``
    (RecoveryPoint = HighData), ``ssthresh' = ssthresh_loss``,
    ``cwnd' = ssthresh'``, ``rxt_next' = 0``.
-7. Window growth (RFC 5681 section 3.1). When ``recover_off = 0`` before this
-   ACK, no entry happened and ``delta > 0``: in slow start
+7. Window growth (RFC 5681 section 3.1). When ``in_recovery`` is 0 before
+   this ACK, no entry happened and ``delta > 0``: in slow start
    (``cwnd < ssthresh``) ``cwnd' = sat(cwnd + min(dbytes, MSS))``; in
    congestion avoidance ``cwnd' = sat(cwnd + max(1, q))`` with
    ``q = floor(cfg_mss_sq / cwnd)`` from ``cc_divider``.
-8. Retransmission (RFC 6675 NextSeg rule 1). When ``recover_off' != 0``: the
+8. Retransmission (RFC 6675 NextSeg rule 1). When ``in_recovery' = 1``: the
    lowest offset ``k`` with ``rxt_next' <= k < bound`` and ``b'[k] = 0`` is
    sent (``rxt_valid = 1``, ``rxt_offset = k``, ``rxt_next' = k + 1``).
    ``bound`` is ``lost_bound(b')``, and ``max(lost_bound(b'), 1)`` on the ACK
    that enters recovery, so the entry always resends the segment at snd_una
    unless it is SACKed (RFC 6675 section 5, step 4.3). Without such a k,
    ``rxt_valid = 0``.
+9. Last window. ``d.rwnd`` becomes the last window.
 
 3.7 Send limit and RTO
 ----------------------
@@ -296,13 +317,18 @@ Otherwise the steps below are applied in order.
 Every update reports the state after the descriptor. Offsets are added to
 ``snd_una'`` modulo 2^32.
 
-* Outside recovery: ``send_limit = snd_una' + min(cwnd', rwnd)``.
+* Outside recovery (``in_recovery' = 0``):
+  ``send_limit = snd_una' + min(cwnd', rwnd)``.
 * In recovery (RFC 6675 SetPipe on whole segments):
   ``pending = `` number of clear bits k of ``b'`` with
-  ``rxt_next' <= k < lost_bound(b')``,
-  ``pipe = max(high_off' - MSS * (popcount(b') + pending), 0)``,
+  ``rxt_next' <= k < lost_bound(b')`` (lost, not resent),
+  ``resent = `` number of clear bits k of ``b'`` with
+  ``lost_bound(b') <= k < rxt_next'`` (resent, not lost, so counted twice
+  by SetPipe rule (b)),
+  ``pipe = max(high_off' - MSS * (popcount(b') + pending - resent), 0)``,
   ``room = max(cwnd' - pipe, 0)`` and
   ``send_limit = snd_una' + min(rwnd, high_off' + room)``.
+* The update has ``recovery = in_recovery'``.
 * ``base = rtt_valid' ? (srtt_x8' >> 3) + max(1, rttvar_x4') : cfg_rto_init``,
   ``rto0 = min(max(base, cfg_rto_min), cfg_rto_max)`` and
   ``rto = min(rto0 << backoff', cfg_rto_max)``.
@@ -543,8 +569,12 @@ A counter read loads a held selection and inverts a request toggle. The core
 side captures the selected counter into a held data register with a valid flag,
 and returns the acknowledge toggle. The AHB data phase waits
 (``ahb_hreadyout`` low) until the acknowledge arrives. It ends with ERROR when
-the core is in reset or not ready, or when the valid flag is 0. A core reset
-clears the valid flag in the same cycle in which it copies the request level.
+the core is in reset or not ready, or when the valid flag is 0. The value and
+the flag change only with the acknowledge toggle, so they are stable while
+the fabric side loads them. A core reset copies the request level to the
+acknowledge and clears the flag only in a cycle that changes the acknowledge,
+so a request made during a core reset ends with ERROR and a read acknowledged
+before it keeps its count.
 
 7 AHB-Lite registers
 ====================

@@ -19,6 +19,7 @@ module cc_scoreboard #(
 
   input  logic                           recovery_entry,
   output logic                           loss_start,
+  output logic                           head_not_lost,
 
   output logic [7:0]                     rxt_advanced,
   output logic                           hole_found,
@@ -293,6 +294,7 @@ module cc_scoreboard #(
   );
 
   logic [S-1:0]           merged_s11;
+  logic                   head_not_lost_s11;
   logic [7:0]             rxt_low_s11;
   logic                   found_s11;
   logic [6:0]             hole_s11;
@@ -300,8 +302,9 @@ module cc_scoreboard #(
   logic [BLOCKS-1:0][4:0] pending_s11;
 
   always_ff @(posedge stage_clk[11]) begin
-    merged_s11  <= merged_s10;
-    rxt_low_s11 <= rxt_low_s10;
+    merged_s11        <= merged_s10;
+    head_not_lost_s11 <= ~lost_s10[0] & ~merged_s10[0];
+    rxt_low_s11       <= rxt_low_s10;
     found_s11   <= g_search[7].found[0];
     hole_s11    <= g_search[7].index[0];
     sacked_s11  <= sacked_sum + sacked_carry;
@@ -309,6 +312,7 @@ module cc_scoreboard #(
   end
 
   assign rxt_advanced   = rxt_low_s11;
+  assign head_not_lost  = head_not_lost_s11;
   assign hole_found     = found_s11;
   assign hole           = hole_s11;
   assign sacked_count   = sacked_s11;

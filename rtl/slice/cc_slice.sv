@@ -299,17 +299,23 @@ module cc_slice #(
   logic        rtt_valid;
   logic [7:0]  rxt_next;
   logic [1:0]  dup_count;
+  logic        recovering;
+  logic        rto_hold;
+  logic [7:0]  rwnd_high;
 
-  assign srtt_x8   = rtt_s5[17:0];
-  assign rttvar_x4 = rtt_s5[34:18];
-  assign backoff   = rtt_s5[37:35];
-  assign rtt_valid = rtt_s5[38];
-  assign rxt_next  = rtt_s5[46:39];
-  assign dup_count = rtt_s5[48:47];
+  assign srtt_x8    = rtt_s5[17:0];
+  assign rttvar_x4  = rtt_s5[34:18];
+  assign backoff    = rtt_s5[37:35];
+  assign rtt_valid  = rtt_s5[38];
+  assign rxt_next   = rtt_s5[46:39];
+  assign dup_count  = rtt_s5[48:47];
+  assign recovering = rtt_s5[49];
+  assign rto_hold   = rtt_s5[50];
+  assign rwnd_high  = rtt_s5[58:51];
 
   logic unused_fields;
 
-  assign unused_fields = desc_s5[15] ^ (^rtt_s5[63:49]);
+  assign unused_fields = desc_s5[15] ^ (^rtt_s5[63:59]);
 
   // --------------------------------------------------------------------------
   // Cycle 5: common terms and descriptor class
@@ -421,6 +427,7 @@ module cc_slice #(
   logic                   recovery_entry_now;
   logic                   recovery_entry;
   logic                   loss_start;
+  logic                   head_not_lost;
   logic [7:0]             rxt_advanced;
   logic                   hole_found;
   logic [6:0]             hole;
@@ -445,6 +452,7 @@ module cc_slice #(
     .cfg_mss_recip  (mss_recip),
     .recovery_entry (recovery_entry_now),
     .loss_start     (loss_start),
+    .head_not_lost  (head_not_lost),
     .rxt_advanced   (rxt_advanced),
     .hole_found     (hole_found),
     .hole           (hole),
@@ -481,6 +489,9 @@ module cc_slice #(
   logic [23:0] recover_off_next;
   logic [7:0]  rxt_next_next;
   logic [1:0]  dup_count_next;
+  logic        recovering_next;
+  logic        rto_hold_next;
+  logic [7:0]  rwnd_high_next;
   logic        rxt_valid;
   logic [7:0]  rxt_offset;
   logic        recovery;
@@ -494,6 +505,9 @@ module cc_slice #(
     .high_off           (high_off),
     .recover_off        (recover_off),
     .dup_count          (dup_count),
+    .recovering         (recovering),
+    .rto_hold           (rto_hold),
+    .rwnd_high          (rwnd_high),
     .do_open            (do_open_s6),
     .do_ack             (do_ack_s6),
     .do_sent            (do_sent_s6),
@@ -503,6 +517,7 @@ module cc_slice #(
     .dbytes             (dbytes_s6),
     .cfg_mss            (mss),
     .loss_start         (loss_start),
+    .head_not_lost      (head_not_lost),
     .rxt_advanced       (rxt_advanced),
     .hole_found         (hole_found),
     .hole               (hole),
@@ -520,6 +535,9 @@ module cc_slice #(
     .recover_off_next   (recover_off_next),
     .rxt_next_next      (rxt_next_next),
     .dup_count_next     (dup_count_next),
+    .recovering_next    (recovering_next),
+    .rto_hold_next      (rto_hold_next),
+    .rwnd_high_next     (rwnd_high_next),
     .rxt_valid          (rxt_valid),
     .rxt_offset         (rxt_offset),
     .recovery           (recovery),
@@ -542,8 +560,8 @@ module cc_slice #(
     wb_bank       <= tag_s13.conn_id[3];
     wb_addr       <= tag_s13.conn_id[11:4];
     wb_context    <= {recover_off_next, high_off_next, ssthresh_next, cwnd_next, snd_una_next};
-    wb_rtt        <= {15'd0, dup_count_next, rxt_next_next, rtt_valid_next, backoff_next,
-                      rttvar_x4_next, srtt_x8_next};
+    wb_rtt        <= {5'd0, rwnd_high_next, rto_hold_next, recovering_next, dup_count_next,
+                      rxt_next_next, rtt_valid_next, backoff_next, rttvar_x4_next, srtt_x8_next};
     wb_scoreboard <= 128'(bitmap_next);
     upd_in_data   <= {tag_s13.stale, tag_s13.closed, recovery, rto, rxt_valid, rxt_offset,
                       cwnd_next, send_limit, tag_s13.conn_id};
