@@ -309,8 +309,8 @@ module cc_ahb_regs (
   logic        quotient_bit;
   logic [21:0] quotient;
   logic [22:0] quotient_next;
-  logic [15:0] cwnd_low;
-  logic [15:0] cwnd_high;
+  logic [15:0] cwnd_base;
+  logic [15:0] cwnd_extra;
   logic [15:0] cwnd_derived;
   logic [13:0] mss_written;
 
@@ -320,9 +320,12 @@ module cc_ahb_regs (
   assign quotient_bit      = remainder_shifted >= {1'b0, mss};
   assign quotient_next     = {quotient[21:0], quotient_bit};
 
-  assign cwnd_high    = {mss, 2'b00};
-  assign cwnd_low     = ({1'b0, mss, 1'b0} > 16'd4380) ? {1'b0, mss, 1'b0} : 16'd4380;
-  assign cwnd_derived = (cwnd_high < cwnd_low) ? cwnd_high : cwnd_low;
+  // Initial window of RFC 5681 section 3.1, 4, 3 or 2 segments by MSS
+  assign cwnd_base    = {1'b0, mss, 1'b0};
+  assign cwnd_extra   = (mss <= 14'd1095) ? {1'b0, mss, 1'b0}
+                      : (mss <= 14'd2190) ? {2'b00, mss}
+                      : 16'd0;
+  assign cwnd_derived = cwnd_base + cwnd_extra;
 
   always_comb begin
     if (ahb_hwdata < MSS_LOW) begin
