@@ -164,19 +164,22 @@ module cc_output #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst)
+  // Shift mode opens every clock gate and leaves the state meaningless, so
+  // every check is off while scan_en is high.
+
+  assert property (@(posedge clk) disable iff (rst || scan_en)
     !(issue && !out_room))
     else $error("issue without room in the output queue");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || scan_en)
     !(upd_in_valid && reserved == queue_count))
     else $error("update arrived without a reservation");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || scan_en)
     !(upd_in_valid && queue_count == COUNT_WIDTH'(QUEUE_DEPTH)))
     else $error("output queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || scan_en)
     !(credit_in && !send && credit_count == '1))
     else $error("egress credit count overflow");
 
