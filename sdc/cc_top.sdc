@@ -174,9 +174,10 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -
 # of its synchroniser, so the data is bounded to two core periods.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_clocks fabric_clk] \
     -to [get_pins {u_ahb_regs/cfg[*]*/D u_counters/select_core*/D}]
-# The counter value and its valid flag are held by the core side from the
-# acknowledge toggle until the next request. The fabric side loads them two
-# fabric edges after that toggle, so two core periods are a safe bound.
+# The counter value and its valid flag change only with the acknowledge
+# toggle, in core reset too, and are held until the next request. The fabric
+# side loads them at least two fabric periods after that toggle, so two core
+# periods are a safe bound.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_clocks core_clk] \
     -to [get_pins {u_ahb_regs/counter_value*/D u_ahb_regs/counter_valid*/D}]
 

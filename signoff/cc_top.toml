@@ -195,7 +195,7 @@ reason = "counter selection held from the read request toggle until the acknowle
 scheme = "qualified"
 from   = ["u_counters.read_data", "u_counters.read_valid"]
 to     = ["u_ahb_regs.counter_value", "u_ahb_regs.counter_valid"]
-reason = "counter value and valid flag held by the core until the next request; the AHB unit takes them on the synchronised acknowledge"
+reason = "counter value and valid flag change only with the acknowledge toggle, in core reset too, and are held until the next request; the AHB unit takes them on the synchronised acknowledge"
 
 # A fault planted in a copy of the project: scan_in[0] reaches the ingress
 # descriptor in functional mode. The top bench drives scan_in with a pattern

@@ -88,13 +88,21 @@ module cc_counters (
   assign selected = slice_selected[select_core[4:2]];
   assign take     = capture;
 
-  // A core reset clears the valid flag even under a settled acknowledge, so
-  // a reset just after the capture still ends the read with ERROR. The fabric
-  // side samples the flag into a single flop before using it.
+  // A core reset clears the valid flag only in a cycle that also changes the
+  // acknowledge. The fabric side loads the flag into a single flop on the
+  // synchronised acknowledge and uses it without another stage, so the flag
+  // must stay put under a settled acknowledge. A request arriving in reset is
+  // acknowledged with the flag clear and ends with ERROR.
+  logic reset_ack;
+
+  assign reset_ack = fabric_ready_sync && request_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ack   <= fabric_ready_sync ? request_sync : 1'b0;
-      read_valid <= 1'b0;
+      read_ack <= reset_ack;
+      if (reset_ack != read_ack) begin
+        read_valid <= 1'b0;
+      end
     end else if (take) begin
       read_ack   <= request_sync;
       read_valid <= 1'b1;
