@@ -1175,8 +1175,10 @@ Subsystem, one slice loaded     468.75       one slice
 
 The requirement of 1,190 M/s (both ports, minimum frames) is met when the load
 covers at least three slices (1,190 / 468.75 = 2.54), taken in turn or at
-random. Three slices in turn give about 1,400 M/s, and a random choice among
-three slices gives about 1,220 to 1,260 M/s. Consecutive connection numbers go
+random. With the top bench's workload confined to slices 0 to 2
+(``scripts/rate_three_slices.py`` on the RTL of 83e2f0f), three slices in
+turn gave 1,412.8 M/s and three chosen at random 1,238.6 to 1,277.7 M/s over
+six seeds. Consecutive connection numbers go
 to different slices because the slice is ``conn_id[2:0]``.
 
 12 Latency budget
