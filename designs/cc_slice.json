@@ -49,7 +49,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=config",
-      "+test=scoreboard"
+      "+test=scoreboard",
+      "+test=rfc"
     ]
   },
   "spec": "doc/spec.rst",

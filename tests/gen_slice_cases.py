@@ -148,11 +148,11 @@ class Flow:
     def outstanding(self):
         return ((self.high - self.una) & MASK32) // self.case.mss
 
-    def open(self, isn=None, **kwargs):
+    def open(self, isn=None, rwnd=None, **kwargs):
         rng = self.case.rng
         self.una = rng.randrange(1 << 32) if isn is None else isn & MASK32
         self.high = self.una
-        self.rwnd = rng.choice((1 << 16, 1 << 18, 1 << 20, 3 << 20))
+        self.rwnd = rng.choice((1 << 16, 1 << 18, 1 << 20, 3 << 20)) if rwnd is None else rwnd
         return self.case.send(self.index, model.OPEN, self.una, self.rwnd, **kwargs)
 
     def sent(self, segments, **kwargs):
@@ -772,9 +772,272 @@ def case_scoreboard():
     return case
 
 
+# -----------------------------------------------------------------------------
+# RFC rules of the repaired model
+# -----------------------------------------------------------------------------
+
+def check(update, what, **fields):
+    found = {name: update[name] for name in fields}
+    assert found == fields, f"{what}: {found}, want {fields}"
+
+
+def timeout_in_recovery(flow, jump):
+    # RFC 6675 section 5.1: the RTO keeps RecoveryPoint = HighData
+    mss = flow.case.mss
+    flow.open()
+    una = flow.una
+    flow.sent(20)
+    yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "third duplicate", recovery=1, rxt_valid=1, rxt_offset=0)
+    update = flow.timeout()
+    check(update, "timeout", recovery=0, rxt_valid=1, rxt_offset=0, cwnd=mss)
+    yield True
+    for count in range(3):
+        update = flow.ack(0)
+        check(update, f"duplicate {count + 1} after the timeout",
+              recovery=0, rxt_valid=0, cwnd=mss)
+        yield True
+    update = flow.ack(0, sacks=[(1, 5)])
+    check(update, "lost bound after the timeout", recovery=0, rxt_valid=0, cwnd=mss)
+    yield True
+    update = flow.ack(1, sacks=[(2, 6), (8, 9)])
+    check(update, "slow start in the hold", recovery=0, cwnd=2 * mss)
+    yield True
+    if jump:
+        flow.timeout()
+        yield True
+        flow.rwnd += 5000
+        for count in range(3):
+            update = flow.ack(0, sacks=[(1, 2 + count)])
+            check(update, "duplicate after the second timeout", recovery=0, rxt_valid=0)
+            yield True
+        flow.sent(10)
+        update = flow.ack(23)
+        check(update, "ACK past the kept point", recovery=0, rxt_valid=0)
+        yield True
+    else:
+        update = flow.ack(18)
+        check(update, "ACK short of the kept point", recovery=0)
+        yield True
+        for count in range(3):
+            update = flow.ack(0)
+            check(update, "duplicate short of the kept point", recovery=0, rxt_valid=0)
+            yield True
+        update = flow.ack(1)
+        check(update, "ACK at the kept point", recovery=0)
+        assert flow.una == (una + 20 * mss) & MASK32
+        yield True
+        flow.sent(12)
+        yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "new recovery", recovery=1, rxt_valid=1, rxt_offset=0)
+    update = flow.ack(flow.outstanding)
+    check(update, "recovery exit", recovery=0)
+    yield True
+
+
+def resent_not_lost(flow):
+    # SetPipe rule (b): the resent segment at snd_una counts twice
+    mss = flow.case.mss
+    flow.open()
+    una = flow.una
+    flow.sent(1)
+    yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "third duplicate", recovery=1, rxt_valid=1, rxt_offset=0, cwnd=2 * mss,
+          send_limit=(una + mss) & MASK32)
+    update = flow.ack(0)
+    check(update, "fourth duplicate", recovery=1, rxt_valid=0, cwnd=2 * mss,
+          send_limit=(una + mss) & MASK32)
+    yield True
+    flow.ack(1)
+    yield True
+    flow.sent(3)
+    flow.ack(3)
+    yield True
+
+
+def resent_then_lost(flow):
+    # three SACKed segments above segment 0 make it lost again
+    mss = flow.case.mss
+    flow.open()
+    una = flow.una
+    flow.sent(6)
+    yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "third duplicate", recovery=1, rxt_valid=1, rxt_offset=0)
+    update = flow.ack(0, sacks=[(1, 3)])
+    check(update, "two SACKed", recovery=1, rxt_valid=0)
+    yield True
+    update = flow.ack(0, sacks=[(1, 4)])
+    check(update, "three SACKed", recovery=1, rxt_valid=0, cwnd=3 * mss,
+          send_limit=(una + 6 * mss) & MASK32)
+    yield True
+    update = flow.ack(0, sacks=[(5, 6)])
+    check(update, "four SACKed", send_limit=(una + 7 * mss) & MASK32)
+    yield True
+    flow.ack(6)
+    yield True
+
+
+def partial_then_lost(flow):
+    # ACKs below one segment leave segment 0 resent and shrink the pipe
+    mss = flow.case.mss
+    flow.open()
+    flow.sent(8)
+    yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "third duplicate", recovery=1, rxt_valid=1, rxt_offset=0, cwnd=4 * mss)
+    for count in range(5):
+        update = flow.ack(0, extra_bytes=mss - 1)
+        check(update, f"partial ACK {count + 1}", recovery=1, rxt_valid=0, send_limit=flow.high)
+        yield True
+    update = flow.ack(0, sacks=[(1, 3)])
+    check(update, "two SACKed", recovery=1, send_limit=(flow.una + 5 * mss) & MASK32)
+    yield True
+    update = flow.ack(0, sacks=[(1, 4)])
+    check(update, "segment 0 lost", recovery=1, rxt_valid=0,
+          send_limit=(flow.una + 7 * mss) & MASK32)
+    yield True
+    flow.ack(0, extra_bytes=(flow.high - flow.una) & MASK32)
+    yield True
+
+
+def window_updates(flow):
+    # RFC 5681 section 2 (e): a window update is no duplicate ACK
+    mss = flow.case.mss
+    flow.open(rwnd=100000)
+    una = flow.una
+    flow.sent(10)
+    yield True
+    for rwnd in (105000, 110000, 115000):
+        flow.rwnd = rwnd
+        update = flow.ack(0)
+        check(update, f"window update to {rwnd}", recovery=0, rxt_valid=0, cwnd=3 * mss,
+              send_limit=(una + 3 * mss) & MASK32)
+        yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "third duplicate at 115000", recovery=1, rxt_valid=1, rxt_offset=0)
+    flow.ack(flow.outstanding)
+    yield True
+
+
+def mixed_windows(flow):
+    # a changed window neither counts nor clears the duplicate count
+    flow.open(rwnd=200000)
+    flow.sent(12)
+    yield True
+    for rwnd, recovery in ((200000, 0), (200000, 0), (190000, 0), (190000, 1)):
+        flow.rwnd = rwnd
+        update = flow.ack(0)
+        check(update, f"ACK at window {rwnd}", recovery=recovery)
+        yield True
+    flow.ack(flow.outstanding)
+    yield True
+
+    # windows that differ above bit 23 only
+    flow.open(rwnd=0x0100_4E20)
+    flow.sent(12)
+    yield True
+    flow.rwnd = 0x0200_4E20
+    for recovery in (0, 0, 0, 1):
+        update = flow.ack(0)
+        check(update, "ACK at window 0x02004e20", recovery=recovery)
+        yield True
+    flow.rwnd = 0x0300_4E20
+    flow.ack(0)
+    flow.ack(flow.outstanding)
+    yield True
+
+    # window updates with SACK information, which still marks segments lost
+    flow.open(rwnd=300000)
+    flow.sent(12)
+    yield True
+    for number, rwnd in enumerate((310000, 320000, 330000)):
+        flow.rwnd = rwnd
+        update = flow.ack(0, sacks=[(2, 3 + number)])
+        yield True
+    check(update, "lost bound with window updates", recovery=1, rxt_valid=1, rxt_offset=0)
+    flow.ack(flow.outstanding)
+    yield True
+
+
+def window_after_exit(flow):
+    # the window of the exit ACK is the one later duplicates must match
+    flow.open(rwnd=150000)
+    flow.sent(10)
+    yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "third duplicate", recovery=1)
+    flow.sent(10)
+    yield True
+    flow.rwnd = 250000
+    update = flow.ack(10)
+    check(update, "recovery exit", recovery=0)
+    yield True
+    flow.rwnd = 260000
+    update = flow.ack(0)
+    yield True
+    for recovery in (0, 0, 1):
+        update = flow.ack(0)
+        check(update, "duplicate at 260000", recovery=recovery)
+        yield True
+    flow.ack(flow.outstanding)
+    yield True
+
+
+def rfc_scenarios(case, indices):
+    flows = [Flow(case, index) for index in indices]
+    return [timeout_in_recovery(flows[0], jump=False),
+            timeout_in_recovery(flows[1], jump=True),
+            resent_not_lost(flows[2]),
+            resent_then_lost(flows[3]),
+            partial_then_lost(flows[4]),
+            window_updates(flows[5]),
+            mixed_windows(flows[6]),
+            window_after_exit(flows[7])]
+
+
+def case_rfc():
+    case = Case("rfc", 1212, 4)
+    rng = case.rng
+    indices = iter(spread_indices(rng, 24))
+
+    # one connection at a time, back to back
+    for scenario in rfc_scenarios(case, [next(indices) for _ in range(8)]):
+        for _ in scenario:
+            pass
+        case.drain()
+
+    # all connections interleaved, back to back
+    interleave(rfc_scenarios(case, [next(indices) for _ in range(8)]))
+    case.drain()
+
+    # one connection at a time, each descriptor after the last update
+    for scenario in rfc_scenarios(case, [next(indices) for _ in range(8)]):
+        for _ in scenario:
+            case.drain(gap=rng.randint(0, 12))
+    return case
+
+
 CASES = (case_workload, case_latency, case_reread, case_burst, case_sack,
          case_recovery, case_old_ack, case_backpressure, case_reset, case_config,
-         case_scoreboard)
+         case_scoreboard, case_rfc)
 
 
 def main():
