@@ -608,13 +608,28 @@ def case_both_resets():
             phase.add(1, flow.sent(10))
             phase.add(0, flow.ack(3 * mss + 5, phase.ts_now - 7))
             phase.add(1, flow.ack(0, phase.ts_now - 7, ((1, 2), (3, 4), (5, 6))))
+
+    # SENT descriptors that park in slice 1 when shift mode is entered, then
+    # traffic after both resets. Each connection takes one port, in pairs.
+    phase = case.phase(make_config(), reset=True)
+    parked = make_flows(case, conns_of_slices(rng, [1], 4), 1460)
+    for index in range(SHIFT_SENT):
+        number = index // 2 % 4
+        phase.add(number % 2, parked[number].sent(rng.randrange(1, 4)))
+
+    phase = case.phase(make_config(), reset=True)
+    flows = parked + make_flows(case, conns_of_slices(rng, range(SLICES), 12), 1460)
+    open_all(phase, flows)
+    random_traffic(case, phase, flows, 120)
     return case
 
 
 BOTH_SWEEP = 16
+SHIFT_SENT = 40
 
 AHB_MSS = (536, 9216, 1460, 1000, 4000, 100, 10000, 0, 1461, 2190, 2189, 1095,
-           1096, 8999, 537, 16383)
+           1096, 8999, 537, 16383, 1448, 1459, 2191)
+AHB_WINDOW_MSS = (1096, 1448, 1459, 1095, 2190, 2191)
 
 
 def case_ahb():
@@ -627,12 +642,23 @@ def case_ahb():
     open_all(phase, flows)
     random_traffic(case, phase, flows, 500)
 
+    # OPEN takes INIT_CWND, one connection per slice at each MSS
+    for mss in AHB_WINDOW_MSS:
+        phase = case.phase(make_config(mss=mss))
+        open_all(phase, make_flows(case, conns_of_slices(rng, range(SLICES), SLICES), mss))
+
     lines = [HEADER]
     for value in AHB_MSS:
         derived = make_config(mss=value)
         word = value << 96 | derived.mss << 64 | derived.mss_recip << 32 | derived.init_cwnd
         lines.append(f"{word:x}")
     (OUT_DIR / "ahb.mss.hex").write_text("\n".join(lines) + "\n")
+
+    case.write()
+    for number, mss in enumerate(AHB_WINDOW_MSS, 1):
+        windows = {update["cwnd"] for desc, update in case.updates[number]}
+        expect(windows == {model.initial_window(mss)}, f"OPEN at MSS {mss} gives cwnd {windows}")
+    expect(model.initial_window(1096) == 3288, "initial window at MSS 1096")
     return case
 
 
