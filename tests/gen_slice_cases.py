@@ -889,6 +889,25 @@ def resent_then_lost(flow):
     yield True
 
 
+def resent_then_sacked(flow):
+    # segment 0 SACKed after its resend leaves the pipe once, not twice
+    mss = flow.case.mss
+    flow.open()
+    una = flow.una
+    flow.sent(5)
+    yield True
+    for count in range(3):
+        update = flow.ack(0)
+        yield True
+    check(update, "third duplicate", recovery=1, rxt_valid=1, rxt_offset=0)
+    update = flow.ack(0, sacks=[(0, 1), (2, 3), (4, 5)])
+    check(update, "segment 0 SACKed", recovery=1, rxt_valid=0,
+          send_limit=(una + 5 * mss + mss // 2) & MASK32)
+    yield True
+    flow.ack(5)
+    yield True
+
+
 def partial_then_lost(flow):
     # ACKs below one segment leave segment 0 resent and shrink the pipe
     mss = flow.case.mss
@@ -1010,26 +1029,27 @@ def rfc_scenarios(case, indices):
             partial_then_lost(flows[4]),
             window_updates(flows[5]),
             mixed_windows(flows[6]),
-            window_after_exit(flows[7])]
+            window_after_exit(flows[7]),
+            resent_then_sacked(flows[8])]
 
 
 def case_rfc():
     case = Case("rfc", 1212, 4)
     rng = case.rng
-    indices = iter(spread_indices(rng, 24))
+    indices = iter(spread_indices(rng, 27))
 
     # one connection at a time, back to back
-    for scenario in rfc_scenarios(case, [next(indices) for _ in range(8)]):
+    for scenario in rfc_scenarios(case, [next(indices) for _ in range(9)]):
         for _ in scenario:
             pass
         case.drain()
 
     # all connections interleaved, back to back
-    interleave(rfc_scenarios(case, [next(indices) for _ in range(8)]))
+    interleave(rfc_scenarios(case, [next(indices) for _ in range(9)]))
     case.drain()
 
     # one connection at a time, each descriptor after the last update
-    for scenario in rfc_scenarios(case, [next(indices) for _ in range(8)]):
+    for scenario in rfc_scenarios(case, [next(indices) for _ in range(9)]):
         for _ in scenario:
             case.drain(gap=rng.randint(0, 12))
     return case
