@@ -244,8 +244,29 @@ The following stay open, and none holds the release back:
 ### RTL freeze
 
 The RTL was frozen at commit 48c9188. From there an RTL change needs a
-reason from a report, a review or a failing test. Three have been made
-since, and the slice RTL is unchanged. 0a4d6d8 gates the core chains' `scan_out`
+reason from a report, a review or a failing test. Four have been made
+since. The latest repairs four rules of RFC 5681 and RFC 6675 that the
+earlier specification broke, together with the reference model, and two
+faults beside them (merged at 83e2f0f, tested by the runs named in
+*Zippeite-TOE congestion-control tests*, section 1):
+
+- c5a044c: `cc_ahb_regs` derives the initial window by RFC 5681 section
+  3.1 (4, 3 or 2 segments by MSS). The old byte bound of 4,380 bytes
+  allowed more than three segments of 1,096 to 1,459 bytes.
+- 678e634: after an RTO in recovery the slice keeps RecoveryPoint and
+  starts no new recovery until an ACK reaches it (RFC 6675 section 5.1).
+  SetPipe counts a segment resent but not lost twice (RFC 6675 section 4,
+  rule (b)). An ACK that only changes the window is no duplicate (RFC 5681
+  section 2, condition (e)), for which the RTT word gains `in_recovery`,
+  `rto_hold` and the top byte of the last window, and `recover_off`
+  holds the rest of it outside recovery.
+- a7c6322: every RTL assertion is off while `scan_en` is high, because
+  shift mode opens every clock gate.
+- 09a9ddf: a core reset clears the counter-read valid flag only in a cycle
+  that changes the acknowledge, so the flag is stable while the fabric side
+  loads it.
+
+Of the earlier changes, 0a4d6d8 gates the core chains' `scan_out`
 pins by `scan_en`, because the functional-mode false path to those pins had
 no proof or bench assertion behind it. 88b3211 gives each egress stream a
 two-entry output buffer whose write side does not read `upd*_ready`,
