@@ -20,11 +20,13 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The figures come from the release run ``top_route_16`` (``make signoff`` of
-139b6f1 from a clean checkout), whose slice and top were signed off
-(SIGNOFF PASS under ``signoff run --release``, 28 and 30 checks passed).
-Each level is read with the parasitics that its flow extracted from its
-final database (``final.spef``).
+The slice figures come from the release run ``top_route_17`` (``make
+signoff`` of f7d3b34 from a clean checkout), whose slice was signed off with
+SIGNOFF PASS under ``signoff run --release`` (28 checks passed). The top
+figures come from the release run ``top_route_16`` (139b6f1), whose top was
+signed off in the same way (30 checks passed). Each level is read with the
+parasitics that its flow extracted from its final database
+(``final.spef``).
 
 2 Pins and placement
 ====================
@@ -230,7 +232,7 @@ gives the shares and the last sign-off results.
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
 Top    2%     bumps to the slices' M6 pins     1.844%           1.395%           ``top_route_16``, sign-off ``ir``
-Slice  1%     slice M6 pins to its cells       0.488%           0.473%           slice of ``top_route_16``,
+Slice  1%     slice M6 pins to its cells       0.478%           0.439%           slice of ``top_route_17``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
@@ -272,10 +274,11 @@ chain's clock (5,000 ps) outside the block.
 The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 10 each hold four slice chains and chains 11 to 14 five, each followed by a
 share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
-``fabric_clk`` flops only. Each slice has eight chains, 947 flops each and 944
-in chain 7 (7,573 in all, stitching log of the slice of run ``top_route_16``).
+``fabric_clk`` flops only. Each slice has eight chains, 960 flops each and 954
+in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_17``).
 The following table gives each chain as traced on the netlist of run
-``top_route_16`` (``make integration-figures``).
+``top_route_16`` (``make integration-figures``), whose slice chains held 947
+flops each and 944 in chain 7.
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
@@ -362,7 +365,7 @@ The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
 signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
 west copies face the spine. The east copies are placed MY, which puts the same
 pins on their west edge at the same heights. The following table gives the
-pin order from south to north (slice of run ``top_route_16``, ``make
+pin order from south to north (slice of run ``top_route_17``, ``make
 integration-figures``).
 
 =========================================== ====== ========== ========== ======
@@ -387,7 +390,7 @@ Pins, south to north                        Count  y from     y to       Layers
 
 The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
 ``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
-(slice of run ``top_route_16``, ``make integration-figures``).
+(slice of run ``top_route_17``, ``make integration-figures``).
 
 10.3 Clock insertion
 --------------------
@@ -399,23 +402,23 @@ clock is taken at the pin without a driving cell, as the views are written.
 The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
 adds to the pin arrival when it balances the slices. The measured figures
-are those of the slice of run ``top_route_16`` (``make integration-figures``),
-and the view columns those of its views (``make views``).
+are those of the slice of run ``top_route_17`` (``make integration-figures``),
+and the view columns those of the Liberty views that its top flow wrote.
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
                                       (ps)              (ps)     (ps)      (ps)
 ====== =============== ===== ======== ======== ======== ======== ========= =========
-SS     Flip-flops      7573  279.1    298.9    326.5    47.5     255.2     331.3
-SS     SRAM clock pins 6     257.8    284.7    327.0    69.2
-TT     Flip-flops      7573  211.0    227.0    245.1    34.1     193.4     249.0
-TT     SRAM clock pins 6     195.4    218.5    245.9    50.5
-FF     Flip-flops      7573  171.2    185.5    199.7    28.5     157.4     204.2
-FF     SRAM clock pins 6     158.9    180.3    199.3    40.3
+SS     Flip-flops      7674  268.7    290.0    316.8    48.1     249.5     324.7
+SS     SRAM clock pins 6     252.2    275.1    319.4    67.2
+TT     Flip-flops      7674  204.1    220.1    242.5    38.4     188.5     249.1
+TT     SRAM clock pins 6     190.6    210.0    237.2    46.6
+FF     Flip-flops      7674  166.2    179.7    201.5    35.3     153.1     206.8
+FF     SRAM clock pins 6     154.7    172.8    191.2    36.5
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 
 The view's clock-tree paths enclose the measured range of flip-flops and
-SRAM clock pins by 1.5 to 4.5 ps at each end.
+SRAM clock pins by 1.6 to 6.6 ps at each end.
 
 10.4 What the Liberty abstract leaves out
 -----------------------------------------
@@ -446,8 +449,8 @@ the slice netlist, and the following are not in it.
   reads the slice netlist.
 - Clock pulse checks. There is no minimum pulse width or period on
   ``core_clk``.
-- Outline. The ``area`` attribute (13,707.0 um2 in the views of run
-  ``top_route_16``) is the slice's cell and macro area, not its 25,710 um2
+- Outline. The ``area`` attribute (13,813.0 um2 in the views of run
+  ``top_route_17``) is the slice's cell and macro area, not its 25,710 um2
   outline, which is in the LEF.
 
 The views carry the operating points of the kit's libraries, 0.63 V and 100 C

@@ -40,8 +40,8 @@ Slice rate                     468.75 M/s           one descriptor every two cyc
 Slice port to port             16 cycles            without contention, see section 4.6
 Same-connection re-read        12 cycles            limit 16
 Ingress pin to egress pin      22 cycles            worst row, limit 27
-Slice die                      144.94 x 177.39 um   run top_route_16, section 9.1
-Slice standard cells           47,316               routed, run top_route_16, section 9.1
+Slice die                      144.94 x 177.39 um   run top_route_17, section 9.1
+Slice standard cells           48,230               routed, run top_route_17, section 9.1
 Top die                        358.56 x 767.61 um   run top_route_16, section 9.4
 Top standard cells             53,362               routed, run top_route_16, section 9.4
 ============================== ==================== =======================================
@@ -629,7 +629,7 @@ partner is the same layout placed with an MY mirror, so one pin order serves
 both orientations. The slice routes signals on M1 to M6 and takes its supply
 from M6 pins.
 
-The built slice die is 144.94 x 177.39 um (run ``top_route_16``). Its core
+The built slice die is 144.94 x 177.39 um (run ``top_route_17``). Its core
 is 142.776 x 175.23 um and sits 1.08 um (four rows, 20 sites) inside the die
 on every side. ``make unit-cells`` gives the outline, cell and area figures
 of this section from the database of that run, and the macro positions are
@@ -661,11 +661,11 @@ as the synthesised cell and macro area divided by 51% of the core height (the
 starting utilisation of 53% less a tap share of 2%), rounded up to the
 0.054 um site grid. The outline was fixed at RTL freeze by that calculation,
 and the core width stays at 142.776 um. On the synthesis of run
-``top_route_16`` the flow derived 142.884 um, two sites wider than the
-frozen width, and the synthesised cells, taps and macros fill 51.5% of the
+``top_route_17`` the flow derived 143.748 um, 18 sites wider than the
+frozen width, and the synthesised cells, taps and macros fill 51.8% of the
 frozen core.
 
-The following table gives the area of the built slice (run ``top_route_16``,
+The following table gives the area of the built slice (run ``top_route_17``,
 ``make unit-cells``). The utilisation counts standard cells, taps, row ends
 and macros over the core.
 
@@ -674,37 +674,37 @@ Item                        Count    Area (um2)   Basis
 =========================== ======== ============ ============================================
 fakeram_256x128             4        5,617.9      16.72 x 84.0 um each
 fakeram_256x64              2        1,404.5      16.72 x 42.0 um each
-Standard cells, synthesised 37,868   5,746.0      0.152 um2 average
-Standard cells, routed      47,316   6,822.5      after repair, clock tree and hold cells
+Standard cells, synthesised 38,344   5,819.5      0.152 um2 average
+Standard cells, routed      48,230   6,928.2      after repair, clock tree and hold cells
 Taps and row ends           4,042    117.9        one tap every 25 um, one cell at each row end
 Core                                 25,018.6     142.776 x 175.23 um
-Utilisation, routed                  55.8%        derived
+Utilisation, routed                  56.2%        derived
 =========================== ======== ============ ============================================
 
 The built slice is larger than the plan at every step, and the outline was
 not cut back to the planned width. The following table sets the built
-figures (run ``top_route_16``) against the plan, which assumed 26,000 cells
+figures (run ``top_route_17``) against the plan, which assumed 26,000 cells
 of 0.15 um2 and a core of 120 x 175 um.
 
 =========================== ============ =========== ===================================
 Item                        Plan         Built       Difference
 =========================== ============ =========== ===================================
-Standard cells, synthesised 26,000       37,868      +46%
-Standard-cell area, synth.  3,900 um2    5,746.0 um2 +47%
-Standard cells, routed                   47,316      +9,448 on the synthesis
-Standard-cell area, routed               6,822.5 um2 +1,076.5 um2 on the synthesis
+Standard cells, synthesised 26,000       38,344      +47%
+Standard-cell area, synth.  3,900 um2    5,819.5 um2 +49%
+Standard cells, routed                   48,230      +9,886 on the synthesis
+Standard-cell area, routed               6,928.2 um2 +1,108.7 um2 on the synthesis
 Core width                  120 um       142.776 um  +22.776 um, all in the logic region
 Core height                 175 um       175.23 um   row grid
-Utilisation, synthesised    53% at start 51.5%       standard cells, taps and macros
-Utilisation, routed                      55.8%       over the core
+Utilisation, synthesised    53% at start 51.8%       standard cells, taps and macros
+Utilisation, routed                      56.2%       over the core
 =========================== ============ =========== ===================================
 
 The scoreboard is built at 64 segments (``SCOREBOARD_SEGMENTS``). The divider
-and the scoreboard hold 19,809 of the synthesised cells. Hold cells make up
-7,990 of the routed cells (815.5 um2), which the plan did not count.
+and the scoreboard hold 19,836 of the synthesised cells. Hold cells make up
+8,100 of the routed cells (826.7 um2), which the plan did not count.
 
 The following table gives the cells of each unit, synthesised
-(``1_synth.v``) and routed (``final.odb``), from run ``top_route_16``
+(``1_synth.v``) and routed (``final.odb``), from run ``top_route_17``
 (``make unit-cells``). The row ``cc_slice module`` counts the cells of the
 slice module outside its units, which are the capture, configuration, tag
 and write-back registers and the clock gates of the compute stages. A resized
@@ -717,23 +717,23 @@ Unit            Synth. cells Synth. (um2) Routed cells Routed (um2)
 =============== ============ ============ ============ ============
 u_issue                4,214        912.4        3,990        896.2
 u_rtt                  1,976        304.4        1,917        300.1
-u_scoreboard           8,664      1,114.9        8,250      1,085.1
+u_scoreboard           8,691      1,114.6        8,282      1,085.0
 u_window               1,982        335.4        1,935        332.0
-u_divider             11,145      1,342.6       10,553      1,299.6
-u_recovery             4,369        699.7        4,283        694.3
+u_divider             11,145      1,342.6       10,553      1,299.4
+u_recovery             4,765        763.9        4,666        758.2
 u_output               2,080        433.1        1,948        423.8
-cc_slice module        3,437        603.4        3,242        590.4
-Clock tree                                         933        189.0
-Hold cells                                       7,990        815.5
+cc_slice module        3,490        613.0        3,290        600.1
+Clock tree                                         946        188.1
+Hold cells                                       8,100        826.7
 Port buffers                                       416         30.4
-Repair buffers                                   1,621        154.8
+Repair buffers                                   1,971        177.8
 Scan stitching                                      16          1.6
-Tie cells                  1          0.0          222          9.7
-Logic cells           37,868      5,746.0       47,316      6,822.5
+Tie cells                  1          0.0          200          8.7
+Logic cells           38,344      5,819.5       48,230      6,928.2
 Taps                                               838         24.4
 Row ends                                         3,204         93.4
-Fill                                           359,238     10,220.9
-Physical cells                                 363,280     10,338.8
+Fill                                           355,805     10,115.2
+Physical cells                                 359,847     10,233.0
 fakeram_256x128            4      5,617.9            4      5,617.9
 fakeram_256x64             2      1,404.5            2      1,404.5
 Macros                     6      7,022.4            6      7,022.4
@@ -752,12 +752,12 @@ The two RTT macros (2 x 42.0 um) are stacked in the middle of their column
 with a gap of 1.104 um, which is the 1.0 um macro halo of the settings rounded
 up to whole rows and moved onto the next M4 track. The stack takes 85.10 um
 of the column and leaves 90.13 um of it to standard cells, 45.10 um below
-and 45.03 um above (run ``top_route_16``).
+and 45.03 um above (run ``top_route_17``).
 
 The capture registers sit between the RTT column and the port-side logic,
 together with the compute stages. The issue and output units sit along the
 port edge. The following table adds up the built width from the far edge,
-from the database of run ``top_route_16`` (``make unit-cells`` gives the die
+from the database of run ``top_route_17`` (``make unit-cells`` gives the die
 and core). The plan had the same columns and channels and a logic region of
 39.84 um, so the whole 22.776 um of extra core width went to the logic
 region.
@@ -788,7 +788,7 @@ interfaces*, section 2). The descriptor (160), update (96), configuration
 (152) and scan (16) buses make 424 of them, and eleven single-bit ports make
 the rest. They are placed on M4 and M6 along the spine-facing edge. The pins
 stand on the die edge, so the tracks are counted over the die height of
-177.39 um (run ``top_route_16``, section 9.1) and not over the core height
+177.39 um (run ``top_route_17``, section 9.1) and not over the core height
 of 175.23 um. The following table gives the tracks of that edge from the
 platform's track offsets and pitches (derived).
 
@@ -887,8 +887,8 @@ run ``top_route_16`` (``make unit-cells``). The row ``cc_top module`` counts
 the cells of the top module outside its units. Synthesis leaves 324 buffers
 and the 15 scan-out gates there, and the placement stage removes the
 buffers. The slices are counted as macros. They are the views of run
-``top_route_16``, whose cells are given in section 9.1. The routed top adds the clock tree and more hold cells, and its
-free rows are filled with decap and filler cells.
+``top_route_16``. The routed top adds the clock tree and more hold cells,
+and its free rows are filled with decap and filler cells.
 
 ================== ============ ============ ============ ============ ============ ============
 Unit               Synth. cells Synth. (um2) Placed cells Placed (um2) Routed cells Routed (um2)
