@@ -1036,21 +1036,23 @@ the branches. The latch behind a slice chain is placed beside the slice and
 clocked from the net of the slice's clock pin.
 
 The following table gives the chains of the built design as traced and
-shifted by ``make scan`` in run ``top_route_16``. The top's figures include
-the flops of its eight slices. The longest chain is derived from the shift
-cycles, which the check sets to twice the longest chain.
+shifted by ``make scan``, on the slice of run ``top_route_17`` and on the top
+of run ``top_route_16``. The top's figures include the flops of its eight
+slices, which in that run held 7,573 flops each. The longest chain is
+derived from the shift cycles, which the check sets to twice the longest
+chain.
 
 ========= ======= ======== ============= ===================== ============
 Level     Chains  Flops    Shift cycles  Longest chain (flops) Result
 ========= ======= ======== ============= ===================== ============
-cc_slice  8       7,573    1,894         947                   SCAN PASS
+cc_slice  8       7,674    1,920         960                   SCAN PASS
 cc_top    16      70,995   10,804        5,402                 SCAN PASS
 ========= ======= ======== ============= ===================== ============
 
-Slice chains 0 to 6 hold 947 flops each and chain 7 holds 944, and the top
-holds 10,411 flops outside its slices (derived). The top's chains also
-pass through 60 lockup latches. At 100 MHz one load or unload of the longest chain
-takes 54.0 us (derived).
+Slice chains 0 to 6 hold 960 flops each and chain 7 holds 954. The top of
+run ``top_route_16`` holds 10,411 flops outside its slices (derived), and its
+chains also pass through 60 lockup latches. At 100 MHz one load or unload of
+its longest chain takes 54.0 us (derived).
 
 10.4 Modes and case analysis
 ----------------------------
