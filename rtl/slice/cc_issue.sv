@@ -312,8 +312,18 @@ module cc_issue #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Shift mode opens every clock gate and leaves the state meaningless, so
-  // every check is off while scan_en is high.
+  // Shift mode opens every clock gate and leaves the state meaningless until
+  // the next reset, so every check is off from the first shift cycle until
+  // that reset.
+  logic after_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_shift <= 1'b0;
+    end else if (scan_en) begin
+      after_shift <= 1'b1;
+    end
+  end
 
   logic [INDEX_BITS-1:0] read_index;
 
@@ -321,25 +331,25 @@ module cc_issue #(
 
   // Reads only fall in read cycles, so only even distances need a check.
   for (genvar k = 2; k < REREAD_CYCLES; k += 2) begin : g_reread_check
-    assert property (@(posedge clk) disable iff (rst || scan_en)
+    assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
       !(rd_valid && $past(rd_valid, k) && read_index == $past(read_index, k)))
       else $error("index %0d read again %0d cycles after its last read", read_index, k);
   end
 
-  assert property (@(posedge clk) disable iff (rst || scan_en)
+  assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
     !(port_valid && entry_free == '0))
     else $error("descriptor arrived with the ingress queue full");
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_order_check
     for (genvar f = 0; f < QUEUE_DEPTH; f++) begin : g_pair
       if (e != f) begin : g_other
-        assert property (@(posedge clk) disable iff (rst || scan_en)
+        assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
           !(issue && pick[e] && entry_valid[f] && entry_older[e][f]
             && entry_desc[f][11:3] == entry_desc[e][11:3]))
           else $error("entry %0d issued ahead of older entry %0d of the same index", e, f);
 
         if (e < f) begin : g_age
-          assert property (@(posedge clk) disable iff (rst || scan_en)
+          assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
             !(entry_valid[e] && entry_valid[f] && entry_older[e][f] == entry_older[f][e]))
             else $error("entries %0d and %0d have no consistent age order", e, f);
         end
@@ -347,11 +357,11 @@ module cc_issue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || scan_en)
+  assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
     !(rd_valid && (!read_slot || clearing)))
     else $error("read outside a read cycle or during the context clear");
 
-  assert property (@(posedge clk) disable iff (rst || scan_en)
+  assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
     !(clr_valid && read_slot))
     else $error("clear write outside a write cycle");
 

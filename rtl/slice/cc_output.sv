@@ -164,22 +164,32 @@ module cc_output #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Shift mode opens every clock gate and leaves the state meaningless, so
-  // every check is off while scan_en is high.
+  // Shift mode opens every clock gate and leaves the state meaningless until
+  // the next reset, so every check is off from the first shift cycle until
+  // that reset.
+  logic after_shift;
 
-  assert property (@(posedge clk) disable iff (rst || scan_en)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_shift <= 1'b0;
+    end else if (scan_en) begin
+      after_shift <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
     !(issue && !out_room))
     else $error("issue without room in the output queue");
 
-  assert property (@(posedge clk) disable iff (rst || scan_en)
+  assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
     !(upd_in_valid && reserved == queue_count))
     else $error("update arrived without a reservation");
 
-  assert property (@(posedge clk) disable iff (rst || scan_en)
+  assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
     !(upd_in_valid && queue_count == COUNT_WIDTH'(QUEUE_DEPTH)))
     else $error("output queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst || scan_en)
+  assert property (@(posedge clk) disable iff (rst || scan_en || after_shift)
     !(credit_in && !send && credit_count == '1))
     else $error("egress credit count overflow");
 

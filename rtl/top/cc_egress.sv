@@ -26,6 +26,23 @@ module cc_egress (
   localparam int CREDIT_DELAY = 15;
 
   // --------------------------------------------------------------------------
+  // Assertion window
+  // --------------------------------------------------------------------------
+
+  // Shift mode opens every clock gate and leaves the state meaningless until
+  // the next reset, so every check is off from the first shift cycle until
+  // that reset.
+  logic after_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_shift <= 1'b0;
+    end else if (scan_en) begin
+      after_shift <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Update queues
   // --------------------------------------------------------------------------
 
@@ -97,12 +114,10 @@ module cc_egress (
       end
     end
 
-    // Shift mode opens every clock gate and leaves the state meaningless,
-    // so every check is off while scan_en is high.
-    a_queue_room : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_queue_room : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       slice_upd_valid[s] |-> count < 3'(DEPTH));
 
-    a_pop_valid : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_pop_valid : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       pop[s] |-> head_valid[s]);
   end
 
@@ -302,36 +317,36 @@ module cc_egress (
     assign out_data[k] = out_read[k] ? out_entry[k][1] : out_entry[k][0];
 
     // Merge checks
-    a_lock : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_lock : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       (grant[k] & locked[1 - k]) == 8'd0);
 
-    a_grant_match : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_grant_match : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       grant_any[k] == (grant[k] != 8'd0));
 
     // Buffer checks
-    a_write_room : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_write_room : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       grant_any[k] |-> out_count[k] < 2'd2);
 
-    a_take_held : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_take_held : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       out_take[k] |-> out_count[k] != 2'd0);
 
-    a_count_range : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_count_range : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       out_count[k] <= 2'd2);
 
-    a_count_valid : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_count_valid : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       out_valid[k] == (out_count[k] != 2'd0));
 
-    a_count_pointers : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_count_pointers : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       (out_count[k] == 2'd1) == (out_read[k] != out_write[k]));
 
-    a_hold : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_hold : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       out_valid[k] && !out_ready[k] |=> out_valid[k] && out_data[k] == $past(out_data[k]));
   end
 
-  a_one_grant : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+  a_one_grant : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
     (grant[0] & grant[1]) == 8'd0);
 
-  a_lock_apart : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+  a_lock_apart : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
     (locked[0] & locked[1]) == 8'd0);
 
   assign upd0_valid = out_valid[0] && core_rst_n;

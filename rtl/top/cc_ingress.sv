@@ -283,8 +283,18 @@ module cc_ingress (
   // Ordering assertions
   // --------------------------------------------------------------------------
 
-  // Shift mode opens every clock gate and leaves the state meaningless, so
-  // every check is off while scan_en is high.
+  // Shift mode opens every clock gate and leaves the state meaningless until
+  // the next reset, so every check is off from the first shift cycle until
+  // that reset.
+  logic after_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_shift <= 1'b0;
+    end else if (scan_en) begin
+      after_shift <= 1'b1;
+    end
+  end
 
   // Every accepted descriptor carries an arrival number that follows it
   // through the pin register and the skid. It exists for the assertions only
@@ -328,32 +338,32 @@ module cc_ingress (
                              && second_arrival[Q] < head_arrival[p]);
 
     // No descriptor passes an older one of its connection
-    a_order : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_order : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       stream_valid[p] |-> !older_waits[p]);
 
     // Sent only against a credit
-    a_credit : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_credit : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       stream_valid[p] |-> credit_count[head_slice[p]] != 4'd0);
 
     // The skid never overflows
-    a_skid : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_skid : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       skid_count[p] + 2'(pin_valid[p]) <= 2'd2);
   end
 
   // One descriptor a slice a cycle
-  a_one_per_slice : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+  a_one_per_slice : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
     !(stream_valid[0] && stream_valid[1] && stream_slice[0] == stream_slice[1]));
 
   // The older head wins a slice conflict
-  a_older_wins : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+  a_older_wins : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
     (same_slice && stream_valid[0]) |-> head_arrival[0] < head_arrival[1]);
 
-  a_older_wins_1 : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+  a_older_wins_1 : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
     (same_slice && stream_valid[1]) |-> head_arrival[1] < head_arrival[0]);
 
   // The credit counters stay within the queue depth
   for (genvar s = 0; s < 8; s++) begin : g_credit_check
-    a_credit_range : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en)
+    a_credit_range : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n || scan_en || after_shift)
       credit_count[s] <= 4'd8);
   end
 
