@@ -13,14 +13,14 @@ cc_slice,power_mw,42.9232
 cc_slice,setup_slack_ns,0.012376
 cc_slice,synth_cells,37868
 cc_slice,timed_endpoints,31608
-cc_slice,wire_length_um,288665
+cc_slice,wire_length_um,295390
 cc_top,bench_ack_rate_mps,1846.1
 cc_top,bench_latency_cycles,22
 cc_top,bench_row3_rate_mps,468.7
 cc_top,cell_area_um2,8738.41
 cc_top,core_area_um2,272806
 cc_top,die_area_um2,275234
-cc_top,excepted_endpoints,1201
+cc_top,excepted_endpoints,1207
 cc_top,exceptions,13
 cc_top,hold_slack_ns,0.00788
 cc_top,max_delays_ns,33.2
