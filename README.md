@@ -7,13 +7,13 @@ level, `cc_top`, holding a spine and eight placed copies of one hardened
 slice, `cc_slice`, with six SRAMs a slice (48 in all). The behaviour follows
 RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
-The slice and the top of release run `top_route_16` are shown below with
-their placed cells coloured by unit (`make unit-pictures`). Tree, hold and
-repair cells are grey, and fill, taps and routing are left out.
+The slice and the top of run `top_route_17` are shown below with their
+placed cells coloured by unit (`make unit-pictures`). Tree, hold and repair
+cells are grey, and fill, taps and routing are left out.
 
-![Slice of run top_route_16, cells by unit](runs/top_route_16_slice_units.png)
+![Slice of run top_route_17, cells by unit](runs/top_route_17_slice_units.png)
 
-![Top of run top_route_16, cells by unit, slices as outlines](runs/cc_top/top_route_16_units.png)
+![Top of run top_route_17, cells by unit, slices as outlines](runs/cc_top/top_route_17_units.png)
 
 The specification, *Zippeite-TOE congestion-control subsystem*
 (`doc/spec.rst`), gives the behaviour, floorplan and budgets. The ports,
@@ -27,13 +27,16 @@ review* (`doc/design_review.rst`). The Python reference model is
 
 ## Targets and results
 
-Each figure comes from run `top_route_16`, `make signoff` from a clean
-checkout of 139b6f1 with `signoff run --release` at both levels (run record
-top_route_16): the release sign-off of each level (extracted parasitics,
-propagated clocks, every mode at SS, TT and FF), the target checks on
-sign-off's parasitics, the scan shift simulation and flat timing, and
-`make unit-cells` and `make hold-loads` on its databases. The CI trial is
-`.ci/run` on a clean clone of 139b6f1 with an empty HOME.
+Each figure comes from run `top_route_17` (run record top_route_17), `make
+signoff` with `signoff run --release` at both levels from a clean clone of
+83e2f0f, fast-forwarded to f7d3b34 before any step read the files that
+differ (benches, cases and documents): the release sign-off of each level
+(extracted parasitics, propagated clocks, every mode at SS, TT and FF), the
+target checks on sign-off's parasitics, the scan shift simulation and flat
+timing, and `make unit-cells` and `make hold-loads` on its databases. The
+slice's sign-off is the one rerun at f7d3b34. The CI trial is `.ci/run` on
+a clean clone of f15c61f with an empty HOME. The RTL of the current tree
+differs from that run's only in when the RTL assertions are enabled (Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,38 +48,38 @@ sign-off's parasitics, the scan shift simulation and flat timing, and
 | One row 3 slice alone (design review R2) | at least 468 M/s | 468.7 | top sign-off |
 | Mutants caught, slice (all / control) | 85% / 70% | 96.7% / 95% | slice sign-off |
 | Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | top sign-off |
-| Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.8% | slice sign-off |
-| Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.9% | top sign-off |
-| Slice cells | planned 26,000 | 37,868 synthesised, 47,316 routed | `make unit-cells` |
+| Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.3% | slice sign-off |
+| Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.6% | top sign-off |
+| Slice cells | planned 26,000 | 38,344 synthesised, 48,230 routed | `make unit-cells` |
 | Slice die | at most 25,711 um2 (frozen outline) | 25,710 um2, 144.94 x 177.39 um | slice sign-off |
-| Slice setup / hold, all modes and corners | not negative | +9.98 ps / +10.93 ps | slice sign-off |
+| Slice setup / hold, all modes and corners | not negative | +8.83 ps / +12.11 ps | slice sign-off |
 | Slice router markers | none | 0 | slice sign-off |
-| Slice IR drop, VDD / VSS | at most 1% each | 0.488% / 0.473% | slice sign-off |
-| Slice power, TT workload | recorded | 42.92 mW | slice sign-off |
-| Slice SLVT share | at most 32% | 0.55% | `make targets-signoff` |
-| Slice utilisation at the start | 53% | 51.51% | `make targets-signoff` |
-| Slice scan shift | every chain | 8 chains, 7,573 flops, SCAN PASS (Verilator and Icarus) | `make scan` |
-| Top cells, own logic | planned 17,000 | 36,134 synthesised, 53,362 routed | `make unit-cells` |
-| Top hold cells | well under 2,000 | 7,401 routed (6,872 before the ECO) | `make hold-loads` |
+| Slice IR drop, VDD / VSS | at most 1% each | 0.478% / 0.439% | slice sign-off |
+| Slice power, TT workload | recorded | 43.05 mW | slice sign-off |
+| Slice SLVT share | at most 32% | 0.79% | `make targets-signoff` |
+| Slice utilisation at the start | 53% | 51.80% | `make targets-signoff` |
+| Slice scan shift | every chain | 8 chains, 7,674 flops, SCAN PASS (Verilator and Icarus) | `make scan` |
+| Top cells, own logic | planned 17,000 | 36,248 synthesised, 53,364 routed | `make unit-cells` |
+| Top hold cells | well under 2,000 | 7,212 routed (6,379 before the ECO) | `make hold-loads` |
 | Top global routing overflow | none | 0 | flow report |
 | Top detailed routing | no marker | 0, and 0 after each ECO round, no DRT-1231 | flow logs |
-| Top setup before the ECO, SS | within about 20 ps | -32.6 ps (flow's figure) | flow, ECO round 1 |
+| Top setup before the ECO, SS | within about 20 ps | -65.6 ps (flow's figure) | flow, ECO round 1 |
 | Top setup, every mode and corner | not negative | 0.0 ps at func/SS (`u_slice0/scan_out[3]` to the lockup latch `scan_lockup_0_1`) | top sign-off |
-| Top hold, every mode and corner | not negative | +10.0 ps at FF, +11.2 ps at SS | top sign-off |
+| Top hold, every mode and corner | not negative | +9.7 ps at FF, +19.5 ps at SS | top sign-off |
 | Top slew | Liberty's 0.32 ns | pass | top sign-off |
-| Top port skew of `core_clk` | at most 53.3 ps | 25.6 ps SS, 19.7 ps TT, 19.1 ps FF | top sign-off |
-| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 249,926 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
-| Top IR drop, VDD / VSS | at most 2% each | 1.844% / 1.395% | top sign-off |
-| Top power, TT workload | recorded | 370.6 mW | top sign-off |
-| Clock spread at the eight slices | at most 30 ps | 16.3 ps SS, 26.1 ps FF, insertion 885.3 ps at SS | `make targets-signoff` |
-| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +7.26 ps at FF; every slice port met; top-port paths, reported apart: -41.41 ps at SS | `make flat-timing` |
-| Top SLVT share | at most 32% | 3.76% | `make targets-signoff` |
+| Top port skew of `core_clk` | at most 53.3 ps | 21.5 ps SS, 20.7 ps TT, 21.3 ps FF | top sign-off |
+| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 249,969 markers in 17 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
+| Top IR drop, VDD / VSS | at most 2% each | 1.850% / 1.450% | top sign-off |
+| Top power, TT workload | recorded | 372.1 mW | top sign-off |
+| Clock spread at the eight slices | at most 30 ps | 24.8 ps SS, 23.6 ps FF, insertion 897.6 ps at SS | `make targets-signoff` |
+| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +4.97 ps at FF; every slice port met; top-port paths, reported apart: -40.60 ps at SS | `make flat-timing` |
+| Top SLVT share | at most 32% | 4.55% | `make targets-signoff` |
 | Top row channels | at most 10 um | 4.05 um | `make targets-signoff` |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | `make targets-signoff` |
-| Top scan shift | every chain | 16 chains, 70,995 flops, SCAN PASS (Verilator) | `make scan` |
+| Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
-| Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 passed | top sign-off |
-| `make test` | passes | 7 passed, 0 failed, 19m54s | CI trial |
+| Top sign-off | SIGNOFF PASS | `--release` SIGNOFF FAIL, 28 passed, failed `gatesim` and `record` (Status) | top sign-off |
+| `make test` | passes | 7 passed, 0 failed, 29m21s | CI trial |
 
 ## Test command
 
@@ -111,8 +114,8 @@ targets-signoff`; alone, `make targets` estimates them from the placement),
 the scan shift simulation (`make scan`) and flat timing (`make
 flat-timing`). The slice's sign-off runs beside the top flow and the scan
 simulation beside the top's sign-off. It runs outside CI. In run
-`top_route_16` it took 237 minutes, of which the top's sign-off took 59
-at 8 jobs. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
+`top_route_17` it took 260 minutes (16:26 to 20:46), of which the top's
+sign-off took 66 at 8 jobs beside another run's slice flow. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
 bars (signoff refuses `--record` beside `--release`). `build/` is a
 working folder and is not committed. Each ECO round routes only the nets it changed, and a round
 that stops on DRT-1231 is routed again with the wires around the named pin
@@ -159,63 +162,64 @@ integration notes.
 
 ## Status
 
-The design is signed off at both levels by run `top_route_16`, `make
-signoff` from a clean checkout of 139b6f1 with `signoff run --release` at
-both levels (run record top_route_16): **SIGNOFF PASS cc_slice, 28 passed**
-and **SIGNOFF PASS cc_top, 30 passed**, with `make scan`, `make
-targets-signoff` and `make flat-timing` passing (`make signoff: every step
-passed`). Its top stages built the same databases as `top_route_15`'s
-through the second ECO round, and its slice the same databases as
-`top_route_15`'s, so two clean builds of the flow repeat. The route to it:
+The RTL of the current tree repairs four RFC rules, the shift-mode
+assertions and the counter-read valid flag (RTL freeze, below). Its last
+full build is run `top_route_17` (run record top_route_17), `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of 83e2f0f:
 
-- `top_route_13` and `eco3_margin_1` gave the first SIGNOFF PASS of the
-  top, on layouts that no single commit builds (records top_route_13 and
-  eco3_margin_1). 72ab499 gives the slice clock pins 10 ps more hold
-  margin in every hold repair, which brought flat FF hold into the slices
-  from -4.50 ps to +6.13 ps.
-- 2034018 moves the slice's flop mirroring to the start of the tree and
-  global-route stages, after which the slice repeats exactly (record
-  slice_mirror_1).
-- `top_route_15` (d2bbb9a) missed the top's sign-off by 0.73 ps of setup
-  on four input-pin registers of `u_ingress`. The paths behind those pins
-  carry hold buffers against a reference register whose clock path gets no
-  reconvergence credit, and the setup repair neither removes nor shrinks
-  them. 139b6f1 gives ECO round 3 a setup margin of 5 ps and takes one plain
-  hold buffer off each endpoint inside that margin whose hold has 15 ps to
-  spare, chosen on the extracted parasitics before the repairs (record
-  eco3_setup, trials on `top_route_15`'s round-2 database).
+- **SIGNOFF PASS cc_slice, 28 passed** (`--release`, rerun at f7d3b34,
+  because the first run beside the top flow read the pending list of
+  83e2f0f and failed on its row).
+- **SIGNOFF FAIL cc_top, 28 passed; failed: gatesim, record.** `gatesim`
+  failed the run `both_resets` on the final netlist: when shift mode ends,
+  the top's scan registers hold shifted data, and a slice assertion
+  (`cc_issue`, "descriptor arrived with the ingress queue full") fired in
+  the cycles before the reset reached the slice. 42351aa keeps every RTL
+  assertion off from shift mode until the module's next reset, and
+  sign-off's `gatesim` group then passed on the same netlist (24 of 24,
+  `signoff run --only gatesim` on a copy of the run). `record` failed on
+  1,207 excepted endpoints against 1,201 recorded, since renewed in
+  `runs/signoff.csv`.
+- `make scan`, `make targets-signoff` and `make flat-timing` passed.
+- The RTL of 42351aa differs from that run's only in the assertion window,
+  but it synthesises to a different netlist, so it needs a layout of its
+  own. Run `top_route_18`, `make signoff --release` from a clean clone of
+  42351aa, was started at 19:30 and had not finished when this was written.
+  Until it is signed off, `tb/pending` holds the top's `gatesim` row.
 
-The following stay open, and none holds the release back:
+The following stay open:
 
-- Hold cells (`make hold-loads`): 7,401 in the routed top of
-  `top_route_16` (6,872 of them before the ECO), against the goal of well
-  under 2,000: 2,657 feed input-pin registers, 1,509 scan inputs, 1,528
-  logic inputs and 924 the row station registers behind the slices. Round
-  3 took 225 of them off paths inside its setup margin. On the input pins the SDC's
-  input delays count from a reference register whose clock path gets no
-  reconvergence credit, so the 5% derate on both clock paths is made up
-  with delay on each pin (run record top_grt). The tree stage's RSZ-0032
-  lines count fewer cells than it adds (record top_route_13, section 6).
-- The routed top reads -32.6 ps of setup before the ECO (`top_route_15`,
-  `top_route_16`), beyond the goal of about 20 ps; the three ECO rounds
-  close it.
+- Hold cells (`make hold-loads`): 7,212 in the routed top of
+  `top_route_17` (6,379 of them before the ECO), against the goal of well
+  under 2,000: 2,773 feed input-pin registers, 1,491 scan inputs, 1,335
+  logic inputs and 861 the row station registers behind the slices. Round
+  3 took 32 of them off paths inside its setup margin. On the input pins
+  the SDC's input delays count from a reference register whose clock path
+  gets no reconvergence credit, so the 5% derate on both clock paths is
+  made up with delay on each pin (run record top_grt). The tree stage's
+  RSZ-0032 lines count fewer cells than it adds (record top_route_13,
+  section 6).
+- The routed top read -65.6 ps of setup before the ECO in `top_route_17`
+  (-32.6 ps in `top_route_16`), beyond the goal of about 20 ps. The three
+  ECO rounds closed it to 0.0 ps. The cause of the larger miss was not
+  traced.
 - Flat timing reports the paths between top ports and top registers apart
-  (setup -41.41 ps at SS in `top_route_16`), because it counts
-  their input delays from the mean clock arrival of every register, the
-  slices' included, where the top's sign-off counts them from the top's
-  own registers and passes them.
+  (setup -40.60 ps at SS in `top_route_17`), because it counts their input
+  delays from the mean clock arrival of every register, the slices'
+  included, where the top's sign-off counts them from the top's own
+  registers and passes them.
 - The ECO's route of changed nets alone stopped on DRT-1231 at kept egress
   flops in earlier runs (three times in `top_route_13`). No round stopped
-  so in `top_route_15` or `top_route_16`; the retry in a new session stays
-  in the flow.
+  so in `top_route_15`, `top_route_16` or `top_route_17`; the retry in a
+  new session stays in the flow.
 - `runs/signoff.csv` holds the figures that `top_route_13`'s top sign-off
-  and `top_route_8`'s slice sign-off recorded. The release runs' `record`
-  check found every main figure of `top_route_16` within 2% of them.
-  Signoff does not record in a release run, and no run of its own was made
-  to record them.
-- Run time: `make signoff` of `top_route_16` ran from 18:35 to 22:32 (237
-  minutes, in two invocations, section 1 of its record); the top's sign-off
-  took 59 minutes at 8 jobs, its `drc` check 57 of them.
+  and `top_route_8`'s slice sign-off recorded, with the slice's wire length
+  renewed from `top_route_18`'s slice and the top's exception figures from
+  `top_route_17` (`signoff run --record --only routing` and `--only
+  exceptions`). Signoff does not record in a release run.
+- Run time: `make signoff` of `top_route_17` took 260 minutes beside other
+  runs; the top's sign-off took 66 minutes at 8 jobs, its `drc` check 63 of
+  them.
 - The VDD bumps of the east edge column share feed points with their
   neighbours in `signoff/cc_top_power.toml` (112 distinct VDD pads against
   128 for VSS), written so by `flow/top/3_pdn.tcl`.
@@ -228,13 +232,13 @@ The following stay open, and none holds the release back:
   `tests/faults/scan_in_leak.patch`. The core chains' `scan_out` pins are
   gated by `scan_en`, and the top bench fails if one is not 0 in functional
   mode (planted fault `tests/faults/scan_out_nand.patch`).
-- Sizes are over plan: the slice synthesises to 37,868 cells (planned
-  26,000) and the top to 36,134 (planned 17,000), within the sign-off size
-  limits.
+- Sizes are over plan: the slice synthesises to 38,344 cells (planned
+  26,000) and the top to 36,248 (planned 17,000) in `top_route_17`, within
+  the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
-  ports. `make targets` reports it only (885.3 ps at SS in
-  `top_route_16`).
+  ports. `make targets` reports it only (897.6 ps at SS in
+  `top_route_17`).
 - Surviving mutants with an argument instead of a test are listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
 - The SRAMs are the kit's `fakeram` models with a typical timing view only
@@ -286,9 +290,9 @@ the top built on it is 358.56 x 767.61 um (the specification, section 9).
 
 Release 1.0 is commit 139b6f1. Run `top_route_16` built it from a clean
 checkout with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`, then
-`make views` (run record top_route_16). Later commits change records and
-documents and remove the last row of `signoff/pending`, which that run
-closed. Every figure below comes from that run.
+`make views` (run record top_route_16). The commits after it that touch
+the RTL are described in RTL freeze above. Every figure below comes from
+that run.
 
 | Item | Result |
 |---|---|
