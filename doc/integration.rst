@@ -20,13 +20,30 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The slice figures come from the release run ``top_route_17`` (``make
-signoff`` of f7d3b34 from a clean checkout), whose slice was signed off with
-SIGNOFF PASS under ``signoff run --release`` (28 checks passed). The top
-figures come from the release run ``top_route_16`` (139b6f1), whose top was
-signed off in the same way (30 checks passed). Each level is read with the
-parasitics that its flow extracted from its final database
-(``final.spef``).
+The figures come from the release run ``top_route_17``. Its ``make signoff``
+started from a clean clone of 83e2f0f, which was fast-forwarded to f7d3b34
+before any step read the changed files (tests, benches and documents only).
+Each level is read with the parasitics that its flow extracted from its final
+database (``final.spef``).
+
+The slice of ``top_route_17`` is signed off. Its release sign-off at f7d3b34
+(``signoff run --release``, rerun by hand) gave SIGNOFF PASS with 28 checks
+passed. The top of ``top_route_17`` is not signed off. Its release sign-off
+gave SIGNOFF FAIL with 28 checks passed and two failed, ``gatesim`` and
+``record``. The other steps of ``make signoff`` passed, including scan, the
+sign-off targets and flat timing.
+
+``gatesim`` failed the run ``both_resets`` on the final netlist. A slice RTL
+assertion fired in the cycles between shift mode and the reset, because the
+top's registers still held shifted data. Commit 42351aa keeps every RTL
+assertion off from shift mode until the next reset. ``signoff run --only
+gatesim`` on a copy of ``top_route_17`` with the RTL of 42351aa passed (24 of
+24 runs). ``record`` failed because the top had 1,207 excepted endpoints
+against the 1,201 recorded, and ``runs/signoff.csv`` has since been renewed.
+
+The RTL of the current tree (42351aa and later) differs from that of
+``top_route_17`` only in when the RTL assertions are enabled. Its own clean
+build is run ``top_route_18``, which has not finished.
 
 2 Pins and placement
 ====================
@@ -35,7 +52,7 @@ The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
 for its power grid, and has no supply pins of its own (section 7). All 704
 signal pins sit on the south edge in a window centred on the spine, on M5 and
 M7, 0.5 um deep. From west to east they follow the data flow, as the following
-table gives (run ``top_route_16``, ``make integration-figures``).
+table gives (run ``top_route_17``, ``make integration-figures``).
 
 =============================================== ====== ========== ========== ====== ============
 Pins, west to east                              Count  x from     x to       Layers Clock
@@ -61,7 +78,7 @@ and hold buffers behind them have room in the foot. The order is set in
 ``flow/top/2_floorplan.tcl``.
 
 The slices stand in four rows of mirrored pairs beside the 60 um spine. The
-following table gives their placement (run ``top_route_16``, ``make
+following table gives their placement (run ``top_route_17``, ``make
 integration-figures``). The west copies are R0 and the east copies are the
 same layout placed MY, so one pin order serves both (section 10.1).
 
@@ -106,28 +123,28 @@ sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
 to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
-final layout of run ``top_route_16`` on the parasitics that its report stage
+final layout of run ``top_route_17`` on the parasitics that its report stage
 extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
                                                   (ps)              (ps)     (ps)
 ====== ========== ================ ===== ======== ======== ======== ======== ========
-SS     core_clk   Flip-flops       9994  714.5    773.6    896.6    182.1    123.0
-SS     core_clk   Port registers   747   736.3    764.0    795.1    58.8     31.1
-SS     core_clk   Slice clock pins 8     506.7    516.3    522.3    15.5     9.5
-SS     fabric_clk Flip-flops       417   180.3    195.1    238.1    57.8     43.0
-SS     fabric_clk Port registers   262   180.3    194.9    238.1    57.8     43.2
-TT     core_clk   Flip-flops       9994  549.6    593.4    706.8    157.2    113.4
-TT     core_clk   Port registers   747   565.6    588.6    613.1    47.4     24.5
-TT     core_clk   Slice clock pins 8     392.5    400.7    410.8    18.4     10.2
-TT     fabric_clk Flip-flops       417   135.9    148.9    184.6    48.7     35.7
-TT     fabric_clk Port registers   262   135.9    148.5    184.6    48.7     36.2
-FF     core_clk   Flip-flops       9994  457.2    492.0    599.5    142.3    107.4
-FF     core_clk   Port registers   747   469.4    490.1    511.1    41.7     20.9
-FF     core_clk   Slice clock pins 8     324.0    335.8    348.3    24.3     12.5
-FF     fabric_clk Flip-flops       417   110.9    123.0    154.5    43.6     31.4
-FF     fabric_clk Port registers   262   110.9    122.5    154.5    43.6     31.9
+SS     core_clk   Flip-flops       9995  718.0    777.5    886.0    168.0    108.5
+SS     core_clk   Port registers   747   757.9    776.4    799.1    41.3     22.7
+SS     core_clk   Slice clock pins 8     517.3    531.2    538.5    21.2     13.9
+SS     fabric_clk Flip-flops       419   175.8    191.0    247.6    71.8     56.5
+SS     fabric_clk Port registers   263   175.8    191.4    247.6    71.8     56.1
+TT     core_clk   Flip-flops       9995  552.0    596.0    689.6    137.6    93.6
+TT     core_clk   Port registers   747   583.9    598.9    616.7    32.8     17.8
+TT     core_clk   Slice clock pins 8     399.3    411.6    420.6    21.3     12.3
+TT     fabric_clk Flip-flops       419   132.1    146.0    193.7    61.6     47.8
+TT     fabric_clk Port registers   263   132.1    146.1    193.7    61.6     47.6
+FF     core_clk   Flip-flops       9995  458.6    493.7    577.8    119.2    84.1
+FF     core_clk   Port registers   747   485.7    498.9    514.9    29.2     16.0
+FF     core_clk   Slice clock pins 8     332.3    344.1    354.0    21.8     11.8
+FF     fabric_clk Flip-flops       419   107.3    120.5    163.1    55.8     42.6
+FF     fabric_clk Port registers   263   107.3    120.5    163.1    55.8     42.6
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 
 The external delays of the block's ports count from the mean clock arrival at
@@ -140,7 +157,7 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_16`` meets at every corner on these parasitics, with 24.3 ps at FF
+``top_route_17`` meets at every corner on these parasitics, with 21.8 ps at FF
 the largest.
 
 4 Resets
@@ -231,7 +248,7 @@ gives the shares and the last sign-off results.
 ====== ====== ================================ ================ ================ ==============================
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
-Top    2%     bumps to the slices' M6 pins     1.844%           1.395%           ``top_route_16``, sign-off ``ir``
+Top    2%     bumps to the slices' M6 pins     1.850%           1.450%           ``top_route_17``, sign-off ``ir``
 Slice  1%     slice M6 pins to its cells       0.478%           0.439%           slice of ``top_route_17``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
@@ -277,37 +294,36 @@ share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
 ``fabric_clk`` flops only. Each slice has eight chains, 960 flops each and 954
 in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_17``).
 The following table gives each chain as traced on the netlist of run
-``top_route_16`` (``make integration-figures``), whose slice chains held 947
-flops each and 944 in chain 7.
+``top_route_17`` (``make integration-figures``).
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
 ===== ========== ====== ======= ============================
-0     core_clk   4455   2       u_slice0 chains 0 to 3
-1     core_clk   4452   4       u_slice0 chains 4 to 7
-2     core_clk   4455   5       u_slice1 chains 0 to 3
-3     core_clk   4452   5       u_slice1 chains 4 to 7
-4     core_clk   4455   1       u_slice2 chains 0 to 3
-5     core_clk   4452   2       u_slice2 chains 4 to 7
-6     core_clk   4455   7       u_slice3 chains 0 to 3
-7     core_clk   4452   7       u_slice3 chains 4 to 7
-8     core_clk   4455   7       u_slice4 chains 0 to 3
-9     core_clk   4452   7       u_slice4 chains 4 to 7
-10    core_clk   4455   5       u_slice5 chains 0 to 3
-11    core_clk   5399   5       u_slice5 chains 4 to 7,
+0     core_clk   4507   2       u_slice0 chains 0 to 3
+1     core_clk   4501   5       u_slice0 chains 4 to 7
+2     core_clk   4507   4       u_slice1 chains 0 to 3
+3     core_clk   4501   5       u_slice1 chains 4 to 7
+4     core_clk   4507   1       u_slice2 chains 0 to 3
+5     core_clk   4501   2       u_slice2 chains 4 to 7
+6     core_clk   4507   7       u_slice3 chains 0 to 3
+7     core_clk   4501   7       u_slice3 chains 4 to 7
+8     core_clk   4507   7       u_slice4 chains 0 to 3
+9     core_clk   4501   7       u_slice4 chains 4 to 7
+10    core_clk   4507   5       u_slice5 chains 0 to 3
+11    core_clk   5461   5       u_slice5 chains 4 to 7,
                                 u_slice6 chain 0
-12    core_clk   5402   1       u_slice6 chains 1 to 5
-13    core_clk   5399   1       u_slice6 chains 6 and 7,
+12    core_clk   5467   1       u_slice6 chains 1 to 5
+13    core_clk   5461   1       u_slice6 chains 6 and 7,
                                 u_slice7 chains 0 to 2
-14    core_clk   5388   1       u_slice7 chains 3 to 7
-15    fabric_clk 417    0       none
-Total            70995  60
+14    core_clk   5451   1       u_slice7 chains 3 to 7
+15    fabric_clk 419    0       none
+Total            71806  60
 ===== ========== ====== ======= ============================
 
-One load or unload of the longest chain takes 54.0 us at 100 MHz (derived).
+One load or unload of the longest chain takes 54.7 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of run ``top_route_16`` (SCAN PASS, 70,995 flops,
-10,804 shift cycles).
+passed on all 16 chains of run ``top_route_17`` (SCAN PASS, 71,806 flops,
+10,934 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
 latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_<chain>_<n>``), which is
@@ -345,8 +361,8 @@ cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
 No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
 of extraction rules, so the three SPEF files of a level are the same file.
 ``build/views/MANIFEST`` gives each view's size and sha256. The views now in
-``build/views/`` were built from the databases of run ``top_route_16`` (19
-files, 771,917,974 bytes), and ``make views-check`` passed on them.
+``build/views/`` were built from the databases of run ``top_route_17`` (19
+files, 777,190,594 bytes), and ``make views-check`` passed on them.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
@@ -403,7 +419,7 @@ The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
 adds to the pin arrival when it balances the slices. The measured figures
 are those of the slice of run ``top_route_17`` (``make integration-figures``),
-and the view columns those of the Liberty views that its top flow wrote.
+and the view columns those of its Liberty views (``make views``).
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
@@ -486,19 +502,34 @@ scan data out out    ``scan_out``                        503.7      4970.4
 
 The budgets bind only the slice's own implementation. At the top every slice
 port path is timed whole, through the Liberty view. Flat timing of run
-``top_route_16`` (``make flat-timing``) met every slice port in setup and
-hold, in both modes at SS and FF, with FF hold +7.26 ps the worst. Flat
-hold inside a slice reads 4 to 6 ps worse than the slice alone, which the
-top's 10 ps of extra hold margin at the slice pins covers. The rebudget
-stands.
+``top_route_17`` (``make flat-timing``) met every slice port in setup and
+hold, in both modes at SS and FF, as the following table gives.
+
+====== ====== ============== ==============
+Mode   Corner Setup WNS (ps) Hold WNS (ps)
+====== ====== ============== ==============
+func   SS     0.00           +19.48
+func   FF     +138.53        +4.97
+shift  SS     +4,100.92      +19.48
+shift  FF     +4,323.58      +4.97
+====== ====== ============== ==============
+
+The worst flat hold, +4.97 ps at FF on a port register of ``u_slice6``, is
+7.1 ps below the slice's own worst FF hold in the same run (+12.1 ps). The
+top's 10 ps of extra hold margin at the slice pins covers that difference, and
+the rebudget stands. The same sessions also report the top-only port paths,
+with a worst setup of -40.60 ps at ``u_ingress/pin_desc[261]`` at SS. These
+paths are judged by the top's own sign-off, which met setup with 0.0 ps at
+SS.
 
 11 Open items
 =============
 
+- The top of ``top_route_17`` is not signed off (section 1).
 - The top reads hold at the slice ports on the slice's Liberty view up to
   12.5 ps better than flat timing does (run record top_route_13, section 4).
   The top's hold repairs give the slice clock pins 10 ps more hold margin
-  for that reason (72ab499), and flat timing of ``top_route_16`` met every
+  for that reason (72ab499), and flat timing of ``top_route_17`` met every
   slice port.
 - Chip integration that times a slice port path on the slice's Liberty
   view should keep 12.5 ps more hold margin at the slice pins than the view
@@ -508,9 +539,9 @@ stands.
   that the SDC picks nearest the mean clock arrival of the final layout
   (run record top_route_10, sections 4 and 5). Chip integration that moves
   the top's clock arrival should time these pins again.
-- The slice clock pins of ``top_route_16`` spread 16.3 ps at SS and 26.1 ps
+- The slice clock pins of ``top_route_17`` spread 24.8 ps at SS and 23.6 ps
   at FF on sign-off's parasitics (``make targets-signoff``), within the 30
-  ps of the specification, section 10.1, and 15.5 ps at SS on the
+  ps of the specification, section 10.1, and 21.2 ps at SS on the
   parasitics of its report stage (section 3.1).
 - No LEF or Liberty view of ``cc_top`` is written.
 - The VDD bumps of the east edge column share pads with their neighbours in

@@ -42,8 +42,8 @@ Same-connection re-read        12 cycles            limit 16
 Ingress pin to egress pin      22 cycles            worst row, limit 27
 Slice die                      144.94 x 177.39 um   run top_route_17, section 9.1
 Slice standard cells           48,230               routed, run top_route_17, section 9.1
-Top die                        358.56 x 767.61 um   run top_route_16, section 9.4
-Top standard cells             53,362               routed, run top_route_16, section 9.4
+Top die                        358.56 x 767.61 um   run top_route_17, section 9.4
+Top standard cells             53,364               routed, run top_route_17, section 9.4
 ============================== ==================== =======================================
 
 2 Formats
@@ -813,12 +813,12 @@ start there. The row stations stand in the spine beside their rows. The top
 routes signals on M1 to M7 and carries its power grid on M8 and M9.
 
 The built top die is 358.56 x 767.61 um and its core 356.40 x 765.45 um, 1.08
-um inside the die (run ``top_route_16``, ``make unit-cells``). The slice rows
+um inside the die (run ``top_route_17``, ``make unit-cells``). The slice rows
 start on a 1.728 um grid, a common multiple of the M4 and M6 track pitches,
 so the pins of both slice orientations land on the top's tracks. The
 following table derives the outline from the frozen slice
 outline (section 9.1) and the floorplan settings of the top, and every size
-in it matches the database of run ``top_route_16``.
+in it matches the database of run ``top_route_17``.
 
 ========================== ========== ===================================================
 Dimension                  Size (um)  Basis
@@ -861,7 +861,7 @@ every third of those slots, so that the input and hold buffers behind them
 have room in the foot.
 
 Standard cells stand only in the foot and the spine. The following table
-gives the area of the built top (run ``top_route_16``, ``make unit-cells``),
+gives the area of the built top (run ``top_route_17``, ``make unit-cells``),
 placed (``5_detail.odb``) and routed after the third ECO round
 (``final.odb``). The utilisation counts standard cells, taps, row ends and
 the slices over the core, and the density counts standard cells, taps and row
@@ -873,51 +873,52 @@ Item                                Placed       Routed       Basis
 Core area (um2)                     272,806.4    272,806.4    356.40 x 765.45 um
 Slices (um2)                        205,681.6    205,681.6    8 x 144.936 x 177.39 um
 Free area (um2)                     57,899.2     57,899.2     foot 14,395.7, spine 43,503.5
-Standard cells                      44,980       53,362
-Standard-cell area (um2)            7,756.3      8,724.8
+Standard cells                      44,896       53,364
+Standard-cell area (um2)            7,751.3      8,729.9
 Taps and row ends                   9,413        9,413
 Tap and row-end area (um2)          274.5        274.5
 Utilisation                         78.3%        78.7%        derived
-Density in the foot and spine       13.9%        15.5%        derived
+Density in the foot and spine       13.9%        15.6%        derived
 =================================== ============ ============ ==================================
 
 The following table gives the cells of each unit of the top, synthesised
 (``1_synth.v``), placed (``5_detail.odb``) and routed (``final.odb``), from
-run ``top_route_16`` (``make unit-cells``). The row ``cc_top module`` counts
+run ``top_route_17`` (``make unit-cells``). The row ``cc_top module`` counts
 the cells of the top module outside its units. Synthesis leaves 324 buffers
 and the 15 scan-out gates there, and the placement stage removes the
 buffers. The slices are counted as macros. They are the views of run
-``top_route_16``. The routed top adds the clock tree and more hold cells,
-and its free rows are filled with decap and filler cells.
+``top_route_17``, whose cells are given in section 9.1. The routed top adds
+the clock tree and more hold cells, and its free rows are filled with decap
+and filler cells.
 
 ================== ============ ============ ============ ============ ============ ============
 Unit               Synth. cells Synth. (um2) Placed cells Placed (um2) Routed cells Routed (um2)
 ================== ============ ============ ============ ============ ============ ============
-u_ingress                 3,744        633.3        3,549        622.1        3,549        622.5
+u_ingress                 3,744        633.3        3,549        622.6        3,549        623.4
 u_timestamp                  64         13.1           64         13.1           64         13.1
 u_core_reset_sync             6          1.0            6          1.0            6          1.0
-u_spine_north               970        198.0          970        212.5          970        212.3
-u_spine_south               808        164.9          808        167.5          808        167.6
-g_row[0].u_station        2,157        349.2        2,015        338.9        2,015        338.9
-g_row[1].u_station        2,194        356.4        2,017        343.7        2,017        343.8
-g_row[2].u_station        2,121        341.9        2,017        334.4        2,017        334.4
-g_row[3].u_station        2,103        340.6        2,015        345.0        2,015        345.6
-u_egress                 14,210      2,542.5       13,064      2,464.7       13,064      2,466.0
-u_counters                4,922        681.5        4,624        660.3        4,624        660.3
-u_ahb_regs                2,495        374.4        2,355        369.2        2,355        369.5
+u_spine_north               970        198.0          970        213.0          970        212.8
+u_spine_south               808        164.9          808        167.3          808        167.3
+g_row[0].u_station        2,157        349.2        2,015        338.9        2,015        339.0
+g_row[1].u_station        2,194        356.4        2,017        343.8        2,017        343.8
+g_row[2].u_station        2,121        341.9        2,017        334.4        2,017        334.5
+g_row[3].u_station        2,103        340.6        2,015        344.8        2,015        345.5
+u_egress                 14,210      2,542.5       13,064      2,465.6       13,064      2,465.9
+u_counters                4,946        684.4        4,635        662.4        4,635        662.5
+u_ahb_regs                2,585        384.5        2,437        378.9        2,437        379.2
 cc_top module               339         24.9           15          1.3           15          1.3
-Clock tree                                                                    2,061        382.9
-Hold cells                                          1,184        110.6        7,401        677.7
-Port buffers                                          669         49.8          669         49.8
-Repair buffers                                      9,525      1,708.2        9,629      1,724.0
+Clock tree                                                                    2,285        412.2
+Hold cells                                          1,125        104.6        7,212        653.9
+Port buffers                                          669         49.8          669         49.9
+Repair buffers                                      9,410      1,695.8        9,506      1,710.5
 Scan stitching                                         62         13.3           62         13.3
-Tie cells                     1          0.0           21          0.9           21          0.9
-Logic cells              36,134      6,021.7       44,980      7,756.3       53,362      8,724.8
+Tie cells                     1          0.0           18          0.8           18          0.8
+Logic cells              36,248      6,034.8       44,896      7,751.3       53,364      8,729.9
 Taps                                                3,727        108.7        3,727        108.7
 Row ends                                            5,686        165.8        5,686        165.8
-Decap                                                                       162,791     46,272.9
-Fill                                                                         34,175        705.5
-Physical cells                                      9,413        274.5      206,379     47,252.9
+Decap                                                                       162,486     46,264.6
+Fill                                                                         34,352        708.7
+Physical cells                                      9,413        274.5      206,251     47,247.8
 cc_slice                      8    205,681.6            8    205,681.6            8    205,681.6
 Macros                        8    205,681.6            8    205,681.6            8    205,681.6
 ================== ============ ============ ============ ============ ============ ============
@@ -1036,23 +1037,21 @@ the branches. The latch behind a slice chain is placed beside the slice and
 clocked from the net of the slice's clock pin.
 
 The following table gives the chains of the built design as traced and
-shifted by ``make scan``, on the slice of run ``top_route_17`` and on the top
-of run ``top_route_16``. The top's figures include the flops of its eight
-slices, which in that run held 7,573 flops each. The longest chain is
-derived from the shift cycles, which the check sets to twice the longest
-chain.
+shifted by ``make scan`` in run ``top_route_17``. The top's figures include
+the flops of its eight slices. The longest chain is derived from the shift
+cycles, which the check sets to twice the longest chain.
 
 ========= ======= ======== ============= ===================== ============
 Level     Chains  Flops    Shift cycles  Longest chain (flops) Result
 ========= ======= ======== ============= ===================== ============
 cc_slice  8       7,674    1,920         960                   SCAN PASS
-cc_top    16      70,995   10,804        5,402                 SCAN PASS
+cc_top    16      71,806   10,934        5,467                 SCAN PASS
 ========= ======= ======== ============= ===================== ============
 
-Slice chains 0 to 6 hold 960 flops each and chain 7 holds 954. The top of
-run ``top_route_16`` holds 10,411 flops outside its slices (derived), and its
-chains also pass through 60 lockup latches. At 100 MHz one load or unload of
-its longest chain takes 54.0 us (derived).
+Slice chains 0 to 6 hold 960 flops each and chain 7 holds 954. The top holds
+10,414 flops outside its slices (derived), and its chains also pass through
+60 lockup latches. At 100 MHz one load or unload of its longest chain
+takes 54.7 us (derived).
 
 10.4 Modes and case analysis
 ----------------------------
