@@ -33,6 +33,7 @@ slice_route_4    GDS, sign-off     +13.8     0          +12.9 (all)   0        0
 slice_route_5    GDS, sign-off     +12.4     0          +12.0 (all)   0        0     6,822      0.558   c6a38d1
 slice_mirror_1   GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     2034018
 top_route_16     GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     139b6f1
+top_route_17     GDS, sign-off     +8.8      0          +12.1 (all)   0        0     6,928      n/a     83e2f0f
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
@@ -90,6 +91,7 @@ top_route_15   cc_top       ECO, GDS          -0.7      -1.4        +10.0     0 
 eco3_setup_1   cc_top       ECO round 3 trial -0.9      -0.9        +10.0     n/a        0      8,748      ccb0a43
 eco3_setup_4   cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/a        0      8,725      139b6f1
 top_route_16   cc_top       GDS, sign-off     0.0       0.0         +10.0     0          0      8,725      139b6f1
+top_route_17   cc_top       GDS, sign-off     0.0       0.0         +9.7      0          0      8,730      83e2f0f
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -184,4 +186,8 @@ is ``make signoff`` from a clean checkout of 139b6f1 with ``signoff run
 --release`` at both levels; its row gives sign-off's figures (hold at FF):
 SIGNOFF PASS at both levels and every other step passed (record
 ``cc_top/top_route_16.rst``).
+Run ``top_route_17`` is ``make signoff`` of the repaired RTL from a clean
+checkout of 83e2f0f; its rows give sign-off's figures (hold at FF). The
+slice passed; the top failed ``gatesim`` on the final netlist and
+``record`` (record ``cc_top/top_route_17.rst``).
 

@@ -154,7 +154,32 @@ Cell area, wire               8,729.9 um2, 940,955 um
 5 Scan, targets and flat timing
 ===============================
 
-SCAN_TARGETS_FLAT
+``make scan`` beside the top's sign-off: SCAN PASS on both levels, 8 chains
+and 7,674 flops in the slice (Verilator and Icarus, 1,920 shift cycles)
+and 16 chains and 71,806 flops in the top (Verilator, 10,934 shift
+cycles). ``make targets-signoff`` passed every target: slice clock spread
+24.8 ps at SS and 23.6 ps at FF with insertion 897.6 ps at SS, SLVT 0.79%
+(slice) and 4.55% (top), slice utilisation at the start 51.80%, row
+channels 4.05 um, pin window 115.8 um, every pin and macro in place.
+``make flat-timing`` met every session (slice ports judged, top-port paths
+reported apart):
+
+=========== ============ ============ ===============================================
+Session     Setup (ps)   Hold (ps)    Top-port paths, reported apart
+=========== ============ ============ ===============================================
+func SS     0.00         +19.48       setup -40.60 ps at ``u_ingress/pin_desc[261]``
+func FF     +138.53      +4.97        setup +122.73 ps
+shift SS    +4,100.92    +19.48
+shift FF    +4,323.58    +4.97
+=========== ============ ============ ===============================================
+
+``make signoff`` then printed ``make signoff: failed: signoff-top
+signoff-slice``: the top for ``gatesim`` and ``record`` (section 4), the
+slice for the first sign-off beside the flow (section 1).
+
+``record`` was renewed afterwards: ``signoff run signoff/cc_top.toml
+--record --only exceptions`` on this run wrote 1,207 excepted endpoints,
+and the slice's wire length came from the slice of ``top_route_18``.
 
 6 Not checked
 =============
@@ -166,4 +191,14 @@ with its reason; no simulation shows the metastable case.
 7 Views
 =======
 
-VIEWS
+``make views`` (20:47 to 21:08) wrote 19 views, 777,190,594 bytes
+(``build/views/MANIFEST``). ``make views-check`` passed (``views-check:
+every view is listed, matches its checksum and loads``), and ``make
+views-check-bad`` failed the copy without ``cc_top_ss.spef`` as it must::
+
+    FAIL cc_top/cc_top_ss.spef missing
+    FAIL timing cc_top: session ended with status 1, see /tmp/views/bad/logs/check_cc_top.log
+    views-check failed the bad copy as expected
+
+These views are of the layout of 83e2f0f's RTL, whose top sign-off failed
+(section 4). The views of 42351aa come from run ``top_route_18``.

@@ -156,9 +156,9 @@ compares the views with the manifest, checks the top GDS, and loads each
 level's netlist, Liberty, SPEF and SDC in OpenSTA at SS, failing on any
 error, unlinked cell or loaded net without parasitics. `make
 views-check-bad` shows it failing on a missing SPEF. Built from the
-databases of release run `top_route_16`, the views came to 19 files and
-771,917,974 bytes, and the check passed. How chip integration uses them is in the
-integration notes.
+databases of run `top_route_17`, the views came to 19 files and
+777,190,594 bytes, and the check passed. How chip integration uses them is
+in the integration notes.
 
 ## Status
 
