@@ -20,7 +20,7 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The figures come from the release run ``top_route_17``. Its ``make signoff``
+The figures come from run ``top_route_17``. Its ``make signoff``
 started from a clean clone of 83e2f0f, which was fast-forwarded to f7d3b34
 before any step read the changed files (tests, benches and documents only).
 Each level is read with the parasitics that its flow extracted from its final
