@@ -35,6 +35,16 @@ set displacement {150 150}
 # The slice scan_in pins have no slew limit in the slice's view, so a scan
 # port that drives a north slice straight up the spine is buffered only by
 # the wire length limit.
+#
+# A fan-out limit makes repair_design split wide nets into a tree. Without
+# one, its slew repair walked each row station's stream select (160 mux
+# selects per slice) as a chain of up to 18 buffers, about 300 ps, and the
+# path from the ingress through that chain was the worst of every run
+# (run top_route_18: -39.8 ps after setup repair at placement, -25.2 ps
+# final). With a limit of 48 the chain is 4 buffers and the same placement
+# met +39.6 ps after setup repair. The limit is set for this session only;
+# the SDC has none.
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $displacement
 report_stage repair_design

@@ -81,6 +81,9 @@ set max_wire_length      200
 # estimates, and one slice output into the row 3 station reached 0.361 ns
 # against 0.32 ns at sign-off (run top_route_6).
 set slew_margin          20
+# Fan-out limit of repair_design at placement (stage 5), so that wide nets
+# are split into trees rather than chains (run top_route_18).
+set repair_max_fanout    48
 set cap_margin           20
 # Setup repair before routing aims above zero, since the tree, global routing
 # and detailed routing each took slack away (run top_route_6: -1 ps at
