@@ -34,6 +34,7 @@ slice_route_5    GDS, sign-off     +12.4     0          +12.0 (all)   0        0
 slice_mirror_1   GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     2034018
 top_route_16     GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     139b6f1
 top_route_17     GDS, sign-off     +8.8      0          +12.1 (all)   0        0     6,928      n/a     83e2f0f
+top_route_18     GDS, sign-off     +13.5     0          +8.2 (all)    0        0     6,936      0.563   42351aa
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
@@ -92,6 +93,7 @@ eco3_setup_1   cc_top       ECO round 3 trial -0.9      -0.9        +10.0     n/
 eco3_setup_4   cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/a        0      8,725      139b6f1
 top_route_16   cc_top       GDS, sign-off     0.0       0.0         +10.0     0          0      8,725      139b6f1
 top_route_17   cc_top       GDS, sign-off     0.0       0.0         +9.7      0          0      8,730      83e2f0f
+top_route_18   cc_top       GDS; stopped      -25.2     -197        +9.7      0          0      8,717      42351aa
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -190,4 +192,9 @@ Run ``top_route_17`` is ``make signoff`` of the repaired RTL from a clean
 checkout of 83e2f0f; its rows give sign-off's figures (hold at FF). The
 slice passed; the top failed ``gatesim`` on the final netlist and
 ``record`` (record ``cc_top/top_route_17.rst``).
+Run ``top_route_18`` is ``make signoff`` from a clean checkout of 42351aa;
+its slice row gives the flow's report (the slice's sign-off failed
+``record`` alone), and its top row the final report (hold at FF). The top
+missed setup by 25.2 ps on the chained stream select of a row station and
+was not signed off (record ``cc_top/top_route_18.rst``).
 

@@ -183,9 +183,12 @@ SIGNOFF_FLAGS=--release` from a clean clone of 83e2f0f:
 - `make scan`, `make targets-signoff` and `make flat-timing` passed.
 - The RTL of 42351aa differs from that run's only in the assertion window,
   but it synthesises to a different netlist, so it needs a layout of its
-  own. Run `top_route_18`, `make signoff --release` from a clean clone of
-  42351aa, was started at 19:30 and had not finished when this was written.
-  Until it is signed off, `tb/pending` holds the top's `gatesim` row.
+  own. Its clean build, run `top_route_18`, ended with -25.2 ps of setup in
+  the top's final report, on a row station's stream select that stage 5
+  had buffered as a chain of 18 buffers (run record top_route_18). c5b78d1
+  sets a fan-out limit in stage 5, and run `top_route_19` lays the top out
+  again from there; it had not finished when this was written. `tb/pending`
+  is empty, since `gatesim` passes on 42351aa.
 
 The following stay open:
 
