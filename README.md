@@ -7,13 +7,13 @@ level, `cc_top`, holding a spine and eight placed copies of one hardened
 slice, `cc_slice`, with six SRAMs a slice (48 in all). The behaviour follows
 RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
-The slice and the top of run `top_route_17` are shown below with their
+The slice and the top of run `top_route_19` are shown below with their
 placed cells coloured by unit (`make unit-pictures`). Tree, hold and repair
 cells are grey, and fill, taps and routing are left out.
 
-![Slice of run top_route_17, cells by unit](runs/top_route_17_slice_units.png)
+![Slice of run top_route_19, cells by unit](runs/top_route_19_slice_units.png)
 
-![Top of run top_route_17, cells by unit, slices as outlines](runs/cc_top/top_route_17_units.png)
+![Top of run top_route_19, cells by unit, slices as outlines](runs/cc_top/top_route_19_units.png)
 
 The specification, *Zippeite-TOE congestion-control subsystem*
 (`doc/spec.rst`), gives the behaviour, floorplan and budgets. The ports,
