@@ -20,16 +20,17 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The figures come from run ``top_route_17``. Its ``make signoff``
-started from a clean clone of 83e2f0f, which was fast-forwarded to f7d3b34
-before any step read the changed files (tests, benches and documents only).
-Each level is read with the parasitics that its flow extracted from its final
-database (``final.spef``).
+The figures come from run ``top_route_19``, a ``make signoff`` with
+``--release`` in a clean clone of 35d63a8. Its slice was built in run
+``top_route_18`` from a clean clone of 42351aa. The slice's flow inputs are
+the same at both commits, so no slice stage ran again, and the top was built
+again from synthesis. Each level is read with the parasitics that its flow
+extracted from its final database (``final.spef``).
 
-The slice of ``top_route_17`` is signed off. Its release sign-off at f7d3b34
-(``signoff run --release``, rerun by hand) gave SIGNOFF PASS with 28 checks
-passed. The top of ``top_route_17`` is not signed off. Its release sign-off
-gave SIGNOFF FAIL with 28 checks passed and two failed, ``gatesim`` and
+The slice of ``top_route_19`` is signed off. Its release sign-off
+(``signoff run --release``) gave SIGNOFF PASS with 28 checks passed, setup
++13.49 ps and hold +8.19 ps. The top of ``top_route_17`` is not signed off.
+Its release sign-off gave SIGNOFF FAIL with 28 checks passed and two failed, ``gatesim`` and
 ``record``. The other steps of ``make signoff`` passed, including scan, the
 sign-off targets and flat timing.
 
@@ -52,7 +53,7 @@ The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
 for its power grid, and has no supply pins of its own (section 7). All 704
 signal pins sit on the south edge in a window centred on the spine, on M5 and
 M7, 0.5 um deep. From west to east they follow the data flow, as the following
-table gives (run ``top_route_17``, ``make integration-figures``).
+table gives (run ``top_route_19``, ``make integration-figures``).
 
 =============================================== ====== ========== ========== ====== ============
 Pins, west to east                              Count  x from     x to       Layers Clock
@@ -78,7 +79,7 @@ and hold buffers behind them have room in the foot. The order is set in
 ``flow/top/2_floorplan.tcl``.
 
 The slices stand in four rows of mirrored pairs beside the 60 um spine. The
-following table gives their placement (run ``top_route_17``, ``make
+following table gives their placement (run ``top_route_19``, ``make
 integration-figures``). The west copies are R0 and the east copies are the
 same layout placed MY, so one pin order serves both (section 10.1).
 
@@ -123,28 +124,28 @@ sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
 to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
-final layout of run ``top_route_17`` on the parasitics that its report stage
+final layout of run ``top_route_19`` on the parasitics that its report stage
 extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
                                                   (ps)              (ps)     (ps)
 ====== ========== ================ ===== ======== ======== ======== ======== ========
-SS     core_clk   Flip-flops       9995  718.0    777.5    886.0    168.0    108.5
-SS     core_clk   Port registers   747   757.9    776.4    799.1    41.3     22.7
-SS     core_clk   Slice clock pins 8     517.3    531.2    538.5    21.2     13.9
-SS     fabric_clk Flip-flops       419   175.8    191.0    247.6    71.8     56.5
-SS     fabric_clk Port registers   263   175.8    191.4    247.6    71.8     56.1
-TT     core_clk   Flip-flops       9995  552.0    596.0    689.6    137.6    93.6
-TT     core_clk   Port registers   747   583.9    598.9    616.7    32.8     17.8
-TT     core_clk   Slice clock pins 8     399.3    411.6    420.6    21.3     12.3
-TT     fabric_clk Flip-flops       419   132.1    146.0    193.7    61.6     47.8
-TT     fabric_clk Port registers   263   132.1    146.1    193.7    61.6     47.6
-FF     core_clk   Flip-flops       9995  458.6    493.7    577.8    119.2    84.1
-FF     core_clk   Port registers   747   485.7    498.9    514.9    29.2     16.0
-FF     core_clk   Slice clock pins 8     332.3    344.1    354.0    21.8     11.8
-FF     fabric_clk Flip-flops       419   107.3    120.5    163.1    55.8     42.6
-FF     fabric_clk Port registers   263   107.3    120.5    163.1    55.8     42.6
+SS     core_clk   Flip-flops       9995  737.4    792.8    957.6    220.2    164.8
+SS     core_clk   Port registers   747   763.7    784.3    820.4    56.7     36.1
+SS     core_clk   Slice clock pins 8     517.3    528.4    539.1    21.8     11.1
+SS     fabric_clk Flip-flops       419   189.2    197.6    246.6    57.3     49.0
+SS     fabric_clk Port registers   262   189.2    197.4    246.6    57.3     49.2
+TT     core_clk   Flip-flops       9995  566.3    607.3    748.9    182.6    141.5
+TT     core_clk   Port registers   747   585.8    603.7    633.5    47.6     29.8
+TT     core_clk   Slice clock pins 8     398.9    409.7    421.8    22.9     12.1
+TT     fabric_clk Flip-flops       419   143.1    151.3    193.0    49.8     41.7
+TT     fabric_clk Port registers   262   143.1    150.9    193.0    49.8     42.0
+FF     core_clk   Flip-flops       9995  470.2    502.9    631.1    160.8    128.1
+FF     core_clk   Port registers   747   485.3    502.2    528.6    43.2     26.4
+FF     core_clk   Slice clock pins 8     331.8    342.9    356.4    24.7     13.6
+FF     fabric_clk Flip-flops       419   116.9    124.9    162.3    45.4     37.4
+FF     fabric_clk Port registers   262   116.9    124.5    162.3    45.4     37.8
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 
 The external delays of the block's ports count from the mean clock arrival at
@@ -157,7 +158,7 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_17`` meets at every corner on these parasitics, with 21.8 ps at FF
+``top_route_19`` meets at every corner on these parasitics, with 24.7 ps at FF
 the largest.
 
 4 Resets
@@ -249,7 +250,7 @@ gives the shares and the last sign-off results.
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
 Top    2%     bumps to the slices' M6 pins     1.850%           1.450%           ``top_route_17``, sign-off ``ir``
-Slice  1%     slice M6 pins to its cells       0.478%           0.439%           slice of ``top_route_17``,
+Slice  1%     slice M6 pins to its cells       0.755%           0.529%           slice of ``top_route_19``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
@@ -292,9 +293,9 @@ The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 10 each hold four slice chains and chains 11 to 14 five, each followed by a
 share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
 ``fabric_clk`` flops only. Each slice has eight chains, 960 flops each and 954
-in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_17``).
+in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_19``).
 The following table gives each chain as traced on the netlist of run
-``top_route_17`` (``make integration-figures``).
+``top_route_19`` (``make integration-figures``).
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
@@ -307,9 +308,9 @@ Chain Clock      Flops  Latches Slice chains
 5     core_clk   4501   2       u_slice2 chains 4 to 7
 6     core_clk   4507   7       u_slice3 chains 0 to 3
 7     core_clk   4501   7       u_slice3 chains 4 to 7
-8     core_clk   4507   7       u_slice4 chains 0 to 3
+8     core_clk   4507   6       u_slice4 chains 0 to 3
 9     core_clk   4501   7       u_slice4 chains 4 to 7
-10    core_clk   4507   5       u_slice5 chains 0 to 3
+10    core_clk   4507   6       u_slice5 chains 0 to 3
 11    core_clk   5461   5       u_slice5 chains 4 to 7,
                                 u_slice6 chain 0
 12    core_clk   5467   1       u_slice6 chains 1 to 5
@@ -322,7 +323,7 @@ Total            71806  60
 
 One load or unload of the longest chain takes 54.7 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of run ``top_route_17`` (SCAN PASS, 71,806 flops,
+passed on all 16 chains of run ``top_route_19`` (SCAN PASS, 71,806 flops,
 10,934 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
@@ -381,7 +382,7 @@ The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
 signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
 west copies face the spine. The east copies are placed MY, which puts the same
 pins on their west edge at the same heights. The following table gives the
-pin order from south to north (slice of run ``top_route_17``, ``make
+pin order from south to north (slice of run ``top_route_19``, ``make
 integration-figures``).
 
 =========================================== ====== ========== ========== ======
@@ -406,7 +407,7 @@ Pins, south to north                        Count  y from     y to       Layers
 
 The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
 ``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
-(slice of run ``top_route_17``, ``make integration-figures``).
+(slice of run ``top_route_19``, ``make integration-figures``).
 
 10.3 Clock insertion
 --------------------

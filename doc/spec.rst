@@ -40,10 +40,10 @@ Slice rate                     468.75 M/s           one descriptor every two cyc
 Slice port to port             16 cycles            without contention, see section 4.6
 Same-connection re-read        12 cycles            limit 16
 Ingress pin to egress pin      22 cycles            worst row, limit 27
-Slice die                      144.94 x 177.39 um   run top_route_17, section 9.1
-Slice standard cells           48,230               routed, run top_route_17, section 9.1
-Top die                        358.56 x 767.61 um   run top_route_17, section 9.4
-Top standard cells             53,364               routed, run top_route_17, section 9.4
+Slice die                      144.94 x 177.39 um   run top_route_19, section 9.1
+Slice standard cells           48,311               routed, run top_route_19, section 9.1
+Top die                        358.56 x 767.61 um   run top_route_19, section 9.4
+Top standard cells             53,601               routed, run top_route_19, section 9.4
 ============================== ==================== =======================================
 
 2 Formats
@@ -629,7 +629,7 @@ partner is the same layout placed with an MY mirror, so one pin order serves
 both orientations. The slice routes signals on M1 to M6 and takes its supply
 from M6 pins.
 
-The built slice die is 144.94 x 177.39 um (run ``top_route_17``). Its core
+The built slice die is 144.94 x 177.39 um (run ``top_route_19``). Its core
 is 142.776 x 175.23 um and sits 1.08 um (four rows, 20 sites) inside the die
 on every side. ``make unit-cells`` gives the outline, cell and area figures
 of this section from the database of that run, and the macro positions are
@@ -661,11 +661,11 @@ as the synthesised cell and macro area divided by 51% of the core height (the
 starting utilisation of 53% less a tap share of 2%), rounded up to the
 0.054 um site grid. The outline was fixed at RTL freeze by that calculation,
 and the core width stays at 142.776 um. On the synthesis of run
-``top_route_17`` the flow derived 143.748 um, 18 sites wider than the
+``top_route_19`` the flow derived 143.748 um, 18 sites wider than the
 frozen width, and the synthesised cells, taps and macros fill 51.8% of the
 frozen core.
 
-The following table gives the area of the built slice (run ``top_route_17``,
+The following table gives the area of the built slice (run ``top_route_19``,
 ``make unit-cells``). The utilisation counts standard cells, taps, row ends
 and macros over the core.
 
@@ -674,37 +674,37 @@ Item                        Count    Area (um2)   Basis
 =========================== ======== ============ ============================================
 fakeram_256x128             4        5,617.9      16.72 x 84.0 um each
 fakeram_256x64              2        1,404.5      16.72 x 42.0 um each
-Standard cells, synthesised 38,344   5,819.5      0.152 um2 average
-Standard cells, routed      48,230   6,928.2      after repair, clock tree and hold cells
+Standard cells, synthesised 38,387   5,822.1      0.152 um2 average
+Standard cells, routed      48,311   6,935.5      after repair, clock tree and hold cells
 Taps and row ends           4,042    117.9        one tap every 25 um, one cell at each row end
 Core                                 25,018.6     142.776 x 175.23 um
-Utilisation, routed                  56.2%        derived
+Utilisation, routed                  56.3%        derived
 =========================== ======== ============ ============================================
 
 The built slice is larger than the plan at every step, and the outline was
 not cut back to the planned width. The following table sets the built
-figures (run ``top_route_17``) against the plan, which assumed 26,000 cells
+figures (run ``top_route_19``) against the plan, which assumed 26,000 cells
 of 0.15 um2 and a core of 120 x 175 um.
 
 =========================== ============ =========== ===================================
 Item                        Plan         Built       Difference
 =========================== ============ =========== ===================================
-Standard cells, synthesised 26,000       38,344      +47%
-Standard-cell area, synth.  3,900 um2    5,819.5 um2 +49%
-Standard cells, routed                   48,230      +9,886 on the synthesis
-Standard-cell area, routed               6,928.2 um2 +1,108.7 um2 on the synthesis
+Standard cells, synthesised 26,000       38,387      +48%
+Standard-cell area, synth.  3,900 um2    5,822.1 um2 +49%
+Standard cells, routed                   48,311      +9,924 on the synthesis
+Standard-cell area, routed               6,935.5 um2 +1,113.4 um2 on the synthesis
 Core width                  120 um       142.776 um  +22.776 um, all in the logic region
 Core height                 175 um       175.23 um   row grid
 Utilisation, synthesised    53% at start 51.8%       standard cells, taps and macros
-Utilisation, routed                      56.2%       over the core
+Utilisation, routed                      56.3%       over the core
 =========================== ============ =========== ===================================
 
 The scoreboard is built at 64 segments (``SCOREBOARD_SEGMENTS``). The divider
 and the scoreboard hold 19,836 of the synthesised cells. Hold cells make up
-8,100 of the routed cells (826.7 um2), which the plan did not count.
+8,148 of the routed cells (831.6 um2), which the plan did not count.
 
 The following table gives the cells of each unit, synthesised
-(``1_synth.v``) and routed (``final.odb``), from run ``top_route_17``
+(``1_synth.v``) and routed (``final.odb``), from run ``top_route_19``
 (``make unit-cells``). The row ``cc_slice module`` counts the cells of the
 slice module outside its units, which are the capture, configuration, tag
 and write-back registers and the clock gates of the compute stages. A resized
@@ -715,25 +715,25 @@ of its own. The fill row counts the filler cells of the routed slice.
 =============== ============ ============ ============ ============
 Unit            Synth. cells Synth. (um2) Routed cells Routed (um2)
 =============== ============ ============ ============ ============
-u_issue                4,214        912.4        3,990        896.2
+u_issue                4,254        915.0        4,025        898.4
 u_rtt                  1,976        304.4        1,917        300.1
-u_scoreboard           8,691      1,114.6        8,282      1,085.0
+u_scoreboard           8,691      1,114.6        8,282      1,085.1
 u_window               1,982        335.4        1,935        332.0
-u_divider             11,145      1,342.6       10,553      1,299.4
-u_recovery             4,765        763.9        4,666        758.2
-u_output               2,080        433.1        1,948        423.8
-cc_slice module        3,490        613.0        3,290        600.1
-Clock tree                                         946        188.1
-Hold cells                                       8,100        826.7
+u_divider             11,145      1,342.6       10,553      1,299.3
+u_recovery             4,765        763.9        4,666        757.6
+u_output               2,083        433.2        1,950        423.8
+cc_slice module        3,490        613.0        3,290        600.2
+Clock tree                                         934        185.6
+Hold cells                                       8,148        831.6
 Port buffers                                       416         30.4
-Repair buffers                                   1,971        177.8
+Repair buffers                                   1,979        181.1
 Scan stitching                                      16          1.6
 Tie cells                  1          0.0          200          8.7
-Logic cells           38,344      5,819.5       48,230      6,928.2
+Logic cells           38,387      5,822.1       48,311      6,935.5
 Taps                                               838         24.4
 Row ends                                         3,204         93.4
-Fill                                           355,805     10,115.2
-Physical cells                                 359,847     10,233.0
+Fill                                           355,653     10,107.9
+Physical cells                                 359,695     10,225.8
 fakeram_256x128            4      5,617.9            4      5,617.9
 fakeram_256x64             2      1,404.5            2      1,404.5
 Macros                     6      7,022.4            6      7,022.4
@@ -757,7 +757,7 @@ and 45.03 um above (run ``top_route_17``).
 The capture registers sit between the RTT column and the port-side logic,
 together with the compute stages. The issue and output units sit along the
 port edge. The following table adds up the built width from the far edge,
-from the database of run ``top_route_17`` (``make unit-cells`` gives the die
+from the database of run ``top_route_19`` (``make unit-cells`` gives the die
 and core). The plan had the same columns and channels and a logic region of
 39.84 um, so the whole 22.776 um of extra core width went to the logic
 region.
@@ -788,7 +788,7 @@ interfaces*, section 2). The descriptor (160), update (96), configuration
 (152) and scan (16) buses make 424 of them, and eleven single-bit ports make
 the rest. They are placed on M4 and M6 along the spine-facing edge. The pins
 stand on the die edge, so the tracks are counted over the die height of
-177.39 um (run ``top_route_17``, section 9.1) and not over the core height
+177.39 um (run ``top_route_19``, section 9.1) and not over the core height
 of 175.23 um. The following table gives the tracks of that edge from the
 platform's track offsets and pitches (derived).
 
@@ -813,12 +813,12 @@ start there. The row stations stand in the spine beside their rows. The top
 routes signals on M1 to M7 and carries its power grid on M8 and M9.
 
 The built top die is 358.56 x 767.61 um and its core 356.40 x 765.45 um, 1.08
-um inside the die (run ``top_route_17``, ``make unit-cells``). The slice rows
+um inside the die (run ``top_route_19``, ``make unit-cells``). The slice rows
 start on a 1.728 um grid, a common multiple of the M4 and M6 track pitches,
 so the pins of both slice orientations land on the top's tracks. The
 following table derives the outline from the frozen slice
 outline (section 9.1) and the floorplan settings of the top, and every size
-in it matches the database of run ``top_route_17``.
+in it matches the database of run ``top_route_19``.
 
 ========================== ========== ===================================================
 Dimension                  Size (um)  Basis
@@ -861,67 +861,68 @@ every third of those slots, so that the input and hold buffers behind them
 have room in the foot.
 
 Standard cells stand only in the foot and the spine. The following table
-gives the area of the built top (run ``top_route_17``, ``make unit-cells``),
-placed (``5_detail.odb``) and routed after the third ECO round
-(``final.odb``). The utilisation counts standard cells, taps, row ends and
-the slices over the core, and the density counts standard cells, taps and row
-ends over the area left free by the slices and the hard blockages.
+gives the area of the built top, routed after the third ECO round
+(``final.odb``, run ``top_route_19``, ``make unit-cells``). The utilisation
+counts standard cells, taps, row ends and the slices over the core, and the
+density counts standard cells, taps and row ends over the area left free by
+the slices and the hard blockages.
 
-=================================== ============ ============ ==================================
-Item                                Placed       Routed       Basis
-=================================== ============ ============ ==================================
-Core area (um2)                     272,806.4    272,806.4    356.40 x 765.45 um
-Slices (um2)                        205,681.6    205,681.6    8 x 144.936 x 177.39 um
-Free area (um2)                     57,899.2     57,899.2     foot 14,395.7, spine 43,503.5
-Standard cells                      44,896       53,364
-Standard-cell area (um2)            7,751.3      8,729.9
-Taps and row ends                   9,413        9,413
-Tap and row-end area (um2)          274.5        274.5
-Utilisation                         78.3%        78.7%        derived
-Density in the foot and spine       13.9%        15.6%        derived
-=================================== ============ ============ ==================================
+=================================== ============ ==================================
+Item                                Routed       Basis
+=================================== ============ ==================================
+Core area (um2)                     272,806.4    356.40 x 765.45 um
+Slices (um2)                        205,681.6    8 x 144.936 x 177.39 um
+Free area (um2)                     57,899.2     foot 14,395.7, spine 43,503.5
+Standard cells                      53,601
+Standard-cell area (um2)            8,752.8
+Taps and row ends                   9,413
+Tap and row-end area (um2)          274.5
+Utilisation                         78.7%        derived
+Density in the foot and spine       15.6%        derived
+=================================== ============ ==================================
 
 The following table gives the cells of each unit of the top, synthesised
-(``1_synth.v``), placed (``5_detail.odb``) and routed (``final.odb``), from
-run ``top_route_17`` (``make unit-cells``). The row ``cc_top module`` counts
-the cells of the top module outside its units. Synthesis leaves 324 buffers
-and the 15 scan-out gates there, and the placement stage removes the
-buffers. The slices are counted as macros. They are the views of run
-``top_route_17``, whose cells are given in section 9.1. The routed top adds
-the clock tree and more hold cells, and its free rows are filled with decap
+(``1_synth.v``) and routed (``final.odb``), from run ``top_route_19``
+(``make unit-cells``). The row ``cc_top module`` counts the cells of the top
+module outside its units. Synthesis leaves 324 buffers and the 15 scan-out
+gates there, and the placement stage removes the buffers. The slices are
+counted as macros. They are the slice of run ``top_route_19``, whose cells
+are given in section 9.1. The placed top holds 903 hold cells
+(``5_detail.odb``, ``make hold-loads``). The routed top adds the clock tree
+and the rest of its 7,275 hold cells, and its free rows are filled with decap
 and filler cells.
 
-================== ============ ============ ============ ============ ============ ============
-Unit               Synth. cells Synth. (um2) Placed cells Placed (um2) Routed cells Routed (um2)
-================== ============ ============ ============ ============ ============ ============
-u_ingress                 3,744        633.3        3,549        622.6        3,549        623.4
-u_timestamp                  64         13.1           64         13.1           64         13.1
-u_core_reset_sync             6          1.0            6          1.0            6          1.0
-u_spine_north               970        198.0          970        213.0          970        212.8
-u_spine_south               808        164.9          808        167.3          808        167.3
-g_row[0].u_station        2,157        349.2        2,015        338.9        2,015        339.0
-g_row[1].u_station        2,194        356.4        2,017        343.8        2,017        343.8
-g_row[2].u_station        2,121        341.9        2,017        334.4        2,017        334.5
-g_row[3].u_station        2,103        340.6        2,015        344.8        2,015        345.5
-u_egress                 14,210      2,542.5       13,064      2,465.6       13,064      2,465.9
-u_counters                4,946        684.4        4,635        662.4        4,635        662.5
-u_ahb_regs                2,585        384.5        2,437        378.9        2,437        379.2
-cc_top module               339         24.9           15          1.3           15          1.3
-Clock tree                                                                    2,285        412.2
-Hold cells                                          1,125        104.6        7,212        653.9
-Port buffers                                          669         49.8          669         49.9
-Repair buffers                                      9,410      1,695.8        9,506      1,710.5
-Scan stitching                                         62         13.3           62         13.3
-Tie cells                     1          0.0           18          0.8           18          0.8
-Logic cells              36,248      6,034.8       44,896      7,751.3       53,364      8,729.9
-Taps                                                3,727        108.7        3,727        108.7
-Row ends                                            5,686        165.8        5,686        165.8
-Decap                                                                       162,486     46,264.6
-Fill                                                                         34,352        708.7
-Physical cells                                      9,413        274.5      206,251     47,247.8
-cc_slice                      8    205,681.6            8    205,681.6            8    205,681.6
-Macros                        8    205,681.6            8    205,681.6            8    205,681.6
-================== ============ ============ ============ ============ ============ ============
+================== ============ ============ ============ ============
+Unit               Synth. cells Synth. (um2) Routed cells Routed (um2)
+================== ============ ============ ============ ============
+u_ingress                 3,692        628.7        3,502        616.8
+u_timestamp                  64         13.1           64         13.1
+u_core_reset_sync             6          1.0            6          1.0
+u_spine_north               970        198.0          970        212.1
+u_spine_south               808        164.9          808        167.3
+g_row[0].u_station        2,157        349.2        2,015        338.9
+g_row[1].u_station        2,194        356.4        2,017        343.7
+g_row[2].u_station        2,121        341.9        2,017        334.8
+g_row[3].u_station        2,103        340.6        2,015        344.9
+u_egress                 14,197      2,538.3       13,063      2,460.5
+u_counters                4,946        684.4        4,635        661.9
+u_ahb_regs                2,577        383.3        2,426        377.8
+cc_top module               339         24.9           15          1.3
+Clock tree                                          2,113        389.2
+Hold cells                                          7,275        670.5
+Port buffers                                          669         50.3
+Repair buffers                                      9,911      1,754.6
+Scan stitching                                         62         13.3
+Tie cells                     1          0.0           18          0.8
+Logic cells              36,175      6,024.8       53,601      8,752.8
+Taps                                                3,727        108.7
+Row ends                                            5,686        165.8
+Decap                                             162,764     46,236.7
+Fill                                               34,691        713.8
+Physical cells                                    206,868     47,225.0
+cc_slice                      8    205,681.6            8    205,681.6
+Macros                        8    205,681.6            8    205,681.6
+================== ============ ============ ============ ============
 
 9.5 Spine tracks
 ----------------
@@ -1037,7 +1038,7 @@ the branches. The latch behind a slice chain is placed beside the slice and
 clocked from the net of the slice's clock pin.
 
 The following table gives the chains of the built design as traced and
-shifted by ``make scan`` in run ``top_route_17``. The top's figures include
+shifted by ``make scan`` in run ``top_route_19``. The top's figures include
 the flops of its eight slices. The longest chain is derived from the shift
 cycles, which the check sets to twice the longest chain.
 
