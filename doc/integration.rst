@@ -29,22 +29,12 @@ extracted from its final database (``final.spef``).
 
 The slice of ``top_route_19`` is signed off. Its release sign-off
 (``signoff run --release``) gave SIGNOFF PASS with 28 checks passed, setup
-+13.49 ps and hold +8.19 ps. The top of ``top_route_17`` is not signed off.
-Its release sign-off gave SIGNOFF FAIL with 28 checks passed and two failed, ``gatesim`` and
-``record``. The other steps of ``make signoff`` passed, including scan, the
-sign-off targets and flat timing.
-
-``gatesim`` failed the run ``both_resets`` on the final netlist. A slice RTL
-assertion fired in the cycles between shift mode and the reset, because the
-top's registers still held shifted data. Commit 42351aa keeps every RTL
-assertion off from shift mode until the next reset. ``signoff run --only
-gatesim`` on a copy of ``top_route_17`` with the RTL of 42351aa passed (24 of
-24 runs). ``record`` failed because the top had 1,207 excepted endpoints
-against the 1,201 recorded, and ``runs/signoff.csv`` has since been renewed.
-
-The RTL of the current tree (42351aa and later) differs from that of
-``top_route_17`` only in when the RTL assertions are enabled. Its own clean
-build is run ``top_route_18``, which has not finished.
++13.49 ps and hold +8.19 ps. The top of ``top_route_19`` is not signed off.
+Its release sign-off gave SIGNOFF FAIL with 29 checks passed and one failed,
+``ir``, because the static VDD drop of the top is 2.016% against its share
+of 2% (section 7). Every other check passed, among them timing with setup
+0.0 ps at SS and hold +9.57 ps. Scan, the sign-off targets and flat timing
+passed as well.
 
 2 Pins and placement
 ====================
@@ -249,13 +239,14 @@ gives the shares and the last sign-off results.
 ====== ====== ================================ ================ ================ ==============================
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
-Top    2%     bumps to the slices' M6 pins     1.850%           1.450%           ``top_route_17``, sign-off ``ir``
+Top    2%     bumps to the slices' M6 pins     2.016%           1.433%           ``top_route_19``, sign-off ``ir``
 Slice  1%     slice M6 pins to its cells       0.755%           0.529%           slice of ``top_route_19``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
-The SRAM power in these results is assumed at 3.0 mW for ``fakeram_256x128``
-and 1.8 mW for ``fakeram_256x64``.
+The worst VDD point of the top is a ``core_clk`` buffer in the spine at
+(150.9, 526.2) um, beside row 2. The SRAM power in these results is assumed at 3.0 mW
+for ``fakeram_256x128`` and 1.8 mW for ``fakeram_256x64``.
 
 8 Test
 ======
@@ -503,34 +494,36 @@ scan data out out    ``scan_out``                        503.7      4970.4
 
 The budgets bind only the slice's own implementation. At the top every slice
 port path is timed whole, through the Liberty view. Flat timing of run
-``top_route_17`` (``make flat-timing``) met every slice port in setup and
+``top_route_19`` (``make flat-timing``) met every slice port in setup and
 hold, in both modes at SS and FF, as the following table gives.
 
 ====== ====== ============== ==============
 Mode   Corner Setup WNS (ps) Hold WNS (ps)
 ====== ====== ============== ==============
-func   SS     0.00           +19.48
-func   FF     +138.53        +4.97
-shift  SS     +4,100.92      +19.48
-shift  FF     +4,323.58      +4.97
+func   SS     0.00           +5.73
+func   FF     +110.05        +6.30
+shift  SS     +4,102.93      +5.73
+shift  FF     +4,327.02      +6.30
 ====== ====== ============== ==============
 
-The worst flat hold, +4.97 ps at FF on a port register of ``u_slice6``, is
-7.1 ps below the slice's own worst FF hold in the same run (+12.1 ps). The
-top's 10 ps of extra hold margin at the slice pins covers that difference, and
-the rebudget stands. The same sessions also report the top-only port paths,
-with a worst setup of -40.60 ps at ``u_ingress/pin_desc[261]`` at SS. These
-paths are judged by the top's own sign-off, which met setup with 0.0 ps at
-SS.
+The worst flat hold is +5.73 ps at SS, on the port register
+``u_output.credit_in`` of ``u_slice1``. The slice alone has no hold slack
+below +28.7 ps at SS in the same run (+8.2 ps at FF), so flat timing reads
+that register at least 23.0 ps worse than the slice's own sign-off does.
+Every slice port still meets hold, and the rebudget stands. The same sessions
+also report the top-only port paths, with a worst setup of -37.08 ps at
+``u_ingress/pin_desc[240]`` at SS. These paths are judged by the top's own
+sign-off, which met setup with 0.0 ps at SS.
 
 11 Open items
 =============
 
-- The top of ``top_route_17`` is not signed off (section 1).
+- The top of ``top_route_19`` is not signed off, because its VDD drop is
+  above the top's share (sections 1 and 7).
 - The top reads hold at the slice ports on the slice's Liberty view up to
   12.5 ps better than flat timing does (run record top_route_13, section 4).
   The top's hold repairs give the slice clock pins 10 ps more hold margin
-  for that reason (72ab499), and flat timing of ``top_route_17`` met every
+  for that reason (72ab499), and flat timing of ``top_route_19`` met every
   slice port.
 - Chip integration that times a slice port path on the slice's Liberty
   view should keep 12.5 ps more hold margin at the slice pins than the view
@@ -540,9 +533,9 @@ SS.
   that the SDC picks nearest the mean clock arrival of the final layout
   (run record top_route_10, sections 4 and 5). Chip integration that moves
   the top's clock arrival should time these pins again.
-- The slice clock pins of ``top_route_17`` spread 24.8 ps at SS and 23.6 ps
+- The slice clock pins of ``top_route_19`` spread 21.0 ps at SS and 25.1 ps
   at FF on sign-off's parasitics (``make targets-signoff``), within the 30
-  ps of the specification, section 10.1, and 21.2 ps at SS on the
+  ps of the specification, section 10.1, and 21.8 ps at SS on the
   parasitics of its report stage (section 3.1).
 - No LEF or Liberty view of ``cc_top`` is written.
 - The VDD bumps of the east edge column share pads with their neighbours in
