@@ -27,16 +27,15 @@ review* (`doc/design_review.rst`). The Python reference model is
 
 ## Targets and results
 
-Each figure comes from run `top_route_17` (run record top_route_17), `make
-signoff` with `signoff run --release` at both levels from a clean clone of
-83e2f0f, fast-forwarded to f7d3b34 before any step read the files that
-differ (benches, cases and documents): the release sign-off of each level
-(extracted parasitics, propagated clocks, every mode at SS, TT and FF), the
-target checks on sign-off's parasitics, the scan shift simulation and flat
-timing, and `make unit-cells` and `make hold-loads` on its databases. The
-slice's sign-off is the one rerun at f7d3b34. The CI trial is `.ci/run` on
-a clean clone of f15c61f with an empty HOME. The RTL of the current tree
-differs from that run's only in when the RTL assertions are enabled (Status).
+Each figure comes from run `top_route_19` (run record top_route_19), `make
+signoff` with `signoff run --release` at both levels in a clean clone of
+35d63a8: the release sign-off of each level (extracted parasitics,
+propagated clocks, every mode at SS, TT and FF), the target checks on
+sign-off's parasitics, the scan shift simulation and flat timing, and `make
+unit-cells` and `make hold-loads` on its databases. Its slice was built from
+42351aa by run `top_route_18` in the same clone, and no slice input has
+changed since. The CI trial is `.ci/run` on a clean clone of 35d63a8 with an
+empty HOME.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,36 +49,36 @@ differs from that run's only in when the RTL assertions are enabled (Status).
 | Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | top sign-off |
 | Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.3% | slice sign-off |
 | Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.6% | top sign-off |
-| Slice cells | planned 26,000 | 38,344 synthesised, 48,230 routed | `make unit-cells` |
+| Slice cells | planned 26,000 | 38,387 synthesised, 48,311 routed | `make unit-cells` |
 | Slice die | at most 25,711 um2 (frozen outline) | 25,710 um2, 144.94 x 177.39 um | slice sign-off |
-| Slice setup / hold, all modes and corners | not negative | +8.83 ps / +12.11 ps | slice sign-off |
+| Slice setup / hold, all modes and corners | not negative | +13.49 ps / +8.19 ps | slice sign-off |
 | Slice router markers | none | 0 | slice sign-off |
-| Slice IR drop, VDD / VSS | at most 1% each | 0.478% / 0.439% | slice sign-off |
-| Slice power, TT workload | recorded | 43.05 mW | slice sign-off |
-| Slice SLVT share | at most 32% | 0.79% | `make targets-signoff` |
-| Slice utilisation at the start | 53% | 51.80% | `make targets-signoff` |
+| Slice IR drop, VDD / VSS | at most 1% each | 0.755% / 0.529% | slice sign-off |
+| Slice power, TT workload | recorded | 43.01 mW | slice sign-off |
+| Slice SLVT share | at most 32% | 0.88% | `make targets-signoff` |
+| Slice utilisation at the start | 53% | 51.81% | `make targets-signoff` |
 | Slice scan shift | every chain | 8 chains, 7,674 flops, SCAN PASS (Verilator and Icarus) | `make scan` |
-| Top cells, own logic | planned 17,000 | 36,248 synthesised, 53,364 routed | `make unit-cells` |
-| Top hold cells | well under 2,000 | 7,212 routed (6,379 before the ECO) | `make hold-loads` |
+| Top cells, own logic | planned 17,000 | 36,175 synthesised, 53,601 routed | `make unit-cells` |
+| Top hold cells | well under 2,000 | 7,275 routed (903 after placement) | `make hold-loads` |
 | Top global routing overflow | none | 0 | flow report |
-| Top detailed routing | no marker | 0, and 0 after each ECO round, no DRT-1231 | flow logs |
-| Top setup before the ECO, SS | within about 20 ps | -65.6 ps (flow's figure) | flow, ECO round 1 |
+| Top detailed routing | no marker | 0, and 0 after each ECO round | flow logs |
+| Top setup before the ECO, SS | within about 20 ps | -35.8 ps (flow's figure) | flow, ECO round 1 |
 | Top setup, every mode and corner | not negative | 0.0 ps at func/SS (`u_slice0/scan_out[3]` to the lockup latch `scan_lockup_0_1`) | top sign-off |
-| Top hold, every mode and corner | not negative | +9.7 ps at FF, +19.5 ps at SS | top sign-off |
+| Top hold, every mode and corner | not negative | +9.6 ps at FF, +20.3 ps at SS | top sign-off |
 | Top slew | Liberty's 0.32 ns | pass | top sign-off |
-| Top port skew of `core_clk` | at most 53.3 ps | 21.5 ps SS, 20.7 ps TT, 21.3 ps FF | top sign-off |
-| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 249,969 markers in 17 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
-| Top IR drop, VDD / VSS | at most 2% each | 1.850% / 1.450% | top sign-off |
-| Top power, TT workload | recorded | 372.1 mW | top sign-off |
-| Clock spread at the eight slices | at most 30 ps | 24.8 ps SS, 23.6 ps FF, insertion 897.6 ps at SS | `make targets-signoff` |
-| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +4.97 ps at FF; every slice port met; top-port paths, reported apart: -40.60 ps at SS | `make flat-timing` |
-| Top SLVT share | at most 32% | 4.55% | `make targets-signoff` |
+| Top port skew of `core_clk` | at most 53.3 ps | 29.2 ps SS, 26.2 ps TT, 25.8 ps FF | top sign-off |
+| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 252,289 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
+| Top IR drop, VDD / VSS | at most 2% each | **2.016%** / 1.433%, VDD missed at `clkbuf_6_53_0_core_clk_regs` (150.9, 526.2 um) | top sign-off |
+| Top power, TT workload | recorded | 371.6 mW | top sign-off |
+| Clock spread at the eight slices | at most 30 ps | 21.0 ps SS, 25.1 ps FF, insertion 930.5 ps at SS | `make targets-signoff` |
+| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +5.73 ps at SS; every slice port met; top-port paths, reported apart: -37.08 ps at SS | `make flat-timing` |
+| Top SLVT share | at most 32% | 4.81% | `make targets-signoff` |
 | Top row channels | at most 10 um | 4.05 um | `make targets-signoff` |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | `make targets-signoff` |
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
-| Top sign-off | SIGNOFF PASS | `--release` SIGNOFF FAIL, 28 passed, failed `gatesim` and `record` (Status) | top sign-off |
-| `make test` | passes | 7 passed, 0 failed, 29m21s | CI trial |
+| Top sign-off | SIGNOFF PASS | `--release` **SIGNOFF FAIL, 29 passed, failed `ir`** (Status) | top sign-off |
+| `make test` | passes | 7 passed, 0 failed, 23m50s (beside the top flow) | CI trial |
 
 ## Test command
 
@@ -114,8 +113,9 @@ targets-signoff`; alone, `make targets` estimates them from the placement),
 the scan shift simulation (`make scan`) and flat timing (`make
 flat-timing`). The slice's sign-off runs beside the top flow and the scan
 simulation beside the top's sign-off. It runs outside CI. In run
-`top_route_17` it took 260 minutes (16:26 to 20:46), of which the top's
-sign-off took 66 at 8 jobs beside another run's slice flow. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
+`top_route_19`, with the slice already built, it took 223 minutes (03:59
+to 07:42): 119 for the top's flow and 81 for the top's sign-off at 6 jobs,
+80 of them in its `drc` check. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
 bars (signoff refuses `--record` beside `--release`). `build/` is a
 working folder and is not committed. Each ECO round routes only the nets it changed, and a round
 that stops on DRT-1231 is routed again with the wires around the named pin
@@ -164,65 +164,57 @@ in the integration notes.
 
 The RTL of the current tree repairs four RFC rules, the shift-mode
 assertions and the counter-read valid flag (RTL freeze, below). Its last
-full build is run `top_route_17` (run record top_route_17), `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of 83e2f0f:
+full build is run `top_route_19` (run record top_route_19), `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8:
 
-- **SIGNOFF PASS cc_slice, 28 passed** (`--release`, rerun at f7d3b34,
-  because the first run beside the top flow read the pending list of
-  83e2f0f and failed on its row).
-- **SIGNOFF FAIL cc_top, 28 passed; failed: gatesim, record.** `gatesim`
-  failed the run `both_resets` on the final netlist: when shift mode ends,
-  the top's scan registers hold shifted data, and a slice assertion
-  (`cc_issue`, "descriptor arrived with the ingress queue full") fired in
-  the cycles before the reset reached the slice. 42351aa keeps every RTL
-  assertion off from shift mode until the module's next reset, and
-  sign-off's `gatesim` group then passed on the same netlist (24 of 24,
-  `signoff run --only gatesim` on a copy of the run). `record` failed on
-  1,207 excepted endpoints against 1,201 recorded, since renewed in
-  `runs/signoff.csv`.
+- **SIGNOFF PASS cc_slice, 28 passed.**
+- **SIGNOFF FAIL cc_top, 29 passed; failed: ir.** The static VDD drop is
+  2.016% against the top's 2% share, 14.1 mV at two `core_clk` tree
+  buffers (`clkbuf_6_52_0` and `clkbuf_6_53_0`) placed together at the
+  west row end of the spine at (150.9, 526.2) um, beside row 2. Only five
+  M1 points of the solve are over 1.9%; the slices' pins nearby read about
+  1.85%, so the region sits close to the share and the two buffers add the
+  last 1 mV. VSS is 1.433%. Every other check of the top passed, among them
+  `gatesim` (24 of 24) on the final netlist of 42351aa's RTL.
 - `make scan`, `make targets-signoff` and `make flat-timing` passed.
-- The RTL of 42351aa differs from that run's only in the assertion window,
-  but it synthesises to a different netlist, so it needs a layout of its
-  own. Its clean build, run `top_route_18`, ended with -25.2 ps of setup in
-  the top's final report, on a row station's stream select that stage 5
-  had buffered as a chain of 18 buffers (run record top_route_18). c5b78d1
-  sets a fan-out limit in stage 5, and run `top_route_19` lays the top out
-  again from there; it had not finished when this was written. `tb/pending`
-  is empty, since `gatesim` passes on 42351aa.
+- The top's fan-out limit at stage 5 (c5b78d1) removed the chained stream
+  select that left run `top_route_18` at -25.2 ps of setup (run record
+  top_route_18). `top_route_19` met setup (0.0 ps at the lockup latches)
+  with the routed top at -35.8 ps before the ECO.
 
 The following stay open:
 
-- Hold cells (`make hold-loads`): 7,212 in the routed top of
-  `top_route_17` (6,379 of them before the ECO), against the goal of well
-  under 2,000: 2,773 feed input-pin registers, 1,491 scan inputs, 1,335
-  logic inputs and 861 the row station registers behind the slices. Round
-  3 took 32 of them off paths inside its setup margin. On the input pins
+- The top's VDD drop (above). The fix is not made: the two tree buffers
+  can be moved apart and off the row end by a scripted ECO on the routed
+  database, or the tree kept off the spine's row ends, and the top signed
+  off again.
+- Hold cells (`make hold-loads`): 7,275 in the routed top of
+  `top_route_19` (903 after placement), against the goal of well under
+  2,000: 2,749 feed input-pin registers, 1,328 scan inputs, 1,530 logic
+  inputs and 861 the row station registers behind the slices. Round 3
+  took 37 of them off paths inside its setup margin. On the input pins
   the SDC's input delays count from a reference register whose clock path
   gets no reconvergence credit, so the 5% derate on both clock paths is
   made up with delay on each pin (run record top_grt). The tree stage's
   RSZ-0032 lines count fewer cells than it adds (record top_route_13,
   section 6).
-- The routed top read -65.6 ps of setup before the ECO in `top_route_17`
-  (-32.6 ps in `top_route_16`), beyond the goal of about 20 ps. The three
-  ECO rounds closed it to 0.0 ps. The cause of the larger miss was not
-  traced.
+- The routed top read -35.8 ps of setup before the ECO in `top_route_19`,
+  beyond the goal of about 20 ps, at the ingress pin registers and the
+  north spine stage. The three ECO rounds closed it to 0.0 ps.
 - Flat timing reports the paths between top ports and top registers apart
-  (setup -40.60 ps at SS in `top_route_17`), because it counts their input
+  (setup -37.08 ps at SS in `top_route_19`), because it counts their input
   delays from the mean clock arrival of every register, the slices'
   included, where the top's sign-off counts them from the top's own
   registers and passes them.
 - The ECO's route of changed nets alone stopped on DRT-1231 at kept egress
   flops in earlier runs (three times in `top_route_13`). No round stopped
-  so in `top_route_15`, `top_route_16` or `top_route_17`; the retry in a
+  so in `top_route_15` to `top_route_19`; the retry in a
   new session stays in the flow.
 - `runs/signoff.csv` holds the figures that `top_route_13`'s top sign-off
   and `top_route_8`'s slice sign-off recorded, with the slice's wire length
   renewed from `top_route_18`'s slice and the top's exception figures from
   `top_route_17` (`signoff run --record --only routing` and `--only
   exceptions`). Signoff does not record in a release run.
-- Run time: `make signoff` of `top_route_17` took 260 minutes beside other
-  runs; the top's sign-off took 66 minutes at 8 jobs, its `drc` check 63 of
-  them.
 - The VDD bumps of the east edge column share feed points with their
   neighbours in `signoff/cc_top_power.toml` (112 distinct VDD pads against
   128 for VSS), written so by `flow/top/3_pdn.tcl`.
@@ -235,13 +227,13 @@ The following stay open:
   `tests/faults/scan_in_leak.patch`. The core chains' `scan_out` pins are
   gated by `scan_en`, and the top bench fails if one is not 0 in functional
   mode (planted fault `tests/faults/scan_out_nand.patch`).
-- Sizes are over plan: the slice synthesises to 38,344 cells (planned
-  26,000) and the top to 36,248 (planned 17,000) in `top_route_17`, within
+- Sizes are over plan: the slice synthesises to 38,387 cells (planned
+  26,000) and the top to 36,175 (planned 17,000) in `top_route_19`, within
   the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
-  ports. `make targets` reports it only (897.6 ps at SS in
-  `top_route_17`).
+  ports. `make targets` reports it only (930.5 ps at SS in
+  `top_route_19`).
 - Surviving mutants with an argument instead of a test are listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
 - The SRAMs are the kit's `fakeram` models with a typical timing view only
