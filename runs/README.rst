@@ -94,6 +94,7 @@ eco3_setup_4   cc_top       ECO round 3 trial 0.0       0.0         +10.0     n/
 top_route_16   cc_top       GDS, sign-off     0.0       0.0         +10.0     0          0      8,725      139b6f1
 top_route_17   cc_top       GDS, sign-off     0.0       0.0         +9.7      0          0      8,730      83e2f0f
 top_route_18   cc_top       GDS; stopped      -25.2     -197        +9.7      0          0      8,717      42351aa
+top_route_19   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      35d63a8
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -197,4 +198,9 @@ its slice row gives the flow's report (the slice's sign-off failed
 ``record`` alone), and its top row the final report (hold at FF). The top
 missed setup by 25.2 ps on the chained stream select of a row station and
 was not signed off (record ``cc_top/top_route_18.rst``).
+Run ``top_route_19`` is ``make signoff`` of 35d63a8 in the same clone, with
+the slice of ``top_route_18`` and the top built again with a fan-out limit
+at stage 5; its row gives sign-off's figures (hold at FF). The slice
+passed; the top failed ``ir`` alone, on a VDD drop of 2.016% (record
+``cc_top/top_route_19.rst``).
 

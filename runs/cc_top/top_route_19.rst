@@ -66,3 +66,78 @@ registers, resized 625 cells and inserted 189 hold cells.
 The final report (fresh SDC): setup 0.0 ps at SS (the lockup latches that
 borrow time), hold +20.3 ps at SS and +9.6 ps at FF, 0 router markers,
 53,601 top cells of 8,752.8 um2, 4.8% SLVT cells, 949,615 um of wire.
+
+4 Sign-off
+==========
+
+The top's release sign-off (6 jobs, 05:58 to 07:19), beside the scan
+simulation: **SIGNOFF FAIL cc_top: 29 passed; failed: ir; not applicable:
+lock, frozen, antenna, rebuilt**. ``gatesim`` passed 24 of 24 on the final
+netlist, and ``record`` passed on the figures in ``runs/signoff.csv``. The
+failing check::
+
+    FAIL  ir           1 of 2 items passed, 1510 s
+            fail drop/VDD: 2.016 % (at most 2), 14.1 mV at clkbuf_6_53_0_core_clk_regs (150.876, 526.23)
+
+The worst points of the VDD solve (``ir/VDD.voltage.csv``) are the two tree
+buffers ``clkbuf_6_52_0_core_clk_regs`` and ``clkbuf_6_53_0_core_clk_regs``
+placed at the same x in two rows at the west end of the spine's rows,
+beside row 2, with the row-end cells next to them. Only five M1 points are
+over 1.9%. The slices' supply pins read down to 0.68706 V (1.85%, ``u_slice4``),
+so the die as a whole is close to the share, and the two buffers add about 1 mV at the
+row end, which is the farthest point of its rail from the straps. In
+``top_route_17`` the worst VDD drop was 1.850%. No fix was run: moving the
+two buffers apart and away from the row end by a scripted ECO, or keeping
+the tree's buffers off the spine's row ends, is the next step, and the top
+then needs a new sign-off. The figures:
+
+============================= ==================================================
+Figure                        Value
+============================= ==================================================
+Setup, every mode and corner  0.0 ps at func/SS (``u_slice0/scan_out[3]`` to
+                              the lockup latch ``scan_lockup_0_1``), +111.3 ps
+                              at func/FF
+Hold, every mode and corner   +9.6 ps at FF, +20.3 ps at SS
+Port skew of ``core_clk``     29.2 ps SS, 26.2 ps TT, 25.8 ps FF
+IR drop VDD / VSS             2.016% (fail) / 1.433%
+Power, TT workload            371.6 mW
+DRC                           pass: 555 of 2,772 windows, 252,289 markers in
+                              the 16 rules not judged
+Bench                         1,846.1 M/s, 22 cycles, row 3 468.7 M/s
+Mutants, all / control        93.3% / 100%
+Coverage, lines / branches    99.9% / 98.6%
+Cell area, wire               8,752.8 um2, 951,660 um
+============================= ==================================================
+
+5 Scan, targets and flat timing
+===============================
+
+``make scan`` beside the top's sign-off: SCAN PASS on both levels, 8 chains
+and 7,674 flops in the slice and 16 chains and 71,806 flops in the top.
+``make targets-signoff`` passed every target: slice clock spread 21.0 ps at
+SS and 25.1 ps at FF with insertion 930.5 ps at SS, SLVT 0.88% (slice) and
+4.81% (top), slice utilisation at the start 51.81%, row channels 4.05 um,
+pin window 115.8 um. ``make flat-timing`` met every session (slice ports
+judged, top-port paths reported apart):
+
+=========== ============ ============ ===============================================
+Session     Setup (ps)   Hold (ps)    Top-port paths, reported apart
+=========== ============ ============ ===============================================
+func SS     0.00         +5.73        setup -37.08 ps at ``u_ingress/pin_desc[240]``
+func FF     +110.05      +6.30        setup +128.37 ps
+shift SS    +4,102.93    +5.73
+shift FF    +4,327.02    +6.30
+=========== ============ ============ ===============================================
+
+``make signoff`` ended at 07:42 with ``make signoff: failed: signoff-top``.
+``make hold-loads`` on the final database: 7,275 hold cells (903 after
+stage 5), of which 2,749 feed input-pin registers, 1,530 logic inputs,
+1,328 scan inputs, 861 the row-station registers, 423 several loads and
+320 the timestamp register.
+
+6 Not checked
+=============
+
+The top's sign-off draws a share of the die's DRC windows, as every run
+does. The AHB counter-read crossing is judged by sign-off's crossing check
+with its reason; no simulation shows the metastable case.

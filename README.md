@@ -172,9 +172,9 @@ SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8:
   2.016% against the top's 2% share, 14.1 mV at two `core_clk` tree
   buffers (`clkbuf_6_52_0` and `clkbuf_6_53_0`) placed together at the
   west row end of the spine at (150.9, 526.2) um, beside row 2. Only five
-  M1 points of the solve are over 1.9%; the slices' pins nearby read about
-  1.85%, so the region sits close to the share and the two buffers add the
-  last 1 mV. VSS is 1.433%. Every other check of the top passed, among them
+  M1 points of the solve are over 1.9%. The slices' supply pins read down
+  to 1.85%, so the die sits close to the share, and the two buffers add the
+  last 1 mV at the end of their rail. VSS is 1.433%. Every other check of the top passed, among them
   `gatesim` (24 of 24) on the final netlist of 42351aa's RTL.
 - `make scan`, `make targets-signoff` and `make flat-timing` passed.
 - The top's fan-out limit at stage 5 (c5b78d1) removed the chained stream
