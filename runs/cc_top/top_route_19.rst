@@ -85,8 +85,10 @@ placed at the same x in two rows at the west end of the spine's rows,
 beside row 2, with the row-end cells next to them. Only five M1 points are
 over 1.9%. The slices' supply pins read down to 0.68706 V (1.85%, ``u_slice4``),
 so the die as a whole is close to the share, and the two buffers add about 1 mV at the
-row end, which is the farthest point of its rail from the straps. In
-``top_route_17`` the worst VDD drop was 1.850%. No fix was run: moving the
+row end. Along that rail (y = 526.23 um) the solve reads 0.6930 V at x =
+156.6 um and falls to 0.6859 V at the row end, x = 150.4 um, so the last
+6 um of M1 rail carry the two buffers' current without a nearer via to the
+straps. In ``top_route_17`` the worst VDD drop was 1.850%. No fix was run: moving the
 two buffers apart and away from the row end by a scripted ECO, or keeping
 the tree's buffers off the spine's row ends, is the next step, and the top
 then needs a new sign-off. The figures:
