@@ -353,8 +353,8 @@ cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
 No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
 of extraction rules, so the three SPEF files of a level are the same file.
 ``build/views/MANIFEST`` gives each view's size and sha256. The views now in
-``build/views/`` were built from the databases of run ``top_route_17`` (19
-files, 777,190,594 bytes), and ``make views-check`` passed on them.
+``build/views/`` were built from the databases of run ``top_route_19`` (19
+files, 783,496,635 bytes), and ``make views-check`` passed on them.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
@@ -410,23 +410,23 @@ clock is taken at the pin without a driving cell, as the views are written.
 The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
 adds to the pin arrival when it balances the slices. The measured figures
-are those of the slice of run ``top_route_17`` (``make integration-figures``),
+are those of the slice of run ``top_route_19`` (``make integration-figures``),
 and the view columns those of its Liberty views (``make views``).
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
                                       (ps)              (ps)     (ps)      (ps)
 ====== =============== ===== ======== ======== ======== ======== ========= =========
-SS     Flip-flops      7674  268.7    290.0    316.8    48.1     249.5     324.7
-SS     SRAM clock pins 6     252.2    275.1    319.4    67.2
-TT     Flip-flops      7674  204.1    220.1    242.5    38.4     188.5     249.1
-TT     SRAM clock pins 6     190.6    210.0    237.2    46.6
-FF     Flip-flops      7674  166.2    179.7    201.5    35.3     153.1     206.8
-FF     SRAM clock pins 6     154.7    172.8    191.2    36.5
+SS     Flip-flops      7674  239.0    298.2    352.7    113.7    233.4     358.7
+SS     SRAM clock pins 6     263.1    277.5    296.1    33.0
+TT     Flip-flops      7674  182.7    226.4    269.3    86.6     178.6     273.5
+TT     SRAM clock pins 6     199.3    212.2    222.4    23.1
+FF     Flip-flops      7674  149.6    184.9    220.8    71.2     146.5     224.0
+FF     SRAM clock pins 6     161.9    174.6    187.0    25.1
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 
 The view's clock-tree paths enclose the measured range of flip-flops and
-SRAM clock pins by 1.6 to 6.6 ps at each end.
+SRAM clock pins by 3.1 to 6.0 ps at each end.
 
 10.4 What the Liberty abstract leaves out
 -----------------------------------------
@@ -457,8 +457,8 @@ the slice netlist, and the following are not in it.
   reads the slice netlist.
 - Clock pulse checks. There is no minimum pulse width or period on
   ``core_clk``.
-- Outline. The ``area`` attribute (13,813.0 um2 in the views of run
-  ``top_route_17``) is the slice's cell and macro area, not its 25,710 um2
+- Outline. The ``area`` attribute (13,820.3 um2 in the views of run
+  ``top_route_19``) is the slice's cell and macro area, not its 25,710 um2
   outline, which is in the LEF.
 
 The views carry the operating points of the kit's libraries, 0.63 V and 100 C

@@ -752,7 +752,7 @@ The two RTT macros (2 x 42.0 um) are stacked in the middle of their column
 with a gap of 1.104 um, which is the 1.0 um macro halo of the settings rounded
 up to whole rows and moved onto the next M4 track. The stack takes 85.10 um
 of the column and leaves 90.13 um of it to standard cells, 45.10 um below
-and 45.03 um above (run ``top_route_17``).
+and 45.03 um above (slice of run ``top_route_19``).
 
 The capture registers sit between the RTT column and the port-side logic,
 together with the compute stages. The issue and output units sit along the

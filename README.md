@@ -156,8 +156,8 @@ compares the views with the manifest, checks the top GDS, and loads each
 level's netlist, Liberty, SPEF and SDC in OpenSTA at SS, failing on any
 error, unlinked cell or loaded net without parasitics. `make
 views-check-bad` shows it failing on a missing SPEF. Built from the
-databases of run `top_route_17`, the views came to 19 files and
-777,190,594 bytes, and the check passed. How chip integration uses them is
+databases of run `top_route_19`, the views came to 19 files and
+783,496,635 bytes, and the check passed. How chip integration uses them is
 in the integration notes.
 
 ## Status
