@@ -143,3 +143,12 @@ stage 5), of which 2,749 feed input-pin registers, 1,530 logic inputs,
 The top's sign-off draws a share of the die's DRC windows, as every run
 does. The AHB counter-read crossing is judged by sign-off's crossing check
 with its reason; no simulation shows the metastable case.
+
+7 Views
+=======
+
+``make views`` (08:25 to 08:30) wrote 19 views, 783,496,635 bytes
+(``build/views/MANIFEST``). ``make views-check`` passed (``views-check:
+every view is listed, matches its checksum and loads``), and ``make
+views-check-bad`` failed the copy without ``cc_top_ss.spef`` as it must.
+They are views of a top whose sign-off failed on its VDD drop (section 4).
