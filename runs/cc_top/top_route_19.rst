@@ -88,7 +88,20 @@ so the die as a whole is close to the share, and the two buffers add about 1 mV 
 row end. Along that rail (y = 526.23 um) the solve reads 0.6930 V at x =
 156.6 um and falls to 0.6859 V at the row end, x = 150.4 um, so the last
 6 um of M1 rail carry the two buffers' current without a nearer via to the
-straps. In ``top_route_17`` the worst VDD drop was 1.850%. No fix was run: moving the
+straps. In ``top_route_17`` the worst VDD drop was 1.850%.
+
+As a trial outside the flow, the two buffers were moved 11.61 um and
+5.02 um east onto free fill sites of a copy of the final database (fill
+cells under them removed, their wires left as routed, so the copy is not a
+layout), and ``signoff run signoff/cc_top.toml --only ir`` passed on it::
+
+    PASS  ir           2 of 2 items passed, 752 s
+    drop/VDD: 1.0783 % (at most 2), 7.55 mV at core_clk_eco_delay_2_517716 (150.687, 269.19)
+    drop/VSS: 1.2687 % (at most 2), 8.88 mV at clkbuf_leaf_120_core_clk_regs (149.742, 765.18)
+
+The trial's drops are lower everywhere, not only at the two buffers, and
+the reason was not traced; its figures show the direction of the fix and
+are not a result. No fix was run on the layout: moving the
 two buffers apart and away from the row end by a scripted ECO, or keeping
 the tree's buffers off the spine's row ends, is the next step, and the top
 then needs a new sign-off. The figures:

@@ -184,10 +184,12 @@ SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8:
 
 The following stay open:
 
-- The top's VDD drop (above). The fix is not made: the two tree buffers
-  can be moved apart and off the row end by a scripted ECO on the routed
-  database, or the tree kept off the spine's row ends, and the top signed
-  off again.
+- The top's VDD drop (above). The fix is not made. On a copy of the final
+  database with the two buffers moved 5 to 12 um east and not rerouted,
+  sign-off's `ir` check alone passed (1.078% VDD), a trial and not a layout
+  (run record top_route_19, section 4). The fix is a scripted ECO on the
+  routed database that moves them and routes their nets, or a tree that
+  keeps its buffers off the spine's row ends, and then a new sign-off.
 - Hold cells (`make hold-loads`): 7,275 in the routed top of
   `top_route_19` (903 after placement), against the goal of well under
   2,000: 2,749 feed input-pin registers, 1,328 scan inputs, 1,530 logic
