@@ -34,7 +34,7 @@ propagated clocks, every mode at SS, TT and FF), the target checks on
 sign-off's parasitics, the scan shift simulation and flat timing, and `make
 unit-cells` and `make hold-loads` on its databases. Its slice was built from
 42351aa by run `top_route_18` in the same clone, and no slice input has
-changed since. The CI trial is `.ci/run` on a clean clone of 35d63a8 with an
+changed since. The CI trial is `.ci/run` on a clean clone of 055fa33 with an
 empty HOME.
 
 | Target | Limit | Measured | Source |
@@ -78,7 +78,7 @@ empty HOME.
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
 | Top sign-off | SIGNOFF PASS | `--release` **SIGNOFF FAIL, 29 passed, failed `ir`** (Status) | top sign-off |
-| `make test` | passes | 7 passed, 0 failed, 23m50s (beside the top flow) | CI trial |
+| `make test` | passes | 7 passed, 0 failed, 23m23s | CI trial |
 
 ## Test command
 
