@@ -139,9 +139,10 @@ $(TOP_BUILD)/7_route.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC
     $(TOP_BUILD)/7_grt.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/7_route.tcl > $(TOP_BUILD)/logs/7_route.log 2>&1
 
-# The ECO stage runs three times on the routed top. Its third round, which
-# routes only the nets it changed, writes the final database, DEF, netlist
-# and parasitics together.
+# The ECO stage runs three times on the routed top. Each round routes only
+# the nets it changed and writes its database, DEF, netlist and parasitics
+# together. The rail-end stage then moves clock cells off the ends of the
+# rails beyond the grid's last via and writes the final ones.
 TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/top/7_eco_route.tcl $(TOP_FLOW)/top/eco_report.tcl \
                   $(TOP_FLOW)/top/eco_settings.tcl \
                   $(TOP_FLOW)/top/eco_retry.sh \
@@ -163,8 +164,16 @@ $(TOP_BUILD)/7_eco_1.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_rou
 $(TOP_BUILD)/7_eco_2.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_1.odb
 	$(call top_eco_round,2,7_eco_1,7_eco_2)
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_2.odb
-	$(call top_eco_round,3,7_eco_2,final)
+$(TOP_BUILD)/7_eco_3.odb: $(call top_stamp,$(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_2.odb
+	$(call top_eco_round,3,7_eco_2,7_eco_3)
+
+# The rail-end stage has its own log name for the retry script, and routes
+# the nets of the cells it moved as the rounds do.
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_rail_ends.tcl $(TOP_ECO_INPUTS)) $(TOP_BUILD)/7_eco_3.odb
+	$(TOP_ENV) ECO_ROUND=rails ECO_INPUT=7_eco_3 ECO_OUTPUT=final \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/top/7_rail_ends.tcl > $(TOP_BUILD)/logs/7_eco_rails.log 2>&1 || \
+	$(TOP_ENV) ECO_ROUND=rails ECO_OUTPUT=final LOGS=$(TOP_BUILD)/logs OPENROAD="$(TOP_OPENROAD)" \
+	    sh $(TOP_FLOW)/top/eco_retry.sh
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@

@@ -99,12 +99,16 @@ layout), and ``signoff run signoff/cc_top.toml --only ir`` passed on it::
     drop/VDD: 1.0783 % (at most 2), 7.55 mV at core_clk_eco_delay_2_517716 (150.687, 269.19)
     drop/VSS: 1.2687 % (at most 2), 8.88 mV at clkbuf_leaf_120_core_clk_regs (149.742, 765.18)
 
-The trial's drops are lower everywhere, not only at the two buffers, and
-the reason was not traced; its figures show the direction of the fix and
-are not a result. No fix was run on the layout: moving the
-two buffers apart and away from the row end by a scripted ECO, or keeping
-the tree's buffers off the spine's row ends, is the next step, and the top
-then needs a new sign-off. The figures:
+That trial is void. Its copy held no sign-off run of the slice, so each
+slice counted 0 W (``power/instances.tsv`` of the trial) and the solve's
+total power was 27.5 mW against 372 mW in the run's own sign-off (``IR
+report`` of ``ir/VDD.log`` in both); that is why its drops were lower
+everywhere. A full sign-off would have failed ``levels`` there. What the
+run's own solve does show is the stub: the rail runs 4.3 um past its first
+via to the row end, and the two buffers draw about 0.06 mA along it
+(42.6 uW in sign-off's power), which at 27.9 ohm per um of M1 and M2 rail
+gives the 7 mV between the via and the row end. The fix is the rail-end
+stage of the top flow (run record top_route_20). The figures:
 
 ============================= ==================================================
 Figure                        Value
