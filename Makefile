@@ -261,6 +261,8 @@ test-early: $(BUILD)/4_global_place.odb
 # path, each into a log of its own that is printed when it ends: the slice's
 # sign-off beside the top flow (which needs only the slice's views), and the
 # scan shift simulation beside the top's sign-off (which it does not read).
+# The top's sign-off waits for the slice's, whose run its levels check
+# reads: where only the top's late stages rerun, the top flow ends first.
 # The target checks and flat timing read sign-off's parasitics, so they come
 # last.
 
@@ -286,10 +288,11 @@ signoff:
 	$(call signoff_side,signoff-slice) \
 	echo "=== make top"; \
 	$(MAKE) top || failed="$$failed top"; \
+	$(call signoff_join,signoff-slice); \
 	$(call signoff_side,scan) \
 	echo "=== make signoff-top"; \
 	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
-	$(call signoff_join,signoff-slice scan); \
+	$(call signoff_join,scan); \
 	for step in targets-signoff flat-timing; do \
 	    echo "=== make $$step"; \
 	    $(MAKE) $$step || failed="$$failed $$step"; \

@@ -24,17 +24,21 @@ The figures come from run ``top_route_19``, a ``make signoff`` with
 ``--release`` in a clean clone of 35d63a8. Its slice was built in run
 ``top_route_18`` from a clean clone of 42351aa. The slice's flow inputs are
 the same at both commits, so no slice stage ran again, and the top was built
-again from synthesis. Each level is read with the parasitics that its flow
-extracted from its final database (``final.spef``).
+again from synthesis. Run ``top_route_20`` then added the rail-end stage of
+eb1d3f9 to that top, which moved one ``core_clk`` branch buffer 4.4 um
+along its row and changed no cell, and signed the top off again; the
+sign-off, IR, flat timing and view figures below are from it. Each level is
+read with the parasitics that its flow extracted from its final database
+(``final.spef``).
 
 The slice of ``top_route_19`` is signed off. Its release sign-off
 (``signoff run --release``) gave SIGNOFF PASS with 28 checks passed, setup
-+13.49 ps and hold +8.19 ps. The top of ``top_route_19`` is not signed off.
-Its release sign-off gave SIGNOFF FAIL with 29 checks passed and one failed,
-``ir``, because the static VDD drop of the top is 2.016% against its share
-of 2% (section 7). Every other check passed, among them timing with setup
-0.0 ps at SS and hold +9.57 ps. Scan, the sign-off targets and flat timing
-passed as well.
++13.49 ps and hold +8.19 ps. The top of ``top_route_20`` is signed off.
+Its release sign-off gave SIGNOFF PASS with 30 checks passed, among them
+timing with setup 0.0 ps at SS and hold +9.60 ps, and a static VDD drop of
+1.849% against its share of 2% (section 7). Scan, the sign-off targets and
+flat timing passed as well. The top of ``top_route_19`` had failed ``ir``
+alone, at 2.016%.
 
 2 Pins and placement
 ====================
@@ -239,13 +243,18 @@ gives the shares and the last sign-off results.
 ====== ====== ================================ ================ ================ ==============================
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
-Top    2%     bumps to the slices' M6 pins     2.016%           1.433%           ``top_route_19``, sign-off ``ir``
+Top    2%     bumps to the slices' M6 pins     1.849%           1.434%           ``top_route_20``, sign-off ``ir``
 Slice  1%     slice M6 pins to its cells       0.755%           0.529%           slice of ``top_route_19``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
-The worst VDD point of the top is a ``core_clk`` buffer in the spine at
-(150.9, 526.2) um, beside row 2. The SRAM power in these results is assumed at 3.0 mW
+The worst VDD point of the top is the supply pins of ``u_slice4``. The
+followpin rails of the spine run up to about 5 um past their last via to
+the grid at each row end, and the top flow keeps the clock cells on those
+stubs to an estimated 5.5 mV of their own (flow notes, sections 4 and 10);
+the worst such point, ``delaybuf_6_core_clk`` at the east end of the row
+at y = 358.29 um, reads 1.57%. Cells that chip integration adds to the
+spine's row ends draw along those stubs too. The SRAM power in these results is assumed at 3.0 mW
 for ``fakeram_256x128`` and 1.8 mW for ``fakeram_256x64``.
 
 8 Test
@@ -518,8 +527,6 @@ sign-off, which met setup with 0.0 ps at SS.
 11 Open items
 =============
 
-- The top of ``top_route_19`` is not signed off, because its VDD drop is
-  above the top's share (sections 1 and 7).
 - The top reads hold at the slice ports on the slice's Liberty view up to
   12.5 ps better than flat timing does (run record top_route_13, section 4).
   The top's hold repairs give the slice clock pins 10 ps more hold margin

@@ -27,14 +27,17 @@ review* (`doc/design_review.rst`). The Python reference model is
 
 ## Targets and results
 
-Each figure comes from run `top_route_19` (run record top_route_19), `make
-signoff` with `signoff run --release` at both levels in a clean clone of
-35d63a8: the release sign-off of each level (extracted parasitics,
-propagated clocks, every mode at SS, TT and FF), the target checks on
-sign-off's parasitics, the scan shift simulation and flat timing, and `make
-unit-cells` and `make hold-loads` on its databases. Its slice was built from
-42351aa by run `top_route_18` in the same clone, and no slice input has
-changed since. The CI trial is `.ci/run` on a clean clone of 055fa33 with an
+The top's figures come from run `top_route_20` (run record top_route_20):
+the rail-end stage of eb1d3f9 on the round-3 database of run
+`top_route_19`, then the top's release sign-off (extracted parasitics,
+propagated clocks, every mode at SS, TT and FF), the scan shift
+simulation, the target checks on sign-off's parasitics and flat timing.
+The flow's own figures, `make unit-cells` and `make hold-loads` are those
+of `top_route_19` (run record top_route_19), `make signoff` with `signoff
+run --release` in a clean clone of 35d63a8, since the rail-end stage moved
+one clock buffer and changed no cell. The slice's figures come from its
+release sign-off in `top_route_19`; it was built from 42351aa by run
+`top_route_18` in the same clone, and no slice input has changed since. The CI trial is `.ci/run` on a clean clone of 055fa33 with an
 empty HOME.
 
 | Target | Limit | Measured | Source |
@@ -67,8 +70,8 @@ empty HOME.
 | Top hold, every mode and corner | not negative | +9.6 ps at FF, +20.3 ps at SS | top sign-off |
 | Top slew | Liberty's 0.32 ns | pass | top sign-off |
 | Top port skew of `core_clk` | at most 53.3 ps | 29.2 ps SS, 26.2 ps TT, 25.8 ps FF | top sign-off |
-| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 252,289 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
-| Top IR drop, VDD / VSS | at most 2% each | **2.016%** / 1.433%, VDD missed at `clkbuf_6_53_0_core_clk_regs` (150.9, 526.2 um) | top sign-off |
+| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 252,279 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
+| Top IR drop, VDD / VSS | at most 2% each | 1.849% / 1.434%, VDD worst at the supply pins of `u_slice4` | top sign-off |
 | Top power, TT workload | recorded | 371.6 mW | top sign-off |
 | Clock spread at the eight slices | at most 30 ps | 21.0 ps SS, 25.1 ps FF, insertion 930.5 ps at SS | `make targets-signoff` |
 | Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +5.73 ps at SS; every slice port met; top-port paths, reported apart: -37.08 ps at SS | `make flat-timing` |
@@ -77,7 +80,7 @@ empty HOME.
 | Top pin window | all pins south, at the spine | 115.8 um, all south | `make targets-signoff` |
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
-| Top sign-off | SIGNOFF PASS | `--release` **SIGNOFF FAIL, 29 passed, failed `ir`** (Status) | top sign-off |
+| Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 passed | top sign-off |
 | `make test` | passes | 7 passed, 0 failed, 23m23s | CI trial |
 
 ## Test command
@@ -105,14 +108,15 @@ off.
 The flow is driven by make, one stage a target, each stage rerunning when
 the content of its inputs changes. `make slice` takes the slice to GDS
 (`build/cc_slice/`), `make top-views` writes its LEF and one Liberty view a
-corner, and `make top` takes the top through routing and three routed ECO
-rounds to GDS (`build/cc_top/`). `make signoff` does all of that from a
+corner, and `make top` takes the top through routing, three routed ECO
+rounds and the rail-end stage to GDS (`build/cc_top/`). `make signoff` does all of that from a
 clean checkout and runs `signoff run` on both levels and the project's own
 checks: the target checks on the parasitics that sign-off extracted (`make
 targets-signoff`; alone, `make targets` estimates them from the placement),
 the scan shift simulation (`make scan`) and flat timing (`make
-flat-timing`). The slice's sign-off runs beside the top flow and the scan
-simulation beside the top's sign-off. It runs outside CI. In run
+flat-timing`). The slice's sign-off runs beside the top flow, the top's sign-off
+waits for it (its `levels` check reads that run), and the scan simulation
+runs beside the top's sign-off. It runs outside CI. In run
 `top_route_19`, with the slice already built, it took 223 minutes (03:59
 to 07:42): 119 for the top's flow and 81 for the top's sign-off at 6 jobs,
 80 of them in its `drc` check. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
@@ -165,18 +169,22 @@ in the integration notes.
 The RTL of the current tree repairs four RFC rules, the shift-mode
 assertions and the counter-read valid flag (RTL freeze, below). Its last
 full build is run `top_route_19` (run record top_route_19), `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8:
+SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8, and run
+`top_route_20` (run record top_route_20) added the rail-end stage of
+eb1d3f9 to its top and signed the top off again:
 
-- **SIGNOFF PASS cc_slice, 28 passed.**
-- **SIGNOFF FAIL cc_top, 29 passed; failed: ir.** The static VDD drop is
-  2.016% against the top's 2% share, 14.1 mV at two `core_clk` tree
-  buffers (`clkbuf_6_52_0` and `clkbuf_6_53_0`) placed together at the
-  west row end of the spine at (150.9, 526.2) um, beside row 2. Only five
-  M1 points of the solve are over 1.9%. The slices' supply pins read down
-  to 1.85%, so the die sits close to the share, and the two buffers add the
-  last 1 mV at the end of their rail. VSS is 1.433%. Every other check of the top passed, among them
-  `gatesim` (24 of 24) on the final netlist of 42351aa's RTL.
-- `make scan`, `make targets-signoff` and `make flat-timing` passed.
+- **SIGNOFF PASS cc_slice, 28 passed** (`top_route_19`).
+- **SIGNOFF PASS cc_top, 30 passed** (`top_route_20`, `--release`). In
+  `top_route_19` the top had failed `ir` alone: 2.016% of VDD drop, 14.1 mV
+  at two `core_clk` branch buffers at the west end of the spine's rows
+  beside row 2, 3.3 to 4.2 um past the last via of their rail. The
+  rail-end stage after ECO round 3 estimates the drop along each rail stub
+  and moves clock cells off stubs over 5.5 mV (flow notes, sections 4 and
+  10); it moved `clkbuf_6_52_0_core_clk_regs` 4.4 um east, and the drop
+  there fell to 10.6 mV (1.51%). The worst VDD point is now the supply pins
+  of `u_slice4`, 1.849%, as in `top_route_17`.
+- `make scan`, `make targets-signoff` and `make flat-timing` passed in
+  `top_route_20`.
 - The top's fan-out limit at stage 5 (c5b78d1) removed the chained stream
   select that left run `top_route_18` at -25.2 ps of setup (run record
   top_route_18). `top_route_19` met setup (0.0 ps at the lockup latches)
@@ -184,12 +192,10 @@ SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8:
 
 The following stay open:
 
-- The top's VDD drop (above). The fix is not made. On a copy of the final
-  database with the two buffers moved 5 to 12 um east and not rerouted,
-  sign-off's `ir` check alone passed (1.078% VDD), a trial and not a layout
-  (run record top_route_19, section 4). The fix is a scripted ECO on the
-  routed database that moves them and routes their nets, or a tree that
-  keeps its buffers off the spine's row ends, and then a new sign-off.
+- The rail-end stage repeats the loading preamble and the net signature of
+  the ECO rounds (`7_eco.tcl`). Moving them into a shared file changes the
+  rounds' inputs and reruns them, so it waits for the next build from
+  synthesis.
 - Hold cells (`make hold-loads`): 7,275 in the routed top of
   `top_route_19` (903 after placement), against the goal of well under
   2,000: 2,749 feed input-pin registers, 1,328 scan inputs, 1,530 logic
