@@ -118,8 +118,8 @@ sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
 to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
-final layout of run ``top_route_19`` on the parasitics that its report stage
-extracted (``make integration-figures``).
+final layout of run ``top_route_20`` on the parasitics that its rail-end
+stage extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
@@ -128,10 +128,10 @@ Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Ske
 SS     core_clk   Flip-flops       9995  737.4    792.8    957.6    220.2    164.8
 SS     core_clk   Port registers   747   763.7    784.3    820.4    56.7     36.1
 SS     core_clk   Slice clock pins 8     517.3    528.4    539.1    21.8     11.1
-SS     fabric_clk Flip-flops       419   189.2    197.6    246.6    57.3     49.0
+SS     fabric_clk Flip-flops       419   189.2    197.6    246.6    57.3     48.9
 SS     fabric_clk Port registers   262   189.2    197.4    246.6    57.3     49.2
-TT     core_clk   Flip-flops       9995  566.3    607.3    748.9    182.6    141.5
-TT     core_clk   Port registers   747   585.8    603.7    633.5    47.6     29.8
+TT     core_clk   Flip-flops       9995  566.3    607.3    748.9    182.6    141.6
+TT     core_clk   Port registers   747   585.8    603.6    633.5    47.6     29.8
 TT     core_clk   Slice clock pins 8     398.9    409.7    421.8    22.9     12.1
 TT     fabric_clk Flip-flops       419   143.1    151.3    193.0    49.8     41.7
 TT     fabric_clk Port registers   262   143.1    150.9    193.0    49.8     42.0
@@ -152,7 +152,7 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_19`` meets at every corner on these parasitics, with 24.7 ps at FF
+``top_route_20`` meets at every corner on these parasitics, with 24.7 ps at FF
 the largest.
 
 4 Resets
@@ -323,8 +323,8 @@ Total            71806  60
 
 One load or unload of the longest chain takes 54.7 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of run ``top_route_19`` (SCAN PASS, 71,806 flops,
-10,934 shift cycles).
+passed on all 16 chains of runs ``top_route_19`` and ``top_route_20``
+(SCAN PASS, 71,806 flops, 10,934 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
 latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_<chain>_<n>``), which is
@@ -362,8 +362,8 @@ cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
 No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
 of extraction rules, so the three SPEF files of a level are the same file.
 ``build/views/MANIFEST`` gives each view's size and sha256. The views now in
-``build/views/`` were built from the databases of run ``top_route_19`` (19
-files, 783,496,635 bytes), and ``make views-check`` passed on them.
+``build/views/`` were built from the databases of run ``top_route_20`` (19
+files, 783,493,590 bytes), and ``make views-check`` passed on them.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
@@ -503,24 +503,24 @@ scan data out out    ``scan_out``                        503.7      4970.4
 
 The budgets bind only the slice's own implementation. At the top every slice
 port path is timed whole, through the Liberty view. Flat timing of run
-``top_route_19`` (``make flat-timing``) met every slice port in setup and
+``top_route_20`` (``make flat-timing``) met every slice port in setup and
 hold, in both modes at SS and FF, as the following table gives.
 
 ====== ====== ============== ==============
 Mode   Corner Setup WNS (ps) Hold WNS (ps)
 ====== ====== ============== ==============
-func   SS     0.00           +5.73
+func   SS     0.00           +5.72
 func   FF     +110.05        +6.30
-shift  SS     +4,102.93      +5.73
-shift  FF     +4,327.02      +6.30
+shift  SS     +4,106.63      +5.72
+shift  FF     +4,328.46      +6.30
 ====== ====== ============== ==============
 
-The worst flat hold is +5.73 ps at SS, on the port register
+The worst flat hold is +5.72 ps at SS, on the port register
 ``u_output.credit_in`` of ``u_slice1``. The slice alone has no hold slack
-below +28.7 ps at SS in the same run (+8.2 ps at FF), so flat timing reads
+below +28.7 ps at SS (+8.2 ps at FF), so flat timing reads
 that register at least 23.0 ps worse than the slice's own sign-off does.
 Every slice port still meets hold, and the rebudget stands. The same sessions
-also report the top-only port paths, with a worst setup of -37.08 ps at
+also report the top-only port paths, with a worst setup of -33.38 ps at
 ``u_ingress/pin_desc[240]`` at SS. These paths are judged by the top's own
 sign-off, which met setup with 0.0 ps at SS.
 
@@ -530,7 +530,7 @@ sign-off, which met setup with 0.0 ps at SS.
 - The top reads hold at the slice ports on the slice's Liberty view up to
   12.5 ps better than flat timing does (run record top_route_13, section 4).
   The top's hold repairs give the slice clock pins 10 ps more hold margin
-  for that reason (72ab499), and flat timing of ``top_route_19`` met every
+  for that reason (72ab499), and flat timing of ``top_route_20`` met every
   slice port.
 - Chip integration that times a slice port path on the slice's Liberty
   view should keep 12.5 ps more hold margin at the slice pins than the view
@@ -540,8 +540,9 @@ sign-off, which met setup with 0.0 ps at SS.
   that the SDC picks nearest the mean clock arrival of the final layout
   (run record top_route_10, sections 4 and 5). Chip integration that moves
   the top's clock arrival should time these pins again.
-- The slice clock pins of ``top_route_19`` spread 21.0 ps at SS and 25.1 ps
-  at FF on sign-off's parasitics (``make targets-signoff``), within the 30
+- The slice clock pins of ``top_route_20`` spread 21.0 ps at SS and 25.1 ps
+  at FF on sign-off's parasitics (``make targets-signoff``, the same as in
+  ``top_route_19``), within the 30
   ps of the specification, section 10.1, and 21.8 ps at SS on the
   parasitics of its report stage (section 3.1).
 - No LEF or Liberty view of ``cc_top`` is written.

@@ -119,4 +119,36 @@ Cell area, wire               8,752.8 um2, 951,660 um
 levels, 8 chains and 7,674 flops in the slice, 16 chains and 71,806 flops in
 the top.
 
-FILLED AFTER THE RUN
+``make targets-signoff`` (to 17:55) passed every target, with the figures
+of ``top_route_19``: slice clock spread 21.0 ps at SS and 25.1 ps at FF,
+insertion 930.5 ps at SS, SLVT 0.88% (slice) and 4.81% (top), slice
+utilisation at the start 51.81%, row channels 4.05 um, pin window 115.8 um.
+``make flat-timing`` (to 18:13) met every session (slice ports judged,
+top-port paths reported apart):
+
+=========== ============ ============ ===============================================
+Session     Setup (ps)   Hold (ps)    Top-port paths, reported apart
+=========== ============ ============ ===============================================
+func SS     0.00         +5.72        setup -33.38 ps at ``u_ingress/pin_desc[240]``
+func FF     +110.05      +6.30        setup +129.81 ps
+shift SS    +4,106.63    +5.72
+shift FF    +4,328.46    +6.30
+=========== ============ ============ ===============================================
+
+5 Views
+=======
+
+``make views`` (to 18:15) wrote the top's views again and kept the slice's:
+19 views, 783,493,590 bytes (``build/views/MANIFEST``). ``make
+views-check`` passed (``views-check: every view is listed, matches its
+checksum and loads``), and ``make views-check-bad`` failed the copy without
+``cc_top_ss.spef`` as it must.
+
+6 Not checked
+=============
+
+``make hold-loads``, ``make unit-cells`` and the unit pictures were not run
+again: the stage changed no cell, and its one move is not visible at their
+scale. The layout picture of the report stage came out byte for byte as
+that of ``top_route_19``. The top's sign-off draws a share of the die's DRC
+windows, as every run does.

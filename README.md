@@ -74,7 +74,7 @@ empty HOME.
 | Top IR drop, VDD / VSS | at most 2% each | 1.849% / 1.434%, VDD worst at the supply pins of `u_slice4` | top sign-off |
 | Top power, TT workload | recorded | 371.6 mW | top sign-off |
 | Clock spread at the eight slices | at most 30 ps | 21.0 ps SS, 25.1 ps FF, insertion 930.5 ps at SS | `make targets-signoff` |
-| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +5.73 ps at SS; every slice port met; top-port paths, reported apart: -37.08 ps at SS | `make flat-timing` |
+| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +5.72 ps at SS; every slice port met; top-port paths, reported apart: -33.38 ps at SS | `make flat-timing` |
 | Top SLVT share | at most 32% | 4.81% | `make targets-signoff` |
 | Top row channels | at most 10 um | 4.05 um | `make targets-signoff` |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | `make targets-signoff` |
@@ -160,8 +160,8 @@ compares the views with the manifest, checks the top GDS, and loads each
 level's netlist, Liberty, SPEF and SDC in OpenSTA at SS, failing on any
 error, unlinked cell or loaded net without parasitics. `make
 views-check-bad` shows it failing on a missing SPEF. Built from the
-databases of run `top_route_19`, the views came to 19 files and
-783,496,635 bytes, and the check passed. How chip integration uses them is
+databases of run `top_route_20`, the views came to 19 files and
+783,493,590 bytes, and the check passed. How chip integration uses them is
 in the integration notes.
 
 ## Status
@@ -210,7 +210,7 @@ The following stay open:
   beyond the goal of about 20 ps, at the ingress pin registers and the
   north spine stage. The three ECO rounds closed it to 0.0 ps.
 - Flat timing reports the paths between top ports and top registers apart
-  (setup -37.08 ps at SS in `top_route_19`), because it counts their input
+  (setup -33.38 ps at SS in `top_route_20`), because it counts their input
   delays from the mean clock arrival of every register, the slices'
   included, where the top's sign-off counts them from the top's own
   registers and passes them.
