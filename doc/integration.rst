@@ -25,7 +25,7 @@ The figures come from run ``top_route_19``, a ``make signoff`` with
 ``top_route_18`` from a clean clone of 42351aa. The slice's flow inputs are
 the same at both commits, so no slice stage ran again, and the top was built
 again from synthesis. Run ``top_route_20`` then added the rail-end stage of
-eb1d3f9 to that top, which moved one ``core_clk`` branch buffer 4.4 um
+09f1033 to that top, which moved one ``core_clk`` branch buffer 4.4 um
 along its row and changed no cell, and signed the top off again; the
 sign-off, IR, flat timing and view figures below are from it. Each level is
 read with the parasitics that its flow extracted from its final database

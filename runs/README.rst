@@ -96,7 +96,7 @@ top_route_17   cc_top       GDS, sign-off     0.0       0.0         +9.7      0 
 top_route_18   cc_top       GDS; stopped      -25.2     -197        +9.7      0          0      8,717      42351aa
 top_route_19   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      35d63a8
 rails_1        cc_top       rail-end trial    0.0       0.0         +7.7      n/a        0      8,753      n/a
-top_route_20   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      eb1d3f9
+top_route_20   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      09f1033
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -205,11 +205,11 @@ the slice of ``top_route_18`` and the top built again with a fan-out limit
 at stage 5; its row gives sign-off's figures (hold at FF). The slice
 passed; the top failed ``ir`` alone, on a VDD drop of 2.016% (record
 ``cc_top/top_route_19.rst``).
-Run ``top_route_20`` is the rail-end stage of eb1d3f9 on the round-3
+Run ``top_route_20`` is the rail-end stage of 09f1033 on the round-3
 database of ``top_route_19``, with the top's release sign-off, scan,
 targets and flat timing again; its row gives sign-off's figures (hold at
 FF). The top passed (SIGNOFF PASS, 30 passed; VDD drop 1.849%). Trial
-``rails_1`` ran the stage's script as it stood before eb1d3f9, with a
+``rails_1`` ran the stage's script as it stood before 09f1033, with a
 budget of 3 mV, on the same database outside the flow, and moved 17 cells; its row gives the stage's own report (record
 ``cc_top/top_route_20.rst``, section 2).
 

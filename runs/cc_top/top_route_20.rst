@@ -12,13 +12,16 @@ top_route_20
 =====
 
 The clean clone of runs ``top_route_18`` and ``top_route_19`` was
-fast-forwarded to eb1d3f9 at 16:01 on 2026-12-29. eb1d3f9 adds the rail-end
+fast-forwarded at 16:01 on 2026-12-29 to eb1d3f9, a commit that was
+rebased before it landed as 09f1033, with the same tree (the commit before
+it now lists the top's ``ir`` miss in ``tb/pending``, and 09f1033 removes
+the row). 09f1033 adds the rail-end
 stage (``flow/top/7_rail_ends.tcl``, flow/top README sections 4 and 10),
 which reads the result of ECO round 3 and writes the final database, and
 renames round 3's output to ``7_eco_3``. Round 3's outputs of
 ``top_route_19`` (``final.odb``, ``.def``, ``.v``, ``.spef``) were renamed to
 ``7_eco_3`` by hand, keeping their dates, so that make took them as round
-3's; every stage before them is unchanged at eb1d3f9, and their stamps
+3's; every stage before them is unchanged at 09f1033, and their stamps
 matched. Then, at 8 threads:
 
 - ``make top-eco`` (16:01 to 16:18): the rail-end stage alone, 993 s;

@@ -28,7 +28,7 @@ review* (`doc/design_review.rst`). The Python reference model is
 ## Targets and results
 
 The top's figures come from run `top_route_20` (run record top_route_20):
-the rail-end stage of eb1d3f9 on the round-3 database of run
+the rail-end stage of 09f1033 on the round-3 database of run
 `top_route_19`, then the top's release sign-off (extracted parasitics,
 propagated clocks, every mode at SS, TT and FF), the scan shift
 simulation, the target checks on sign-off's parasitics and flat timing.
@@ -171,7 +171,7 @@ assertions and the counter-read valid flag (RTL freeze, below). Its last
 full build is run `top_route_19` (run record top_route_19), `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8, and run
 `top_route_20` (run record top_route_20) added the rail-end stage of
-eb1d3f9 to its top and signed the top off again:
+09f1033 to its top and signed the top off again:
 
 - **SIGNOFF PASS cc_slice, 28 passed** (`top_route_19`).
 - **SIGNOFF PASS cc_top, 30 passed** (`top_route_20`, `--release`). In
@@ -192,6 +192,12 @@ eb1d3f9 to its top and signed the top off again:
 
 The following stay open:
 
+- No `make signoff` of this tree from a clean checkout has run yet. Run
+  `top_route_20` took the round-3 database of `top_route_19` (a clean clone
+  of 35d63a8, whose stages before the rail-end stage are those of this
+  tree) and ran the rail-end stage, the top's sign-off, scan, targets, flat
+  timing and the views on it; the slice's release sign-off is that of
+  `top_route_19`.
 - The rail-end stage repeats the loading preamble and the net signature of
   the ECO rounds (`7_eco.tcl`). Moving them into a shared file changes the
   rounds' inputs and reruns them, so it waits for the next build from
