@@ -11,40 +11,9 @@ set round  $::env(ECO_ROUND)
 set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 
-source $::env(FLOW_DIR)/top/load.tcl
-source $::env(FLOW_DIR)/top/eco_settings.tcl
-read_physical_views
-
 # Each hold repair gives the slice clock pins their extra hold margin, as in
 # 6_cts.tcl (hold_extra_set in load.tcl).
-load_stage $build/$input.odb
-set_dont_use $top_dont_use
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
-    -clock ${min_clock_layer}-${max_routing_layer}
-source $::env(FLOW_DIR)/common/clock_balance.tcl
-
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# ------------------------------------------------------------------------------
-# Extracted parasitics
-# ------------------------------------------------------------------------------
-
-# The placement estimates put the slice clock pins 22 ps apart, and the
-# routed clock nets 55 to 60 ps apart, so the last balance and the repairs
-# run on the parasitics extracted from the routed input.
-foreach corner $corners {
-    read_spef -corner $corner $build/$input.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
-
-source $::env(FLOW_DIR)/top/eco_report.tcl
-
-set port_clock_pins [port_registers]
-report_eco before
-report_slices before
-report_ports before
+source $::env(FLOW_DIR)/top/eco_load.tcl
 
 # ------------------------------------------------------------------------------
 # Slews on the extracted parasitics
@@ -103,23 +72,7 @@ puts "extracted parasitics: [dict size $slew_drivers] drivers over the slew limi
 # Connections before the edits
 # ------------------------------------------------------------------------------
 
-# A net keeps its wires only if its pins, their cells and their places are
-# unchanged, so each routed net's pins are recorded first.
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-
-set signatures {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    dict set signatures [$net getName] [net_signature $net]
-}
+set signatures [routed_net_signatures]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -527,17 +480,7 @@ global_connect
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-# The resizer drops the wires of the nets it edits as it goes, so the
-# signatures count every changed net, routed or not.
-set changed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $signatures $name]} { continue }
-    if {[net_signature $net] ne [dict get $signatures $name]} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
-}
+set changed [destroy_changed_wires $signatures]
 puts "eco: $added slice delay buffers, $new_cells new cells, $changed routed nets changed"
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_${round}_congestion.rpt

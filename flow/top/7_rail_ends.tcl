@@ -37,30 +37,7 @@ set rail_end_budget    5.5
 set rail_end_clearance 0.216
 set rail_supply        0.77
 
-source $::env(FLOW_DIR)/top/load.tcl
-source $::env(FLOW_DIR)/top/eco_settings.tcl
-read_physical_views
-
-load_stage $build/$input.odb
-set_dont_use $top_dont_use
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
-    -clock ${min_clock_layer}-${max_routing_layer}
-source $::env(FLOW_DIR)/common/clock_balance.tcl
-
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-foreach corner $corners {
-    read_spef -corner $corner $build/$input.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc
-
-source $::env(FLOW_DIR)/top/eco_report.tcl
-set port_clock_pins [port_registers]
-report_eco before
-report_slices before
-report_ports before
+source $::env(FLOW_DIR)/top/eco_load.tcl
 
 # ------------------------------------------------------------------------------
 # Rail stubs
@@ -255,23 +232,7 @@ if {[info exists ::env(RAIL_ENDS_LIST)]} { exit }
 # Moves
 # ------------------------------------------------------------------------------
 
-# A net keeps its wires only if its pins, their cells and their places are
-# unchanged, as in 7_eco.tcl.
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-
-set signatures {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    dict set signatures [$net getName] [net_signature $net]
-}
+set signatures [routed_net_signatures]
 
 remove_fillers
 global_route -start_incremental
@@ -333,15 +294,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-set changed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $signatures $name]} { continue }
-    if {[net_signature $net] ne [dict get $signatures $name]} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr changed
-    }
-}
+set changed [destroy_changed_wires $signatures]
 puts "rail ends: [llength $moved] clock cells moved, $changed routed nets changed"
 
 global_route -end_incremental -congestion_report_file $reports/7_eco_${round}_congestion.rpt

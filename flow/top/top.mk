@@ -144,6 +144,7 @@ $(TOP_BUILD)/7_route.odb: $(call top_stamp,$(TOP_FLOW)/top/7_route.tcl $(TOP_SDC
 # together. The rail-end stage then moves clock cells off the ends of the
 # rails beyond the grid's last via and writes the final ones.
 TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/top/7_eco_route.tcl $(TOP_FLOW)/top/eco_report.tcl \
+                  $(TOP_FLOW)/top/eco_load.tcl \
                   $(TOP_FLOW)/top/eco_settings.tcl \
                   $(TOP_FLOW)/top/eco_retry.sh \
                   $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)

@@ -74,6 +74,15 @@ Trials on the same round-3 database, outside the flow (``exp/rails``):
   clock pins was among them; hold at FF went from +9.6 to +7.7 ps. The
   budget became 5.5 mV (flow/top README section 10).
 
+After the run, the start of the ECO rounds and of the rail-end stage and
+their net signatures moved into ``flow/top/eco_load.tcl``. Two trials on the
+databases of this clone checked the move: round 3 with it on the round-2
+database of ``top_route_19`` (8 threads, trial ``refac_r3``) wrote a
+database, netlist and DEF (the date line aside) identical byte for byte to
+those of ``top_route_19``'s round 3, and the rail-end stage with it on that
+round-3 database (4 threads, trial ``refac_rails``) moved the same cell and
+reported the same timing as this run.
+
 3 Sign-off
 ==========
 

@@ -198,10 +198,6 @@ The following stay open:
   tree) and ran the rail-end stage, the top's sign-off, scan, targets, flat
   timing and the views on it; the slice's release sign-off is that of
   `top_route_19`.
-- The rail-end stage repeats the loading preamble and the net signature of
-  the ECO rounds (`7_eco.tcl`). Moving them into a shared file changes the
-  rounds' inputs and reruns them, so it waits for the next build from
-  synthesis.
 - Hold cells (`make hold-loads`): 7,275 in the routed top of
   `top_route_19` (903 after placement), against the goal of well under
   2,000: 2,749 feed input-pin registers, 1,328 scan inputs, 1,530 logic
