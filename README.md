@@ -37,7 +37,7 @@ of `top_route_19` (run record top_route_19), `make signoff` with `signoff
 run --release` in a clean clone of 35d63a8, since the rail-end stage moved
 one clock buffer and changed no cell. The slice's figures come from its
 release sign-off in `top_route_19`; it was built from 42351aa by run
-`top_route_18` in the same clone, and no slice input has changed since. The CI trial is `.ci/run` on a clean clone of 055fa33 with an
+`top_route_18` in the same clone, and no slice input has changed since. The CI trial is `.ci/run` on a clean clone of ab8a95d with an
 empty HOME.
 
 | Target | Limit | Measured | Source |
@@ -81,7 +81,7 @@ empty HOME.
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
 | Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 passed | top sign-off |
-| `make test` | passes | 7 passed, 0 failed, 23m23s | CI trial |
+| `make test` | passes | 7 passed, 0 failed, 20m31s | CI trial |
 
 ## Test command
 
