@@ -174,15 +174,10 @@ SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8, and run
 09f1033 to its top and signed the top off again:
 
 - **SIGNOFF PASS cc_slice, 28 passed** (`top_route_19`).
-- **SIGNOFF PASS cc_top, 30 passed** (`top_route_20`, `--release`). In
-  `top_route_19` the top had failed `ir` alone: 2.016% of VDD drop, 14.1 mV
-  at two `core_clk` branch buffers at the west end of the spine's rows
-  beside row 2, 3.3 to 4.2 um past the last via of their rail. The
-  rail-end stage after ECO round 3 estimates the drop along each rail stub
-  and moves clock cells off stubs over 5.5 mV (flow notes, sections 4 and
-  10); it moved `clkbuf_6_52_0_core_clk_regs` 4.4 um east, and the drop
-  there fell to 10.6 mV (1.51%). The worst VDD point is now the supply pins
-  of `u_slice4`, 1.849%, as in `top_route_17`.
+- **SIGNOFF PASS cc_top, 30 passed** (`top_route_20`, `--release`). The
+  worst VDD drop is 1.849%, at the supply pins of `u_slice4`. The rail-end
+  stage after ECO round 3 keeps clock cells off the rail stubs at the row
+  ends beyond the grid's last via (flow notes, sections 4 and 10).
 - `make scan`, `make targets-signoff` and `make flat-timing` passed in
   `top_route_20`.
 - The top's fan-out limit at stage 5 (c5b78d1) removed the chained stream
