@@ -35,6 +35,7 @@ slice_mirror_1   GDS, sign-off     +10.0     0          +10.9 (all)   0        0
 top_route_16     GDS, sign-off     +10.0     0          +10.9 (all)   0        0     6,823      n/a     139b6f1
 top_route_17     GDS, sign-off     +8.8      0          +12.1 (all)   0        0     6,928      n/a     83e2f0f
 top_route_18     GDS, sign-off     +13.5     0          +8.2 (all)    0        0     6,936      0.563   42351aa
+top_route_21     GDS, sign-off     +13.5     0          +8.2 (all)    0        0     6,936      0.563   ffc6b05
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
@@ -97,6 +98,7 @@ top_route_18   cc_top       GDS; stopped      -25.2     -197        +9.7      0 
 top_route_19   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      35d63a8
 rails_1        cc_top       rail-end trial    0.0       0.0         +7.7      n/a        0      8,753      n/a
 top_route_20   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      09f1033
+top_route_21   cc_top       GDS; sign-off cut 0.0       0.0         +9.6      0          0      8,753      ffc6b05
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -212,4 +214,10 @@ FF). The top passed (SIGNOFF PASS, 30 passed; VDD drop 1.849%). Trial
 ``rails_1`` ran the stage's script as it stood before 09f1033, with a
 budget of 3 mV, on the same database outside the flow, and moved 17 cells; its row gives the stage's own report (record
 ``cc_top/top_route_20.rst``, section 2).
+Run ``top_route_21`` is ``make signoff`` with ``--release`` from a new
+clean clone of ffc6b05. Its slice row gives the slice's sign-off figures
+(SIGNOFF PASS, 28 passed), its top row the final report (hold at FF), both
+equal to those of the runs above on the same inputs. The run was cut at the
+end of its session during the top's sign-off (record
+``cc_top/top_route_21.rst``).
 

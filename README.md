@@ -187,12 +187,18 @@ SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8, and run
 
 The following stay open:
 
-- No `make signoff` of this tree from a clean checkout has run yet. Run
-  `top_route_20` took the round-3 database of `top_route_19` (a clean clone
-  of 35d63a8, whose stages before the rail-end stage are those of this
-  tree) and ran the rail-end stage, the top's sign-off, scan, targets, flat
-  timing and the views on it; the slice's release sign-off is that of
-  `top_route_19`.
+- No `make signoff` of this tree from a clean checkout has run to its end.
+  Run `top_route_20` took the round-3 database of `top_route_19` (a clean
+  clone of 35d63a8, whose stages before the rail-end stage are those of
+  this tree) and ran the rail-end stage, the top's sign-off, scan, targets,
+  flat timing and the views on it; the slice's release sign-off is that of
+  `top_route_19`. Run `top_route_21`, `make signoff` with `--release` from
+  a clean clone of ffc6b05, passed the slice's release sign-off (28
+  passed) and built the top to GDS with the final report of
+  `top_route_20`, and was cut during the top's sign-off (run record
+  top_route_21). On the machine of that run every flow stage took 1.4 to
+  2 times as long as in `top_route_19`, and the run took five hours to
+  the top's GDS (20:29 to 01:29).
 - Hold cells (`make hold-loads`): 7,275 in the routed top of
   `top_route_19` (903 after placement), against the goal of well under
   2,000: 2,749 feed input-pin registers, 1,328 scan inputs, 1,530 logic
