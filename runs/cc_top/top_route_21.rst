@@ -18,9 +18,7 @@ sign-off configuration are those of ab8a95d. A CI trial (``.ci/run``, 4
 jobs, 20:30 to 21:05) ran beside the slice's flow.
 
 The run was cut at the end of the session, while the top's sign-off was
-running (it started at 01:29 on 2026-12-30). The top's sign-off, scan,
-target checks, flat timing and the views of this run are therefore not
-recorded here.
+running (it started at 01:29 on 2026-12-30).
 
 2 Slice
 =======
@@ -50,11 +48,22 @@ changed 2 routed nets, as in ``top_route_20``. The final report: setup
 overflow, 53,601 top cells of 8,752.8 um2, 4.8% SLVT cells, 949,615 um of
 wire.
 
-4 Not run
+4 Top sign-off and scan
+=======================
+
+The top's release sign-off (6 jobs) started at 01:29. By 02:12 these
+checks had passed: ``size``, ``placement``, ``structure``, ``design``,
+``grid``, ``crossings``, ``macros``, ``bench``, ``equiv``, ``parasitics``,
+``electrical``, ``slack`` (30 of 30 items), ``corners``, ``coverage``,
+``rtl``, ``power``, ``lvs``, ``routing``, ``clocks``, ``constrained``,
+``exceptions``, ``sdc``, ``ir`` (VDD 1.85%, 12.9 mV; VSS 10 mV, as in
+``top_route_20``) and ``gatesim`` (24 of 24). ``drc``, ``mutants``,
+``levels``, ``goals`` and ``record`` were still running when the run was
+cut, so the run gave no verdict. ``make scan`` beside it passed: SCAN PASS
+on both levels, 16 chains and 71,806 flops in the top.
+
+5 Not run
 =========
 
-The top's release sign-off was cut after its first checks had passed
-(``slack``, ``electrical``, ``parasitics``, ``equiv``, ``bench`` and nine
-more, by 01:42). The scan simulation beside it, the target checks, flat
-timing, the views and ``make integration-figures`` did not run to their
-end.
+The target checks, flat timing, the views and ``make integration-figures``
+did not run.

@@ -194,9 +194,10 @@ The following stay open:
   flat timing and the views on it; the slice's release sign-off is that of
   `top_route_19`. Run `top_route_21`, `make signoff` with `--release` from
   a clean clone of ffc6b05, passed the slice's release sign-off (28
-  passed) and built the top to GDS with the final report of
-  `top_route_20`, and was cut during the top's sign-off (run record
-  top_route_21). On the machine of that run every flow stage took 1.4 to
+  passed), built the top to GDS with the final report of
+  `top_route_20`, passed `make scan`, and was cut during the top's
+  sign-off with 24 of its checks passed and `drc`, `mutants`, `levels`,
+  `goals` and `record` still running (run record top_route_21). On the machine of that run every flow stage took 1.4 to
   2 times as long as in `top_route_19`, and the run took five hours to
   the top's GDS (20:29 to 01:29).
 - Hold cells (`make hold-loads`): 7,275 in the routed top of
