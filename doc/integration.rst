@@ -20,24 +20,20 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The figures come from run ``top_route_19``, a ``make signoff`` with
-``--release`` in a clean clone of 35d63a8. Its slice was built in run
-``top_route_18`` from a clean clone of 42351aa. The slice's flow inputs are
-the same at both commits, so no slice stage ran again, and the top was built
-again from synthesis. Run ``top_route_20`` then added the rail-end stage of
-09f1033 to that top, which moved one ``core_clk`` branch buffer 4.4 um
-along its row and changed no cell, and signed the top off again; the
-sign-off, IR, flat timing and view figures below are from it. Each level is
-read with the parasitics that its flow extracted from its final database
+The figures come from run ``top_route_21``, a ``make signoff`` with
+``--release`` in a clean clone of ffc6b05, whose flow, RTL, SDC and
+sign-off configuration are those of the current tree. Both levels were
+built from an empty ``build/``; the same figures came from the earlier
+runs ``top_route_19`` and ``top_route_20`` on the same inputs. Each level
+is read with the parasitics that its flow extracted from its final database
 (``final.spef``).
 
-The slice of ``top_route_19`` is signed off. Its release sign-off
-(``signoff run --release``) gave SIGNOFF PASS with 28 checks passed, setup
-+13.49 ps and hold +8.19 ps. The top of ``top_route_20`` is signed off.
-Its release sign-off gave SIGNOFF PASS with 30 checks passed, among them
-timing with setup 0.0 ps at SS and hold +9.60 ps, and a static VDD drop of
-1.849% against its share of 2% (section 7). Scan, the sign-off targets and
-flat timing passed as well.
+The slice and the top of ``top_route_21`` are signed off. The slice's
+release sign-off (``signoff run --release``) gave SIGNOFF PASS with 28
+checks passed, setup +13.49 ps and hold +8.19 ps. The top's gave SIGNOFF
+PASS with 30 checks passed, among them timing with setup 0.0 ps at SS and
+hold +9.60 ps, and a static VDD drop of 1.849% against its share of 2%
+(section 7). Scan, the sign-off targets and flat timing passed as well.
 
 2 Pins and placement
 ====================
@@ -46,7 +42,7 @@ The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
 for its power grid, and has no supply pins of its own (section 7). All 704
 signal pins sit on the south edge in a window centred on the spine, on M5 and
 M7, 0.5 um deep. From west to east they follow the data flow, as the following
-table gives (run ``top_route_19``, ``make integration-figures``).
+table gives (run ``top_route_21``, ``make integration-figures``).
 
 =============================================== ====== ========== ========== ====== ============
 Pins, west to east                              Count  x from     x to       Layers Clock
@@ -72,7 +68,7 @@ and hold buffers behind them have room in the foot. The order is set in
 ``flow/top/2_floorplan.tcl``.
 
 The slices stand in four rows of mirrored pairs beside the 60 um spine. The
-following table gives their placement (run ``top_route_19``, ``make
+following table gives their placement (run ``top_route_21``, ``make
 integration-figures``). The west copies are R0 and the east copies are the
 same layout placed MY, so one pin order serves both (section 10.1).
 
@@ -117,7 +113,7 @@ sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
 to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
-final layout of run ``top_route_20`` on the parasitics that its rail-end
+final layout of run ``top_route_21`` on the parasitics that its rail-end
 stage extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
@@ -151,7 +147,7 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_20`` meets at every corner on these parasitics, with 24.7 ps at FF
+``top_route_21`` meets at every corner on these parasitics, with 24.7 ps at FF
 the largest.
 
 4 Resets
@@ -242,8 +238,8 @@ gives the shares and the last sign-off results.
 ====== ====== ================================ ================ ================ ==============================
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
-Top    2%     bumps to the slices' M6 pins     1.849%           1.434%           ``top_route_20``, sign-off ``ir``
-Slice  1%     slice M6 pins to its cells       0.755%           0.529%           slice of ``top_route_19``,
+Top    2%     bumps to the slices' M6 pins     1.849%           1.434%           ``top_route_21``, sign-off ``ir``
+Slice  1%     slice M6 pins to its cells       0.755%           0.529%           slice of ``top_route_21``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
@@ -292,9 +288,9 @@ The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 10 each hold four slice chains and chains 11 to 14 five, each followed by a
 share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
 ``fabric_clk`` flops only. Each slice has eight chains, 960 flops each and 954
-in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_19``).
+in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_21``).
 The following table gives each chain as traced on the netlist of run
-``top_route_19`` (``make integration-figures``).
+``top_route_21`` (``make integration-figures``).
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
@@ -322,7 +318,8 @@ Total            71806  60
 
 One load or unload of the longest chain takes 54.7 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of runs ``top_route_19`` and ``top_route_20``
+passed on all 16 chains of runs ``top_route_19``, ``top_route_20`` and
+``top_route_21``
 (SCAN PASS, 71,806 flops, 10,934 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
@@ -361,8 +358,8 @@ cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
 No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
 of extraction rules, so the three SPEF files of a level are the same file.
 ``build/views/MANIFEST`` gives each view's size and sha256. The views now in
-``build/views/`` were built from the databases of run ``top_route_20`` (19
-files, 783,493,590 bytes), and ``make views-check`` passed on them.
+``build/views/`` were built from the databases of run ``top_route_21`` (19
+files, 783,493,602 bytes), and ``make views-check`` passed on them.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
@@ -381,7 +378,7 @@ The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
 signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
 west copies face the spine. The east copies are placed MY, which puts the same
 pins on their west edge at the same heights. The following table gives the
-pin order from south to north (slice of run ``top_route_19``, ``make
+pin order from south to north (slice of run ``top_route_21``, ``make
 integration-figures``).
 
 =========================================== ====== ========== ========== ======
@@ -406,7 +403,7 @@ Pins, south to north                        Count  y from     y to       Layers
 
 The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
 ``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
-(slice of run ``top_route_19``, ``make integration-figures``).
+(slice of run ``top_route_21``, ``make integration-figures``).
 
 10.3 Clock insertion
 --------------------
@@ -418,7 +415,7 @@ clock is taken at the pin without a driving cell, as the views are written.
 The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
 adds to the pin arrival when it balances the slices. The measured figures
-are those of the slice of run ``top_route_19`` (``make integration-figures``),
+are those of the slice of run ``top_route_21`` (``make integration-figures``),
 and the view columns those of its Liberty views (``make views``).
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
@@ -466,7 +463,7 @@ the slice netlist, and the following are not in it.
 - Clock pulse checks. There is no minimum pulse width or period on
   ``core_clk``.
 - Outline. The ``area`` attribute (13,820.3 um2 in the views of run
-  ``top_route_19``) is the slice's cell and macro area, not its 25,710 um2
+  ``top_route_21``) is the slice's cell and macro area, not its 25,710 um2
   outline, which is in the LEF.
 
 The views carry the operating points of the kit's libraries, 0.63 V and 100 C
@@ -502,7 +499,7 @@ scan data out out    ``scan_out``                        503.7      4970.4
 
 The budgets bind only the slice's own implementation. At the top every slice
 port path is timed whole, through the Liberty view. Flat timing of run
-``top_route_20`` (``make flat-timing``) met every slice port in setup and
+``top_route_21`` (``make flat-timing``) met every slice port in setup and
 hold, in both modes at SS and FF, as the following table gives.
 
 ====== ====== ============== ==============
@@ -529,7 +526,7 @@ sign-off, which met setup with 0.0 ps at SS.
 - The top reads hold at the slice ports on the slice's Liberty view up to
   12.5 ps better than flat timing does (run record top_route_13, section 4).
   The top's hold repairs give the slice clock pins 10 ps more hold margin
-  for that reason (72ab499), and flat timing of ``top_route_20`` met every
+  for that reason (72ab499), and flat timing of ``top_route_21`` met every
   slice port.
 - Chip integration that times a slice port path on the slice's Liberty
   view should keep 12.5 ps more hold margin at the slice pins than the view
@@ -539,9 +536,8 @@ sign-off, which met setup with 0.0 ps at SS.
   that the SDC picks nearest the mean clock arrival of the final layout
   (run record top_route_10, sections 4 and 5). Chip integration that moves
   the top's clock arrival should time these pins again.
-- The slice clock pins of ``top_route_20`` spread 21.0 ps at SS and 25.1 ps
-  at FF on sign-off's parasitics (``make targets-signoff``, the same as in
-  ``top_route_19``), within the 30
+- The slice clock pins of ``top_route_21`` spread 21.0 ps at SS and 25.1 ps
+  at FF on sign-off's parasitics (``make targets-signoff``), within the 30
   ps of the specification, section 10.1, and 21.8 ps at SS on the
   parasitics of its report stage (section 3.1).
 - No LEF or Liberty view of ``cc_top`` is written.

@@ -98,7 +98,7 @@ top_route_18   cc_top       GDS; stopped      -25.2     -197        +9.7      0 
 top_route_19   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      35d63a8
 rails_1        cc_top       rail-end trial    0.0       0.0         +7.7      n/a        0      8,753      n/a
 top_route_20   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      09f1033
-top_route_21   cc_top       GDS; sign-off cut 0.0       0.0         +9.6      0          0      8,753      ffc6b05
+top_route_21   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      ffc6b05
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -215,9 +215,10 @@ FF). The top passed (SIGNOFF PASS, 30 passed; VDD drop 1.849%). Trial
 budget of 3 mV, on the same database outside the flow, and moved 17 cells; its row gives the stage's own report (record
 ``cc_top/top_route_20.rst``, section 2).
 Run ``top_route_21`` is ``make signoff`` with ``--release`` from a new
-clean clone of ffc6b05. Its slice row gives the slice's sign-off figures
-(SIGNOFF PASS, 28 passed), its top row the final report (hold at FF), both
-equal to those of the runs above on the same inputs. The run was cut at the
-end of its session during the top's sign-off (record
-``cc_top/top_route_21.rst``).
+clean clone of ffc6b05. Cut once during the top's sign-off at the end of a
+session, the same command ran again in the same clone with every flow stage
+kept, and every step passed. Its rows give sign-off's figures (the top's
+hold at FF), equal to those of the runs above on the same inputs: both
+levels SIGNOFF PASS (28 and 30 passed), and scan, targets and flat timing
+passed (record ``cc_top/top_route_21.rst``).
 

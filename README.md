@@ -7,13 +7,14 @@ level, `cc_top`, holding a spine and eight placed copies of one hardened
 slice, `cc_slice`, with six SRAMs a slice (48 in all). The behaviour follows
 RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
-The slice and the top of run `top_route_19` are shown below with their
+The slice and the top of run `top_route_21` are shown below with their
 placed cells coloured by unit (`make unit-pictures`). Tree, hold and repair
-cells are grey, and fill, taps and routing are left out.
+cells are grey, and fill, taps and routing are left out. The slice's
+picture of `top_route_21` is the one of `top_route_19`, byte for byte.
 
-![Slice of run top_route_19, cells by unit](runs/top_route_19_slice_units.png)
+![Slice of runs top_route_19 and top_route_21, cells by unit](runs/top_route_19_slice_units.png)
 
-![Top of run top_route_19, cells by unit, slices as outlines](runs/cc_top/top_route_19_units.png)
+![Top of run top_route_21, cells by unit, slices as outlines](runs/cc_top/top_route_21_units.png)
 
 The specification, *Zippeite-TOE congestion-control subsystem*
 (`doc/spec.rst`), gives the behaviour, floorplan and budgets. The ports,
@@ -27,18 +28,19 @@ review* (`doc/design_review.rst`). The Python reference model is
 
 ## Targets and results
 
-The top's figures come from run `top_route_20` (run record top_route_20):
-the rail-end stage of 09f1033 on the round-3 database of run
-`top_route_19`, then the top's release sign-off (extracted parasitics,
-propagated clocks, every mode at SS, TT and FF), the scan shift
-simulation, the target checks on sign-off's parasitics and flat timing.
-The flow's own figures, `make unit-cells` and `make hold-loads` are those
-of `top_route_19` (run record top_route_19), `make signoff` with `signoff
-run --release` in a clean clone of 35d63a8, since the rail-end stage moved
-one clock buffer and changed no cell. The slice's figures come from its
-release sign-off in `top_route_19`; it was built from 42351aa by run
-`top_route_18` in the same clone, and no slice input has changed since. The CI trial is `.ci/run` on a clean clone of ab8a95d with an
-empty HOME.
+Every figure comes from run `top_route_21` (run record top_route_21):
+`make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` in a clean clone of
+ffc6b05, whose flow, RTL, SDC and sign-off configuration are those of the
+current tree. It built both levels from an empty `build/` and ran the
+release sign-off of each (extracted parasitics, propagated clocks, every
+mode at SS, TT and FF), the scan shift simulation, the target checks on
+sign-off's parasitics and flat timing; then `make views`, `make
+unit-cells`, `make hold-loads` and `make integration-figures` ran on its
+databases. The command was cut once at a session's end during the top's
+sign-off and run again in the same clone, where the content stamps kept
+every flow stage and both sign-offs ran whole. Its figures equal those of
+runs `top_route_19` and `top_route_20` on the same inputs. The CI trial
+is `.ci/run` on a clean clone of ab8a95d with an empty HOME.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -119,7 +121,11 @@ waits for it (its `levels` check reads that run), and the scan simulation
 runs beside the top's sign-off. It runs outside CI. In run
 `top_route_19`, with the slice already built, it took 223 minutes (03:59
 to 07:42): 119 for the top's flow and 81 for the top's sign-off at 6 jobs,
-80 of them in its `drc` check. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
+80 of them in its `drc` check. On the slower machine of run
+`top_route_21` the flows of both levels took five hours from an empty
+`build/` (20:29 to 01:29), and the sign-offs, scan, targets and flat
+timing took 4 hours 44 minutes more in a second invocation (02:42 to
+07:26), 3 hours 12 minutes of it the top's sign-off at 6 jobs. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
 bars (signoff refuses `--record` beside `--release`). `build/` is a
 working folder and is not committed. Each ECO round routes only the nets it changed, and a round
 that stops on DRT-1231 is routed again with the wires around the named pin
@@ -160,48 +166,34 @@ compares the views with the manifest, checks the top GDS, and loads each
 level's netlist, Liberty, SPEF and SDC in OpenSTA at SS, failing on any
 error, unlinked cell or loaded net without parasitics. `make
 views-check-bad` shows it failing on a missing SPEF. Built from the
-databases of run `top_route_20`, the views came to 19 files and
-783,493,590 bytes, and the check passed. How chip integration uses them is
+databases of run `top_route_21`, the views came to 19 files and
+783,493,602 bytes, the check passed and the bad copy failed. How chip integration uses them is
 in the integration notes.
 
 ## Status
 
 The RTL of the current tree repairs four RFC rules, the shift-mode
-assertions and the counter-read valid flag (RTL freeze, below). Its last
-full build is run `top_route_19` (run record top_route_19), `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of 35d63a8, and run
-`top_route_20` (run record top_route_20) added the rail-end stage of
-09f1033 to its top and signed the top off again:
+assertions and the counter-read valid flag (RTL freeze, below). Run
+`top_route_21` (run record top_route_21), `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of ffc6b05, built and signed
+off both levels of it; every step of the command passed:
 
-- **SIGNOFF PASS cc_slice, 28 passed** (`top_route_19`).
-- **SIGNOFF PASS cc_top, 30 passed** (`top_route_20`, `--release`). The
-  worst VDD drop is 1.849%, at the supply pins of `u_slice4`. The rail-end
-  stage after ECO round 3 keeps clock cells off the rail stubs at the row
-  ends beyond the grid's last via (flow notes, sections 4 and 10).
-- `make scan`, `make targets-signoff` and `make flat-timing` passed in
-  `top_route_20`.
+- **SIGNOFF PASS cc_slice, 28 passed** (`--release`).
+- **SIGNOFF PASS cc_top, 30 passed** (`--release`). The worst VDD drop is
+  1.849%, at the supply pins of `u_slice4`. The rail-end stage after ECO
+  round 3 keeps clock cells off the rail stubs at the row ends beyond the
+  grid's last via (flow notes, sections 4 and 10).
+- `make scan`, `make targets-signoff` and `make flat-timing` passed, and
+  the views built from its databases passed `make views-check`.
 - The top's fan-out limit at stage 5 (c5b78d1) removed the chained stream
   select that left run `top_route_18` at -25.2 ps of setup (run record
-  top_route_18). `top_route_19` met setup (0.0 ps at the lockup latches)
-  with the routed top at -35.8 ps before the ECO.
+  top_route_18). The top meets setup (0.0 ps at the lockup latches) with
+  the routed top at -35.8 ps before the ECO.
 
 The following stay open:
 
-- No `make signoff` of this tree from a clean checkout has run to its end.
-  Run `top_route_20` took the round-3 database of `top_route_19` (a clean
-  clone of 35d63a8, whose stages before the rail-end stage are those of
-  this tree) and ran the rail-end stage, the top's sign-off, scan, targets,
-  flat timing and the views on it; the slice's release sign-off is that of
-  `top_route_19`. Run `top_route_21`, `make signoff` with `--release` from
-  a clean clone of ffc6b05, passed the slice's release sign-off (28
-  passed), built the top to GDS with the final report of
-  `top_route_20`, passed `make scan`, and was cut during the top's
-  sign-off with 24 of its checks passed and `drc`, `mutants`, `levels`,
-  `goals` and `record` still running (run record top_route_21). On the machine of that run every flow stage took 1.4 to
-  2 times as long as in `top_route_19`, and the run took five hours to
-  the top's GDS (20:29 to 01:29).
 - Hold cells (`make hold-loads`): 7,275 in the routed top of
-  `top_route_19` (903 after placement), against the goal of well under
+  `top_route_21` (903 after placement), against the goal of well under
   2,000: 2,749 feed input-pin registers, 1,328 scan inputs, 1,530 logic
   inputs and 861 the row station registers behind the slices. Round 3
   took 37 of them off paths inside its setup margin. On the input pins
@@ -210,17 +202,17 @@ The following stay open:
   made up with delay on each pin (run record top_grt). The tree stage's
   RSZ-0032 lines count fewer cells than it adds (record top_route_13,
   section 6).
-- The routed top read -35.8 ps of setup before the ECO in `top_route_19`,
+- The routed top read -35.8 ps of setup before the ECO in `top_route_21`,
   beyond the goal of about 20 ps, at the ingress pin registers and the
   north spine stage. The three ECO rounds closed it to 0.0 ps.
 - Flat timing reports the paths between top ports and top registers apart
-  (setup -33.38 ps at SS in `top_route_20`), because it counts their input
+  (setup -33.38 ps at SS in `top_route_21`), because it counts their input
   delays from the mean clock arrival of every register, the slices'
   included, where the top's sign-off counts them from the top's own
   registers and passes them.
 - The ECO's route of changed nets alone stopped on DRT-1231 at kept egress
   flops in earlier runs (three times in `top_route_13`). No round stopped
-  so in `top_route_15` to `top_route_19`; the retry in a
+  so in `top_route_15` to `top_route_21`; the retry in a
   new session stays in the flow.
 - `runs/signoff.csv` holds the figures that `top_route_13`'s top sign-off
   and `top_route_8`'s slice sign-off recorded, with the slice's wire length
@@ -240,12 +232,12 @@ The following stay open:
   gated by `scan_en`, and the top bench fails if one is not 0 in functional
   mode (planted fault `tests/faults/scan_out_nand.patch`).
 - Sizes are over plan: the slice synthesises to 38,387 cells (planned
-  26,000) and the top to 36,175 (planned 17,000) in `top_route_19`, within
+  26,000) and the top to 36,175 (planned 17,000) in `top_route_21`, within
   the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
   ports. `make targets` reports it only (930.5 ps at SS in
-  `top_route_19`).
+  `top_route_21`).
 - Surviving mutants with an argument instead of a test are listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
 - The SRAMs are the kit's `fakeram` models with a typical timing view only
