@@ -38,8 +38,8 @@ inputs_3_pdn          = flow/slice/3_pdn.tcl $(SESSION) $(BUILD)/2_floorplan.odb
 inputs_4_global_place = flow/slice/4_global_place.tcl flow/slice/scan_chains.tcl flow/common/scan.tcl $(SESSION) $(BUILD)/3_pdn.odb
 inputs_5_detail_place = flow/slice/5_detail_place.tcl $(SESSION) $(BUILD)/4_global_place.odb
 inputs_6_report       = flow/slice/6_report.tcl flow/slice/report.tcl scripts/layout_png.py $(SESSION) $(BUILD)/5_detail_place.odb
-inputs_7_cts          = flow/slice/7_cts.tcl flow/common/clock_balance.tcl $(SESSION) $(BUILD)/5_detail_place.odb
-inputs_8_grt          = flow/slice/8_grt.tcl $(SESSION) $(BUILD)/7_cts.odb
+inputs_7_cts          = flow/slice/7_cts.tcl flow/common/clock_balance.tcl flow/common/mirror.tcl $(SESSION) $(BUILD)/5_detail_place.odb
+inputs_8_grt          = flow/slice/8_grt.tcl flow/common/mirror.tcl $(SESSION) $(BUILD)/7_cts.odb
 inputs_9_route        = flow/slice/9_route.tcl $(SESSION) $(BUILD)/8_grt.odb
 inputs_10_finish      = flow/slice/10_finish.tcl $(SESSION) $(BUILD)/9_route.odb
 inputs_11_report      = flow/slice/11_report.tcl flow/slice/report.tcl $(SESSION) $(BUILD)/final.odb
@@ -185,6 +185,22 @@ CHECK_DB ?= $(BUILD)/4_global_place.odb
 
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
 # illegal macro, an open supply, or a floorplan that leaves its settings.
+# The tree stage runs again from the flow's placement in a folder of its own,
+# whose path differs in length from the build's, and its database must equal
+# the flow's byte for byte (scripts/same_database.sh; its bad case is make
+# top-cts-repeat-bad).
+SLICE_REPEAT := $(ROOT)/build/cc_slice_tree_repeat
+
+.PHONY: slice-cts-repeat
+slice-cts-repeat: $(BUILD)/7_cts.odb
+	rm -rf $(SLICE_REPEAT)
+	mkdir -p $(SLICE_REPEAT)/logs
+	cp $(BUILD)/5_detail_place.odb $(SLICE_REPEAT)/5_detail_place.odb
+	ln -s $(BUILD)/lib $(SLICE_REPEAT)/lib
+	BUILD_DIR=$(SLICE_REPEAT) $(OPENROAD_RUN) flow/slice/7_cts.tcl > $(SLICE_REPEAT)/logs/7_cts.log 2>&1
+	sh scripts/same_database.sh $(BUILD)/7_cts.odb $(SLICE_REPEAT)/7_cts.odb \
+	    $(BUILD)/logs/7_cts.log $(SLICE_REPEAT)/logs/7_cts.log
+
 ci-slice: $(BUILD)/4_global_place.odb
 	$(PYTHON) scripts/slice_budgets.py --check
 	$(call run_stage,ci_checks,CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) flow/slice/ci_checks.tcl)
@@ -257,10 +273,11 @@ test-early: $(BUILD)/4_global_place.odb
 
 # Every level from a clean checkout to GDS, the sign-off run of each, and the
 # project's own checks. Each step runs even when an earlier one fails, and
-# the target fails at the end if any did. Two steps run beside the critical
-# path, each into a log of its own that is printed when it ends: the slice's
-# sign-off beside the top flow (which needs only the slice's views), and the
-# scan shift simulation beside the top's sign-off (which it does not read).
+# the target fails at the end if any did. Three steps run beside the
+# critical path, each into a log of its own that is printed when it ends: the
+# slice's sign-off beside the top flow (which needs only the slice's views),
+# and the scan shift simulation and the repeat of both tree stages beside the
+# top's sign-off (which reads neither).
 # The top's sign-off waits for the slice's, whose run its levels check
 # reads: where only the top's late stages rerun, the top flow ends first.
 # The target checks and flat timing read sign-off's parasitics, so they come
@@ -279,9 +296,17 @@ define signoff_join
 	done
 endef
 
+# Both tree stages run again from their placements and must give the flow's
+# databases, beside the top's sign-off.
+.PHONY: tree-repeat
+tree-repeat:
+	$(MAKE) slice-cts-repeat
+	$(MAKE) top-cts-repeat
+	$(MAKE) top-cts-repeat-bad
+
 .PHONY: signoff signoff-slice signoff-top targets-signoff
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/signoff-slice.rc $(SIGNOFF_OUT)/scan.rc; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/signoff-slice.rc $(SIGNOFF_OUT)/scan.rc $(SIGNOFF_OUT)/tree-repeat.rc; \
 	failed=""; \
 	echo "=== make slice top-views"; \
 	{ $(MAKE) slice && $(MAKE) top-views; } || failed="$$failed slice"; \
@@ -290,9 +315,10 @@ signoff:
 	$(MAKE) top || failed="$$failed top"; \
 	$(call signoff_join,signoff-slice); \
 	$(call signoff_side,scan) \
+	$(call signoff_side,tree-repeat) \
 	echo "=== make signoff-top"; \
 	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
-	$(call signoff_join,scan); \
+	$(call signoff_join,scan tree-repeat); \
 	for step in targets-signoff flat-timing; do \
 	    echo "=== make $$step"; \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
@@ -301,13 +327,14 @@ signoff:
 	echo "make signoff: every step passed"
 
 # The target checks read the parasitics that sign-off extracted at SS and
-# FF; a missing file fails them. Alone, 'make targets' estimates them from
-# the placement.
+# FF, and at TT for the top; a missing file fails them. Alone, 'make
+# targets' estimates them from the placement.
 targets-signoff:
 	$(MAKE) targets \
 	    TARGET_SLICE_SPEF_SS=$(SIGNOFF_OUT)/cc_slice/parasitics/SS.spef \
 	    TARGET_SLICE_SPEF_FF=$(SIGNOFF_OUT)/cc_slice/parasitics/FF.spef \
 	    TARGET_TOP_SPEF_SS=$(SIGNOFF_OUT)/cc_top/parasitics/SS.spef \
+	    TARGET_TOP_SPEF_TT=$(SIGNOFF_OUT)/cc_top/parasitics/TT.spef \
 	    TARGET_TOP_SPEF_FF=$(SIGNOFF_OUT)/cc_top/parasitics/FF.spef
 
 signoff-slice: slice

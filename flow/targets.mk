@@ -25,6 +25,7 @@ TARGET_TOP_SDC       ?= $(TARGET_ROOT)/sdc/cc_top.sdc
 TARGET_SLICE_SPEF_SS ?=
 TARGET_SLICE_SPEF_FF ?=
 TARGET_TOP_SPEF_SS   ?=
+TARGET_TOP_SPEF_TT   ?=
 TARGET_TOP_SPEF_FF   ?=
 
 # ------------------------------------------------------------------------------
@@ -39,7 +40,8 @@ TARGET_SLICE_ENV = TMPDIR=/tmp FLOW_DIR=$(TARGET_ROOT)/flow BUILD_DIR=$(TARGET_R
 TARGET_TOP_ENV   = TMPDIR=/tmp FLOW_DIR=$(TARGET_ROOT)/flow BUILD_DIR=$(TARGET_ROOT)/build/cc_top \
                    SLICE_VIEWS=$(TARGET_SLICE_VIEWS) \
                    TARGET_LEVEL=cc_top TARGET_DB=$(TARGET_TOP_DB) TARGET_SDC=$(TARGET_TOP_SDC) \
-                   TARGET_SPEF_SS=$(TARGET_TOP_SPEF_SS) TARGET_SPEF_FF=$(TARGET_TOP_SPEF_FF)
+                   TARGET_SPEF_SS=$(TARGET_TOP_SPEF_SS) TARGET_SPEF_TT=$(TARGET_TOP_SPEF_TT) \
+                   TARGET_SPEF_FF=$(TARGET_TOP_SPEF_FF)
 
 # The Liberty warnings on output-pin timing groups are left out of the console.
 define target_run

@@ -64,7 +64,7 @@ proc slice_insertion {path} {
 }
 
 set insertion {}
-foreach corner {ss ff} {
+foreach corner [target_corners cc_top] {
     dict set insertion $corner [slice_insertion $views/cc_slice_$corner.lib]
     puts [format "slice view %s: insertion %.1f to %.1f ps" $corner \
         [dict get $insertion $corner min] [dict get $insertion $corner max]]
@@ -104,7 +104,7 @@ proc pin_arrival {pin corner} {
 set figures {}
 set worst_spread 0.0
 set worst_insertion 0.0
-foreach corner {ss ff} {
+foreach corner [target_corners cc_top] {
     set low  1e30
     set high -1e30
     puts [format "%-10s %-4s %10s %10s %12s" instance corner "pin (ps)" "slice (ps)" "total (ps)"]

@@ -55,7 +55,9 @@ proc target_open {level database} {
         cc_slice { uplevel #0 [list source $flow/common/open.tcl] }
         cc_top {
             set views [target_env SLICE_VIEWS]
-            foreach corner {ss ff} { target_require_file $views/cc_slice_$corner.lib "slice view" }
+            foreach corner {ss tt ff} { target_require_file $views/cc_slice_$corner.lib "slice view" }
+            # The top reads the typical corner too (load.tcl).
+            set ::env(TOP_CORNERS) "ss tt ff"
             uplevel #0 [list source $flow/top/load.tcl]
         }
         default { target_input_error "level $level is neither cc_slice nor cc_top" }
@@ -67,15 +69,21 @@ proc target_open {level database} {
     if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} { target_input_error "reported time unit is not 1 ps" }
 }
 
-# SS and FF parasitics come from SPEF files when both are given, else they are
-# estimated from the placement as in the flow.
+# The level's corners (SS and FF for the slice, SS, TT and FF for the top).
+proc target_corners {level} {
+    return [expr {$level eq "cc_top" ? {ss tt ff} : {ss ff}}]
+}
+
+# The parasitics of every corner come from SPEF files when all are given, else
+# they are estimated from the placement as in the flow.
 proc target_parasitics {level} {
+    set corners [target_corners $level]
     set spef {}
-    foreach corner {ss ff} {
+    foreach corner $corners {
         set name TARGET_SPEF_[string toupper $corner]
         if {[info exists ::env($name)] && $::env($name) ne ""} { dict set spef $corner $::env($name) }
     }
-    if {[dict size $spef] == 2} {
+    if {[dict size $spef] == [llength $corners]} {
         dict for {corner path} $spef {
             target_require_file $path "$corner SPEF"
             read_spef -corner $corner $path
@@ -83,7 +91,7 @@ proc target_parasitics {level} {
         puts "parasitics: [join [dict values $spef] {, }]"
         return
     }
-    if {[dict size $spef] == 1} { target_input_error "SPEF given for one corner only" }
+    if {[dict size $spef] > 0} { target_input_error "SPEF given for [dict keys $spef] only, of $corners" }
     uplevel #0 {source $platform_dir/setRC.tcl}
     if {$level eq "cc_slice"} { set_wire_rc -clock -layer M5 }
     estimate_parasitics -placement

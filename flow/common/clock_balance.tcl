@@ -111,34 +111,166 @@ proc balance_gated_branches {clock corner buffer rounds tolerance} {
     dict for {gate mean} [branch_means $clock $corner] { puts [format "%s branch %-50s %.1f ps" $clock $gate $mean] }
 }
 
-# Adds a buffer ahead of each block clock pin that arrives more than the
-# tolerance before the latest one, for at most the rounds given. Every block
-# is one master with one insertion delay, so equal pin arrivals mean equal
-# register arrivals inside the blocks. The latest arrival of the first round
-# stays the goal, since a buffer can overshoot it by a few ps and a moving
-# goal then climbs a buffer delay a round.
-proc balance_block_pins {clock corner pins buffer rounds tolerance} {
+# Clock arrivals of the block pins at each corner: a dict of corner to a dict
+# of pin to ps.
+proc block_pin_arrivals {clock corners pins} {
+    set arrivals {}
+    foreach corner $corners {
+        foreach pin $pins { dict set arrivals $corner $pin [clock_latency [get_pins $pin] $clock $corner] }
+    }
+    return $arrivals
+}
+
+# Spread of the block pins at each corner, with extra buffers counted at
+# steps ps each: a dict of corner to ps.
+proc block_pin_spreads {arrivals {counts {}} {steps {}}} {
+    set spreads {}
+    dict for {corner values} $arrivals {
+        set low 1e30
+        set high -1e30
+        dict for {pin arrival} $values {
+            if {[dict exists $counts $pin]} {
+                set arrival [expr {$arrival + [dict get $counts $pin] * [dict get $steps $corner]}]
+            }
+            set low [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+        }
+        dict set spreads $corner [expr {$high - $low}]
+    }
+    return $spreads
+}
+
+# A choice of buffers is judged by its worst spread over the corners, then by
+# the sum of the spreads, then by its number of buffers.
+proc block_pin_cost {arrivals counts steps} {
+    set spreads [dict values [block_pin_spreads $arrivals $counts $steps]]
+    return [list [tcl::mathfunc::max {*}$spreads] [tcl::mathop::+ {*}$spreads] [tcl::mathop::+ 0 {*}[dict values $counts]]]
+}
+
+proc block_pin_better {a b} {
+    foreach x $a y $b {
+        if {$x < $y - 1e-6} { return 1 }
+        if {$x > $y + 1e-6} { return 0 }
+    }
+    return 0
+}
+
+# The number of delay buffers to add ahead of each pin, at most limit each,
+# for arrivals at several corners and a buffer delay of steps ps at each.
+# Each pin first gets the count that brings it nearest the latest pin at
+# every corner at once; single buffers are then added or taken back while
+# that lowers the cost.
+proc block_pin_counts {arrivals steps limit} {
+    set corners [dict keys $arrivals]
+    set pins [dict keys [dict get $arrivals [lindex $corners 0]]]
+    set goals {}
+    foreach corner $corners {
+        dict set goals $corner [tcl::mathfunc::max {*}[dict values [dict get $arrivals $corner]]]
+    }
+    set counts {}
+    foreach pin $pins {
+        set best 0
+        set best_error 1e30
+        for {set n 0} {$n <= $limit} {incr n} {
+            set error 0.0
+            foreach corner $corners {
+                set lag [expr {[dict get $goals $corner] - [dict get $arrivals $corner $pin] - $n * [dict get $steps $corner]}]
+                set error [expr {max($error, abs($lag))}]
+            }
+            if {$error < $best_error - 1e-6} {
+                set best $n
+                set best_error $error
+            }
+        }
+        dict set counts $pin $best
+    }
+    set cost [block_pin_cost $arrivals $counts $steps]
+    while {1} {
+        set best_counts {}
+        foreach pin $pins {
+            foreach change {1 -1} {
+                set n [expr {[dict get $counts $pin] + $change}]
+                if {$n < 0 || $n > $limit} { continue }
+                set trial [dict replace $counts $pin $n]
+                set trial_cost [block_pin_cost $arrivals $trial $steps]
+                if {[block_pin_better $trial_cost $cost]} {
+                    set cost $trial_cost
+                    set best_counts $trial
+                }
+            }
+        }
+        if {$best_counts eq {}} { break }
+        set counts $best_counts
+    }
+    return $counts
+}
+
+proc format_spreads {spreads} {
+    set text {}
+    dict for {corner spread} $spreads { lappend text [format "%s %.1f ps" $corner $spread] }
+    return [join $text ", "]
+}
+
+# Brings the clock arrivals of block pins together at every corner given, by
+# delay buffers beside the early pins. Every block is one master with one
+# insertion delay, so equal pin arrivals mean equal register arrivals inside
+# the blocks. A round stops the balance once the worst spread is within the
+# tolerance or no buffer would lower it; else it adds the buffers that
+# block_pin_counts chooses, at most limit a pin, from each corner's buffer
+# delay in steps. A round after one that added buffers measures that delay
+# again, as the mean change of the pins that took buffers. With estimate set,
+# parasitics are estimated from the placement after each round; without it
+# (on extracted parasitics) the new nets are timed without wire. Returns the
+# number of buffers added.
+proc balance_block_pins {clock corners pins buffer rounds tolerance steps limit prefix {estimate 1}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    for {set round 0} {$round <= $rounds} {incr round} {
-        set arrivals {}
-        foreach pin $pins { dict set arrivals $pin [clock_latency [get_pins $pin] $clock $corner] }
-        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-        if {$round == 0} { set goal $latest }
-        puts [format "%s block pins round %d: %.1f to %.1f ps, goal %.1f ps" $clock $round $earliest $latest $goal]
-        if {$round == $rounds} { break }
-        set added 0
-        dict for {pin arrival} $arrivals {
-            if {$arrival >= $goal - $tolerance} { continue }
+    set added 0
+    set counts {}
+    set arrivals [block_pin_arrivals $clock $corners $pins]
+    for {set round 0} {1} {incr round} {
+        set spreads [block_pin_spreads $arrivals]
+        puts [format "%s block pins round %d: spread %s; buffer delay %s" $clock $round \
+            [format_spreads $spreads] [format_spreads $steps]]
+        if {$round == $rounds || [tcl::mathfunc::max {*}[dict values $spreads]] <= $tolerance} { break }
+        set counts [block_pin_counts $arrivals $steps $limit]
+        set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+        if {$total == 0} { break }
+        dict for {pin count} $counts {
+            if {$count == 0} { continue }
             lassign [split $pin /] inst term
             set box [[[$block findInst $inst] findITerm $term] getBBox]
-            insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
-                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-                -buffer_name ${clock}_block_delay_${round}_[incr added]
+            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location $location \
+                    -buffer_name ${prefix}_${round}_[incr added]
+            }
+            puts [format "%s: %d delay buffers" $pin $count]
         }
-        if {$added == 0} { break }
-        estimate_parasitics -placement
+        if {$estimate} { estimate_parasitics -placement }
+        set previous $arrivals
+        set arrivals [block_pin_arrivals $clock $corners $pins]
+        foreach corner $corners {
+            set change 0.0
+            dict for {pin count} $counts {
+                if {$count == 0} { continue }
+                set change [expr {$change + ([dict get $arrivals $corner $pin] - [dict get $previous $corner $pin])}]
+            }
+            if {$change > 0.0} { dict set steps $corner [expr {$change / $total}] }
+        }
+    }
+    return $added
+}
+
+# Fails the stage when the block pins' clock arrivals are more than limit ps
+# apart at any corner given.
+proc check_block_pins {clock corners pins limit step} {
+    set spreads [block_pin_spreads [block_pin_arrivals $clock $corners $pins]]
+    puts [format "%s %s block pin spread: %s (at most %.1f ps)" $step $clock [format_spreads $spreads] $limit]
+    dict for {corner spread} $spreads {
+        if {$spread > $limit} {
+            error [format "%s: %s block pins %.1f ps apart at %s, above %.1f ps" $step $clock $spread $corner $limit]
+        }
     }
 }
 

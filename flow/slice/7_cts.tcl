@@ -6,10 +6,9 @@
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage 5_detail_place
 
-# Cells are mirrored here, in a session that has only read its inputs, and
-# not at the end of 5_detail_place: after a stage's repairs the command visits
-# the nets in the order of their memory addresses (see 8_grt.tcl).
-optimize_mirroring
+# Cells are mirrored in database order (mirror.tcl).
+source $::env(FLOW_DIR)/common/mirror.tcl
+mirror_cells
 read_constraints
 release_scan_case
 

@@ -6,13 +6,10 @@
 source $::env(FLOW_DIR)/common/open.tcl
 open_stage 7_cts
 
-# Cells are mirrored here, in a session that has only read its inputs. At the
-# end of 7_cts, after the tree and its repairs, the command visited the nets
-# in the order of their memory addresses, which differed from run to run: the
-# clean builds of runs top_route_8 and top_route_14 parted there on the
-# orientation of one flop (tag_s6[8], N against FN), and so did every later
-# slice and top stage.
-optimize_mirroring
+# Cells are mirrored again after the tree and its repairs, in database order
+# (mirror.tcl).
+source $::env(FLOW_DIR)/common/mirror.tcl
+mirror_cells
 set ::clock_tree_built 1
 read_constraints
 release_scan_case

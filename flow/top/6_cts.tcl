@@ -11,10 +11,9 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
     -clock ${min_clock_layer}-${max_routing_layer}
 release_scan_case
 
-# Cells are mirrored here, in a session that has only read its inputs. At the
-# end of 5_detail the command visited the nets in the order of their memory
-# addresses, which after the repairs differed from run to run.
-optimize_mirroring
+# Cells are mirrored in database order (mirror.tcl).
+source $::env(FLOW_DIR)/common/mirror.tcl
+mirror_cells
 
 set block [ord::get_db_block]
 set displacement [list $cts_displacement $cts_displacement]
@@ -99,12 +98,14 @@ foreach clock {core_clk fabric_clk} {
 estimate_parasitics -placement
 
 # The tree reaches the slices of the south rows up to 110 ps before those of
-# the north rows. Delay buffers ahead of the early pins bring them level.
+# the north rows. Delay buffers ahead of the early pins bring them level at
+# both corners.
 set slice_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }
 }
-balance_block_pins core_clk ss $slice_pins $slice_delay_buffer $slice_delay_rounds $slice_pin_tolerance
+balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
+    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_block_delay
 
 # The lockup latch behind each slice chain takes its clock from the slice's
 # clock pin, so that it closes the slice's own tree delay before the slice's
@@ -187,6 +188,7 @@ detailed_placement -max_displacement $displacement
 check_placement -verbose
 estimate_parasitics -placement
 report_step hold
+check_block_pins core_clk $slice_corners $slice_pins $slice_spread_limit tree
 
 global_connect
 write_db $build/6_cts.odb

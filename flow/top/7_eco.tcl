@@ -85,26 +85,13 @@ global_route -start_incremental
 # Slice clock pins
 # ------------------------------------------------------------------------------
 
-# Each pin more than the tolerance before the latest one at SS gets a chain
-# of delay buffers beside it, one buffer for each step of delay it lacks.
-# Every round balances them again: in run top_route_8 the full reroutes left
-# them 29.5 to 30.5 ps apart after a balance in round 1 alone, against a
-# target of 30 ps.
-set added 0
-set arrivals [slice_arrivals ss]
-set goal [tcl::mathfunc::max {*}[dict values $arrivals]]
-dict for {pin arrival} $arrivals {
-    set count [expr {int(($goal - $arrival) / $eco_delay_step + 0.5)}]
-    if {$goal - $arrival <= $slice_pin_tolerance || $count == 0} { continue }
-    lassign [split $pin /] inst term
-    set box [[[$block findInst $inst] findITerm $term] getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -buffer_cell $slice_delay_buffer -load_pins [get_pins $pin] -location $location \
-            -buffer_name core_clk_eco_delay_${round}_[incr added]
-    }
-    puts [format "%s: %.1f ps before the latest pin, %d delay buffers" $pin [expr {$goal - $arrival}] $count]
-}
+# Each round balances the slice clock pins again at both corners, on the
+# extracted parasitics, with the new buffers timed without wire (they stand
+# beside the pins): in run top_route_8 the full reroutes left them 29.5 to
+# 30.5 ps apart after a balance in round 1 alone, against a target of 30 ps.
+set slice_pins [dict keys [slice_arrivals ss]]
+set added [balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
+    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_eco_delay_${round} 0]
 
 # ------------------------------------------------------------------------------
 # Late leaves of port registers

@@ -141,3 +141,9 @@ if {![info exists port_clock_pins]} { set port_clock_pins [port_registers] }
 report_eco after
 report_slices after
 report_ports after
+
+# The last round and the rail-end stage leave the slice clock pins as the
+# final top has them, so either fails with the pins over the limit.
+if {$round in {3 rails}} {
+    check_block_pins core_clk $slice_corners [dict keys [slice_arrivals ss]] $slice_spread_limit "eco $round"
+}

@@ -30,7 +30,7 @@ set output $::env(ECO_OUTPUT)
 # stub. Sign-off's limit is 14 mV (2% of 0.7 V), and in run top_route_19 the
 # grid read up to 7 mV at the vias of the spine's row ends, so a stub may add
 # 5.5 mV with 1.5 mV to spare; the slices' supply pins read 12.9 mV there. A
-# budget of 3 mV (trial rails_1) moved 17 cells, among them the delay chain
+# lower budget (trial rails_1) moved 17 cells, among them the delay chain
 # ahead of the slice clock pins, whose spread then read 32.4 ps at SS
 # against the specification's 30 ps.
 set rail_end_budget    5.5

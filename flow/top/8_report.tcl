@@ -11,7 +11,7 @@ read_db $build/final.odb
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so both corners read one SPEF.
+# The kit has one set of extraction rules, so every corner reads one SPEF.
 set rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rules
 extract_parasitics -ext_model_file $rules
@@ -35,6 +35,19 @@ foreach {corner side} {ss max ss min ff min} {
     dict set figures ${side}_slack_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
     dict set figures ${side}_tns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
 }
+
+# Section 10.1 of the specification: the slice clock arrivals within 30 ps
+# of each other at every corner. The stage fails above the flow's own limit
+# (settings.tcl) at SS, TT or FF.
+source $::env(FLOW_DIR)/common/clock_balance.tcl
+set slice_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }
+}
+dict for {corner spread} [block_pin_spreads [block_pin_arrivals core_clk $corners $slice_pins]] {
+    dict set figures slice_clock_spread_${corner}_ps [format %.1f $spread]
+}
+check_block_pins core_clk $corners $slice_pins $slice_spread_limit report
 
 set fields {slew capacitance fanout input_pin}
 report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 \

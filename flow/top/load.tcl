@@ -18,9 +18,17 @@ set top_dont_use $dont_use_cells
 # Libraries
 # ------------------------------------------------------------------------------
 
+# The stages time SS and FF. The report stage and the target checks add the
+# typical corner (TOP_CORNERS "ss tt ff"), whose cells are those of SS under
+# their TT names.
+if {[info exists ::env(TOP_CORNERS)] && $::env(TOP_CORNERS) ne ""} { set corners $::env(TOP_CORNERS) }
+proc top_corner_libs {corner} {
+    if {$corner eq "tt"} { return [string map {_SS_ _TT_} [corner_libs ss]] }
+    return [corner_libs $corner]
+}
 define_corners {*}$corners
 foreach corner $corners {
-    foreach lib [corner_libs $corner] {
+    foreach lib [top_corner_libs $corner] {
         if {![string match *fakeram* $lib]} { read_liberty -corner $corner $lib }
     }
     read_liberty -corner $corner $views/cc_slice_$corner.lib

@@ -44,7 +44,7 @@ SLICE_PLACED  := $(wildcard $(SLICE_BUILD)/final.odb) $(lastword $(sort $(wildca
 SLICE_ODB     := $(firstword $(SLICE_PLACED) $(TOP_BUILD)/provisional/cc_slice.odb)
 
 PLATFORM_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-TOP_LIB_GZ    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(foreach corner,SS FF,\
+TOP_LIB_GZ    := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,\
                    $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz))))
 TOP_LIBS      := $(patsubst $(PLATFORM_LIB)/%.lib.gz,$(TOP_BUILD)/lib/%.lib,$(TOP_LIB_GZ)) \
                  $(TOP_BUILD)/lib/fakeram_256x128_ff.lib $(TOP_BUILD)/lib/fakeram_256x64_ff.lib
@@ -127,7 +127,7 @@ $(TOP_BUILD)/5_detail.odb: $(call top_stamp,$(TOP_FLOW)/top/5_detail.tcl $(TOP_S
     $(TOP_BUILD)/4_place.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/5_detail.tcl > $(TOP_BUILD)/logs/5_detail.log 2>&1
 
-$(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)) \
+$(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_FLOW)/common/mirror.tcl $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/5_detail.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_cts.tcl > $(TOP_BUILD)/logs/6_cts.log 2>&1
 
@@ -179,10 +179,11 @@ $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/top/7_rail_ends.tcl $(TOP_E
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 	test -s $@
 
-$(TOP_BUILD)/8_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/8_report.tcl $(TOP_FLOW)/top/layout_png.py $(TOP_SDC) $(TOP_COMMON)) \
-    $(TOP_BUILD)/final.odb
+# The report reads the typical corner too, for the slice clock spread.
+$(TOP_BUILD)/8_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/8_report.tcl $(TOP_FLOW)/top/layout_png.py $(TOP_SDC) $(TOP_COMMON) \
+    $(TOP_FLOW)/common/clock_balance.tcl) $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/cc_slice_tt.lib
 	@mkdir -p $(TOP_RUNS)
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/8_report.tcl > $(TOP_BUILD)/logs/8_report.log 2>&1
+	$(TOP_ENV) TOP_CORNERS="ss tt ff" $(TOP_OPENROAD) $(TOP_FLOW)/top/8_report.tcl > $(TOP_BUILD)/logs/8_report.log 2>&1
 	$(TOP_ENV) openroad -no_init -no_splash -exit -python $(TOP_FLOW)/top/layout_png.py \
 	    $(TOP_BUILD)/final.odb $(TOP_RUNS)/layout.png > $(TOP_BUILD)/reports/8_units.rpt 2>&1
 	touch $@
@@ -253,3 +254,34 @@ top-gds-check-bad: $(TOP_LYT)
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# ------------------------------------------------------------------------------
+# Repeat of the tree stage
+# ------------------------------------------------------------------------------
+
+# The tree stage runs again from the flow's placement in a folder of its own,
+# whose path differs in length from the build's, and its database must equal
+# the flow's byte for byte. top-cts-repeat-bad feeds the comparison a copy of
+# the flow's database with one cell mirrored, which must fail it.
+TOP_REPEAT    := $(TOP_ROOT)/build/cc_top_tree_repeat
+TOP_SAME_DB    = sh $(TOP_ROOT)/scripts/same_database.sh
+
+.PHONY: top-cts-repeat top-cts-repeat-bad
+
+top-cts-repeat: $(TOP_BUILD)/6_cts.odb
+	rm -rf $(TOP_REPEAT)
+	mkdir -p $(TOP_REPEAT)/logs
+	cp $(TOP_BUILD)/5_detail.odb $(TOP_REPEAT)/5_detail.odb
+	ln -s $(TOP_BUILD)/lib $(TOP_REPEAT)/lib
+	$(TOP_ENV) BUILD_DIR=$(TOP_REPEAT) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_cts.tcl > $(TOP_REPEAT)/logs/6_cts.log 2>&1
+	$(TOP_SAME_DB) $(TOP_BUILD)/6_cts.odb $(TOP_REPEAT)/6_cts.odb $(TOP_BUILD)/logs/6_cts.log $(TOP_REPEAT)/logs/6_cts.log
+
+top-cts-repeat-bad: $(TOP_BUILD)/6_cts.odb
+	@mkdir -p $(TOP_BUILD)/scratch
+	DB_IN=$< DB_OUT=$(TOP_BUILD)/scratch/6_cts_one_mirrored.odb openroad -no_init -no_splash -exit \
+	    $(TOP_ROOT)/tests/cases/top_repeat/mirror_one.tcl > $(TOP_BUILD)/scratch/mirror_one.log 2>&1 \
+	    || { cat $(TOP_BUILD)/scratch/mirror_one.log; exit 1; }
+	if $(TOP_SAME_DB) $< $(TOP_BUILD)/scratch/6_cts_one_mirrored.odb > $(TOP_BUILD)/scratch/same_database.log 2>&1; then \
+	    cat $(TOP_BUILD)/scratch/same_database.log; echo "same_database.sh passed databases that differ"; exit 1; fi
+	grep -q "^FAIL databases differ" $(TOP_BUILD)/scratch/same_database.log
+	@echo "same_database.sh failed the copy with one cell mirrored, as expected"

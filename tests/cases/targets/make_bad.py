@@ -175,7 +175,7 @@ def strip_insertion(text):
 def views_without_insertion(views, out):
     folder = out / "views"
     folder.mkdir(exist_ok=True)
-    for corner in ("ss", "ff"):
+    for corner in ("ss", "tt", "ff"):
         source = views / f"cc_slice_{corner}.lib"
         if not source.is_file():
             raise SystemExit(f"make_bad.py: missing slice view {source}")
