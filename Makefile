@@ -236,10 +236,10 @@ SIGNOFF_JOBS ?= 4
 # --release for a release run of make signoff: the release bars at both levels
 SIGNOFF_FLAGS ?=
 
-.PHONY: test print-test-steps test-model test-xcheck test-bench test-bench-slice test-bench-top test-early
+.PHONY: test print-test-steps test-model test-xcheck test-balance test-bench test-bench-slice test-bench-top test-early
 
 # The CI entry point: every step below must pass.
-TEST_STEPS := test-model test-xcheck test-bench-slice test-bench-top flat-test ci-slice test-early
+TEST_STEPS := test-model test-xcheck test-balance test-bench-slice test-bench-top flat-test ci-slice test-early
 
 test: $(TEST_STEPS)
 
@@ -251,6 +251,17 @@ test-model:
 
 test-xcheck:
 	scripts/xcheck.sh
+
+# The slice clock pin balance of the top flow on a model of pins: the cases
+# must pass, and the bad one (bad_ff_only.tcl), which no choice of buffers can
+# bring within the guard, must fail.
+BALANCE_CASES := $(filter-out %/bad_ff_only.tcl,$(sort $(wildcard tests/cases/balance/*.tcl)))
+test-balance:
+	BALANCE_CASES="$(BALANCE_CASES)" $(OPENROAD) -no_init -no_splash -exit tests/balance/balance_test.tcl
+	@if BALANCE_CASES=tests/cases/balance/bad_ff_only.tcl $(OPENROAD) -no_init -no_splash -exit \
+	    tests/balance/balance_test.tcl > /tmp/balance_bad.log 2>&1; then \
+	    cat /tmp/balance_bad.log; echo "FAIL the bad case bad_ff_only passed"; exit 1; fi; \
+	grep '^FAIL bad_ff_only' /tmp/balance_bad.log; echo "bad case bad_ff_only failed, as it must"
 
 test-bench: test-bench-slice test-bench-top
 

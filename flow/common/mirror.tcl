@@ -6,13 +6,10 @@
 # Each placed, movable standard cell is mirrored about its vertical axis
 # where that shortens the summed half-perimeter of its nets, as
 # optimize_mirroring does. That command visits its candidates in an order
-# that follows the nets' memory addresses, so one database gave two results
-# from run to run (slice tree stages of runs top_route_8 and top_route_14,
-# 19,398 against 19,397 cells mirrored; the top's tree stage of a release
-# build of 408c9bf, HPWL 855,032.5 against 855,032.0 um after it, and every
-# later figure of the top parted there). This procedure visits the cells in
-# the database's order of instances and mirrors a cell only where the wire
-# shrinks, so a database gives one result wherever and whenever it is run.
+# that follows the nets' memory addresses, so one database can give two
+# results from run to run. This procedure visits the cells in the database's
+# order of instances and mirrors a cell only where the wire shrinks, so a
+# database gives one result wherever and whenever it is run.
 # Nets with more than max_pins pins are left out, as the command leaves out
 # nets of over 100; supply and special nets have no half-perimeter here.
 #

@@ -90,6 +90,7 @@ estimate_parasitics -placement
 # The free registers are brought level with the gated ones first, then each
 # gated branch that is still early with the free registers.
 source $::env(FLOW_DIR)/common/clock_balance.tcl
+source $::env(FLOW_DIR)/common/block_pins.tcl
 delay_register_tree core_clk ss $gate_delay_buffer $tree_delay_rounds $gate_delay_tolerance
 estimate_parasitics -placement
 foreach clock {core_clk fabric_clk} {
@@ -99,13 +100,15 @@ estimate_parasitics -placement
 
 # The tree reaches the slices of the south rows up to 110 ps before those of
 # the north rows. Delay buffers ahead of the early pins bring them level at
-# both corners.
+# both corners; each change is legalized before it is measured, so that the
+# later legalization moves no delay buffer.
 set slice_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }
 }
 balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
-    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_block_delay
+    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_block_delay \
+    {detailed_placement -max_displacement $displacement; estimate_parasitics -placement}
 
 # The lockup latch behind each slice chain takes its clock from the slice's
 # clock pin, so that it closes the slice's own tree delay before the slice's
@@ -188,6 +191,14 @@ detailed_placement -max_displacement $displacement
 check_placement -verbose
 estimate_parasitics -placement
 report_step hold
+
+# Repair and legalization move the slice clock arrivals by a few ps. The
+# balance runs again from there, with the buffer delays that it measured,
+# and adds or takes back only buffers of its own.
+balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
+    $slice_pin_tolerance $::block_pin_steps $slice_delay_limit core_clk_block_trim \
+    {detailed_placement -max_displacement $displacement; estimate_parasitics -placement}
+check_placement -verbose
 check_block_pins core_clk $slice_corners $slice_pins $slice_spread_limit tree
 
 global_connect

@@ -91,7 +91,7 @@ global_route -start_incremental
 # 30.5 ps apart after a balance in round 1 alone, against a target of 30 ps.
 set slice_pins [dict keys [slice_arrivals ss]]
 set added [balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
-    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_eco_delay_${round} 0]
+    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_eco_delay_${round} {}]
 
 # ------------------------------------------------------------------------------
 # Late leaves of port registers
@@ -317,17 +317,9 @@ proc unbuffer_setup_endpoints {margin} {
         puts [format "eco: %s at %.1f ps of setup and %.1f ps of hold loses %s" \
                   $name $setup $hold [$buffer getName]]
 
-        # Bypassed by hand, as balance_port_leaves moves leaves: remove_buffers
-        # inside the incremental global route stopped on GRT-0703.
-        set input [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] eq $buffer} { continue }
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
+        # Bypassed by database edits (block_pins.tcl), as balance_port_leaves
+        # moves leaves.
+        bypass_buffer $buffer
     }
     puts "eco: [llength $unbuffered] of [dict size $endpoints] setup endpoints inside the margin lose a hold buffer"
 }

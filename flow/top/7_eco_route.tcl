@@ -17,6 +17,7 @@ if {[info exists ::env(ECO_RETRY_PIN)]} {
     set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
         -clock ${min_clock_layer}-${max_routing_layer}
     source $::env(FLOW_DIR)/common/clock_balance.tcl
+    source $::env(FLOW_DIR)/common/block_pins.tcl
     source $::env(FLOW_DIR)/top/eco_report.tcl
     set ::clock_tree_built 1
     read_sdc $::env(ROOT_DIR)/sdc/cc_top.sdc

@@ -40,6 +40,7 @@ foreach {corner side} {ss max ss min ff min} {
 # of each other at every corner. The stage fails above the flow's own limit
 # (settings.tcl) at SS, TT or FF.
 source $::env(FLOW_DIR)/common/clock_balance.tcl
+source $::env(FLOW_DIR)/common/block_pins.tcl
 set slice_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }

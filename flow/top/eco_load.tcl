@@ -15,6 +15,7 @@ set_dont_use $top_dont_use
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} \
     -clock ${min_clock_layer}-${max_routing_layer}
 source $::env(FLOW_DIR)/common/clock_balance.tcl
+source $::env(FLOW_DIR)/common/block_pins.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

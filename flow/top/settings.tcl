@@ -127,19 +127,23 @@ set gate_delay_rounds    4
 set gate_delay_tolerance 15
 set tree_delay_rounds    6
 set slice_delay_buffer   BUFx4_ASAP7_75t_L
-set slice_delay_rounds   6
+# The slice clock pins are balanced at both corners of the flow at once
+# (balance_block_pins in block_pins.tcl), for at most slice_delay_rounds
+# measured changes, with 0 to slice_delay_limit buffers a pin, from a first
+# guess of the delay buffer's delay at each corner that each change measures
+# again. The tolerance ends the balance early; a buffer adds about 1.7 times
+# as much delay at SS as at FF, while the tree's own differences between the
+# pins are mostly wire and alike at both, so the balance usually ends on its
+# best state above it.
+set slice_delay_rounds   8
 set slice_pin_tolerance  10
-# The slice clock pins are balanced at both corners of the flow at once, from
-# a first guess of the delay buffer's delay at each corner (measured again
-# after each round), with at most slice_delay_limit buffers a pin in a round.
 set slice_corners        {ss ff}
 set slice_delay_steps    {ss 20 ff 12}
 set slice_delay_limit    8
 # Section 10.1 of the specification holds the slice clock arrivals within
 # 30 ps of each other at every corner. The stages that set them fail above
-# slice_spread_limit on their own parasitics, which sign-off's extraction
-# read 2.0 ps wider at FF in a release build of 408c9bf (29.9 ps in the
-# flow's report, 31.9 ps in the target check).
+# slice_spread_limit on the flow's parasitics, 5 ps under the limit, for the
+# difference from sign-off's extraction, which checks the 30 ps.
 set slice_spread_limit   25
 set hold_buffer_percent  50
 

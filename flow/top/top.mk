@@ -127,7 +127,7 @@ $(TOP_BUILD)/5_detail.odb: $(call top_stamp,$(TOP_FLOW)/top/5_detail.tcl $(TOP_S
     $(TOP_BUILD)/4_place.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/5_detail.tcl > $(TOP_BUILD)/logs/5_detail.log 2>&1
 
-$(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_FLOW)/common/mirror.tcl $(TOP_SDC) $(TOP_COMMON)) \
+$(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/top/6_cts.tcl $(TOP_FLOW)/common/clock_balance.tcl $(TOP_FLOW)/common/block_pins.tcl $(TOP_FLOW)/common/mirror.tcl $(TOP_SDC) $(TOP_COMMON)) \
     $(TOP_BUILD)/5_detail.odb
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/top/6_cts.tcl > $(TOP_BUILD)/logs/6_cts.log 2>&1
 
@@ -147,7 +147,7 @@ TOP_ECO_INPUTS := $(TOP_FLOW)/top/7_eco.tcl $(TOP_FLOW)/top/7_eco_route.tcl $(TO
                   $(TOP_FLOW)/top/eco_load.tcl \
                   $(TOP_FLOW)/top/eco_settings.tcl \
                   $(TOP_FLOW)/top/eco_retry.sh \
-                  $(TOP_FLOW)/common/clock_balance.tcl $(TOP_SDC) $(TOP_COMMON)
+                  $(TOP_FLOW)/common/clock_balance.tcl $(TOP_FLOW)/common/block_pins.tcl $(TOP_SDC) $(TOP_COMMON)
 
 # Each round routes only its changed nets. A stop on DRT-1231 leaves the
 # database before routing, which each retry routes again in a new session
@@ -181,7 +181,7 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
 # The report reads the typical corner too, for the slice clock spread.
 $(TOP_BUILD)/8_report.stamp: $(call top_stamp,$(TOP_FLOW)/top/8_report.tcl $(TOP_FLOW)/top/layout_png.py $(TOP_SDC) $(TOP_COMMON) \
-    $(TOP_FLOW)/common/clock_balance.tcl) $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/cc_slice_tt.lib
+    $(TOP_FLOW)/common/clock_balance.tcl $(TOP_FLOW)/common/block_pins.tcl) $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/cc_slice_tt.lib
 	@mkdir -p $(TOP_RUNS)
 	$(TOP_ENV) TOP_CORNERS="ss tt ff" $(TOP_OPENROAD) $(TOP_FLOW)/top/8_report.tcl > $(TOP_BUILD)/logs/8_report.log 2>&1
 	$(TOP_ENV) openroad -no_init -no_splash -exit -python $(TOP_FLOW)/top/layout_png.py \
