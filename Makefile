@@ -253,11 +253,14 @@ test-xcheck:
 	scripts/xcheck.sh
 
 # The slice clock pin balance of the top flow on a model of pins: the cases
-# must pass, and the bad one (bad_ff_only.tcl), which no choice of buffers can
-# bring within the guard, must fail.
+# must end within the guard and at the optimum of an exhaustive search
+# (tests/balance/optimum.py), and the bad one (bad_ff_only.tcl), which no
+# choice of buffers can bring within the guard, must fail.
 BALANCE_CASES := $(filter-out %/bad_ff_only.tcl,$(sort $(wildcard tests/cases/balance/*.tcl)))
 test-balance:
-	BALANCE_CASES="$(BALANCE_CASES)" $(OPENROAD) -no_init -no_splash -exit tests/balance/balance_test.tcl
+	$(PYTHON) tests/balance/optimum.py $(BALANCE_CASES) > /tmp/balance_optima.txt
+	BALANCE_CASES="$(BALANCE_CASES)" BALANCE_OPTIMA=/tmp/balance_optima.txt \
+	    $(OPENROAD) -no_init -no_splash -exit tests/balance/balance_test.tcl
 	@if BALANCE_CASES=tests/cases/balance/bad_ff_only.tcl $(OPENROAD) -no_init -no_splash -exit \
 	    tests/balance/balance_test.tcl > /tmp/balance_bad.log 2>&1; then \
 	    cat /tmp/balance_bad.log; echo "FAIL the bad case bad_ff_only passed"; exit 1; fi; \

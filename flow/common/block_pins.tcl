@@ -231,7 +231,7 @@ proc block_pin_apply {counts chainsName buffer prefix serialName} {
 # Each round measures the arrivals and keeps the best state reached so far
 # (block_pin_cost). It stops once the worst spread is within the tolerance,
 # at the round limit, or when no state not yet tried is predicted to beat the
-# best one. Otherwise it moves to the untried state of least predicted cost
+# best one's worst spread by gain ps. Otherwise it moves to the untried state of least predicted cost
 # (block_pin_search), with 0 to limit buffers a pin, adding buffers or taking
 # back those it added. The prediction starts from each corner's buffer delay
 # in steps; each pin's own delay at each corner is then measured from every
@@ -243,7 +243,7 @@ proc block_pin_apply {counts chainsName buffer prefix serialName} {
 # that the flow added before the call stay. Returns the number of buffers
 # that it leaves in place, and sets ::block_pin_steps to the mean delay a
 # buffer that it measured at each corner.
-proc balance_block_pins {clock corners pins buffer rounds tolerance steps limit prefix settle} {
+proc balance_block_pins {clock corners pins buffer rounds tolerance steps limit gain prefix settle} {
     set chains {}
     set counts {}
     set delays {}
@@ -272,8 +272,9 @@ proc balance_block_pins {clock corners pins buffer rounds tolerance steps limit 
         if {[lindex $cost 0] <= $tolerance} { break }
         if {$round == $rounds} { break }
         lassign [block_pin_search $arrivals $counts $delays $limit $visited] next predicted
-        if {$next eq {} || ![block_pin_better $predicted $best_cost]} {
-            puts "$clock block pins: no untried state is predicted to beat round $best_round"
+        if {$next eq {} || [lindex $predicted 0] > [lindex $best_cost 0] - $gain} {
+            puts [format "%s block pins: no untried state is predicted to beat round %d by %.1f ps" \
+                $clock $best_round $gain]
             break
         }
         puts [format "%s block pins: buffers %s predicted to give %.1f ps" $clock \

@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }
 }
 balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
-    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_block_delay \
+    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit $slice_delay_gain core_clk_block_delay \
     {detailed_placement -max_displacement $displacement; estimate_parasitics -placement}
 
 # The lockup latch behind each slice chain takes its clock from the slice's
@@ -196,7 +196,7 @@ report_step hold
 # balance runs again from there, with the buffer delays that it measured,
 # and adds or takes back only buffers of its own.
 balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
-    $slice_pin_tolerance $::block_pin_steps $slice_delay_limit core_clk_block_trim \
+    $slice_pin_tolerance $::block_pin_steps $slice_delay_limit $slice_delay_gain core_clk_block_trim \
     {detailed_placement -max_displacement $displacement; estimate_parasitics -placement}
 check_placement -verbose
 check_block_pins core_clk $slice_corners $slice_pins $slice_spread_limit tree

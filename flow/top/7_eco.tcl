@@ -91,7 +91,7 @@ global_route -start_incremental
 # 30.5 ps apart after a balance in round 1 alone, against a target of 30 ps.
 set slice_pins [dict keys [slice_arrivals ss]]
 set added [balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
-    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit core_clk_eco_delay_${round} {}]
+    $slice_pin_tolerance $slice_delay_steps $slice_delay_limit $slice_delay_gain core_clk_eco_delay_${round} {}]
 
 # ------------------------------------------------------------------------------
 # Late leaves of port registers

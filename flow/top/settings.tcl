@@ -134,8 +134,12 @@ set slice_delay_buffer   BUFx4_ASAP7_75t_L
 # again. The tolerance ends the balance early; a buffer adds about 1.7 times
 # as much delay at SS as at FF, while the tree's own differences between the
 # pins are mostly wire and alike at both, so the balance usually ends on its
-# best state above it.
+# best state above it. A move must be predicted to beat the best state's
+# worst spread by slice_delay_gain, since a measured buffer delay holds to
+# about a picosecond and, in the ECO rounds, the moved pins are timed without
+# wire.
 set slice_delay_rounds   8
+set slice_delay_gain     1.0
 set slice_pin_tolerance  10
 set slice_corners        {ss ff}
 set slice_delay_steps    {ss 20 ff 12}

@@ -9,7 +9,10 @@
 # leaves the upstream net). The actions of the balance are replaced by the
 # model. A case passes when the balance ends within its guard at every corner,
 # leaves in place the best state that it measured, and returns its number of
-# buffers. Prints PASS or FAIL a case and fails on any FAIL.
+# buffers. With BALANCE_OPTIMA naming the output of tests/balance/optimum.py
+# (the least worst spread of each case by exhaustive search), a case also
+# fails when it ends more than 0.05 ps above that. Prints PASS or FAIL a case
+# and fails on any FAIL.
 
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $root/flow/common/block_pins.tcl
@@ -50,6 +53,18 @@ proc block_pin_remove_buffer {name} {
 
 set cases [split [string trim [expr {[info exists ::env(BALANCE_CASES)] ? $::env(BALANCE_CASES) : ""}]]]
 if {![llength $cases]} { puts "FAIL no case given in BALANCE_CASES"; exit 1 }
+set optima {}
+if {[info exists ::env(BALANCE_OPTIMA)]} {
+    set stream [open $::env(BALANCE_OPTIMA)]
+    foreach line [split [string trim [read $stream]] \n] {
+        if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+            puts "FAIL unparsed line in $::env(BALANCE_OPTIMA): $line"
+            exit 1
+        }
+        dict set optima {*}$line
+    }
+    close $stream
+}
 set failed 0
 foreach file $cases {
     if {[catch {source $file} message]} { puts "FAIL $file: $message"; incr failed; continue }
@@ -62,7 +77,7 @@ foreach file $cases {
     set start [clock milliseconds]
     set left [balance_block_pins core_clk $corners [dict keys $model] BUF \
         [dict get $case rounds] [dict get $case tolerance] [dict get $case steps] \
-        [dict get $case limit] delay {}]
+        [dict get $case limit] [dict get $case gain] delay {}]
     set time [expr {[clock milliseconds] - $start}]
     set spreads {}
     foreach corner $corners {
@@ -82,10 +97,17 @@ foreach file $cases {
             break
         }
     }
+    set name [file rootname [file tail $file]]
+    if {[info exists ::env(BALANCE_OPTIMA)]} {
+        if {![dict exists $optima $name]} {
+            lappend faults "no optimum given for $name"
+        } elseif {[lindex $cost 0] > [dict get $optima $name] + 0.05} {
+            lappend faults [format "ends at %.1f ps, the optimum is %.1f ps" [lindex $cost 0] [dict get $optima $name]]
+        }
+    }
     if {$left != [tcl::mathop::+ {*}[dict values $counts]]} {
         lappend faults "returned $left buffers, the model holds [tcl::mathop::+ {*}[dict values $counts]]"
     }
-    set name [file rootname [file tail $file]]
     if {[llength $faults]} {
         incr failed
         puts "FAIL $name: [join $faults {; }]"

@@ -2,7 +2,7 @@
 # little between corners), as the tree leaves the slice pins; a buffer adds
 # about 24 ps at SS and 14 ps at FF.
 set case {
-    corners {ss ff} steps {ss 20 ff 12} limit 8 rounds 8 tolerance 10 guard 25
+    corners {ss ff} steps {ss 20 ff 12} limit 8 gain 1.0 rounds 8 tolerance 10 guard 25
     pins {
         u_slice0/core_clk {base {ss 700.0 ff 420.0} delay {ss 24.3 ff 14.2} first {ss 1.5 ff 0.8}}
         u_slice1/core_clk {base {ss 688.2 ff 405.1} delay {ss 24.0 ff 14.0} first {ss 1.2 ff 0.6}}

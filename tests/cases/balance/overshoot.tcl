@@ -2,7 +2,7 @@
 # corners, and the first buffer on a pin adds 6 ps more at SS: the first
 # change overshoots and the balance has to take buffers back.
 set case {
-    corners {ss ff} steps {ss 20 ff 12} limit 8 rounds 8 tolerance 10 guard 25
+    corners {ss ff} steps {ss 20 ff 12} limit 8 gain 1.0 rounds 8 tolerance 10 guard 25
     pins {
         u_slice0/core_clk {base {ss 812.0 ff 501.0} delay {ss 31.0 ff 18.5} first {ss 6.0 ff 3.0}}
         u_slice1/core_clk {base {ss 790.5 ff 480.2} delay {ss 30.2 ff 18.0} first {ss 6.0 ff 3.0}}
