@@ -161,16 +161,26 @@ proc block_pin_search::bound {lows highs buffers} {
 # The balance's actions on the database
 # ------------------------------------------------------------------------------
 
-# Adds a delay buffer ahead of a block pin, beside it. Returns its name.
+# Adds a delay buffer ahead of a block pin, beside it. Returns the name of
+# the instance that now drives the pin, which is the new buffer (the name
+# that insert_buffer gives it may differ from the one asked for).
 proc block_pin_add_buffer {pin buffer name} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [split $pin /] inst term
-    set box [[[$block findInst $inst] findITerm $term] getBBox]
+    set iterm [[$block findInst $inst] findITerm $term]
+    set box [$iterm getBBox]
     insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name $name
-    return $name
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $buffer} {
+        error "$pin: no $buffer drives the pin after insert_buffer"
+    }
+    return [$driver getName]
 }
 
 # Takes a buffer (a database instance) out by database edits: its loads go
@@ -205,6 +215,21 @@ proc block_pin_remove_buffer {name} {
 # ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
+
+# Gives each block pin a buffer of its own beside it. The first buffer ahead
+# of a pin takes the pin's load off the tree net and so changes the delay of
+# that net's driver, for the pin and for the other pins on the net: from
+# -17 to +36 ps at SS and FF alike on the top's tree, where each further
+# buffer added 24 to 26 ps at SS and 14 to 15 ps at FF and moved no other
+# pin. Behind a buffer of its own, a pin's arrival grows by one delay a
+# buffer, which the balance's prediction assumes. Returns the number added.
+proc isolate_block_pins {pins buffer prefix} {
+    set added 0
+    foreach pin $pins {
+        block_pin_add_buffer $pin $buffer ${prefix}_[incr added]
+    }
+    return $added
+}
 
 # Sets the number of delay buffers ahead of each pin to counts, adding beside
 # the pin or taking out the newest first. chains is the name of a dict of pin

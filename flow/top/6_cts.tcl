@@ -100,12 +100,17 @@ estimate_parasitics -placement
 
 # The tree reaches the slices of the south rows up to 110 ps before those of
 # the north rows. Delay buffers ahead of the early pins bring them level at
-# both corners; each change is legalized before it is measured, so that the
-# later legalization moves no delay buffer.
+# both corners. Each pin first gets a buffer of its own, so that its arrival
+# then grows by one delay a buffer (isolate_block_pins). Each change is
+# legalized before it is measured, so that the later legalization moves no
+# delay buffer.
 set slice_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $slice_name} { lappend slice_pins [$inst getName]/core_clk }
 }
+isolate_block_pins $slice_pins $slice_delay_buffer core_clk_block_isolate
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
 balance_block_pins core_clk $slice_corners $slice_pins $slice_delay_buffer $slice_delay_rounds \
     $slice_pin_tolerance $slice_delay_steps $slice_delay_limit $slice_delay_gain core_clk_block_delay \
     {detailed_placement -max_displacement $displacement; estimate_parasitics -placement}

@@ -128,21 +128,22 @@ set gate_delay_tolerance 15
 set tree_delay_rounds    6
 set slice_delay_buffer   BUFx4_ASAP7_75t_L
 # The slice clock pins are balanced at both corners of the flow at once
-# (balance_block_pins in block_pins.tcl), for at most slice_delay_rounds
-# measured changes, with 0 to slice_delay_limit buffers a pin, from a first
-# guess of the delay buffer's delay at each corner that each change measures
-# again. The tolerance ends the balance early; a buffer adds about 1.7 times
-# as much delay at SS as at FF, while the tree's own differences between the
-# pins are mostly wire and alike at both, so the balance usually ends on its
-# best state above it. A move must be predicted to beat the best state's
-# worst spread by slice_delay_gain, since a measured buffer delay holds to
-# about a picosecond and, in the ECO rounds, the moved pins are timed without
-# wire.
+# (balance_block_pins in block_pins.tcl), each behind a buffer of its own,
+# for at most slice_delay_rounds measured changes, with 0 to
+# slice_delay_limit further buffers a pin. The prediction starts from the
+# delay of one further buffer at each corner (slice_delay_steps, as measured
+# on the tree of the top: 24 to 26 ps at SS, 14 to 15 ps at FF), which each
+# change measures again. The tolerance ends the balance early; a buffer adds
+# about 1.7 times as much delay at SS as at FF, while the pins' own
+# differences have other ratios, so the balance usually ends on its best
+# state above it. A move must be predicted to beat the best state's worst
+# spread by slice_delay_gain, since a measured buffer delay holds to about a
+# picosecond and, in the ECO rounds, the moved pins are timed without wire.
 set slice_delay_rounds   8
 set slice_delay_gain     1.0
 set slice_pin_tolerance  10
 set slice_corners        {ss ff}
-set slice_delay_steps    {ss 20 ff 12}
+set slice_delay_steps    {ss 24 ff 14}
 set slice_delay_limit    8
 # Section 10.1 of the specification holds the slice clock arrivals within
 # 30 ps of each other at every corner. The stages that set them fail above
