@@ -21,10 +21,15 @@ The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
 The figures come from run ``top_route_21``, a ``make signoff`` with
-``--release`` in a clean clone of ffc6b05, whose flow, RTL, SDC and
-sign-off configuration are those of the current tree. Both levels were
-built from an empty ``build/``; the same figures came from the earlier
-runs ``top_route_19`` and ``top_route_20`` on the same inputs. Each level
+``--release`` in a clean clone of ffc6b05, the last layout that was built
+and signed off. Its RTL, SDC and sign-off configuration are those of the
+current tree; its flow is the one before b6dd243, which used
+``optimize_mirroring`` and balanced the slice clock pins at SS alone. The
+current tree's flow has not yet built and signed off a layout (the
+README, Status), so the current tree is not signed off. Both levels of
+``top_route_21`` were built from an empty ``build/``; the same figures came
+from the earlier runs ``top_route_19`` and ``top_route_20`` on the same
+inputs. Each level
 is read with the parasitics that its flow extracted from its final database
 (``final.spef``).
 

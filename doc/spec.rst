@@ -990,7 +990,13 @@ At every corner the clock arrives at the eight slices' registers within 30 ps
 of each other, counted as the arrival at each slice clock pin plus the
 slice's own insertion delay (its Liberty view's clock-tree path). This is the
 30 ps that sign-off allows between the registers on port paths and their
-mean arrival, because every slice port is a port path at the top.
+mean arrival, because every slice port is a port path at the top. The top's
+flow balances the eight slice clock pins at the SS and FF corners at once,
+in its tree stage and in each routed ECO round, and its stages fail with
+the pins more than 25 ps apart at SS or FF (its report stage also at TT),
+5 ps under the limit for the difference between the flow's parasitics and
+sign-off's. ``make targets-signoff`` checks the 30 ps at SS, TT and FF on
+sign-off's parasitics.
 
 ``fabric_clk`` drives only the fabric-side registers of the AHB unit, and its
 tree stays inside the foot.

@@ -99,6 +99,8 @@ top_route_19   cc_top       GDS, sign-off     0.0       0.0         +9.6      0 
 rails_1        cc_top       rail-end trial    0.0       0.0         +7.7      n/a        0      8,753      n/a
 top_route_20   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      09f1033
 top_route_21   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      ffc6b05
+top_route_22   cc_top       tree; stopped     n/a       n/a         n/a       n/a        n/a    n/a        b6dd243
+top_route_23   cc_top       tree; stopped     n/a       n/a         n/a       n/a        n/a    n/a        e48a534
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -221,4 +223,14 @@ kept, and every step passed. Its rows give sign-off's figures (the top's
 hold at FF), equal to those of the runs above on the same inputs: both
 levels SIGNOFF PASS (28 and 30 passed), and scan, targets and flat timing
 passed (record ``cc_top/top_route_21.rst``).
+Run ``top_route_22`` is ``make signoff`` with ``--release`` from a clean
+clone of b6dd243. The slice passed its release sign-off (SIGNOFF PASS, 29
+passed); the top's tree stage stopped on its slice clock spread guard,
+26.2 ps at FF against 25 ps, after a balance whose rounds undid each other,
+and the same stage of b6dd243 failed the same way on the placement of
+``top_route_23`` (record ``cc_top/top_route_22.rst``).
+Run ``top_route_23`` is the same command from a clean clone of e48a534. Its
+tree stage stopped in the balance, which could not find a buffer it had
+added; trials on its placement led to each slice pin getting a buffer of
+its own first (record ``cc_top/top_route_23.rst``).
 

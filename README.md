@@ -7,10 +7,12 @@ level, `cc_top`, holding a spine and eight placed copies of one hardened
 slice, `cc_slice`, with six SRAMs a slice (48 in all). The behaviour follows
 RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
-The slice and the top of run `top_route_21` are shown below with their
-placed cells coloured by unit (`make unit-pictures`). Tree, hold and repair
-cells are grey, and fill, taps and routing are left out. The slice's
-picture of `top_route_21` is the one of `top_route_19`, byte for byte.
+The slice and the top of run `top_route_21`, the last layout that was
+built and signed off, are shown below with their placed cells coloured by
+unit (`make unit-pictures`). That run built commit ffc6b05, whose flow
+came before the current one (Status, below). Tree, hold and repair cells
+are grey, and fill, taps and routing are left out. The slice's picture of
+`top_route_21` is the one of `top_route_19`, byte for byte.
 
 ![Slice of runs top_route_19 and top_route_21, cells by unit](runs/top_route_19_slice_units.png)
 
@@ -30,17 +32,21 @@ review* (`doc/design_review.rst`). The Python reference model is
 
 Every figure comes from run `top_route_21` (run record top_route_21):
 `make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` in a clean clone of
-ffc6b05, whose flow, RTL, SDC and sign-off configuration are those of the
-current tree. It built both levels from an empty `build/` and ran the
-release sign-off of each (extracted parasitics, propagated clocks, every
-mode at SS, TT and FF), the scan shift simulation, the target checks on
-sign-off's parasitics and flat timing; then `make views`, `make
+ffc6b05. Its RTL, SDC and sign-off configuration are those of the current
+tree; its flow is not. The current flow mirrors cells in database order,
+balances the slice clock pins at SS and FF at once and guards their spread
+(flow notes, section 7); the flow of ffc6b05 used `optimize_mirroring` and
+balanced the slice clock pins at SS alone. The current tree is not signed
+off (Status). Run `top_route_21` built both levels from an empty `build/`
+and ran the release sign-off of each (extracted parasitics, propagated
+clocks, every mode at SS, TT and FF), the scan shift simulation, the target
+checks on sign-off's parasitics and flat timing; then `make views`, `make
 unit-cells`, `make hold-loads` and `make integration-figures` ran on its
 databases. The command was cut once at a session's end during the top's
 sign-off and run again in the same clone, where the content stamps kept
-every flow stage and both sign-offs ran whole. Its figures equal those of
-runs `top_route_19` and `top_route_20` on the same inputs. The CI trial
-is `.ci/run` on a clean clone of ab8a95d with an empty HOME.
+every flow stage and both sign-offs ran whole. The CI row comes from
+`.ci/run` on a clean clone of e48a534 with an empty HOME and 4 jobs
+(CI trial `ci_16`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -75,7 +81,7 @@ is `.ci/run` on a clean clone of ab8a95d with an empty HOME.
 | Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 252,279 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
 | Top IR drop, VDD / VSS | at most 2% each | 1.849% / 1.434%, VDD worst at the supply pins of `u_slice4` | top sign-off |
 | Top power, TT workload | recorded | 371.6 mW | top sign-off |
-| Clock spread at the eight slices | at most 30 ps | 21.0 ps SS, 25.1 ps FF, insertion 930.5 ps at SS | `make targets-signoff` |
+| Clock spread at the eight slices, SS, TT and FF | at most 30 ps | 21.0 ps SS, 25.1 ps FF (TT not checked by the flow of ffc6b05), insertion 930.5 ps at SS | `make targets-signoff` |
 | Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +5.72 ps at SS; every slice port met; top-port paths, reported apart: -33.38 ps at SS | `make flat-timing` |
 | Top SLVT share | at most 32% | 4.81% | `make targets-signoff` |
 | Top row channels | at most 10 um | 4.05 um | `make targets-signoff` |
@@ -83,7 +89,7 @@ is `.ci/run` on a clean clone of ab8a95d with an empty HOME.
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
 | Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 passed | top sign-off |
-| `make test` | passes | 7 passed, 0 failed, 20m31s | CI trial |
+| `make test` | passes | 8 passed, 0 failed, 22m03s | CI trial `ci_16` |
 
 ## Test command
 
@@ -92,6 +98,8 @@ is `.ci/run` on a clean clone of ab8a95d with an empty HOME.
 `make test` is what CI runs (`.ci/run`, which also reports the count of
 passed steps). It runs the reference-model tests (pytest), the four-state
 reset check (Icarus on the Yosys-elaborated RTL, `scripts/xcheck.sh`),
+the slice clock pin balance of the top flow on a model of pins with a bad
+case that must fail (`make test-balance`),
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 bad inputs of the flat timing script (`make flat-test`), the slice flow
 through global placement with its checks (`make ci-slice`: unconstrained
@@ -118,7 +126,23 @@ targets-signoff`; alone, `make targets` estimates them from the placement),
 the scan shift simulation (`make scan`) and flat timing (`make
 flat-timing`). The slice's sign-off runs beside the top flow, the top's sign-off
 waits for it (its `levels` check reads that run), and the scan simulation
-runs beside the top's sign-off. It runs outside CI. In run
+and the repeat of both tree stages run beside the top's sign-off. It runs
+outside CI.
+
+A build repeats: both flows mirror cells in database order
+(`flow/common/mirror.tcl`, in place of `optimize_mirroring`, whose order
+followed memory addresses), and `make signoff` runs each tree stage a
+second time from the flow's placement in a folder with a path of another
+length and fails unless the database equals the flow's byte for byte
+(`make slice-cts-repeat`, `make top-cts-repeat`; `make top-cts-repeat-bad`
+shows the comparison failing on a copy with one cell mirrored). The top
+balances the slice clock pins at SS and FF at once in its tree stage and
+in each ECO round, searching every count of delay buffers a pin on each
+pin's measured buffer delay and keeping the best state it measured; the
+tree stage, ECO round 3 and the rail-end stage fail
+with the pins more than 25 ps apart at SS or FF, the report stage at SS,
+TT or FF, and `make targets-signoff` checks the specification's 30 ps at
+SS, TT and FF (flow notes, section 7). In run
 `top_route_19`, with the slice already built, it took 223 minutes (03:59
 to 07:42): 119 for the top's flow and 81 for the top's sign-off at 6 jobs,
 80 of them in its `drc` check. On the slower machine of run
@@ -172,11 +196,34 @@ in the integration notes.
 
 ## Status
 
-The RTL of the current tree repairs four RFC rules, the shift-mode
-assertions and the counter-read valid flag (RTL freeze, below). Run
+**The current tree is not signed off.** Its flow has not yet built and
+signed off a layout:
+
+- Run `top_route_22` (run record top_route_22), `make signoff
+  SIGNOFF_FLAGS=--release` from a clean clone of b6dd243, built a slice
+  that passed its release sign-off and no top: the top's tree stage stopped
+  on its own guard with the slice clock pins 26.2 ps apart at FF (above 25
+  ps), after a balance whose rounds undid each other.
+- Run `top_route_23` (run record top_route_23), the same command from a
+  clean clone of e48a534, stopped in the top's tree stage: its balance
+  could not find a buffer that it had added. Trials on that placement
+  showed that the first buffer ahead of a slice pin moves it by -17 to
+  +36 ps and moves its neighbours on the same tree net, so 35289e2 gives
+  each slice pin a buffer of its own before the balance.
+- Run `top_route_24` (run record top_route_24), the same command from a
+  clean clone of 35289e2, the flow of the current tree: the slice gave
+  SIGNOFF PASS cc_slice, 29 passed (`--release`; setup +8.55 ps, hold
+  +4.08 ps, 43.025 mW), and the top's tree stage left the slice clock pins
+  22.6 ps apart at SS and 18.2 ps at FF on the flow's parasitics (guard
+  25 ps). The rest of the run is in its record; the top of this flow has
+  no sign-off yet.
+
+The last layout that was built and signed off is that of run
 `top_route_21` (run record top_route_21), `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of ffc6b05, built and signed
-off both levels of it; every step of the command passed:
+SIGNOFF_FLAGS=--release` from a clean clone of ffc6b05, with the flow
+before b6dd243 and the RTL, SDC and sign-off configuration of the current
+tree (RTL freeze, below: four RFC rules, the shift-mode assertions and the
+counter-read valid flag repaired). Every step of that command passed:
 
 - **SIGNOFF PASS cc_slice, 28 passed** (`--release`).
 - **SIGNOFF PASS cc_top, 30 passed** (`--release`). The worst VDD drop is
