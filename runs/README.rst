@@ -36,6 +36,7 @@ top_route_16     GDS, sign-off     +10.0     0          +10.9 (all)   0        0
 top_route_17     GDS, sign-off     +8.8      0          +12.1 (all)   0        0     6,928      n/a     83e2f0f
 top_route_18     GDS, sign-off     +13.5     0          +8.2 (all)    0        0     6,936      0.563   42351aa
 top_route_21     GDS, sign-off     +13.5     0          +8.2 (all)    0        0     6,936      0.563   ffc6b05
+top_route_24     GDS, sign-off     +8.6      0          +4.1 (all)    0        0     6,941      n/a     35289e2
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
@@ -101,6 +102,8 @@ top_route_20   cc_top       GDS, sign-off     0.0       0.0         +9.6      0 
 top_route_21   cc_top       GDS, sign-off     0.0       0.0         +9.6      0          0      8,753      ffc6b05
 top_route_22   cc_top       tree; stopped     n/a       n/a         n/a       n/a        n/a    n/a        b6dd243
 top_route_23   cc_top       tree; stopped     n/a       n/a         n/a       n/a        n/a    n/a        e48a534
+top_route_24   cc_top       ECO 3; stopped    -6.3      -96.7       +6.6      0          0      n/a        35289e2
+eco3_skip_1    cc_top       ECO round 3 trial 0.0       0.0         +9.5      n/a        0      n/a        n/a
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -233,4 +236,13 @@ Run ``top_route_23`` is the same command from a clean clone of e48a534. Its
 tree stage stopped in the balance, which could not find a buffer it had
 added; trials on its placement led to each slice pin getting a buffer of
 its own first (record ``cc_top/top_route_23.rst``).
+Run ``top_route_24`` is the same command from a clean clone of 35289e2.
+Its slice passed its release sign-off (SIGNOFF PASS, 29 passed), both tree
+stages repeated, the top's tree stage and ECO rounds 1 and 2 held the slice
+clock pins within 22.6 ps, and ECO round 3 stopped OpenROAD with signal 11
+in its setup repair's buffer removal; its row gives round 3's figures
+before that repair (hold at FF). Trial ``eco3_skip_1`` ran round 3 with
+that repair skipping buffer removal on the run's round-2 database; its row
+gives the round's figures after routing (record
+``cc_top/top_route_24.rst``).
 

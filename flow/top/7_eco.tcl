@@ -343,8 +343,10 @@ if {$round == 1} {
     # Round 3 keeps the wires of every net it leaves alone, so a setup repair
     # here holds after routing, where the full reroutes of rounds 1 and 2
     # moved setup by up to 37 ps (run top_route_8: -11.9 ps after round 2,
-    # -15.2 after a round 3 that rerouted the whole top).
-    repair_timing -setup -setup_margin $eco_final_setup_margin -repair_tns $eco_setup_tns
+    # -15.2 after a round 3 that rerouted the whole top). Buffer removal is
+    # skipped: after the hold buffers bypassed above it stopped OpenROAD on
+    # signal 11 in rsz::Resizer::stitchTrees (UnbufferMove, run top_route_24).
+    repair_timing -setup -setup_margin $eco_final_setup_margin -repair_tns $eco_setup_tns -skip_buffer_removal
     set slew_drivers {}
     set clock_sinks {}
 }

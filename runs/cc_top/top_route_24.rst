@@ -1,6 +1,8 @@
 .. ============================================================================
 .. top_route_24.rst
-.. make signoff --release of 35289e2 from a clean checkout
+.. make signoff --release of 35289e2 from a clean checkout: ECO round 3
+.. stopped on signal 11; round 3 of the current tree run alone on its
+.. round-2 database
 .. ============================================================================
 
 ============
@@ -12,9 +14,9 @@ top_route_24
 
 ``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` in a new clean clone
 of 35289e2, one invocation from an empty ``build/``, started at 04:31 on
-2026-12-31, with 8 threads as the Makefile sets them. The commits after
-35289e2 change documents and run records only, so the flow, RTL, SDC and
-sign-off configuration are those of the current tree.
+2026-12-31, with 8 threads as the Makefile sets them. The current tree
+differs from 35289e2 in ECO round 3's setup repair, which no longer removes
+buffers (section 6), and in documents and run records.
 
 2 Slice
 =======
@@ -46,9 +48,66 @@ predicted to gain 1 ps, and the stage's guard read 22.6 ps at SS and
 18.2 ps at FF (at most 25 ps). Global routing read -13.5 ps of setup
 (TNS -345.0 ps) and a worst hold of -10.6 ps on its estimate.
 
-4 Still running
-===============
+Stage times (s) from there: detailed routing 1,545, ECO round 1 996 and
+its three retries, round 2 997, round 3 104 until it stopped.
 
-When this record was last written the top was in detailed routing; its ECO
-rounds, rail-end stage, report, sign-off, scan, tree repeats, target checks
-and flat timing had not ended.
+4 ECO rounds
+============
+
+On the routed parasitics the slice clock pins stood 75.3 ps apart at SS and
+43.2 ps at FF (407.6 to 482.9 ps at SS). Each round's balance, on the
+extracted parasitics with its new buffers timed without wire:
+
+======= ========================= ============================== =========================
+Round   Before (SS, FF)           Buffers added, u_slice0 to 7   After the round (SS, FF)
+======= ========================= ============================== =========================
+1       75.3, 43.2 ps             2 1 1 0 3 2 3 3                28.6, 18.6 ps (routed)
+2       28.6, 18.6 ps             0 1 1 1 1 1 1 1                17.7, 19.0 ps (routed)
+3       17.7, 19.0 ps             none (no move gains 1 ps)      (stopped before routing)
+======= ========================= ============================== =========================
+
+An ECO round takes back only its own buffers, so round 2 added one buffer
+to seven pins where one fewer on ``u_slice0`` would have done the same,
+and the earliest pin's arrival at SS rose from 481.9 to 510.4 ps.
+
+Setup at SS on the extracted parasitics: -35.9 ps (TNS -3,277.8 ps) before
+round 1 and -0.0 ps after its repair; -18.8 ps after its routing; -7.9 ps
+before round 2 and -5.4 ps after its repair; -6.3 ps before round 3 (TNS
+-96.7 ps). Hold before round 3: +21.2 ps at SS, +6.6 ps at FF.
+
+Round 1's routing stopped on DRT-1231 at three egress flops in turn
+(``u_egress/g_queue[1].g_entry[2].data[5]``, ``g_queue[3].g_entry[2].data[48]``,
+``out_valid[1]``); its third retry routed with 0 markers.
+
+Round 3 took one hold buffer off each of five setup endpoints of
+``u_ingress/pin_desc`` and then stopped OpenROAD with signal 11 in the
+first iteration of its setup repair, in ``rsz::Resizer::stitchTrees``
+under ``UnbufferMove``. No ``final.odb`` was written, so the top's
+sign-off, the top's scan run, the target checks (``FAIL input: missing
+database``) and flat timing failed, and the command ended with ``make
+signoff: failed: top signoff-top scan targets-signoff flat-timing``.
+
+5 Tree repeats
+==============
+
+``make tree-repeat`` ran beside: ``make slice-cts-repeat`` and ``make
+top-cts-repeat`` printed ``PASS databases equal``, and ``make
+top-cts-repeat-bad`` failed the copy with one cell mirrored, as it must.
+
+6 Round 3 without buffer removal
+================================
+
+Trial ``eco3_skip_1``: ECO round 3 of the current tree, whose setup repair
+skips buffer removal (``-skip_buffer_removal``), run alone at 8 threads on
+``7_eco_2.odb`` and ``7_eco_2.spef`` of this run, outside the flow's make
+rules, on 2026-12-31 from 07:20. It took one hold buffer off 200 of the 288
+setup endpoints inside the margin, repaired setup on the 88 violating
+endpoints without stopping, and routed with 0 markers. After routing, on
+its extracted parasitics: setup 0.0 ps at SS (TNS 0.0 ps), hold +21.1 ps
+at SS and +9.5 ps at FF, slice clock pins 17.6 ps apart at SS and 19.0 ps
+at FF (``eco 3 core_clk block pin spread``, at most 25 ps), port registers
+within 25.7 ps at SS and 20.5 ps at FF of their mean.
+
+The rail-end stage was started on the trial's round-3 database at 07:40
+and was still routing when this record was last written; no figure of it
+is given.

@@ -215,8 +215,16 @@ signed off a layout:
   SIGNOFF PASS cc_slice, 29 passed (`--release`; setup +8.55 ps, hold
   +4.08 ps, 43.025 mW), and the top's tree stage left the slice clock pins
   22.6 ps apart at SS and 18.2 ps at FF on the flow's parasitics (guard
-  25 ps). The rest of the run is in its record; the top of this flow has
-  no sign-off yet.
+  25 ps). Both tree stages repeated (`make tree-repeat`: databases equal).
+  ECO rounds 1 and 2 held the pins 17.7 ps apart at SS and 19.0 ps at FF on
+  their routed parasitics, and round 3 then stopped OpenROAD with signal 11
+  in its setup repair's buffer removal, so no top was finished and its
+  sign-off, scan, target checks and flat timing failed. The current tree
+  runs that repair without buffer removal; run alone on that run's round-2
+  database (trial `eco3_skip_1`, record top_route_24) round 3 then met
+  setup (0.0 ps at SS) and hold (+9.5 ps at FF) after routing with the
+  slice clock pins 17.6 ps apart at SS and 19.0 ps at FF. A clean release
+  run of the current tree has not been made.
 
 The last layout that was built and signed off is that of run
 `top_route_21` (run record top_route_21), `make signoff
@@ -259,8 +267,9 @@ The following stay open:
   registers and passes them.
 - The ECO's route of changed nets alone stopped on DRT-1231 at kept egress
   flops in earlier runs (three times in `top_route_13`). No round stopped
-  so in `top_route_15` to `top_route_21`; the retry in a
-  new session stays in the flow.
+  so in `top_route_15` to `top_route_21`. In `top_route_24` round 1
+  stopped on it at three egress flops in turn, and its third retry routed
+  with no violation; the retry in a new session stays in the flow.
 - `runs/signoff.csv` holds the figures that `top_route_13`'s top sign-off
   and `top_route_8`'s slice sign-off recorded, with the slice's wire length
   renewed from `top_route_18`'s slice and the top's exception figures from
