@@ -108,6 +108,7 @@ at SS and +9.5 ps at FF, slice clock pins 17.6 ps apart at SS and 19.0 ps
 at FF (``eco 3 core_clk block pin spread``, at most 25 ps), port registers
 within 25.7 ps at SS and 20.5 ps at FF of their mean.
 
-The rail-end stage was started on the trial's round-3 database at 07:40
-and was still routing when this record was last written; no figure of it
-is given.
+The rail-end stage, run the same way on the trial's round-3 database from
+07:40, moved 2 clock cells, changed 4 routed nets, left the worst stub at
+4.86 mV and the slice clock pins 17.6 ps apart at SS and 18.8 ps at FF (at
+most 25 ps). The report stage and sign-off were not run on it.
