@@ -272,7 +272,7 @@ test-bench-slice:
 	$(SIGNOFF) run signoff/cc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_slice
 
 test-bench-top:
-	$(SIGNOFF) run signoff/cc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) run signoff/cc_top.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_top
 
 # The slice is judged on its placed database, the top on its synthesised
 # netlist, which CI does not place.

@@ -212,3 +212,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/scan_out_nand.patch"
 fails = "bench"
+
+# A fault planted in a copy of the project: row 2 bypasses the north spine
+# stage. The top bench's latency run holds each row to its pin-to-pin latency
+# and must fail on it.
+[[fault]]
+patch = "tests/faults/row2_near.patch"
+fails = "bench:run/test=latency"
+
+# A fault planted in a copy of the project: the leaf index nets of the
+# scoreboard's first-hole search are undriven. Two-state simulation reads them
+# as 0, so only the four-state traffic check sees them, as x on the update
+# data.
+[[fault]]
+patch   = "tests/faults/index_leaf_undriven.patch"
+command = "make test-xcheck"
+says    = "XCHECK FAIL upd0_data unknown"

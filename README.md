@@ -97,10 +97,14 @@ every flow stage and both sign-offs ran whole. The CI row comes from
 
 `make test` is what CI runs (`.ci/run`, which also reports the count of
 passed steps). It runs the reference-model tests (pytest), the four-state
-reset check (Icarus on the Yosys-elaborated RTL, `scripts/xcheck.sh`),
+checks of the top's outputs through reset and through SACK recovery traffic
+(Icarus on the Yosys-elaborated RTL, `scripts/xcheck.sh`),
 the slice clock pin balance of the top flow on a model of pins with a bad
 case that must fail (`make test-balance`),
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, with
+`faults` added on the top (the four planted faults of *Zippeite-TOE
+congestion-control tests*, section 1, each of which must fail the top bench
+or the four-state traffic check), the
 bad inputs of the flat timing script (`make flat-test`), the slice flow
 through global placement with its checks (`make ci-slice`: unconstrained
 endpoints, SDC names that match nothing, macro legality, open supplies, and
