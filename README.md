@@ -45,8 +45,8 @@ unit-cells`, `make hold-loads` and `make integration-figures` ran on its
 databases. The command was cut once at a session's end during the top's
 sign-off and run again in the same clone, where the content stamps kept
 every flow stage and both sign-offs ran whole. The CI row comes from
-`.ci/run` on a clean clone of 1dabb66 with an empty HOME and 8 jobs
-(CI trial `ci_18`).
+`.ci/run` on a clean clone of 8ebae47 with an empty HOME and 8 jobs
+(CI trial `ci_19`), which ran beside a release run of the flow.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -89,7 +89,7 @@ every flow stage and both sign-offs ran whole. The CI row comes from
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
 | Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 passed | top sign-off |
-| `make test` | passes | 8 passed, 0 failed, 16m06s | CI trial `ci_18` |
+| `make test` | passes | 8 passed, 0 failed, 23m38s | CI trial `ci_19` |
 
 ## Test command
 
