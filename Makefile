@@ -236,10 +236,10 @@ SIGNOFF_JOBS ?= 4
 # --release for a release run of make signoff: the release bars at both levels
 SIGNOFF_FLAGS ?=
 
-.PHONY: test print-test-steps test-model test-xcheck test-balance test-bench test-bench-slice test-bench-top test-early
+.PHONY: test print-test-steps test-model test-settings test-xcheck test-balance test-bench test-bench-slice test-bench-top test-early
 
 # The CI entry point: every step below must pass.
-TEST_STEPS := test-model test-xcheck test-balance test-bench-slice test-bench-top flat-test ci-slice test-early
+TEST_STEPS := test-model test-settings test-xcheck test-balance test-bench-slice test-bench-top flat-test ci-slice test-early
 
 test: $(TEST_STEPS)
 
@@ -248,6 +248,11 @@ print-test-steps:
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# The settings files as the GDS, floorplan and target checks read them, with
+# a nested list that the reader must refuse.
+test-settings:
+	$(PYTHON) -m pytest -q tests/test_settings.py
 
 test-xcheck:
 	scripts/xcheck.sh

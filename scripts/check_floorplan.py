@@ -15,27 +15,16 @@ an unreadable setting exits non-zero.
 
 import os
 import pathlib
-import shlex
 import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import SettingsError, read_settings
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SEQUENTIAL_PREFIXES = ("DFF", "SDF", "DHL", "DLL")
-
-
-def read_settings(path):
-    settings = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        words = shlex.split(line)
-        if len(words) != 3 or words[0] != "set":
-            raise SystemExit(f"check_floorplan.py: {path}:{number}: not a plain 'set NAME VALUE' line")
-        settings[words[1]] = words[2]
-    return settings
 
 
 class Checks:
@@ -63,7 +52,11 @@ def main():
     if not settings_path.is_file():
         print(f"check_floorplan.py: no settings file {settings_path}")
         return 2
-    settings = read_settings(settings_path)
+    try:
+        settings = read_settings(settings_path)
+    except SettingsError as error:
+        print(f"check_floorplan.py: {error}")
+        return 2
 
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)

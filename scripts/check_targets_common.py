@@ -9,6 +9,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import flow_settings
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SETTINGS = {
     "cc_slice": ROOT / "flow" / "slice" / "settings.tcl",
@@ -39,18 +42,10 @@ def read_settings(design):
     path = SETTINGS.get(design)
     if path is None:
         raise InputError(f"no settings file for a design named {design}")
-    if not path.is_file():
-        raise InputError(f"missing settings file {path}")
-    settings = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        match = re.fullmatch(r'set\s+(\w+)\s+("[^"]*"|\S+)', line)
-        if not match:
-            raise InputError(f"{path}:{number}: unparsed line: {line}")
-        settings[match.group(1)] = match.group(2).strip('"')
-    return settings
+    try:
+        return flow_settings.read_settings(path)
+    except flow_settings.SettingsError as error:
+        raise InputError(str(error))
 
 
 def setting(settings, key, kind=str):

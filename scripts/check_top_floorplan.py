@@ -5,28 +5,16 @@
 # Run inside OpenROAD: openroad -no_init -exit -python check_top_floorplan.py DB
 
 import os
-import re
 import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import SettingsError, read_settings
+
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "top", "settings.tcl")
 MAX_CHANNEL_UM = 10.0
 TRACK_PITCH_UM = {"M4": (0.048, 0.012), "M6": (0.064, 0.016)}
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            match = re.fullmatch(r'set\s+(\w+)\s+("[^"]*"|\S+)', line)
-            if not match:
-                raise SystemExit(f"{path}:{number}: unparsed line: {line}")
-            settings[match.group(1)] = match.group(2).strip('"')
-    return settings
 
 
 class Checker:
@@ -48,7 +36,10 @@ def main():
     path = sys.argv[1]
     if not os.path.isfile(path):
         raise SystemExit(f"missing database {path}")
-    settings = read_settings(SETTINGS)
+    try:
+        settings = read_settings(SETTINGS)
+    except SettingsError as error:
+        raise SystemExit(f"check_top_floorplan.py: {error}")
     for key in ("slice_name", "slice_count", "row_count", "spine_width", "pin_window", "pin_layers",
                 "max_routing_layer"):
         if key not in settings:

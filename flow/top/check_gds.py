@@ -20,6 +20,9 @@ import sys
 
 import klayout.db as kdb
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+from flow_settings import SettingsError, read_settings
+
 SETTINGS = pathlib.Path(__file__).resolve().parent / "settings.tcl"
 
 # GDS layer numbers of the platform's layer map
@@ -28,19 +31,6 @@ SIGNAL_LAYERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
 # The kit ships no layout for its fakeram SRAMs, so they stream empty.
 NO_LAYOUT = re.compile(r"fakeram_\w+$")
-
-
-def read_settings(path):
-    settings = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        match = re.fullmatch(r'set\s+(\w+)\s+("[^"]*"|\S+)', line)
-        if not match:
-            raise SystemExit(f"check_gds.py: {path}:{number}: unparsed line: {line}")
-        settings[match.group(1)] = match.group(2).strip('"')
-    return settings
 
 
 def count_shapes(layout, cell, layer, datatype=0):
@@ -65,7 +55,10 @@ def main():
     if not path.is_file():
         raise SystemExit(f"check_gds.py: no file {path}")
 
-    settings = read_settings(SETTINGS)
+    try:
+        settings = read_settings(SETTINGS)
+    except SettingsError as error:
+        raise SystemExit(f"check_gds.py: {error}")
     for key in ("design_name", "slice_name", "slice_count"):
         if key not in settings:
             raise SystemExit(f"check_gds.py: {SETTINGS}: no setting {key}")

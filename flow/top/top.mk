@@ -216,7 +216,7 @@ $(TOP_LYT): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_LYT_LEFS)
 # The slice GDS is taken as it stands. It is no prerequisite, because the
 # root Makefile would then rebuild the slice from here. The kit has no layout
 # for the slice's fakeram SRAMs, so they may stream empty.
-$(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/top/check_gds.py $(TOP_FLOW)/top/settings.tcl) \
+$(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/top/check_gds.py $(TOP_ROOT)/scripts/flow_settings.py $(TOP_FLOW)/top/settings.tcl) \
     $(TOP_BUILD)/final.def $(TOP_LYT)
 	@test -s $(SLICE_GDS) || { echo "no $(SLICE_GDS): use top-gds-scratch until the slice has its GDS"; exit 1; }
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
