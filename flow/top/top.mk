@@ -262,7 +262,9 @@ top-clean:
 # The tree stage runs again from the flow's placement in a folder of its own,
 # whose path differs in length from the build's, and its database must equal
 # the flow's byte for byte. top-cts-repeat-bad feeds the comparison a copy of
-# the flow's database with one cell mirrored, which must fail it.
+# the flow's database with one cell mirrored, which must fail it. Its
+# commands are not echoed, so that the expected FAIL line of the comparison
+# shows in no log.
 TOP_REPEAT    := $(TOP_ROOT)/build/cc_top_tree_repeat
 TOP_SAME_DB    = sh $(TOP_ROOT)/scripts/same_database.sh
 
@@ -281,7 +283,8 @@ top-cts-repeat-bad: $(TOP_BUILD)/6_cts.odb
 	DB_IN=$< DB_OUT=$(TOP_BUILD)/scratch/6_cts_one_mirrored.odb openroad -no_init -no_splash -exit \
 	    $(TOP_ROOT)/tests/cases/top_repeat/mirror_one.tcl > $(TOP_BUILD)/scratch/mirror_one.log 2>&1 \
 	    || { cat $(TOP_BUILD)/scratch/mirror_one.log; exit 1; }
-	if $(TOP_SAME_DB) $< $(TOP_BUILD)/scratch/6_cts_one_mirrored.odb > $(TOP_BUILD)/scratch/same_database.log 2>&1; then \
+	@if $(TOP_SAME_DB) $< $(TOP_BUILD)/scratch/6_cts_one_mirrored.odb > $(TOP_BUILD)/scratch/same_database.log 2>&1; then \
 	    cat $(TOP_BUILD)/scratch/same_database.log; echo "same_database.sh passed databases that differ"; exit 1; fi
-	grep -q "^FAIL databases differ" $(TOP_BUILD)/scratch/same_database.log
+	@grep -q "^FAIL databases differ" $(TOP_BUILD)/scratch/same_database.log \
+	    || { cat $(TOP_BUILD)/scratch/same_database.log; echo "same_database.sh failed without its FAIL line"; exit 1; }
 	@echo "same_database.sh failed the copy with one cell mirrored, as expected"
