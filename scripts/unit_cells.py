@@ -46,6 +46,7 @@ UNITS = {
 # Cells added by the flow, by instance name
 FLOW_GROUPS = [
     ("Clock tree", r"clkbuf_.*|clkload\d+|delaybuf_\d+_.*|\w+_clk_(tree|gate|block|eco)_delay_[\d_]+"
+                   r"|\w+_clk_block_(isolate|trim)_\d+"
                    r"|\w+_clk_skew_\d+_\d+|clock_slew_\w*\d+|sram_clock_\d+_\d+|u_slice\d+_clock_driver"),
     ("Hold cells", r"hold\d+|hold_mend_\d+"),
     ("Port buffers", r"input\d+|output\d+"),
