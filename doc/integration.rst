@@ -20,24 +20,21 @@ the ports in *Zippeite-TOE congestion-control interfaces*, section 1.
 The layout and clock figures below are measured by ``make
 integration-figures`` (``scripts/integration_figures.tcl``, one OpenSTA
 session for each corner), and each table names the run it was measured on.
-The figures come from run ``top_route_21``, a ``make signoff`` with
-``--release`` in a clean clone of ffc6b05, the last layout that was built
-and signed off. Its RTL, SDC and sign-off configuration are those of the
-current tree; its flow is the one before b6dd243, which used
-``optimize_mirroring`` and balanced the slice clock pins at SS alone. The
-current tree's flow has not yet built and signed off a layout (the
-README, Status), so the current tree is not signed off. Both levels of
-``top_route_21`` were built from an empty ``build/``; the same figures came
-from the earlier runs ``top_route_19`` and ``top_route_20`` on the same
-inputs. Each level
-is read with the parasitics that its flow extracted from its final database
-(``final.spef``).
+The figures come from run ``top_route_25``, a ``make signoff`` with
+``--release`` in a clean clone of db16549 that built both levels from an
+empty ``build/`` and passed the slice's release sign-off (SIGNOFF PASS, 29
+checks passed), the scan runs of both levels and both tree repeats, and
+stopped at the top's GDS check. The same clone, moved to 46989e2 with the
+same flow stages, streamed the top's GDS and ran the top's release sign-off, the target checks and flat timing.
+The RTL, SDC and flow stages of the run are those of the current tree.
+Each level is read with the parasitics that its flow extracted from its
+final database (``final.spef``).
 
-The slice and the top of ``top_route_21`` are signed off. The slice's
-release sign-off (``signoff run --release``) gave SIGNOFF PASS with 28
-checks passed, setup +13.49 ps and hold +8.19 ps. The top's gave SIGNOFF
-PASS with 30 checks passed, among them timing with setup 0.0 ps at SS and
-hold +9.60 ps, and a static VDD drop of 1.849% against its share of 2%
+The slice and the top of ``top_route_25`` are signed off. The slice's
+release sign-off (``signoff run --release``) gave SIGNOFF PASS with 29
+checks passed, setup +8.55 ps and hold +4.08 ps. The top's gave SIGNOFF
+PASS with 31 checks passed, among them timing with setup 0.0 ps at SS and
+hold +9.45 ps, and a static VDD drop of 1.849% against its share of 2%
 (section 7). Scan, the sign-off targets and flat timing passed as well.
 
 2 Pins and placement
@@ -47,7 +44,7 @@ The block is 358.56 x 767.61 um. It uses M1 to M7 for signals and M8 and M9
 for its power grid, and has no supply pins of its own (section 7). All 704
 signal pins sit on the south edge in a window centred on the spine, on M5 and
 M7, 0.5 um deep. From west to east they follow the data flow, as the following
-table gives (run ``top_route_21``, ``make integration-figures``).
+table gives (run ``top_route_25``, ``make integration-figures``).
 
 =============================================== ====== ========== ========== ====== ============
 Pins, west to east                              Count  x from     x to       Layers Clock
@@ -73,7 +70,7 @@ and hold buffers behind them have room in the foot. The order is set in
 ``flow/top/2_floorplan.tcl``.
 
 The slices stand in four rows of mirrored pairs beside the 60 um spine. The
-following table gives their placement (run ``top_route_21``, ``make
+following table gives their placement (run ``top_route_25``, ``make
 integration-figures``). The west copies are R0 and the east copies are the
 same layout placed MY, so one pin order serves both (section 10.1).
 
@@ -118,28 +115,28 @@ sink less the earliest, and skew is the largest distance of a sink from the
 mean. Port registers are the registers on the block's ports, found as the
 ECO stage finds them (``flow/top/7_eco.tcl``), and sign-off holds their skew
 to 5% of the period (53.3 ps for ``core_clk``). The figures are those of the
-final layout of run ``top_route_21`` on the parasitics that its rail-end
+final layout of run ``top_route_25`` on the parasitics that its rail-end
 stage extracted (``make integration-figures``).
 
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 Corner Clock      Sinks            Count Min (ps) Mean     Max (ps) Spread   Skew
                                                   (ps)              (ps)     (ps)
 ====== ========== ================ ===== ======== ======== ======== ======== ========
-SS     core_clk   Flip-flops       9995  737.4    792.8    957.6    220.2    164.8
-SS     core_clk   Port registers   747   763.7    784.3    820.4    56.7     36.1
-SS     core_clk   Slice clock pins 8     517.3    528.4    539.1    21.8     11.1
-SS     fabric_clk Flip-flops       419   189.2    197.6    246.6    57.3     48.9
-SS     fabric_clk Port registers   262   189.2    197.4    246.6    57.3     49.2
-TT     core_clk   Flip-flops       9995  566.3    607.3    748.9    182.6    141.6
-TT     core_clk   Port registers   747   585.8    603.6    633.5    47.6     29.8
-TT     core_clk   Slice clock pins 8     398.9    409.7    421.8    22.9     12.1
-TT     fabric_clk Flip-flops       419   143.1    151.3    193.0    49.8     41.7
-TT     fabric_clk Port registers   262   143.1    150.9    193.0    49.8     42.0
-FF     core_clk   Flip-flops       9995  470.2    502.9    631.1    160.8    128.1
-FF     core_clk   Port registers   747   485.3    502.2    528.6    43.2     26.4
-FF     core_clk   Slice clock pins 8     331.8    342.9    356.4    24.7     13.6
-FF     fabric_clk Flip-flops       419   116.9    124.9    162.3    45.4     37.4
-FF     fabric_clk Port registers   262   116.9    124.5    162.3    45.4     37.8
+SS     core_clk   Flip-flops       9995  737.7    785.4    922.7    185.0    137.4
+SS     core_clk   Port registers   747   758.8    779.1    807.6    48.8     28.6
+SS     core_clk   Slice clock pins 8     510.4    521.4    528.1    17.6     10.9
+SS     fabric_clk Flip-flops       419   179.7    188.6    234.6    54.9     46.0
+SS     fabric_clk Port registers   262   179.7    188.4    234.6    54.9     46.2
+TT     core_clk   Flip-flops       9995  563.5    599.9    725.2    161.7    125.3
+TT     core_clk   Port registers   747   582.3    597.5    620.7    38.4     23.2
+TT     core_clk   Slice clock pins 8     392.6    402.8    409.5    16.9     10.3
+TT     fabric_clk Flip-flops       419   134.1    142.6    181.2    47.1     38.6
+TT     fabric_clk Port registers   262   134.1    142.2    181.2    47.1     39.0
+FF     core_clk   Flip-flops       9995  465.1    495.5    613.7    148.5    118.2
+FF     core_clk   Port registers   747   482.9    495.4    515.4    32.5     20.0
+FF     core_clk   Slice clock pins 8     325.9    336.2    344.7    18.8     10.3
+FF     fabric_clk Flip-flops       419   108.5    116.8    151.1    42.6     34.3
+FF     fabric_clk Port registers   262   108.5    116.4    151.1    42.6     34.8
 ====== ========== ================ ===== ======== ======== ======== ======== ========
 
 The external delays of the block's ports count from the mean clock arrival at
@@ -152,7 +149,7 @@ The slice registers see ``core_clk`` at the arrival at their slice's clock
 pin plus the slice's own insertion (section 10.3). Because every slice has the
 same insertion, the spread at the slice registers equals the spread of the
 slice clock pins. The specification, section 10.1, allows 30 ps, which
-``top_route_21`` meets at every corner on these parasitics, with 24.7 ps at FF
+``top_route_25`` meets at every corner on these parasitics, with 18.8 ps at FF
 the largest.
 
 4 Resets
@@ -243,17 +240,17 @@ gives the shares and the last sign-off results.
 ====== ====== ================================ ================ ================ ==============================
 Level  Share  Path                             VDD drop         VSS drop         Run
 ====== ====== ================================ ================ ================ ==============================
-Top    2%     bumps to the slices' M6 pins     1.849%           1.434%           ``top_route_21``, sign-off ``ir``
-Slice  1%     slice M6 pins to its cells       0.755%           0.529%           slice of ``top_route_21``,
+Top    2%     bumps to the slices' M6 pins     1.849%           1.486%           ``top_route_25``, sign-off ``ir``
+Slice  1%     slice M6 pins to its cells       0.746%           0.523%           slice of ``top_route_25``,
                                                                                  sign-off ``ir``
 ====== ====== ================================ ================ ================ ==============================
 
 The worst VDD point of the top is the supply pins of ``u_slice4``. The
 followpin rails of the spine run up to about 5 um past their last via to
 the grid at each row end, and the top flow keeps the clock cells on those
-stubs to an estimated 5.5 mV of their own (flow notes, sections 4 and 10);
-the worst such point, ``delaybuf_6_core_clk`` at the east end of the row
-at y = 358.29 um, reads 1.57%. Cells that chip integration adds to the
+stubs to an estimated 5.5 mV of their own (flow notes, sections 4 and 10).
+The worst clock cell, ``core_clk_block_isolate_311476`` at the west end of
+the row at y = 269.19 um, reads 1.58% (``top_route_25``, sign-off ``ir``). Cells that chip integration adds to the
 spine's row ends draw along those stubs too. The SRAM power in these results is assumed at 3.0 mW
 for ``fakeram_256x128`` and 1.8 mW for ``fakeram_256x64``.
 
@@ -293,9 +290,9 @@ The block has 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to
 10 each hold four slice chains and chains 11 to 14 five, each followed by a
 share of the top's ``core_clk`` flops, and chain 15 holds the AHB unit's
 ``fabric_clk`` flops only. Each slice has eight chains, 960 flops each and 954
-in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_21``).
+in chain 7 (7,674 in all, stitching log of the slice of run ``top_route_25``).
 The following table gives each chain as traced on the netlist of run
-``top_route_21`` (``make integration-figures``).
+``top_route_25`` (``make integration-figures``).
 
 ===== ========== ====== ======= ============================
 Chain Clock      Flops  Latches Slice chains
@@ -323,9 +320,8 @@ Total            71806  60
 
 One load or unload of the longest chain takes 54.7 us at 100 MHz (derived).
 The trace found no structural failure. The shift simulation (``make scan``)
-passed on all 16 chains of runs ``top_route_19``, ``top_route_20`` and
-``top_route_21``
-(SCAN PASS, 71,806 flops, 10,934 shift cycles).
+passed on all 16 chains of run ``top_route_25`` (SCAN PASS, 71,806 flops,
+10,934 shift cycles).
 
 A chain that passes from one clock branch to another does so through a lockup
 latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_<chain>_<n>``), which is
@@ -362,9 +358,9 @@ cc_slice   ``cc_slice_budgets.toml``          port budgets of section 10.5
 
 No abstract LEF or Liberty model of ``cc_top`` is written. The kit has one set
 of extraction rules, so the three SPEF files of a level are the same file.
-``build/views/MANIFEST`` gives each view's size and sha256. The views now in
-``build/views/`` were built from the databases of run ``top_route_21`` (19
-files, 783,493,602 bytes), and ``make views-check`` passed on them.
+``build/views/MANIFEST`` gives each view's size and sha256. Built from the
+databases of run ``top_route_25``, the views came to 19 files and
+782,807,526 bytes, and ``make views-check`` passed on them.
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64`` models.
 They have a typical timing view only, which stands in at the SS and FF
@@ -383,7 +379,7 @@ The slice is 144.936 x 177.390 um and routes its signals on M1 to M6. Its 435
 signal pins sit on the east edge of the R0 layout, on M4 and M6, so that the
 west copies face the spine. The east copies are placed MY, which puts the same
 pins on their west edge at the same heights. The following table gives the
-pin order from south to north (slice of run ``top_route_21``, ``make
+pin order from south to north (slice of run ``top_route_25``, ``make
 integration-figures``).
 
 =========================================== ====== ========== ========== ======
@@ -408,7 +404,7 @@ Pins, south to north                        Count  y from     y to       Layers
 
 The slice takes its supply from pins on M6, ``VDD`` (POWER, 77 shapes) and
 ``VSS`` (GROUND, 78 shapes), which the top's M8 and M9 grid reaches from above
-(slice of run ``top_route_21``, ``make integration-figures``).
+(slice of run ``top_route_25``, ``make integration-figures``).
 
 10.3 Clock insertion
 --------------------
@@ -420,23 +416,23 @@ clock is taken at the pin without a driving cell, as the views are written.
 The last two columns give the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty view of the same corner, which the top
 adds to the pin arrival when it balances the slices. The measured figures
-are those of the slice of run ``top_route_21`` (``make integration-figures``),
+are those of the slice of run ``top_route_25`` (``make integration-figures``),
 and the view columns those of its Liberty views (``make views``).
 
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 Corner Sinks           Count Min (ps) Mean     Max (ps) Spread   View min  View max
                                       (ps)              (ps)     (ps)      (ps)
 ====== =============== ===== ======== ======== ======== ======== ========= =========
-SS     Flip-flops      7674  239.0    298.2    352.7    113.7    233.4     358.7
-SS     SRAM clock pins 6     263.1    277.5    296.1    33.0
-TT     Flip-flops      7674  182.7    226.4    269.3    86.6     178.6     273.5
-TT     SRAM clock pins 6     199.3    212.2    222.4    23.1
-FF     Flip-flops      7674  149.6    184.9    220.8    71.2     146.5     224.0
-FF     SRAM clock pins 6     161.9    174.6    187.0    25.1
+SS     Flip-flops      7674  236.5    295.2    345.4    109.0    230.9     351.6
+SS     SRAM clock pins 6     260.9    275.9    293.7    32.8
+TT     Flip-flops      7674  181.0    224.0    263.2    82.2     176.9     267.4
+TT     SRAM clock pins 6     197.4    210.7    221.9    24.5
+FF     Flip-flops      7674  148.4    182.8    215.2    66.8     145.3     218.5
+FF     SRAM clock pins 6     160.3    173.2    188.1    27.8
 ====== =============== ===== ======== ======== ======== ======== ========= =========
 
 The view's clock-tree paths enclose the measured range of flip-flops and
-SRAM clock pins by 3.1 to 6.0 ps at each end.
+SRAM clock pins by 3.1 to 6.2 ps at each end.
 
 10.4 What the Liberty abstract leaves out
 -----------------------------------------
@@ -467,8 +463,8 @@ the slice netlist, and the following are not in it.
   reads the slice netlist.
 - Clock pulse checks. There is no minimum pulse width or period on
   ``core_clk``.
-- Outline. The ``area`` attribute (13,820.3 um2 in the views of run
-  ``top_route_21``) is the slice's cell and macro area, not its 25,710 um2
+- Outline. The ``area`` attribute (13,825.8 um2 in the views of run
+  ``top_route_25``) is the slice's cell and macro area, not its 25,710 um2
   outline, which is in the LEF.
 
 The views carry the operating points of the kit's libraries, 0.63 V and 100 C
@@ -504,25 +500,27 @@ scan data out out    ``scan_out``                        503.7      4970.4
 
 The budgets bind only the slice's own implementation. At the top every slice
 port path is timed whole, through the Liberty view. Flat timing of run
-``top_route_21`` (``make flat-timing``) met every slice port in setup and
+``top_route_25`` (``make flat-timing``) met every slice port in setup and
 hold, in both modes at SS and FF, as the following table gives.
 
 ====== ====== ============== ==============
 Mode   Corner Setup WNS (ps) Hold WNS (ps)
 ====== ====== ============== ==============
-func   SS     0.00           +5.72
-func   FF     +110.05        +6.30
-shift  SS     +4,106.63      +5.72
-shift  FF     +4,328.46      +6.30
+func   SS     0.00           +4.25
+func   FF     +121.03        +4.07
+shift  SS     +4,099.41      +4.25
+shift  FF     +4,328.09      +4.07
 ====== ====== ============== ==============
 
-The worst flat hold is +5.72 ps at SS, on the port register
+The worst flat hold at SS is +4.25 ps, on the port register
 ``u_output.credit_in`` of ``u_slice1``. The slice alone has no hold slack
-below +28.7 ps at SS (+8.2 ps at FF), so flat timing reads
-that register at least 23.0 ps worse than the slice's own sign-off does.
-Every slice port still meets hold, and the rebudget stands. The same sessions
-also report the top-only port paths, with a worst setup of -33.38 ps at
-``u_ingress/pin_desc[240]`` at SS. These paths are judged by the top's own
+below +28.1 ps at SS, so flat timing reads that register at least 23.9 ps
+worse than the slice's own sign-off does. At FF the worst flat hold, +4.07
+ps, is the slice's own write-data path into its context SRAM
+(``g_bank[0].u_context.u_macro/wd_in[85]`` of ``u_slice5``), which the
+slice alone reads at +4.08 ps. Every slice port still meets hold, and the
+rebudget stands. The same sessions also report the top-only port paths,
+with a worst setup of -32.02 ps at ``u_ingress/pin_desc[145]`` at SS. These paths are judged by the top's own
 sign-off, which met setup with 0.0 ps at SS.
 
 11 Open items
@@ -531,7 +529,7 @@ sign-off, which met setup with 0.0 ps at SS.
 - The top reads hold at the slice ports on the slice's Liberty view up to
   12.5 ps better than flat timing does (run record top_route_13, section 4).
   The top's hold repairs give the slice clock pins 10 ps more hold margin
-  for that reason (72ab499), and flat timing of ``top_route_21`` met every
+  for that reason (72ab499), and flat timing of ``top_route_25`` met every
   slice port.
 - Chip integration that times a slice port path on the slice's Liberty
   view should keep 12.5 ps more hold margin at the slice pins than the view
@@ -541,10 +539,10 @@ sign-off, which met setup with 0.0 ps at SS.
   that the SDC picks nearest the mean clock arrival of the final layout
   (run record top_route_10, sections 4 and 5). Chip integration that moves
   the top's clock arrival should time these pins again.
-- The slice clock pins of ``top_route_21`` spread 21.0 ps at SS and 25.1 ps
-  at FF on sign-off's parasitics (``make targets-signoff``), within the 30
-  ps of the specification, section 10.1, and 21.8 ps at SS on the
-  parasitics of its report stage (section 3.1).
+- The slice clock pins of ``top_route_25`` spread 16.7 ps at SS, 17.3 ps
+  at TT and 19.5 ps at FF on sign-off's parasitics (``make
+  targets-signoff``), within the 30 ps of the specification, section 10.1,
+  and 17.6 ps at SS on the parasitics of its rail-end stage (section 3.1).
 - No LEF or Liberty view of ``cc_top`` is written.
 - The VDD bumps of the east edge column share pads with their neighbours in
   the IR analysis (section 7).

@@ -37,6 +37,7 @@ top_route_17     GDS, sign-off     +8.8      0          +12.1 (all)   0        0
 top_route_18     GDS, sign-off     +13.5     0          +8.2 (all)    0        0     6,936      0.563   42351aa
 top_route_21     GDS, sign-off     +13.5     0          +8.2 (all)    0        0     6,936      0.563   ffc6b05
 top_route_24     GDS, sign-off     +8.6      0          +4.1 (all)    0        0     6,941      n/a     35289e2
+top_route_25     GDS, sign-off     +8.6      0          +4.1 (all)    0        0     6,941      n/a     db16549
 ================ ================= ========= ========== ============= ======== ===== ========== ======= =========
 
 Run exp_a is the first RTL at 64 segments. Run exp_d added the radix-16
@@ -104,6 +105,7 @@ top_route_22   cc_top       tree; stopped     n/a       n/a         n/a       n/
 top_route_23   cc_top       tree; stopped     n/a       n/a         n/a       n/a        n/a    n/a        e48a534
 top_route_24   cc_top       ECO 3; stopped    -6.3      -96.7       +6.6      0          0      n/a        35289e2
 eco3_skip_1    cc_top       ECO round 3 trial 0.0       0.0         +9.5      n/a        0      n/a        n/a
+top_route_25   cc_top       GDS, sign-off     0.0       0.0         +9.5      0          0      8,747      db16549
 ============== ============ ================= ========= =========== ========= ========== ====== ========== ========
 
 Runs ``scan_repair``, ``top_egress`` and ``top_station`` were placed with
@@ -245,4 +247,11 @@ before that repair (hold at FF). Trial ``eco3_skip_1`` ran round 3 with
 that repair skipping buffer removal on the run's round-2 database; its row
 gives the round's figures after routing (record
 ``cc_top/top_route_24.rst``).
+Run ``top_route_25`` is the same command from a clean clone of db16549.
+It built both levels, passed the slice's release sign-off, the scan runs
+and both tree repeats, and stopped at the top's GDS check, which could not
+read a braced list in the top's settings. The same clone, moved to 46989e2
+with the same flow stages, streamed the GDS and ran the top's release
+sign-off, the target checks and flat timing (record
+``cc_top/top_route_25.rst``). Its top row gives sign-off's figures.
 

@@ -7,16 +7,14 @@ level, `cc_top`, holding a spine and eight placed copies of one hardened
 slice, `cc_slice`, with six SRAMs a slice (48 in all). The behaviour follows
 RFC 5681, RFC 6298 and RFC 6675 in fixed point.
 
-The slice and the top of run `top_route_21`, the last layout that was
-built and signed off, are shown below with their placed cells coloured by
-unit (`make unit-pictures`). That run built commit ffc6b05, whose flow
-came before the current one (Status, below). Tree, hold and repair cells
-are grey, and fill, taps and routing are left out. The slice's picture of
-`top_route_21` is the one of `top_route_19`, byte for byte.
+The slice and the top of run `top_route_25`, the layout of the current
+flow, are shown below with their placed cells coloured by unit (`make
+unit-pictures`). Tree, hold and repair cells are grey, and fill, taps and
+routing are left out.
 
-![Slice of runs top_route_19 and top_route_21, cells by unit](runs/top_route_19_slice_units.png)
+![Slice of run top_route_25, cells by unit](runs/top_route_25_slice_units.png)
 
-![Top of run top_route_21, cells by unit, slices as outlines](runs/cc_top/top_route_21_units.png)
+![Top of run top_route_25, cells by unit, slices as outlines](runs/cc_top/top_route_25_units.png)
 
 The specification, *Zippeite-TOE congestion-control subsystem*
 (`doc/spec.rst`), gives the behaviour, floorplan and budgets. The ports,
@@ -30,23 +28,20 @@ review* (`doc/design_review.rst`). The Python reference model is
 
 ## Targets and results
 
-Every figure comes from run `top_route_21` (run record top_route_21):
+Every figure comes from run `top_route_25` (run record top_route_25):
 `make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` in a clean clone of
-ffc6b05. Its RTL, SDC and sign-off configuration are those of the current
-tree; its flow is not. The current flow mirrors cells in database order,
-balances the slice clock pins at SS and FF at once and guards their spread
-(flow notes, section 7); the flow of ffc6b05 used `optimize_mirroring` and
-balanced the slice clock pins at SS alone. The current tree is not signed
-off (Status). Run `top_route_21` built both levels from an empty `build/`
-and ran the release sign-off of each (extracted parasitics, propagated
-clocks, every mode at SS, TT and FF), the scan shift simulation, the target
-checks on sign-off's parasitics and flat timing; then `make views`, `make
-unit-cells`, `make hold-loads` and `make integration-figures` ran on its
-databases. The command was cut once at a session's end during the top's
-sign-off and run again in the same clone, where the content stamps kept
-every flow stage and both sign-offs ran whole. The CI row comes from
-`.ci/run` on a clean clone of 8ebae47 with an empty HOME and 8 jobs
-(CI trial `ci_19`), which ran beside a release run of the flow.
+db16549 built both levels from an empty `build/` and passed the slice's
+release sign-off, the scan simulation and both tree repeats, and stopped at
+the top's GDS check, which could not read a braced list in the top's
+settings. The same clone, moved to 46989e2, whose flow stages are those of
+db16549 and of the current tree, then ran `make top` (the GDS alone, the
+other stages kept by their content stamps), the top's release sign-off
+(`make signoff-top SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`), `make
+targets-signoff` and `make flat-timing`. `make unit-cells` (with the
+script of 478873f), `make hold-loads`, `make unit-pictures` and `make
+integration-figures` ran on its databases. The CI row comes from
+`.ci/run` on a clean clone of 46989e2 with an empty HOME and 4 jobs (CI
+trial `ci_20`), which ran beside the top's sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,38 +53,38 @@ every flow stage and both sign-offs ran whole. The CI row comes from
 | One row 3 slice alone (design review R2) | at least 468 M/s | 468.7 | top sign-off |
 | Mutants caught, slice (all / control) | 85% / 70% | 96.7% / 95% | slice sign-off |
 | Mutants caught, top (all / control) | 85% / 70% | 93.3% / 100% | top sign-off |
-| Coverage, slice (lines / branches) | 90% / 90% | 100% / 98.3% | slice sign-off |
+| Coverage, slice (lines / branches) | 90% / 90% | 99.3% / 97.3% | slice sign-off |
 | Coverage, top (lines / branches) | 90% / 90% | 99.9% / 98.6% | top sign-off |
-| Slice cells | planned 26,000 | 38,387 synthesised, 48,311 routed | `make unit-cells` |
+| Slice cells | planned 26,000 | 38,387 synthesised, 48,348 routed | `make unit-cells` |
 | Slice die | at most 25,711 um2 (frozen outline) | 25,710 um2, 144.94 x 177.39 um | slice sign-off |
-| Slice setup / hold, all modes and corners | not negative | +13.49 ps / +8.19 ps | slice sign-off |
+| Slice setup / hold, all modes and corners | not negative | +8.55 ps / +4.08 ps | slice sign-off |
 | Slice router markers | none | 0 | slice sign-off |
-| Slice IR drop, VDD / VSS | at most 1% each | 0.755% / 0.529% | slice sign-off |
-| Slice power, TT workload | recorded | 43.01 mW | slice sign-off |
-| Slice SLVT share | at most 32% | 0.88% | `make targets-signoff` |
+| Slice IR drop, VDD / VSS | at most 1% each | 0.746% / 0.523% | slice sign-off |
+| Slice power, TT workload | recorded | 43.02 mW | slice sign-off |
+| Slice SLVT share | at most 32% | 0.82% | `make targets-signoff` |
 | Slice utilisation at the start | 53% | 51.81% | `make targets-signoff` |
 | Slice scan shift | every chain | 8 chains, 7,674 flops, SCAN PASS (Verilator and Icarus) | `make scan` |
-| Top cells, own logic | planned 17,000 | 36,175 synthesised, 53,601 routed | `make unit-cells` |
-| Top hold cells | well under 2,000 | 7,275 routed (903 after placement) | `make hold-loads` |
+| Top cells, own logic | planned 17,000 | 36,175 synthesised, 53,586 routed | `make unit-cells` |
+| Top hold cells | well under 2,000 | 7,279 routed (903 after placement) | `make hold-loads` |
 | Top global routing overflow | none | 0 | flow report |
 | Top detailed routing | no marker | 0, and 0 after each ECO round | flow logs |
-| Top setup before the ECO, SS | within about 20 ps | -35.8 ps (flow's figure) | flow, ECO round 1 |
+| Top setup before the ECO, SS | within about 20 ps | -35.9 ps (flow's figure) | flow, ECO round 1 |
 | Top setup, every mode and corner | not negative | 0.0 ps at func/SS (`u_slice0/scan_out[3]` to the lockup latch `scan_lockup_0_1`) | top sign-off |
-| Top hold, every mode and corner | not negative | +9.6 ps at FF, +20.3 ps at SS | top sign-off |
+| Top hold, every mode and corner | not negative | +9.45 ps at FF, +21.1 ps at SS | top sign-off |
 | Top slew | Liberty's 0.32 ns | pass | top sign-off |
-| Top port skew of `core_clk` | at most 53.3 ps | 29.2 ps SS, 26.2 ps TT, 25.8 ps FF | top sign-off |
-| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 252,279 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
-| Top IR drop, VDD / VSS | at most 2% each | 1.849% / 1.434%, VDD worst at the supply pins of `u_slice4` | top sign-off |
-| Top power, TT workload | recorded | 371.6 mW | top sign-off |
-| Clock spread at the eight slices, SS, TT and FF | at most 30 ps | 21.0 ps SS, 25.1 ps FF (TT not checked by the flow of ffc6b05), insertion 930.5 ps at SS | `make targets-signoff` |
-| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +5.72 ps at SS; every slice port met; top-port paths, reported apart: -33.38 ps at SS | `make flat-timing` |
-| Top SLVT share | at most 32% | 4.81% | `make targets-signoff` |
+| Top port skew of `core_clk` | at most 53.3 ps | 26.6 ps SS, 20.9 ps TT, 20.0 ps FF | top sign-off |
+| Top DRC and LVS | no class beyond a stock block's | pass (0 judged, 251,737 markers in 16 rules that stock blocks break too, 555 of 2,772 windows), pass | top sign-off |
+| Top IR drop, VDD / VSS | at most 2% each | 1.849% / 1.486%, VDD worst at the supply pins of `u_slice4` | top sign-off |
+| Top power, TT workload | recorded | 371.7 mW | top sign-off |
+| Clock spread at the eight slices, SS, TT and FF | at most 30 ps | 16.7 ps SS, 17.3 ps TT, 19.5 ps FF, insertion 911.1 ps at SS | `make targets-signoff` |
+| Flat timing, both levels | no violation | met in func and shift at SS and FF: setup 0.00 ps at func/SS, hold +4.07 ps at FF and +4.25 ps at SS; every slice port met; top-port paths, reported apart: -32.02 ps at SS | `make flat-timing` |
+| Top SLVT share | at most 32% | 4.07% | `make targets-signoff` |
 | Top row channels | at most 10 um | 4.05 um | `make targets-signoff` |
 | Top pin window | all pins south, at the spine | 115.8 um, all south | `make targets-signoff` |
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
-| Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 28 passed | slice sign-off |
-| Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 30 passed | top sign-off |
-| `make test` | passes | 8 passed, 0 failed, 23m38s | CI trial `ci_19` |
+| Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 29 passed | slice sign-off |
+| Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 31 passed | top sign-off |
+| `make test` | passes | 9 passed, 0 failed, 24m08s | CI trial `ci_20` |
 
 ## Test command
 
@@ -153,7 +148,10 @@ to 07:42): 119 for the top's flow and 81 for the top's sign-off at 6 jobs,
 `top_route_21` the flows of both levels took five hours from an empty
 `build/` (20:29 to 01:29), and the sign-offs, scan, targets and flat
 timing took 4 hours 44 minutes more in a second invocation (02:42 to
-07:26), 3 hours 12 minutes of it the top's sign-off at 6 jobs. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
+07:26), 3 hours 12 minutes of it the top's sign-off at 6 jobs. In run
+`top_route_25` the flows of both levels took 2 hours 56 minutes from an
+empty `build/` (02:22 to 05:18) and the top's sign-off 39 minutes at 12
+jobs. `SIGNOFF_FLAGS=--release` gives both sign-offs the release
 bars (signoff refuses `--record` beside `--release`). `build/` is a
 working folder and is not committed. Each ECO round routes only the nets it changed, and a round
 that stops on DRT-1231 is routed again with the wires around the named pin
@@ -194,86 +192,62 @@ compares the views with the manifest, checks the top GDS, and loads each
 level's netlist, Liberty, SPEF and SDC in OpenSTA at SS, failing on any
 error, unlinked cell or loaded net without parasitics. `make
 views-check-bad` shows it failing on a missing SPEF. Built from the
-databases of run `top_route_21`, the views came to 19 files and
-783,493,602 bytes, the check passed and the bad copy failed. How chip integration uses them is
-in the integration notes.
+databases of run `top_route_25`, the views came to 19 files and
+782,807,526 bytes, the check passed and the bad copy failed. How
+chip integration uses them is in the integration notes.
 
 ## Status
 
-**The current tree is not signed off.** Its flow has not yet built and
-signed off a layout:
+**The current tree's layout is that of run `top_route_25`** (run record
+top_route_25), whose steps are given under Targets and results:
 
-- Run `top_route_22` (run record top_route_22), `make signoff
-  SIGNOFF_FLAGS=--release` from a clean clone of b6dd243, built a slice
-  that passed its release sign-off and no top: the top's tree stage stopped
-  on its own guard with the slice clock pins 26.2 ps apart at FF (above 25
-  ps), after a balance whose rounds undid each other.
-- Run `top_route_23` (run record top_route_23), the same command from a
-  clean clone of e48a534, stopped in the top's tree stage: its balance
-  could not find a buffer that it had added. Trials on that placement
-  showed that the first buffer ahead of a slice pin moves it by -17 to
-  +36 ps and moves its neighbours on the same tree net, so 35289e2 gives
-  each slice pin a buffer of its own before the balance.
-- Run `top_route_24` (run record top_route_24), the same command from a
-  clean clone of 35289e2, the flow of the current tree: the slice gave
-  SIGNOFF PASS cc_slice, 29 passed (`--release`; setup +8.55 ps, hold
-  +4.08 ps, 43.025 mW), and the top's tree stage left the slice clock pins
-  22.6 ps apart at SS and 18.2 ps at FF on the flow's parasitics (guard
-  25 ps). Both tree stages repeated (`make tree-repeat`: databases equal).
-  ECO rounds 1 and 2 held the pins 17.7 ps apart at SS and 19.0 ps at FF on
-  their routed parasitics, and round 3 then stopped OpenROAD with signal 11
-  in its setup repair's buffer removal, so no top was finished and its
-  sign-off, scan, target checks and flat timing failed. The current tree
-  runs that repair without buffer removal; run alone on that run's round-2
-  database (trial `eco3_skip_1`, record top_route_24) round 3 then met
-  setup (0.0 ps at SS) and hold (+9.5 ps at FF) after routing with the
-  slice clock pins 17.6 ps apart at SS and 19.0 ps at FF. A clean release
-  run of the current tree has not been made.
+- **SIGNOFF PASS cc_slice, 29 passed** (`--release`), in the first
+  invocation at db16549.
+- **SIGNOFF PASS cc_top, 31 passed** (`--release`), at 46989e2 with the
+  flow stages of db16549. The worst VDD drop is 1.849%, at the supply pins
+  of `u_slice4`. The rail-end stage after ECO round 3 keeps
+  clock cells off the rail stubs at the row ends beyond the grid's last via
+  (flow notes, sections 4 and 10).
+- `make scan` passed and both tree repeats gave equal databases in the
+  first invocation. `make targets-signoff` and `make flat-timing` passed,
+  and the views built from its databases passed `make views-check`.
+- The top's tree stage and its three ECO rounds balance the slice clock
+  pins at SS and FF (flow notes, section 7); the report stage read them
+  17.6 ps apart at SS, 16.9 ps at TT and 18.8 ps at FF on its parasitics.
+  ECO round 3 repairs setup without buffer removal, which stopped OpenROAD
+  with signal 11 in run `top_route_24` (run record top_route_24).
 
-The last layout that was built and signed off is that of run
-`top_route_21` (run record top_route_21), `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of ffc6b05, with the flow
-before b6dd243 and the RTL, SDC and sign-off configuration of the current
-tree (RTL freeze, below: four RFC rules, the shift-mode assertions and the
-counter-read valid flag repaired). Every step of that command passed:
-
-- **SIGNOFF PASS cc_slice, 28 passed** (`--release`).
-- **SIGNOFF PASS cc_top, 30 passed** (`--release`). The worst VDD drop is
-  1.849%, at the supply pins of `u_slice4`. The rail-end stage after ECO
-  round 3 keeps clock cells off the rail stubs at the row ends beyond the
-  grid's last via (flow notes, sections 4 and 10).
-- `make scan`, `make targets-signoff` and `make flat-timing` passed, and
-  the views built from its databases passed `make views-check`.
-- The top's fan-out limit at stage 5 (c5b78d1) removed the chained stream
-  select that left run `top_route_18` at -25.2 ps of setup (run record
-  top_route_18). The top meets setup (0.0 ps at the lockup latches) with
-  the routed top at -35.8 ps before the ECO.
+The first invocation of `make signoff` stopped at the top's GDS check, so
+the current tree has no single `make signoff` from a clean checkout that
+passed every step. The checks fixed since (the settings reader of
+6057781, the unit classes of 478873f) do not touch a flow stage.
 
 The following stay open:
 
-- Hold cells (`make hold-loads`): 7,275 in the routed top of
-  `top_route_21` (903 after placement), against the goal of well under
-  2,000: 2,749 feed input-pin registers, 1,328 scan inputs, 1,530 logic
-  inputs and 861 the row station registers behind the slices. Round 3
-  took 37 of them off paths inside its setup margin. On the input pins
-  the SDC's input delays count from a reference register whose clock path
+- Hold cells (`make hold-loads`): 7,279 in the routed top of
+  `top_route_25` (903 after placement), against the goal of well under
+  2,000: 2,632 feed input-pin registers, 1,488 scan inputs, 1,626 logic
+  inputs and 936 the row station registers behind the slices. Round 3
+  took one off each of 200 setup endpoints inside its margin. On the input
+  pins the SDC's input delays count from a reference register whose clock path
   gets no reconvergence credit, so the 5% derate on both clock paths is
   made up with delay on each pin (run record top_grt). The tree stage's
   RSZ-0032 lines count fewer cells than it adds (record top_route_13,
   section 6).
-- The routed top read -35.8 ps of setup before the ECO in `top_route_21`,
-  beyond the goal of about 20 ps, at the ingress pin registers and the
-  north spine stage. The three ECO rounds closed it to 0.0 ps.
+- The routed top read -35.9 ps of setup before the ECO in `top_route_25`
+  (TNS -3,277.8 ps), beyond the goal of about 20 ps. The three ECO rounds
+  closed it to 0.0 ps.
 - Flat timing reports the paths between top ports and top registers apart
-  (setup -33.38 ps at SS in `top_route_21`), because it counts their input
+  (setup -32.02 ps at SS in `top_route_25`), because it counts their input
   delays from the mean clock arrival of every register, the slices'
   included, where the top's sign-off counts them from the top's own
   registers and passes them.
 - The ECO's route of changed nets alone stopped on DRT-1231 at kept egress
   flops in earlier runs (three times in `top_route_13`). No round stopped
-  so in `top_route_15` to `top_route_21`. In `top_route_24` round 1
-  stopped on it at three egress flops in turn, and its third retry routed
-  with no violation; the retry in a new session stays in the flow.
+  so in `top_route_15` to `top_route_21`. In `top_route_24` and
+  `top_route_25` round 1 stopped on it at the same three egress flops in
+  turn, and its third retry routed with no violation; the retry in a new
+  session stays in the flow.
 - `runs/signoff.csv` holds the figures that `top_route_13`'s top sign-off
   and `top_route_8`'s slice sign-off recorded, with the slice's wire length
   renewed from `top_route_18`'s slice and the top's exception figures from
@@ -292,12 +266,12 @@ The following stay open:
   gated by `scan_en`, and the top bench fails if one is not 0 in functional
   mode (planted fault `tests/faults/scan_out_nand.patch`).
 - Sizes are over plan: the slice synthesises to 38,387 cells (planned
-  26,000) and the top to 36,175 (planned 17,000) in `top_route_21`, within
+  26,000) and the top to 36,175 (planned 17,000) in `top_route_25`, within
   the sign-off size limits.
 - Timing-driven global placement of the top stops with RSZ-2008 and is off.
 - The specification gives no limit for the insertion delay at the slice
-  ports. `make targets` reports it only (930.5 ps at SS in
-  `top_route_21`).
+  ports. `make targets` reports it only (911.1 ps at SS in
+  `top_route_25`).
 - Surviving mutants with an argument instead of a test are listed in
   *Zippeite-TOE congestion-control tests* (`tests/README.rst`), section 2.
 - The SRAMs are the kit's `fakeram` models with a typical timing view only
