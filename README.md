@@ -91,7 +91,9 @@ trial `ci_20`), which ran beside the top's sign-off.
     make test
 
 `make test` is what CI runs (`.ci/run`, which also reports the count of
-passed steps). It runs the reference-model tests (pytest), the four-state
+passed steps). It runs the reference-model tests (pytest), the reader of
+the flows' settings files that the GDS, floorplan and target checks use,
+with a nested list that it must refuse (`make test-settings`), the four-state
 checks of the top's outputs through reset and through SACK recovery traffic
 (Icarus on the Yosys-elaborated RTL, `scripts/xcheck.sh`),
 the slice clock pin balance of the top flow on a model of pins with a bad
