@@ -40,8 +40,8 @@ other stages kept by their content stamps), the top's release sign-off
 targets-signoff` and `make flat-timing`. `make unit-cells` (with the
 script of 478873f), `make hold-loads`, `make unit-pictures` and `make
 integration-figures` ran on its databases. The CI row comes from
-`.ci/run` on a clean clone of 46989e2 with an empty HOME and 4 jobs (CI
-trial `ci_20`), which ran beside the top's sign-off.
+`.ci/run` on a clean clone of 4e2f1dd with an empty HOME and 8 jobs (CI
+trial `ci_21`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -84,7 +84,7 @@ trial `ci_20`), which ran beside the top's sign-off.
 | Top scan shift | every chain | 16 chains, 71,806 flops, SCAN PASS (Verilator) | `make scan` |
 | Slice sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 29 passed | slice sign-off |
 | Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS, 31 passed | top sign-off |
-| `make test` | passes | 9 passed, 0 failed, 24m08s | CI trial `ci_20` |
+| `make test` | passes | 9 passed, 0 failed, 17m30s | CI trial `ci_21` |
 
 ## Test command
 
